@@ -1,0 +1,522 @@
+Montserrat-MRE interface
+========================
+
+The engine moves messages from a producer guest's TX ring into a consumer guest's RX ring.
+Software describes each ring pair in a context word, posts descriptors in host memory and rings a doorbell.
+The engine fetches descriptors, translates the producer buffer, checks the consumer's grant, translates the granted frame, copies the payload and writes a completion into each descriptor.
+Everything on this page is seen at the ports and in host memory, and is enough to build a checking testbench.
+
+All multi-byte fields in memory are little-endian.
+Bit numbers count from bit 0 of the lowest byte of the structure.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 1.0 GHz. Every port but ``csr_*`` is sampled and driven on its rising edge.
+   * - ``lite_clk``
+     - Register clock, 500 MHz, from the same source as ``clk``. Its rising edges coincide with every other rising edge of ``clk``.
+   * - ``rst_n``
+     - Active-low reset, synchronous to ``clk``, sampled on rising edges of ``clk`` and ``lite_clk``.
+
+``rst_n`` resets the whole engine. It must stay low for at least 8 ``clk`` cycles, which covers four ``lite_clk`` edges and every pipeline stage.
+While ``rst_n`` is low no port accepts a transfer: ``axr_rready``, ``axw_bready``, ``db_ready``, ``nt_valid``, ``axr_arvalid``, ``axw_awvalid``, ``axw_wvalid`` and every ``csr_*`` ready and valid output are 0.
+The AXI fabric is reset with the engine, so no R or B beat is outstanding across a reset.
+
+After ``rst_n`` rises the engine clears the valid bits of its translation and grant caches in 256 ``clk`` cycles.
+``db_ready`` stays 0 until that sweep ends, and STATUS.init_busy reads 1.
+The register block accepts accesses from the first ``lite_clk`` edge after reset.
+Reset returns every register to its reset value and forgets every pending doorbell.
+The context memory is not cleared: software writes each ring's context again before it rings the ring.
+
+Port list
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``axr_arid``
+     - out
+     - 6
+     - Read ID, see `Read IDs`_
+   * - ``axr_araddr``
+     - out
+     - 44
+     - Host physical byte address, always 64-byte aligned
+   * - ``axr_arlen``
+     - out
+     - 8
+     - Beats less one
+   * - ``axr_arsize``
+     - out
+     - 3
+     - Always 6 (64 bytes)
+   * - ``axr_arburst``
+     - out
+     - 2
+     - Always 1 (INCR)
+   * - ``axr_arvalid``, ``axr_arready``
+     - out, in
+     - 1
+     - AR handshake
+   * - ``axr_rid``, ``axr_rdata``, ``axr_rresp``, ``axr_rlast``
+     - in
+     - 6, 512, 2, 1
+     - R beat. ``rresp`` 2 (SLVERR) or 3 (DECERR) is an error response.
+   * - ``axr_rvalid``, ``axr_rready``
+     - in, out
+     - 1
+     - R handshake. ``axr_rready`` is 1 whenever ``rst_n`` is high.
+   * - ``axw_awid``
+     - out
+     - 4
+     - 0 payload, 1 completion write-back
+   * - ``axw_awaddr``, ``axw_awlen``, ``axw_awsize``, ``axw_awburst``
+     - out
+     - 44, 8, 3, 2
+     - As on AR: 64-byte aligned, size 6, INCR
+   * - ``axw_awvalid``, ``axw_awready``
+     - out, in
+     - 1
+     - AW handshake
+   * - ``axw_wdata``, ``axw_wstrb``, ``axw_wlast``
+     - out
+     - 512, 64, 1
+     - W beat
+   * - ``axw_wvalid``, ``axw_wready``
+     - out, in
+     - 1
+     - W handshake
+   * - ``axw_bid``, ``axw_bresp``
+     - in
+     - 4, 2
+     - B response
+   * - ``axw_bvalid``, ``axw_bready``
+     - in, out
+     - 1
+     - B handshake. ``axw_bready`` is 1 whenever ``rst_n`` is high.
+   * - ``db_valid``, ``db_ready``
+     - in, out
+     - 1
+     - Doorbell handshake
+   * - ``db_ring``, ``db_dir``, ``db_tail``
+     - in
+     - 6, 1, 16
+     - Ring pair, direction (0 TX, 1 RX) and new tail index
+   * - ``nt_valid``, ``nt_ready``
+     - out, in
+     - 1
+     - Notification handshake
+   * - ``nt_ring``, ``nt_dir``
+     - out
+     - 6, 1
+     - Ring pair and direction (0 TX completions, 1 RX completions)
+   * - ``nt_irq``
+     - out
+     - 1
+     - Interrupt level: ``|(IRQ_STATUS & IRQ_ENABLE)``
+   * - ``csr_*``
+     - 
+     - 
+     - AXI4-Lite slave on ``lite_clk``: 12-bit address, 32-bit data, byte strobes
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - Scan shift. ``scan_en`` is 0 in functional mode.
+
+AXI4 rules
+----------
+
+The engine issues INCR bursts of 64-byte beats and never crosses a 4 KB boundary.
+Reads of descriptors, table entries and grants are single beats.
+Each payload read and each payload write is one burst per message.
+Payload reads all use ID 0 and return in order; the other reads use their own IDs and may return in any order among themselves and relative to payload reads.
+Payload writes all use ID 0, so their B responses return in order.
+Write-backs use ID 1.
+W beats follow the order of their AW requests.
+The engine issues a read only when it has room for its data, so ``axr_rready`` never falls during operation.
+
+Read IDs
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axr_arid``
+     - Read
+   * - ``00_0000``
+     - Payload
+   * - ``01_ssss``
+     - Producer table entry, walk slot ``ssss``
+   * - ``10_ssss``
+     - Consumer table entry, walk slot ``ssss``
+   * - ``11_0ttd``
+     - Descriptor beat, fetch slot ``tt``, ``d`` 0 TX and 1 RX
+   * - ``11_1ggg``
+     - Grant entry, fetch slot ``ggg``
+
+Ring context
+------------
+
+Each of the 64 ring pairs has a 256-bit context word, accessed by software through the indirect registers.
+The word is eight 32-bit lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - ``tx_base[31:0]``: TX ring base, HPA. Bits 5:0 must be 0.
+   * - 1
+     - 11:0
+     - ``tx_base[43:32]``
+   * - 2
+     - 31:0
+     - ``rx_base[31:0]``: RX ring base, HPA. Bits 5:0 must be 0.
+   * - 3
+     - 11:0
+     - ``rx_base[43:32]``
+   * - 4
+     - 15:0, 31:16
+     - ``tx_tail``, ``tx_head``
+   * - 5
+     - 15:0, 31:16
+     - ``rx_tail``, ``rx_head``
+   * - 6
+     - 3:0
+     - ``tx_log2``: the TX ring holds ``2**tx_log2`` descriptors, 2 to 12
+   * - 6
+     - 7:4
+     - ``rx_log2``, likewise
+   * - 6
+     - 8
+     - ``enable``
+   * - 6
+     - 31:16
+     - ``domain``: the ring's producer domain
+   * - 7
+     - 31:0
+     - Reserved, kept as written
+
+Heads and tails are free-running 16-bit indices.
+Descriptor ``i`` of a ring lies at ``base + 16 * (i mod 2**log2)``.
+A doorbell with ``db_dir`` 0 sets ``tx_tail`` and one with ``db_dir`` 1 sets ``rx_tail``.
+The engine advances ``tx_head`` and ``rx_head`` as it fetches.
+A ring has work while it is enabled, ``tx_tail != tx_head`` and ``rx_tail != rx_head``.
+The engine pairs the TX descriptor at ``tx_head`` with the RX descriptor at ``rx_head``, and so forms one message.
+
+The scheduler serves rings with work in round-robin order.
+A turn takes up to four messages of one ring, as long as their TX descriptors lie in one 64-byte line and their RX descriptors lie in one 64-byte line.
+A doorbell or an indirect write makes the ring a candidate again.
+
+Descriptors
+-----------
+
+TX descriptor, 16 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:0
+     - Buffer IPA in the producer's tables
+   * - 60:48
+     - Length in bytes, 1 to 4096
+   * - 61
+     - Notify on completion
+   * - 127:64
+     - Cookie, never touched by the engine
+
+RX descriptor, 16 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Grant reference
+   * - 27:16
+     - Offset in the granted frame
+   * - 40:28
+     - Capacity in bytes
+   * - 61
+     - Notify on completion
+   * - 127:64
+     - Cookie, never touched by the engine
+
+Completion word
+^^^^^^^^^^^^^^^
+
+The engine completes a message by writing a 32-bit completion word over bytes 0 to 3 of both its TX and its RX descriptor.
+Bytes 4 to 15 are left as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - Done, always 1
+   * - 1
+     - Error: status is not 0
+   * - 7:4
+     - Status, see `Status codes`_
+   * - 28:16
+     - Length moved: the TX length when status is 0, else 0
+   * - others
+     - 0
+
+Status codes
+^^^^^^^^^^^^
+
+A message with an error moves no payload, except for a payload read error, where the write has started.
+Where several errors apply, the first in this table is reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - OK
+     - Payload moved
+   * - 8
+     - DESC_READ
+     - Error response on either descriptor beat of the turn
+   * - 13
+     - BAD_LENGTH
+     - TX length 0 or above 4096
+   * - 1
+     - PAGE_CROSS
+     - ``ipa[11:0] + length`` above 4096
+   * - 2
+     - CAPACITY
+     - TX length above the RX capacity
+   * - 9
+     - WALK_READ
+     - Error response on a producer table read
+   * - 3
+     - SRC_XLATE
+     - Producer walk meets an invalid entry, or a malformed one
+   * - 4
+     - SRC_PERM
+     - Producer page not readable
+   * - 10
+     - GRANT_READ
+     - Error response on the grant read
+   * - 5
+     - GRANT
+     - Grant invalid, of another domain, without write, or ``offset + length`` above 4096
+   * - 9
+     - WALK_READ
+     - Error response on a consumer table read
+   * - 6
+     - DST_XLATE
+     - Consumer walk meets an invalid or malformed entry
+   * - 7
+     - DST_PERM
+     - Consumer page not writable
+   * - 11
+     - PAYLOAD_READ
+     - Error response on a payload R beat
+   * - 12
+     - PAYLOAD_WRITE
+     - Error response on the payload B
+
+After a payload read error the remaining W beats of the message carry ``axw_wstrb`` 0.
+Beats written before the error stay in memory.
+
+Tables
+------
+
+Each guest has four levels of tables of 512 eight-byte entries.
+The producer's level-0 table lies at SRC_ROOT, the consumer's at DST_ROOT.
+Level ``L`` is indexed by IPA[47:39], [38:30], [29:21] and [20:12] for ``L`` = 0, 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - Valid
+   * - 1
+     - Table: 1 at levels 0 to 2, 0 at level 3; any other value is malformed
+   * - 2
+     - Read permission, judged at level 3 only
+   * - 3
+     - Write permission, judged at level 3 only
+   * - 43:12
+     - HPA[43:12] of the next table, or of the page at level 3
+
+The producer's page needs read permission and the consumer's page needs write permission.
+The engine caches level-3 results and level-2 entries.
+Software changes a mapping only around an invalidate, see `Invalidates`_.
+
+Grants
+------
+
+Grant ``r`` is the 8-byte entry at ``GRANT_BASE * 4096 + 8 * r``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - Valid
+   * - 1
+     - Read right
+   * - 2
+     - Write right
+   * - 27:12
+     - Domain
+   * - 63:28
+     - Frame: consumer IPA[47:12]
+
+A grant passes when it is valid, its domain equals the ring's domain, it has the write right, and the RX offset plus the TX length is at most 4096.
+The payload then goes to consumer IPA ``{frame, offset}``.
+The engine caches grants; software changes one only around an invalidate.
+
+Payload and completions
+-----------------------
+
+The payload read is one burst from the 64-byte line that holds the first source byte to the line that holds the last.
+The payload write is one burst over the destination lines, with ``axw_wstrb`` set on exactly the destination bytes.
+Messages move in allocation order, which is ring order within each ring.
+
+A message completes after the B response of its payload write, or at once if it has an error before its payload.
+Completions are written in ring order within each ring and direction.
+Completion words that fall in one 64-byte line of one ring and direction may be merged into one write with byte strobes.
+A write-back is issued at the latest 16 cycles after its completion is known.
+
+A notification (``nt_valid``) for a descriptor whose notify bit is set follows the B response of the write-back that carries its completion word.
+Notifications of one ring and direction come in ring order.
+The order between rings and directions is free.
+
+Latency and throughput
+^^^^^^^^^^^^^^^^^^^^^^
+
+A payload beat that arrives on R while no earlier payload beat waits inside the engine, and while ``axw_wready`` is 1, leaves on W at most 9 cycles after its R handshake.
+For a realigned message an output beat counts from the later of its two input beats.
+On a stream of 64-byte aligned 256-byte messages, with table walks that return within 256 cycles, the engine moves at least 400 Gb/s of payload at 1 GHz.
+
+Registers
+---------
+
+Every register is 32 bits wide.
+An access to an address not listed returns SLVERR; a read then returns 0 and a write does nothing.
+Writes honour ``csr_wstrb`` on read-write fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D524501
+     - Engine identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] enable: start new turns
+   * - 0x008
+     - STATUS
+     - RO
+     - 
+     - [0] init_busy
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] error: a message completed with an error. [31:1] reserved, read 0.
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] error. [31:1] reserved, read 0.
+   * - 0x020
+     - SRC_ROOT
+     - RW
+     - 0
+     - Producer level-0 table, HPA[43:12]
+   * - 0x024
+     - DST_ROOT
+     - RW
+     - 0
+     - Consumer level-0 table, HPA[43:12]
+   * - 0x028
+     - GRANT_BASE
+     - RW
+     - 0
+     - Grant table, HPA[43:12]
+   * - 0x030
+     - SRC_INV
+     - W: start; R: [0] busy
+     - 0
+     - Invalidate the producer's cached translations
+   * - 0x034
+     - DST_INV
+     - W: start; R: [0] busy
+     - 0
+     - Invalidate the consumer's cached translations
+   * - 0x038
+     - GNT_INV
+     - W: start; R: [0] busy
+     - 0
+     - Write [15:0] reference and [16] all: invalidate one cached grant, or all
+   * - 0x040
+     - CTX_CMD
+     - W: start; R: [31] busy
+     - 0
+     - Write [5:0] ring and [8] write (1) or read (0)
+   * - 0x044
+     - CTX_MASK
+     - RW
+     - 0
+     - Byte lanes of the context word that an indirect write changes
+   * - 0x060 to 0x07C
+     - CTX_DATA0 to 7
+     - RW
+     - 0
+     - Context word lanes 0 to 7: data for a write, result of a read
+
+Indirect context access
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Software writes CTX_DATA and CTX_MASK, then CTX_CMD.
+A write replaces the bytes that CTX_MASK selects, in one read-modify-write that no doorbell or fetch of the engine can split.
+A read copies the word into CTX_DATA0 to 7.
+CTX_CMD reads busy until the access has ended, within 64 ``clk`` cycles.
+A CTX_CMD write while busy is ignored.
+An indirect write makes the ring a candidate for the scheduler.
+
+Invalidates
+^^^^^^^^^^^
+
+A write to SRC_INV, DST_INV or GNT_INV starts an invalidate, unless one of the same kind is busy, in which case the write is ignored.
+The unit stops new walks or grant fetches, waits for those in flight, and then clears the valid bits of its caches.
+The register reads busy until that sweep ends and every message allocated before the write has received its payload B response.
+A message allocated after busy falls uses the tables and grants as they are in memory then.
+A grant invalidate with [16] set clears every cached grant; otherwise it clears the cached copy of the one reference.
