@@ -1,0 +1,90 @@
+Design review
+=============
+
+The plan was reviewed before any RTL by reading it against the requirements.
+Each finding below has a failing case, the fix taken into the plan, and the run that covers it.
+A finding stays open until its run passes.
+The status column names the run that closed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - ROB full at depth 64 with the head on entry 37: allocating entry 36 wrote word 18 whole, and entry 37 took a stale record.
+     - High
+     - Each word is written once, at its odd entry's allocation, with the even record from a register; a lone even entry dispatches from that register.
+     - Bench run ``ringwrap_rob``
+     - Open
+   * - O2
+     - A grant revoked and granted again on another frame still hit in the cache, and the payload went to the old frame.
+     - High
+     - Grant invalidate register, one reference or all, with the drain rule of L2.
+     - Bench run ``grants``
+     - Open
+   * - O3
+     - The east port needed 6 beats a message, 341 Gb/s, with separate completion writes.
+     - High
+     - Turns of up to four messages; completion words of one line merge into one strobed write.
+     - Bench run ``workload``: ``payload_gbps``, ``w_beats_per_message``
+     - Open
+   * - O4
+     - A notification came before its completion word was visible.
+     - Medium
+     - A notification waits for the B of its write-back.
+     - Bench notification check, every run
+     - Open
+   * - O5
+     - A realigned message stalled the staging read and later beats took 10 cycles.
+     - Medium
+     - The 9-cycle bound applies to beats that find the engine empty and W ready; others are measured. A holding register takes the extra beat.
+     - Bench latency check, every run; ``misaligned``
+     - Open
+   * - L1
+     - Same fault as O1, from the fill side: message 31 moved twice and 33 was lost.
+     - High
+     - As O1.
+     - Bench run ``ringwrap_rob``
+     - Open
+   * - L2
+     - A walk returning after an invalidate sweep filled a stale mapping.
+     - High
+     - An invalidate stops new walks, drains those in flight, then sweeps; busy until older messages have their B.
+     - Bench run ``invalidate``
+     - Open
+   * - L3
+     - One bad descriptor hung all 64 rings; an SLVERR on a payload beat left W with undefined data.
+     - High
+     - Errored messages enter the completion queue complete; W beats after an R error carry strobe 0.
+     - Bench run ``faults``
+     - Open
+   * - L4
+     - Cache valid bits survived reset and an old guest's entries hit.
+     - High
+     - A 256-cycle sweep after reset; ``db_ready`` stays 0 until it ends.
+     - Bench run ``reset``
+     - Open
+   * - L5
+     - A context read-modify-write by software undid the engine's head update.
+     - High
+     - Indirect access with a byte-lane mask, merged by the ring front end in one atomic read-modify-write.
+     - Bench run ``csr``
+     - Open
+   * - B1
+     - Staging bank conflicts cut the rate to 389 Gb/s and broke the latency bound.
+     - High
+     - Each beat goes to the bank not being read; a bank tag per slot keeps the order.
+     - Bench run ``workload``; latency check
+     - Open
+   * - B2
+     - The north band could not hold 14 macros: seven channels need about 300 um of a 285 um core.
+     - High
+     - Walk caches and grant macros move to the south band; ten macros in the north band.
+     - Floorplan run, macro placement and congestion map
+     - Open

@@ -1,0 +1,344 @@
+Montserrat-MRE specification
+============================
+
+Montserrat-MRE is the message ring engine of the network-offload SoC.
+It moves messages from a producer guest's TX ring into a consumer guest's RX ring without a copy through software.
+The SoC carries one engine per 400 Gb/s port.
+Each engine is one flat ASAP7 block of about 50,000 cells and 18 SRAM macros, clocked at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+What is seen at the ports, in host memory and in the registers is specified in the Montserrat-MRE interface document.
+This document gives the units, the pipeline, the memories, the clocks and the floorplan, and derives the main sizes and margins.
+
+Message flow
+------------
+
+One message takes these steps:
+
+#. The ring front end (``mre_rfe``) fetches a TX and an RX descriptor of one ring pair and allocates a reorder-buffer entry, in ring order.
+#. The producer buffer IPA goes to the producer's translation unit (``u_tu_src``).
+   The grant reference goes to the grant checker (``mre_gnt``), which sends the granted frame to the consumer's translation unit (``u_tu_dst``).
+#. Results return out of order into the reorder buffer (``mre_rob``), which dispatches its head in order.
+#. The payload mover (``mre_pm``) reads the source lines on the west port, realigns them and writes the destination lines on the east port.
+#. After the payload's write response the completion unit (``mre_cpl``) writes both completion words and then posts the notifications.
+
+A message with an error takes the same path through the reorder buffer but skips the payload mover.
+It enters the completion queue already complete and retires in ring order.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Macros
+   * - Ring front end
+     - ``mre_rfe``
+     - Doorbells, round-robin scheduler over a 64-bit pending map, descriptor fetch in four overlapping turns, ROB allocation, indirect context access
+     - ``ctx``
+   * - Translation, producer and consumer
+     - ``mre_tu`` (``u_tu_src``, ``u_tu_dst``)
+     - Two-way TLB, walk cache, 16 walks in flight with request merging, invalidate
+     - ``tag0``, ``tag1``, ``dat0``, ``dat1``, ``wc`` each
+   * - Grant checker
+     - ``mre_gnt``
+     - Two-way grant cache, grant check, miss fetch, invalidate
+     - ``gc0``, ``gc1``
+   * - Reorder buffer
+     - ``mre_rob``
+     - ``ROB_DEPTH`` entries, records in the macro, results in flops, in-order dispatch
+     - ``rob``
+   * - Payload mover
+     - ``mre_pm``
+     - Payload read and write issue, staging credits, byte rotator, staging FIFO, merge and strobes
+     - ``stg_b0_lo``, ``stg_b0_hi``, ``stg_b1_lo``, ``stg_b1_hi``
+   * - Read master
+     - ``mre_rdm``
+     - AR arbitration, west input register, R broadcast
+     - 
+   * - Write master
+     - ``mre_wrm``
+     - AW and W arbitration, east output and skid registers, B demultiplexing
+     - 
+   * - Completion
+     - ``mre_cpl``
+     - In-order completion queue, merged write-backs, notifications, error events
+     - 
+   * - Registers
+     - ``mre_csr``
+     - AXI4-Lite slave on ``lite_clk``, register map, commands to the core
+     - 
+
+Records between the units are packed structures of the package ``mre_pkg``.
+Every top-level port is registered in the unit that owns it, next to its pin.
+No path runs from an input port to an output port.
+
+Reorder buffer
+^^^^^^^^^^^^^^
+
+``ROB_DEPTH`` is even and lies between 32 and 96.
+It is chosen after the first synthesis so that the synthesized netlist comes nearest 50,000 logic cells.
+Miss cover is ``ROB_DEPTH`` x 4 cycles, since the workload moves one message every 4.5 cycles and an entry must outlive one miss.
+
+The ``rob`` macro holds two 128-bit records in each 256-bit word.
+The macro has no write mask.
+Each word is therefore written once, when its odd entry is allocated, together with its even entry, which a 128-bit register holds since the previous allocation.
+An even entry whose word is not yet written dispatches from that register.
+No entry is lost to the pairing, so the miss cover stays ``ROB_DEPTH`` x 4 cycles.
+
+Translation hit
+^^^^^^^^^^^^^^^
+
+The request registers the index into ``tag0``, ``tag1``, ``dat0`` and ``dat1``.
+In the macros' read cycle the tag compare of both ways, the permission check and the way select end in a register.
+The four spare tag bits take part in the compare against an epoch that is constant 0 in this revision.
+Every fill writes them as 0.
+This keeps their read pins routed to the compare logic for the epoch change.
+
+Payload path
+^^^^^^^^^^^^
+
+The staging FIFO holds 128 beats in two banks.
+Each bank is two macros (low and high 256 bits) of 64 beats.
+Each beat is written to the bank that is not being read in that cycle, and a 1-bit bank tag per FIFO slot keeps the order.
+A read therefore never waits for a write, and R is never stalled.
+A payload read is issued only when the FIFO has room for all of its beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register at the end of the cycle
+     - Place
+   * - 0
+     - West input register
+     - West edge
+   * - 1
+     - Rotator levels of 32, 16 and 8 bytes
+     - West region
+   * - 2
+     - Rotator levels of 4, 2 and 1 bytes, staging write register
+     - Staging channel
+   * - 3
+     - Staging write
+     - Macros
+   * - 4
+     - Staging read
+     - Macros
+   * - 5
+     - Bank select, read register
+     - Staging channel
+   * - 6
+     - Merge with the previous beat, strobes
+     - East region
+   * - 7
+     - East output register
+     - East edge
+
+A beat is on the east pins 8 cycles after its R handshake, one under the bound of 9.
+The rotator is a logarithmic shifter.
+Its rotate amount comes from a per-burst queue and so arrives early, while the data arrive late.
+Following 'On Using Machine Learning for Early Timing Estimation in Digital Design', Section 10.1.2, the mux levels are ordered so that the late data pass the fewest levels after their arrival.
+
+Throughput
+^^^^^^^^^^
+
+A 64-byte aligned 256-byte message takes 4 payload beats on each port.
+A TX and an RX descriptor beat serve four messages, so R carries 0.5 descriptor beats a message.
+Four completion words of one ring and direction merge into one strobed write, so W carries 0.5 write-back beats a message.
+That is 4.5 cycles a message, or 455 Gb/s of payload at 1 GHz.
+400 Gb/s needs 5.12 cycles a message.
+A message whose offsets are not 64-byte aligned takes 5 beats on a side, about 370 Gb/s at 256 bytes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Macro
+     - Words x bits
+     - Content
+   * - Ring front end
+     - ``ctx``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - Ring pair contexts
+   * - Each translation unit
+     - ``tag0``, ``tag1``
+     - ``fakeram7_256x34``
+     - 256 x 34
+     - Valid, permission, IPA[47:20], 4 spare bits
+   * - 
+     - ``dat0``, ``dat1``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - HPA[43:12]
+   * - 
+     - ``wc``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - Level-2 entries: valid, IPA[47:29], table HPA[43:12], 4 spare bits
+   * - Grant checker
+     - ``gc0``, ``gc1``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - Cached grants
+   * - Reorder buffer
+     - ``rob``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - Two 128-bit records a word
+   * - Payload mover
+     - ``stg_b0_lo``, ``stg_b0_hi``, ``stg_b1_lo``, ``stg_b1_hi``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - Staging FIFO
+
+All 18 are single-port macros of the kit, reached through the wrapper ``mre_sram``.
+Read data arrive 218 ps after the clock in their only view, which is typical, so timing derates them by 10%.
+Their pins lie on the left edge on M4 and need 50 ps of hold.
+The project writes a simulation model for each shape, since the kit ships none for 64 x 256 and its other models OR their writes.
+
+Clocks and reset
+----------------
+
+``clk`` runs at 1.0 GHz: 400 Gb/s over 512 bits is 781 MHz, plus 28% for descriptor, walk and completion beats.
+``lite_clk`` runs at 500 MHz for ``mre_csr``.
+Both come from one source with rising edges aligned at the ports, and are timed as synchronous clocks.
+Register writes pass from ``lite_clk`` to ``clk``, and read data back, as ordinary single-cycle paths of ``clk``.
+A pulse from ``clk`` to ``lite_clk`` is held for two ``clk`` cycles, so that either ``lite_clk`` phase sees it.
+
+The clock tree of ``clk`` is built from its pin.
+The macros' clock pins hang on the register tree and arrive about 50 ps ahead of the flops' mean, so that the skew meets most of the macros' 50 ps input hold.
+Hold buffers at the macro edges meet the rest at the FF corner.
+The ``lite_clk`` tree is matched to the ``clk`` insertion within 30 ps.
+Targets: skew among flops at most 40 ps, insertion at SS at most 350 ps.
+
+Clock gates (``ICGx1`` with the test enable on ``scan_en``) are inferred in synthesis for every register group of 32 bits or more that shares an enable.
+They are forced on during reset, since reset is part of every enable.
+
+``rst_n`` is synchronous to ``clk`` and already synchronized in the SoC.
+Only control state is reset.
+Datapath registers are not.
+
+Modes
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Conditions
+   * - ``func``
+     - ``clk`` 1.0 ns, ``lite_clk`` 2.0 ns
+     - ``scan_en`` 0
+   * - ``shift``
+     - Both 10 ns
+     - ``scan_en`` 1; the clock gates pass the clock through their test enable
+
+Timing budgets
+--------------
+
+The setup budget of a ``clk`` path at SS is 1,000 ps less 30 ps of uncertainty, 970 ps, with 5% derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside budget
+     - Inside budget
+   * - ``axr_``, ``axw_``
+     - 400 ps
+     - 1,000 - 400 - 30 = 570 ps
+   * - ``db_``, ``nt_``
+     - 550 ps
+     - 1,000 - 550 - 30 = 420 ps
+   * - ``csr_`` on ``lite_clk``
+     - 900 ps
+     - 2,000 - 900 - 60 = 1,040 ps
+
+Every port is registered next to its pin, so each inside budget holds one register and the wire to the pin.
+The translation hit has 240 ps of derated macro read, then compare and select, and is held to 600 ps so that at least 80 ps of slack at SS remain for the epoch match.
+
+Floorplan
+---------
+
+The outline is a 1.6 : 1 rectangle, long side east-west, at 46% utilization of cells and macros over the core.
+It is sized at the first synthesis and fixed at RTL freeze.
+
+* South band, west to east, the payload path.
+  The ``axr_`` pins and input registers sit on the west edge, then the rotator.
+  The four staging macros form a 2 x 2 block flush with the south edge in the centre.
+  The west column is mirrored so its pins face east, the east column faces west, and a channel of about 30 um lies between them.
+  Bit i of the write register drives both banks across the channel, and the bank-select mux for bit i sits between the two read pins.
+  Merge, strobes, output and skid registers and the ``axw_`` pins lie east of the block.
+* Beside the staging block in the south band: the producer's walk cache on the west side; ``gc0``, ``gc1`` and the consumer's walk cache on the east side.
+  None of them is on a hit path.
+* North band: ten macros flush with the north edge.
+  Each translation unit's tags face one channel with the compare logic, and its data the next with the way select.
+  The producer's four TLB macros sit in the north-west, the consumer's in the north-east, ``rob`` and ``ctx`` in the centre beside the gap for the ``db_``, ``nt_`` and ``csr_`` pins.
+* Between the bands a logic belt of about 30 um carries the control flow.
+
+The 14 macros outside the staging block do not fit in the north band.
+With one edge of pins each, a channel serves two macros, and seven channels of 14 um or more come to about 300 um against a core about 285 um wide.
+The walk caches and the grant macros therefore sit in the south band.
+
+Power grid
+----------
+
+M1 and M2 carry the rails.
+M5 and M6 straps cross the whole core and the macros' M4 supply stripes.
+M8 and M9 straps form the top grid and the block's supply pins.
+M7 carries only the via stacks between M6 and M8.
+Signals route on M2 to M7.
+For the static drop, each 64 x 256 and 256 x 64 macro draws 3 mW and each 256 x 34 and 256 x 32 macro 2 mW.
+The drop is held to 3% on VDD and on VSS, fed only where the SoC grid feeds the block.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``.
+They are stitched by placement after global placement by the project's own script, since the flow's scan insertion fails on this kit.
+Each ``DFFHQN`` flop becomes an ``SDFH`` flop, whose only output is inverted, so chains invert.
+Chain 15 holds the ``lite_clk`` registers.
+The other fifteen hold the ``clk`` registers, balanced in length.
+
+Late changes
+------------
+
+Two functional changes follow netlist freeze.
+The layout allows for both.
+
+* Translation epoch: fills store the guest's 4-bit epoch in the spare tag bits, and a hit also needs the epoch to match.
+  The spare read bits are already routed to the compare, and the invalidate's drain of walks in flight serves the epoch advance.
+* ROB-full flag: a sticky flag with an interrupt enable.
+  The ROB's full signal exists, the interrupt registers have reserved bits that read 0, and ``nt_irq`` exists.
+
+Each change is a script on the routed database, with at most 300 cells added or moved.
+
+Protocol models
+---------------
+
+Two small Murphi models check the ordering rules before and beside the RTL.
+``make model`` runs them with Rumur, outside CI.
+
+``model/murphi/rob_pairs.m`` models a reorder buffer of 4 entries whose records share 2 macro words without a write mask.
+It checks that every dispatched record is the one allocated to its entry.
+With the write at the odd allocation it explores 70 states and finds no error.
+With the first plan's whole-word write at every allocation it fails in 14 states: the design review's finding O1.
+The model had to decide where an entry's record lives between its allocation and its word's write.
+An even record lives in the register until its odd partner is allocated, and the odd half of a word stays valid while its even partner is allocated again.
+
+``model/murphi/ring_order.m`` models one ring of 2 slots: doorbells, a context flag write by software, fetch, payload, write-back, B response and notification.
+It checks that no descriptor is fetched twice or before it is posted, that the head never passes the tail, that a notification never precedes its completion word in memory, and that nothing deadlocks.
+With an atomic masked context write and notifications after the write-back's B it explores 186 states and finds no error.
+A whole-word write-back of a context read earlier fails with a descriptor fetched twice (finding L5).
+A notification after the payload B alone fails with a notification ahead of its completion word (finding O4).
+The model leaves out multiple rings, the merge of completion words and errors.
+Each counterexample has a bench run: ``ringwrap_rob`` for O1, ``csr`` for L5, and the notification check of every run for O4.
