@@ -9,12 +9,14 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "mre_tb",
-    "files": ["tb/mre_tb.sv"],
+    "files": ["tb/mre_tb_pkg.sv", "tb/mre_tb_read_slave.sv", "tb/mre_tb_write_slave.sv", "tb/mre_tb_csr_master.sv",
+              "tb/mre_tb_notify_sink.sv", "tb/mre_tb_port_checks.sv", "tb/mre_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=misaligned", "+test=misses", "+test=faults", "+test=grants",
+                 "+test=backpressure", "+test=ringwrap_rob", "+test=invalidate", "+test=csr", "+test=reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mre_model.py",

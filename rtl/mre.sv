@@ -2,7 +2,7 @@
 module mre
   import mre_pkg::*;
 #(
-  parameter int RobDepth = 64          // ROB_DEPTH, even, 32 to 96
+  parameter int ROB_DEPTH = 64         // even, 32 to 96
 ) (
   input  logic         clk,
   input  logic         lite_clk,
@@ -197,7 +197,7 @@ module mre
     .ctx_req, .ctx_write, .ctx_ring, .ctx_mask, .ctx_wdata, .ctx_done, .ctx_rdata
   );
 
-  mre_rob #(.Depth(RobDepth)) u_rob (
+  mre_rob #(.Depth(ROB_DEPTH)) u_rob (
     .clk, .rst_n,
     .alloc_valid, .alloc_ready, .alloc_msg,
     .src_req_valid, .src_req_ready, .src_req,

@@ -61,4 +61,191 @@ module mre_csr
   input  logic [255:0] ctx_rdata        // valid with ctx_done
 );
 
+  // AXI4-LITE HANDSHAKE
+  logic         write_valid;
+  logic [11:2]  write_addr;
+  logic [31:0]  write_data;
+  logic [3:0]   write_strb;
+  logic         write_error;
+  logic         read_valid;
+  logic [11:2]  read_addr;
+  logic [31:0]  read_data;
+  logic         read_error;
+
+  mre_csr_axil u_axil (
+    .lite_clk,
+    .rst_n,
+    .csr_awaddr,
+    .csr_awvalid,
+    .csr_awready,
+    .csr_wdata,
+    .csr_wstrb,
+    .csr_wvalid,
+    .csr_wready,
+    .csr_bresp,
+    .csr_bvalid,
+    .csr_bready,
+    .csr_araddr,
+    .csr_arvalid,
+    .csr_arready,
+    .csr_rdata,
+    .csr_rresp,
+    .csr_rvalid,
+    .csr_rready,
+    .write_valid,
+    .write_addr,
+    .write_data,
+    .write_strb,
+    .write_error,
+    .read_valid,
+    .read_addr,
+    .read_data,
+    .read_error
+  );
+
+  // REGISTERS ON LITE_CLK
+  logic irq_error_status;
+  logic irq_error_enable;
+  logic src_inv_toggle;
+  logic dst_inv_toggle;
+  logic gnt_inv_toggle;
+  logic ctx_toggle;
+  logic src_inv_held_busy;
+  logic dst_inv_held_busy;
+  logic gnt_inv_held_busy;
+  logic ctx_done_held;
+  logic err_event_held;
+
+  mre_csr_regs u_regs (
+    .lite_clk,
+    .rst_n,
+    .write_valid,
+    .write_addr,
+    .write_data,
+    .write_strb,
+    .write_error,
+    .read_addr,
+    .read_data,
+    .read_error,
+    .engine_enable,
+    .src_root,
+    .dst_root,
+    .grant_base,
+    .irq_error_status,
+    .irq_error_enable,
+    .src_inv_toggle,
+    .dst_inv_toggle,
+    .gnt_inv_toggle,
+    .gnt_inv_all,
+    .gnt_inv_ref,
+    .ctx_toggle,
+    .ctx_write,
+    .ctx_ring,
+    .ctx_mask,
+    .ctx_wdata,
+    .src_inv_busy(src_inv_held_busy),
+    .dst_inv_busy(dst_inv_held_busy),
+    .gnt_inv_busy(gnt_inv_held_busy),
+    .init_busy,
+    .ctx_done_held,
+    .err_event_held,
+    .ctx_rdata
+  );
+
+  // COMMANDS INTO CLK
+  logic src_inv_starting;
+  logic dst_inv_starting;
+  logic gnt_inv_starting;
+  logic ctx_starting;
+
+  mre_csr_command u_src_inv_command (
+    .clk,
+    .rst_n,
+    .toggle(src_inv_toggle),
+    .starting(src_inv_starting),
+    .pulse(src_inv_start)
+  );
+
+  mre_csr_command u_dst_inv_command (
+    .clk,
+    .rst_n,
+    .toggle(dst_inv_toggle),
+    .starting(dst_inv_starting),
+    .pulse(dst_inv_start)
+  );
+
+  mre_csr_command u_gnt_inv_command (
+    .clk,
+    .rst_n,
+    .toggle(gnt_inv_toggle),
+    .starting(gnt_inv_starting),
+    .pulse(gnt_inv_start)
+  );
+
+  mre_csr_command u_ctx_command (
+    .clk,
+    .rst_n,
+    .toggle(ctx_toggle),
+    .starting(ctx_starting),
+    .pulse(ctx_req)
+  );
+
+  // INVALIDATE DRAIN
+  mre_csr_drain u_src_inv_drain (
+    .clk,
+    .rst_n,
+    .starting(src_inv_starting),
+    .start_pulse(src_inv_start),
+    .unit_busy(src_inv_busy),
+    .alloc_count,
+    .retire_count,
+    .busy(src_inv_held_busy)
+  );
+
+  mre_csr_drain u_dst_inv_drain (
+    .clk,
+    .rst_n,
+    .starting(dst_inv_starting),
+    .start_pulse(dst_inv_start),
+    .unit_busy(dst_inv_busy),
+    .alloc_count,
+    .retire_count,
+    .busy(dst_inv_held_busy)
+  );
+
+  mre_csr_drain u_gnt_inv_drain (
+    .clk,
+    .rst_n,
+    .starting(gnt_inv_starting),
+    .start_pulse(gnt_inv_start),
+    .unit_busy(gnt_inv_busy),
+    .alloc_count,
+    .retire_count,
+    .busy(gnt_inv_held_busy)
+  );
+
+  // PULSES INTO LITE_CLK
+  mre_csr_stretch u_ctx_done_stretch (
+    .clk,
+    .rst_n,
+    .pulse(ctx_done),
+    .held(ctx_done_held)
+  );
+
+  mre_csr_stretch u_err_event_stretch (
+    .clk,
+    .rst_n,
+    .pulse(err_event),
+    .held(err_event_held)
+  );
+
+  // INTERRUPT PIN
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nt_irq <= 1'b0;
+    end else begin
+      nt_irq <= irq_error_status & irq_error_enable;
+    end
+  end
+
 endmodule

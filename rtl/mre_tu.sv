@@ -32,4 +32,52 @@ module mre_tu
   output logic         init_busy
 );
 
+  // WIRES BETWEEN THE PARTS
+  logic                 miss_valid;
+  logic [TagWidth-1:0]  miss_tag;
+  logic [IpaWidth-1:12] miss_page;
+  logic [4:0]           free_slots;
+  logic [5:0]           free_park;
+  logic                 deliver_start;
+  logic [TagWidth-1:0]  deliver_tag;
+  logic [HpaWidth-1:12] deliver_hpa;
+  logic [1:0]           deliver_fault;
+  logic                 fill_valid;
+  logic [IpaWidth-1:12] fill_page;
+  logic                 fill_permission;
+  logic [HpaWidth-1:12] fill_hpa;
+  logic                 fill_take;
+  logic                 walks_allowed;
+  logic                 walks_idle;
+  logic                 accept_enable;
+  logic                 sweep_active;
+  logic [7:0]           sweep_index;
+
+  // PARTS
+  mre_tu_lookup u_lookup (
+    .clk, .rst_n,
+    .req_valid, .req_ready, .req, .res_valid, .res,
+    .free_slots, .free_park,
+    .miss_valid, .miss_tag, .miss_page,
+    .deliver_start, .deliver_tag, .deliver_hpa, .deliver_fault,
+    .fill_valid, .fill_page, .fill_permission, .fill_hpa, .fill_take,
+    .accept_enable, .sweep_active, .sweep_index
+  );
+
+  mre_tu_walker #(.ArClass(ArClass), .NeedWrite(NeedWrite)) u_walker (
+    .clk, .rst_n, .root,
+    .miss_valid, .miss_tag, .miss_page, .free_slots, .free_park,
+    .deliver_start, .deliver_tag, .deliver_hpa, .deliver_fault,
+    .fill_valid, .fill_page, .fill_permission, .fill_hpa, .fill_take,
+    .ar_valid, .ar_ready, .ar_slot, .ar_addr,
+    .r_valid, .r_id, .r_data, .r_err,
+    .walks_allowed, .walks_idle, .sweep_active, .sweep_index
+  );
+
+  mre_tu_sweep u_sweep (
+    .clk, .rst_n, .inv_start, .walks_idle,
+    .walks_allowed, .accept_enable, .sweep_active, .sweep_index,
+    .inv_busy, .init_busy
+  );
+
 endmodule
