@@ -515,6 +515,7 @@ An indirect write makes the ring a candidate for the scheduler.
 Invalidates
 ^^^^^^^^^^^
 
+Software writes the new table entry or grant first, then the invalidate register, and rings the doorbells of messages that must use the new entry after busy falls.
 A write to SRC_INV, DST_INV or GNT_INV starts an invalidate, unless one of the same kind is busy, in which case the write is ignored.
 The unit stops new walks or grant fetches, waits for those in flight, and then clears the valid bits of its caches.
 The register reads busy until that sweep ends and every message allocated before the write has received its payload B response.

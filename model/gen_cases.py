@@ -450,7 +450,18 @@ class Case:
 
     # OUTPUT
 
+    def check_ring_overlap(self):
+        """The order between rings is free, so a compared byte that two rings write has no expected value."""
+        writer = {}
+        for message in self.engine.messages:
+            for hpa, count in message.writes[2:]:
+                for byte in range(hpa, min(hpa + count, m.MEMORY_BYTES)):
+                    ring = writer.setdefault(byte, message.ring)
+                    assert ring == message.ring or self.memory.unknown[byte], \
+                        "%s: rings %d and %d both write byte %#x" % (self.name, ring, message.ring, byte)
+
     def write(self, directory):
+        self.check_ring_overlap()
         os.makedirs(directory, exist_ok=True)
         expected = self.memory.data
         unknown = self.memory.unknown
@@ -1010,7 +1021,7 @@ def case_ringwrap_rob():
 
 
 def case_invalidate():
-    case = Case("invalidate", 8, "producer, consumer and grant invalidates with 16 walks in flight, then remapped pages")
+    case = Case("invalidate", 8, "pages remapped, then producer, consumer and grant invalidates with 16 walks in flight")
     rng = case.rng
     producer = case.producer
     consumer = case.consumer
@@ -1025,13 +1036,14 @@ def case_invalidate():
     warm_tail = ring0.tx_tail
 
     # Phase B: sixteen messages on four rings, each with its own producer and consumer region,
-    # so that sixteen walks a side are in flight.
+    # so that sixteen walks a side are in flight. Each page has a TLB set of its own, so that
+    # a stale entry stays until phase C looks it up.
     walk_rings = [Ring(case, number, 4) for number in (1, 2, 3, 4)]
     slow = []
     for index in range(16):
         ring = walk_rings[index % 4]
-        src_page, src_frame = SourcePool(case, 0).add_page(producer.new_region())
-        dst_page = consumer.new_region()
+        src_page, src_frame = SourcePool(case, 0).add_page(producer.new_region() + 16 + index)
+        dst_page = consumer.new_region() + 16 + index
         dst_frame = case.frames.take()
         consumer.map(dst_page, dst_frame)
         ref = grants.take_ref()
@@ -1094,42 +1106,48 @@ def case_invalidate():
     case.doorbell(ring0, warm_tail)
     case.wait_notify()
 
-    # Invalidates while the slow walks and grant fetches are in flight.
+    # Software changes a mapping first and then invalidates it. The walks and grant fetches in
+    # flight at each invalidate may have read either mapping, so the invalidate drains them
+    # before its sweep, and every message doorbelled after the busy bits fall meets the new one.
     case.set_latency(150, 250, 20)
     for ring in walk_rings:
         case.doorbell(ring, slow_tail)
-    case.wait(400)
-    case.csr_write(m.CSR_SRC_INV, 0)
-    case.wait(300)
-    case.csr_write(m.CSR_DST_INV, 0)
-    case.csr_write(m.CSR_GNT_INV, m.GNT_INV_ALL)
-    for address in (m.CSR_SRC_INV, m.CSR_DST_INV, m.CSR_GNT_INV):
-        case.csr_poll(address, 1, 0)
 
-    # Phase B may have been allocated late and met the new consumer mapping.
+    # Phase B meets the old or the new consumer mapping, depending on when it walks.
     for item in slow:
         for frame in (item["dst_frame"], item["new_dst_frame"]):
             case.memory.forget(frame * m.PAGE_BYTES + item["dst_offset"], item["length"])
 
-    # Remap the warm pages, every slow source page (two through a new leaf table, which the walk
-    # cache must forget), and the slow destinations, half through the leaf and half through the grant.
+    # Producer side: the warm pages in place, and every slow source page through a new leaf
+    # table. At 1100 cycles the first slow walks have read level 2 and wait for the old leaf,
+    # so only the drain keeps their result out of the TLB, and only the sweep clears the walk
+    # cache entries that point at the old leaves.
+    case.wait(1100)
     for ipa_page, new_frame in warm_moves:
         producer.map(ipa_page, new_frame)
+    for item in slow:
+        leaf = case.frames.take()
+        case.poke_u64(leaf * m.PAGE_BYTES + 8 * (item["src_page"] & 0x1FF),
+                      m.table_entry(item["new_src_frame"], table=False))
+        producer.set_entry(2, item["src_page"], m.table_entry(leaf))
+    case.flush_writes()
+    case.csr_write(m.CSR_SRC_INV, 0)
+
+    # Consumer side: the warm frames, and the slow destinations, half through the leaf and half
+    # through the grant.
+    case.wait(300)
     for frame in warm_destinations.frames:
         consumer.map(frame["ipa_page"], frame["new_hpa_frame"])
-    for index, item in enumerate(slow):
-        if index < 2:
-            leaf = case.frames.take()
-            case.poke_u64(leaf * m.PAGE_BYTES + 8 * (item["src_page"] & 0x1FF),
-                          m.table_entry(item["new_src_frame"], table=False))
-            producer.set_entry(2, item["src_page"], m.table_entry(leaf))
-        else:
-            producer.map(item["src_page"], item["new_src_frame"])
+    for item in slow:
         if "new_dst_page" in item:
             grants.grant(item["ref"], item["new_dst_page"])
         else:
             consumer.map(item["dst_page"], item["new_dst_frame"])
     case.flush_writes()
+    case.csr_write(m.CSR_DST_INV, 0)
+    case.csr_write(m.CSR_GNT_INV, m.GNT_INV_ALL)
+    for address in (m.CSR_SRC_INV, m.CSR_DST_INV, m.CSR_GNT_INV):
+        case.csr_poll(address, 1, 0)
 
     case.set_latency(20, 60)
     for ring in [ring0] + walk_rings:
@@ -1260,12 +1278,14 @@ def case_reset():
             grants.grant(ref, dst_region + (slot + phase) % 4)
 
     def post_traffic(phase, count):
+        # Each ring writes its own half of every frame, since the order between rings is free.
         item = phases[phase]
+        half = m.PAGE_BYTES // 2
         for index in range(count):
-            for ring in item["rings"]:
+            for side, ring in enumerate(item["rings"]):
                 slot = rng.randrange(4)
                 length = rng.randrange(300, 1500)
-                offset = rng.randrange(0, m.PAGE_BYTES - length)
+                offset = side * half + rng.randrange(0, half - length)
                 hpa = item["frames"][(slot + phase) % 4] * m.PAGE_BYTES + offset
                 case.fill_background(hpa, length)
                 last = index == count - 1

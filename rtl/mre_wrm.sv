@@ -97,10 +97,10 @@ module mre_wrm
   logic      b_err;
 
   // AW ARBITRATION
-  // A write-back goes first. Payload AWs leave the last order slot free, so a write-back AW is
-  // granted as soon as it is offered and its W beat waits behind at most three bursts. Three
-  // payload slots hold the burst in progress, a write-back and the next burst, so the next
-  // burst's AW is granted before the last W beat of the current one and payload W has no bubble.
+  // A write-back goes first. Payload AWs stop one order slot short of full, so a write-back AW is
+  // granted as soon as it is offered, and its W beat waits behind at most three bursts.
+  // The burst in progress, a write-back and the next burst then fit, so the next burst's AW is
+  // granted before the last W beat of the current one and payload W has no bubble between bursts.
   // A write-back stays on wb_* until its W beat is taken, so its AW is granted once, from the same fields.
   assign aw_room       = aw_in_ready && (order_count < ($clog2(OrderDepth) + 1)'(OrderDepth));
   assign wb_aw_request = wb_valid && !wb_aw_sent;
