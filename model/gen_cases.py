@@ -1122,7 +1122,13 @@ def case_invalidate():
     # table. At 1100 cycles the first slow walks have read level 2 and wait for the old leaf,
     # so only the drain keeps their result out of the TLB, and only the sweep clears the walk
     # cache entries that point at the old leaves.
-    case.wait(1100)
+    case.wait(400)
+    for item in slow:
+        if "new_dst_page" in item:
+            grants.grant(item["ref"], item["new_dst_page"])
+    case.flush_writes()
+    case.csr_write(m.CSR_GNT_INV, m.GNT_INV_ALL)
+    case.wait(700)
     for ipa_page, new_frame in warm_moves:
         producer.map(ipa_page, new_frame)
     for item in slow:
@@ -1139,13 +1145,10 @@ def case_invalidate():
     for frame in warm_destinations.frames:
         consumer.map(frame["ipa_page"], frame["new_hpa_frame"])
     for item in slow:
-        if "new_dst_page" in item:
-            grants.grant(item["ref"], item["new_dst_page"])
-        else:
+        if "new_dst_page" not in item:
             consumer.map(item["dst_page"], item["new_dst_frame"])
     case.flush_writes()
     case.csr_write(m.CSR_DST_INV, 0)
-    case.csr_write(m.CSR_GNT_INV, m.GNT_INV_ALL)
     for address in (m.CSR_SRC_INV, m.CSR_DST_INV, m.CSR_GNT_INV):
         case.csr_poll(address, 1, 0)
 

@@ -2,7 +2,7 @@
 module mre
   import mre_pkg::*;
 #(
-  parameter int ROB_DEPTH = 64         // even, 32 to 96
+  parameter int ROB_DEPTH = 32         // even, 32 to 96; 32 brings the netlist nearest its planned size
 ) (
   input  logic         clk,
   input  logic         lite_clk,

@@ -36,66 +36,56 @@ module mre_gnt
   output logic         init_busy
 );
 
+  // A 4 KB frame takes 16 aligned 256-byte messages, so a new reference comes every 72 cycles at full rate.
+  // Four fetch slots keep that rate with reads of 256 cycles, the miss cover.
+  // Sixteen waiters hold the messages that follow a miss on its own reference.
+  localparam int Slots       = 4;
+  localparam int SlotWidth   = $clog2(Slots);
+  localparam int Waiters     = 16;
+  localparam int WaiterWidth = $clog2(Waiters + 1);
+  localparam int ResultDepth = 3;
+
   // GRANT ENTRY
   // The cached entry keeps the memory layout and puts the reference tag into reserved bits 10:3.
   typedef struct packed {
-    logic [35:0]          frame;       // consumer IPA[47:12]
+    logic [35:0]            frame;     // consumer IPA[47:12]
     logic [DomainWidth-1:0] domain;
-    logic                 reserved;
-    logic [7:0]           ref_tag;     // reference bits 15:8, cache only
-    logic                 write;
-    logic                 read;
-    logic                 valid;
+    logic                   reserved;
+    logic [7:0]             ref_tag;   // reference bits 15:8, cache only
+    logic                   write;
+    logic                   read;
+    logic                   valid;
   } grant_entry_t;
 
-  // Only one fetch is in flight, so it always uses fetch slot 0.
-  localparam logic [2:0] FetchSlot = 3'd0;
+  // REQUEST CYCLE
+  // The request reads its set in both ways, and the compare follows in the next cycle.
+  logic                   req_fire;
+  logic [13:0]            req_end;     // offset + length
+  logic                   look_valid;
+  logic [TagWidth-1:0]    look_tag;
+  logic [GrefWidth-1:0]   look_ref;
+  logic [DomainWidth-1:0] look_domain;
+  logic                   look_in_frame;
 
-  typedef enum logic [2:0] {
-    StateSweep,
-    StateIdle,
-    StateLookup,
-    StateFetchAddress,
-    StateFetchData,
-    StateCheck
-  } state_t;
+  assign req_fire = req_valid & req_ready;
+  assign req_end  = {2'b00, req.offset} + {1'b0, req.length};
 
-  state_t       state;
-  state_t       state_next;
-  logic         req_fire;
-  greq_t        current;               // request in process
-  logic         current_in_frame;      // offset + length within 4096 bytes
-  logic [7:0]   current_set;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= req_fire;
+    end
+  end
 
-  logic [13:0]  req_end;               // offset + length
-
-  assign req_fire    = req_valid & req_ready;
-  assign req_end     = {2'b00, req.offset} + {1'b0, req.length};
-  assign current_set = current.grant_ref[7:0];
-
-  // RESULT REGISTER
-  // A passed grant leaves with its dst request, so the result waits for dst_req_ready.
-  logic         out_valid;
-  logic         out_pass;
-  logic [TagWidth-1:0] out_tag;
-  logic [3:0]   out_status;
-  logic [35:0]  out_frame;
-  logic         out_fire;
-  logic         out_free;
-  logic         out_load;
-  logic         load_pass;
-  logic [3:0]   load_status;
-  logic [35:0]  load_frame;
-
-  assign out_fire = out_valid & (!out_pass | dst_req_ready);
-  assign out_free = !out_valid | out_fire;
-
-  assign res_valid        = out_valid & (!out_pass | dst_req_ready);
-  assign res.tag          = out_tag;
-  assign res.status       = out_status;
-  assign dst_req_valid    = out_valid & out_pass;
-  assign dst_req.tag      = out_tag;
-  assign dst_req.ipa_page = out_frame;
+  always_ff @(posedge clk) begin
+    if (req_fire) begin
+      look_tag      <= req.tag;
+      look_ref      <= req.grant_ref;
+      look_domain   <= req.domain;
+      look_in_frame <= req_end <= 14'd4096;
+    end
+  end
 
   // CACHE MACROS
   logic         way0_enable;
@@ -115,59 +105,165 @@ module mre_gnt
     .clk, .enable(way1_enable), .write(way1_write), .addr(cache_address), .wdata(cache_write_entry), .rdata(way1_entry)
   );
 
-  // REPLACEMENT: WAY TO FILL NEXT, PER SET
-  logic [255:0] lru_way;
+  // COMPARE CYCLE
+  // Tag, domain and write right are judged per way on the macro outputs. The bound was judged at the request.
+  logic         way0_hit;
+  logic         way1_hit;
+  logic         way0_pass;
+  logic         way1_pass;
+  logic         lookup_hit;
+  logic         lookup_miss;
+  logic         hit_pass;
+  logic [35:0]  hit_frame;
+
+  assign way0_hit    = way0_entry.valid & (way0_entry.ref_tag == look_ref[15:8]);
+  assign way1_hit    = way1_entry.valid & (way1_entry.ref_tag == look_ref[15:8]);
+  assign way0_pass   = way0_entry.write & (way0_entry.domain == look_domain);
+  assign way1_pass   = way1_entry.write & (way1_entry.domain == look_domain);
+  assign lookup_hit  = look_valid & (way0_hit | way1_hit);
+  assign lookup_miss = look_valid & !(way0_hit | way1_hit);
+  assign hit_pass    = (way0_hit ? way0_pass : way1_pass) & look_in_frame;
+  assign hit_frame   = way0_hit ? way0_entry.frame : way1_entry.frame;
+
+  // MISSES
+  // A miss waits on the fetch of its reference and domain, or starts one.
+  logic                   match_valid;
+  logic [SlotWidth-1:0]   match_slot;
+  logic                   match_returned;
+  logic                   alloc_write;
+  logic                   alloc_valid;
+  logic                   alloc_fill_way;
+  logic [SlotWidth-1:0]   alloc_slot;
+  logic [SlotWidth:0]     free_slots;
+  logic                   fetch_idle;
+  logic                   park_valid;
+  logic [SlotWidth-1:0]   park_slot;
+  logic [Slots-1:0]       slot_waited;
+  logic                   return_valid;
+  logic [SlotWidth-1:0]   return_slot;
+
+  // Only valid bits and counts wait for the compare. Keys and data are written for every lookup in its
+  // compare cycle, into free entries, so the macro outputs do not fan out to them.
+  assign alloc_write = look_valid & !match_valid;
+  assign alloc_valid = lookup_miss & !match_valid;
+  assign park_valid  = lookup_miss;
+  assign park_slot   = match_valid ? match_slot : alloc_slot;
+
+  // WAITER DRAIN
+  logic                   drain_valid;
+  logic                   drain_take;
+  logic [TagWidth-1:0]    drain_tag;
+  logic                   drain_in_frame;
+  logic [SlotWidth-1:0]   drain_slot;
+  logic                   drain_pass_base;
+  logic                   drain_read_error;
+  logic [35:0]            drain_frame;
+  logic [WaiterWidth-1:0] waiters;
+
+  // CACHE FILL
+  logic                   fill_valid;
+  logic                   fill_wanted_next;
+  logic                   fill_take;
+  logic [GrefWidth-1:0]   fill_ref;
+  logic [DomainWidth-1:0] fill_domain;
+  logic [35:0]            fill_frame;
+  logic                   fill_write;
+  logic                   fill_read;
+  grant_entry_t           fill_entry;
+  logic                   fill_way;
+
+  mre_gnt_fetch #(.Slots(Slots)) u_fetch (
+    .clk, .rst_n, .grant_base,
+    .lookup_ref(look_ref), .lookup_domain(look_domain),
+    .match_valid, .match_slot, .match_returned,
+    .alloc_write, .alloc_valid, .alloc_fill_way, .alloc_slot, .free_count(free_slots), .idle(fetch_idle),
+    .slot_waited, .park_valid, .park_slot,
+    .ar_valid, .ar_ready, .ar_slot, .ar_addr,
+    .r_valid, .r_id, .r_data, .r_err, .return_valid, .return_slot,
+    .result_slot(drain_slot), .result_pass_base(drain_pass_base), .result_read_error(drain_read_error),
+    .result_frame(drain_frame),
+    .fill_valid, .fill_wanted_next, .fill_take,
+    .fill_way, .fill_ref, .fill_domain, .fill_frame, .fill_write, .fill_read
+  );
+
+  mre_gnt_wait #(.Waiters(Waiters), .Slots(Slots)) u_wait (
+    .clk, .rst_n,
+    .park_write(look_valid), .park_valid, .park_tag(look_tag), .park_in_frame(look_in_frame), .park_slot,
+    .park_slot_returned(match_valid & match_returned),
+    .return_valid, .return_slot,
+    .drain_valid, .drain_tag, .drain_in_frame, .drain_slot, .drain_take,
+    .count(waiters), .slot_waited
+  );
+
+  // RESULTS
+  // A lookup in its compare cycle has the queue, so a waiter drains only in a cycle without one,
+  // and only into room that no accepted lookup can still claim.
+  logic         result_write;
+  logic         result_push;
+  logic         result_pass;
+  logic         result_read_error;
+  logic [TagWidth-1:0] result_tag;
+  logic [35:0]  result_frame;
+  logic [1:0]   results_after_pop;
+
+  assign drain_take        = drain_valid & !look_valid
+                           & ({1'b0, results_after_pop} + 3'(req_fire) < 3'(ResultDepth));
+  assign result_write      = look_valid | drain_take;
+  assign result_push       = lookup_hit | drain_take;
+  assign result_tag        = look_valid ? look_tag : drain_tag;
+  assign result_pass       = look_valid ? hit_pass : (drain_pass_base & drain_in_frame);
+  assign result_read_error = !look_valid & drain_read_error;
+  assign result_frame      = look_valid ? hit_frame : drain_frame;
+
+  mre_gnt_result u_result (
+    .clk, .rst_n,
+    .push_write(result_write), .push_valid(result_push), .push_tag(result_tag), .push_pass(result_pass),
+    .push_read_error(result_read_error), .push_frame(result_frame),
+    .count_after_pop(results_after_pop),
+    .res_valid, .res, .dst_req_valid, .dst_req_ready, .dst_req
+  );
+
+  // REPLACEMENT
+  // A miss picks the way to fill from the valid bits it read. An empty way comes first, else the way after the last fill.
+  logic [7:0]   fill_set;
+  logic         alternate_way;
+
+  assign fill_set       = fill_ref[7:0];
+  assign alloc_fill_way = way0_entry.valid & (!way1_entry.valid | alternate_way);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alternate_way <= 1'b0;
+    end else if (fill_take) begin
+      alternate_way <= !fill_way;
+    end
+  end
+
+  assign fill_entry.frame    = fill_frame;
+  assign fill_entry.domain   = fill_domain;
+  assign fill_entry.reserved = 1'b0;
+  assign fill_entry.ref_tag  = fill_ref[15:8];
+  assign fill_entry.write    = fill_write;
+  assign fill_entry.read     = fill_read;
+  assign fill_entry.valid    = 1'b1;
 
   // SWEEP AND INVALIDATE CONTROL
+  logic         sweep_active;
   logic         sweep_all;
   logic [7:0]   sweep_index;
   logic         sweep_done;
+  logic         sweep_start;
   logic         inv_pending;
   logic         inv_all_held;
   logic [15:0]  inv_ref_held;
   logic         inv_accept;
 
-  assign sweep_done = !sweep_all | (sweep_index == 8'hff);
-  assign inv_accept = inv_start & !inv_busy;
+  assign sweep_done  = sweep_active & (!sweep_all | (sweep_index == 8'hff));
+  assign inv_accept  = inv_start & !inv_busy;
+  assign sweep_start = inv_pending & !sweep_active & !look_valid & fetch_idle;
 
-  // LOOKUP
-  // A hit that finds the result register busy reads the set again, since read data last one cycle.
-  logic         way0_hit;
-  logic         way1_hit;
-  logic         lookup_hit;
-  grant_entry_t hit_entry;
-  logic         lookup_retry;
-
-  assign way0_hit     = way0_entry.valid & (way0_entry.ref_tag == current.grant_ref[15:8]);
-  assign way1_hit     = way1_entry.valid & (way1_entry.ref_tag == current.grant_ref[15:8]);
-  assign lookup_hit   = way0_hit | way1_hit;
-  assign hit_entry    = way0_hit ? way0_entry : way1_entry;
-  assign lookup_retry = (state == StateLookup) & out_valid & !out_fire;
-
-  // MISS FETCH
-  logic [43:0]  fetch_address;
-  grant_entry_t fetched_entry;
-  logic         fetch_error;
-  logic         fetch_data_valid;
-  grant_entry_t fill_entry;
-  logic         fill_way;
-  logic         fill_write;
-
-  assign fetch_address    = {grant_base, 12'h000} + {25'd0, current.grant_ref, 3'b000};
-  assign fetch_data_valid = (state == StateFetchData) & r_valid & (r_id == {ArClassOther, 1'b1, FetchSlot});
-  assign ar_valid         = state == StateFetchAddress;
-  assign ar_slot          = FetchSlot;
-
-  assign fill_entry.frame    = fetched_entry.frame;
-  assign fill_entry.domain   = fetched_entry.domain;
-  assign fill_entry.reserved = 1'b0;
-  assign fill_entry.ref_tag  = current.grant_ref[15:8];
-  assign fill_entry.write    = fetched_entry.write;
-  assign fill_entry.read     = fetched_entry.read;
-  assign fill_entry.valid    = 1'b1;
-
-  assign fill_way   = lru_way[current_set];
-  assign fill_write = (state == StateCheck) & out_free & !fetch_error & fetched_entry.valid;
+  // A fill steals the macro cycle from requests, so req_ready is dropped one cycle ahead of it.
+  assign fill_take = fill_valid & !req_fire & !sweep_active;
 
   // MACRO PORT
   always_comb begin
@@ -175,102 +271,59 @@ module mre_gnt
     way1_enable       = 1'b0;
     way0_write        = 1'b0;
     way1_write        = 1'b0;
-    cache_address     = current_set;
+    cache_address     = req.grant_ref[7:0];
     cache_write_entry = fill_entry;
-    case (state)
-      StateSweep: begin
-        way0_enable       = 1'b1;
-        way1_enable       = 1'b1;
-        way0_write        = 1'b1;
-        way1_write        = 1'b1;
-        cache_address     = sweep_index;
-        cache_write_entry = '0;
-      end
-      StateIdle: begin
-        way0_enable   = req_fire;
-        way1_enable   = req_fire;
-        cache_address = req.grant_ref[7:0];
-      end
-      StateLookup: begin
-        way0_enable = lookup_retry;
-        way1_enable = lookup_retry;
-      end
-      StateCheck: begin
-        way0_enable = fill_write & !fill_way;
-        way1_enable = fill_write & fill_way;
-        way0_write  = fill_write & !fill_way;
-        way1_write  = fill_write & fill_way;
-      end
-      default: ;
-    endcase
-  end
-
-  // RESULT OF A HIT OR A FETCH
-  always_comb begin
-    out_load    = 1'b0;
-    load_pass   = 1'b0;
-    load_status = StGrant;
-    load_frame  = hit_entry.frame;
-    if (state == StateLookup) begin
-      out_load  = lookup_hit & out_free;
-      load_pass = hit_entry.write & (hit_entry.domain == current.domain) & current_in_frame;
-    end else if (state == StateCheck) begin
-      out_load   = out_free;
-      load_frame = fetched_entry.frame;
-      if (fetch_error) begin
-        load_status = StGrantRead;
-      end else begin
-        load_pass = fetched_entry.valid & fetched_entry.write & (fetched_entry.domain == current.domain) & current_in_frame;
-      end
-    end
-    if (load_pass) begin
-      load_status = StOk;
+    if (sweep_active) begin
+      way0_enable       = 1'b1;
+      way1_enable       = 1'b1;
+      way0_write        = 1'b1;
+      way1_write        = 1'b1;
+      cache_address     = sweep_index;
+      cache_write_entry = '0;
+    end else if (req_fire) begin
+      way0_enable = 1'b1;
+      way1_enable = 1'b1;
+    end else if (fill_take) begin
+      way0_enable   = !fill_way;
+      way1_enable   = fill_way;
+      way0_write    = !fill_way;
+      way1_write    = fill_way;
+      cache_address = fill_set;
     end
   end
 
-  // STATE
-  always_comb begin
-    state_next = state;
-    case (state)
-      StateSweep: begin
-        if (sweep_done) state_next = StateIdle;
-      end
-      StateIdle: begin
-        if (inv_pending) state_next = StateSweep;
-        else if (req_fire) state_next = StateLookup;
-      end
-      StateLookup: begin
-        if (!lookup_hit) state_next = StateFetchAddress;
-        else if (out_free) state_next = StateIdle;
-      end
-      StateFetchAddress: begin
-        if (ar_ready) state_next = StateFetchData;
-      end
-      StateFetchData: begin
-        if (fetch_data_valid) state_next = StateCheck;
-      end
-      StateCheck: begin
-        if (out_free) state_next = StateIdle;
-      end
-      default: state_next = StateIdle;
-    endcase
-  end
+  // REQUEST READY
+  // Each lookup may need a result entry, a waiter and a fetch slot. Room is kept for the lookup in its
+  // compare cycle, the one accepted now and one more, counted before the compare so that req_ready
+  // does not wait for the macro read.
+  logic         look_next;
+  logic         room_next;
+  logic         accept_next;
+
+  assign look_next   = req_fire;
+  assign room_next   = ({1'b0, results_after_pop} + 3'(look_valid | drain_valid) + 3'(look_next) < 3'(ResultDepth))
+                     & ((WaiterWidth + 1)'(waiters) + (WaiterWidth + 1)'(look_valid) + (WaiterWidth + 1)'(look_next)
+                        < (WaiterWidth + 1)'(Waiters))
+                     & ((SlotWidth + 1)'(free_slots) > (SlotWidth + 1)'(look_valid) + (SlotWidth + 1)'(look_next));
+
+  // Waiters ready to drain get every other cycle.
+  assign accept_next = !(sweep_active & !sweep_done) & !sweep_start & !inv_pending & !inv_accept & !fill_wanted_next
+                     & !(drain_valid & look_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state     <= StateSweep;
       req_ready <= 1'b0;
     end else begin
-      state     <= state_next;
-      req_ready <= (state_next == StateIdle) & !(inv_pending | inv_accept);
+      req_ready <= accept_next & room_next;
     end
   end
 
   // SWEEPS
   // After reset the whole cache is cleared before the first request.
-  // An invalidate waits in the idle state, so a fetch in flight fills before the sweep clears it.
+  // An invalidate stops new lookups, lets every fetch in flight fill, and only then clears.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sweep_active <= 1'b1;
       sweep_all    <= 1'b1;
       sweep_index  <= '0;
       init_busy    <= 1'b1;
@@ -278,23 +331,24 @@ module mre_gnt
       inv_pending  <= 1'b0;
     end else begin
       if (inv_accept) begin
-        inv_busy     <= 1'b1;
-        inv_pending  <= 1'b1;
+        inv_busy    <= 1'b1;
+        inv_pending <= 1'b1;
       end
 
-      if (state == StateIdle && inv_pending) begin
-        inv_pending <= 1'b0;
-        sweep_all   <= inv_all_held;
-        sweep_index <= inv_all_held ? 8'h00 : inv_ref_held[7:0];
-      end
-
-      if (state == StateSweep) begin
+      if (sweep_start) begin
+        inv_pending  <= 1'b0;
+        sweep_active <= 1'b1;
+        sweep_all    <= inv_all_held;
+        sweep_index  <= inv_all_held ? 8'h00 : inv_ref_held[7:0];
+      end else if (sweep_active) begin
         sweep_index <= sweep_index + 1'b1;
-        if (sweep_done) begin
-          init_busy <= 1'b0;
-          if (!init_busy) begin
-            inv_busy <= 1'b0;
-          end
+      end
+
+      if (sweep_done) begin
+        sweep_active <= 1'b0;
+        init_busy    <= 1'b0;
+        if (!init_busy) begin
+          inv_busy <= 1'b0;
         end
       end
     end
@@ -304,55 +358,6 @@ module mre_gnt
     if (inv_accept) begin
       inv_all_held <= inv_all;
       inv_ref_held <= inv_ref;
-    end
-  end
-
-  // REPLACEMENT UPDATE
-  // A hit in way 0 makes way 1 the next to fill, and the reverse; a fill points at the other way.
-  always_ff @(posedge clk) begin
-    if (state == StateSweep) begin
-      lru_way[sweep_index] <= 1'b0;
-    end else if (state == StateLookup && out_load) begin
-      lru_way[current_set] <= way0_hit;
-    end else if (fill_write) begin
-      lru_way[current_set] <= !fill_way;
-    end
-  end
-
-  // REQUEST AND FETCH REGISTERS
-  always_ff @(posedge clk) begin
-    if (req_fire) begin
-      current          <= req;
-      current_in_frame <= req_end <= 14'd4096;
-    end
-
-    if (state == StateLookup && !lookup_hit) begin
-      ar_addr <= fetch_address[43:6];
-    end
-
-    if (fetch_data_valid) begin
-      fetched_entry <= r_data[64 * current.grant_ref[2:0] +: 64];
-      fetch_error   <= r_err;
-    end
-  end
-
-  // RESULT REGISTER UPDATE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= 1'b1;
-    end else if (out_fire) begin
-      out_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_pass   <= load_pass;
-      out_tag    <= current.tag;
-      out_status <= load_status;
-      out_frame  <= load_frame;
     end
   end
 

@@ -1,0 +1,153 @@
+// Grant miss waiters: requests parked on a fetch slot until its grant entry returns, then drained one a cycle.
+module mre_gnt_wait
+  import mre_pkg::*;
+#(
+  parameter int Waiters   = 16,
+  parameter int Slots     = 4,
+  parameter int SlotWidth = $clog2(Slots),
+  parameter int CountWidth = $clog2(Waiters + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // PARK A MISSED REQUEST
+  // park_write stores the data in a free entry; park_valid makes it a waiter.
+  input  logic                  park_write,
+  input  logic                  park_valid,
+  input  logic [TagWidth-1:0]   park_tag,
+  input  logic                  park_in_frame,      // offset + length within the frame
+  input  logic [SlotWidth-1:0]  park_slot,
+  input  logic                  park_slot_returned, // the slot already holds its entry
+
+  // ENTRY RETURNED TO A SLOT
+  input  logic                  return_valid,
+  input  logic [SlotWidth-1:0]  return_slot,
+
+  // DRAIN
+  output logic                  drain_valid,
+  output logic [TagWidth-1:0]   drain_tag,
+  output logic                  drain_in_frame,
+  output logic [SlotWidth-1:0]  drain_slot,
+  input  logic                  drain_take,
+
+  // OCCUPANCY
+  output logic [CountWidth-1:0] count,
+  output logic [Slots-1:0]      slot_waited         // a waiter still needs the slot
+);
+
+  logic [Waiters-1:0]   waiter_valid;
+  logic [Waiters-1:0]   waiter_ready;       // its slot holds the entry
+  logic [Waiters-1:0]   waiter_in_frame;
+  logic [TagWidth-1:0]  waiter_tag  [Waiters];
+  logic [SlotWidth-1:0] waiter_slot [Waiters];
+  logic [CountWidth-1:0] count_next;
+
+  // FREE ENTRY FOR A PARK
+  logic [Waiters-1:0] free;
+  logic [Waiters-1:0] park_select;
+  logic               park_ready;
+
+  assign free        = ~waiter_valid;
+  assign park_select = free & (~free + 1'b1);
+  assign park_ready  = park_slot_returned | (return_valid & (return_slot == park_slot));
+
+  // DRAIN CHOICE
+  // Round robin from the entry after the last one drained, so a waiter is never passed over for ever.
+  logic [Waiters-1:0]   candidates;
+  logic [Waiters-1:0]   candidates_after;
+  logic [Waiters-1:0]   after_last;         // entries above the last one drained
+  logic [Waiters-1:0]   drain_select;
+  logic [Waiters-1:0]   drain_search;
+
+  assign candidates       = waiter_valid & waiter_ready;
+  assign candidates_after = candidates & after_last;
+  assign drain_search     = (candidates_after != '0) ? candidates_after : candidates;
+  assign drain_select     = drain_search & (~drain_search + 1'b1);
+  assign drain_valid      = candidates != '0;
+
+  always_comb begin
+    drain_tag      = '0;
+    drain_in_frame = 1'b0;
+    drain_slot     = '0;
+    for (int waiter = 0; waiter < Waiters; waiter++) begin
+      if (drain_select[waiter]) begin
+        drain_tag      = drain_tag | waiter_tag[waiter];
+        drain_in_frame = drain_in_frame | waiter_in_frame[waiter];
+        drain_slot     = drain_slot | waiter_slot[waiter];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else if (drain_take) begin
+      for (int waiter = 0; waiter < Waiters; waiter++) begin
+        after_last[waiter] <= (drain_select & ((Waiters'(1) << waiter) - 1'b1)) != '0;
+      end
+    end
+  end
+
+  // SLOTS STILL NEEDED
+  always_comb begin
+    slot_waited = '0;
+    for (int waiter = 0; waiter < Waiters; waiter++) begin
+      if (waiter_valid[waiter]) begin
+        slot_waited[waiter_slot[waiter]] = 1'b1;
+      end
+    end
+  end
+
+  // ENTRY STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiter_valid <= '0;
+    end else begin
+      for (int waiter = 0; waiter < Waiters; waiter++) begin
+        if (park_valid && park_select[waiter]) begin
+          waiter_valid[waiter] <= 1'b1;
+        end else if (drain_take && drain_select[waiter]) begin
+          waiter_valid[waiter] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int waiter = 0; waiter < Waiters; waiter++) begin
+      if (park_write && park_select[waiter]) begin
+        waiter_ready[waiter] <= park_ready;
+      end else if (return_valid && waiter_slot[waiter] == return_slot) begin
+        waiter_ready[waiter] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int waiter = 0; waiter < Waiters; waiter++) begin
+      if (park_write && park_select[waiter]) begin
+        waiter_tag[waiter]      <= park_tag;
+        waiter_in_frame[waiter] <= park_in_frame;
+        waiter_slot[waiter]     <= park_slot;
+      end
+    end
+  end
+
+  // COUNT
+  // park_valid comes from the macro compare, so it selects between two sums made ahead of it.
+  logic [CountWidth-1:0] count_drained;
+  logic [CountWidth-1:0] count_parked;
+
+  assign count_drained = count - CountWidth'(drain_take);
+  assign count_parked  = count_drained + 1'b1;
+  assign count_next    = park_valid ? count_parked : count_drained;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+endmodule
