@@ -1,0 +1,101 @@
+# Montserrat-MRE: synthesis and placement through ORFS, the project's own checks and sign-off.
+# Each stage reruns when the content of its inputs changes: a stamp file holds the hash of those
+# inputs and is rewritten only when the hash differs, so dates alone never start a stage.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK      := build/mre
+RESULTS   := $(WORK)/results/asap7/mre/base
+STAMPS    := $(WORK)/stamps
+
+# DFFHQx4 has no scan twin; the platform sets DONT_USE_CELLS itself, so it is given here in full.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+
+RTL             := rtl/pkg/mre_pkg.sv $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS    := $(RTL) flow/config.mk flow/scripts/synth.tcl $(wildcard flow/constraints/*.sdc)
+FLOORPLAN_INPUTS := flow/config.mk $(addprefix flow/scripts/,floorplan_plan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl parasitics.tcl)
+PLACE_INPUTS    := flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_buffers.tcl flow/scripts/parasitics.tcl
+
+SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
+SYNTH_ODB     := $(RESULTS)/1_synth.odb
+FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
+GLOBAL_ODB    := $(RESULTS)/3_3_place_gp.odb
+PLACED_ODB    := $(RESULTS)/3_6_place_repair_timing.odb
+
+.PHONY: all synth floorplan global-place place early check-floorplan test model signoff clean FORCE
+all: place
+
+# STAMPS
+# $(call stamp,NAME,FILES) writes the hash of FILES and of the ORFS command to $(STAMPS)/NAME when it changed.
+define stamp
+	@mkdir -p $(STAMPS)
+	@hash=$$( (cat $(2); echo '$(ORFS)') | sha256sum | cut -c1-64); \
+	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" != "$$hash" ]; then echo $$hash > $(STAMPS)/$(1); fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan: FORCE
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
+$(STAMPS)/place: FORCE
+	$(call stamp,place,$(PLACE_INPUTS))
+
+# SYNTHESIS
+synth: $(SYNTH_ODB)
+$(SYNTH_ODB): $(STAMPS)/synth
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E '^ +[0-9]+ .* cells$$' $(WORK)/reports/asap7/mre/base/synth_stat.txt
+
+# FLOORPLAN: outline, pins, macros, scan flops, taps, power grid
+floorplan: $(FLOORPLAN_ODB)
+$(FLOORPLAN_ODB): $(SYNTH_ODB) $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+# Global placement ends with the scan stitch; then buffering, detailed placement and timing repair.
+global-place: $(GLOBAL_ODB)
+$(GLOBAL_ODB): $(FLOORPLAN_ODB) $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(PLACED_ODB)
+$(PLACED_ODB): $(GLOBAL_ODB)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
+# CHECKS
+# early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
+EARLY_ODB ?= $(PLACED_ODB)
+early: $(EARLY_ODB)
+	signoff run signoff/mre.toml --early $(EARLY_ODB)
+
+CHECK_ODB ?= $(PLACED_ODB)
+check-floorplan: $(CHECK_ODB)
+	MRE_ODB=$(CHECK_ODB) MRE_ROUTING_LAYERS="$$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER)" \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# CI: the sources' checks, then the flow through global placement and the early check on its database.
+test:
+	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_ODB)
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(GLOBAL_ODB)
+
+# PROTOCOL MODELS: Rumur (apt package rumur), outside CI
+MODEL_WORK := $(WORK)/model
+model:
+	@mkdir -p $(MODEL_WORK)
+	@for name in rob_pairs ring_order; do \
+	  rumur --output $(MODEL_WORK)/$$name.c model/murphi/$$name.m && \
+	  cc -O2 -mcx16 -o $(MODEL_WORK)/$$name $(MODEL_WORK)/$$name.c -lpthread && \
+	  timeout 300 $(MODEL_WORK)/$$name | tee $(MODEL_WORK)/$$name.log | grep -E 'error|states' && \
+	  grep -q 'No error found' $(MODEL_WORK)/$$name.log || exit 1; \
+	done
+
+# SIGN-OFF: every check on the database that the flow has reached
+signoff: place
+	signoff run signoff/mre.toml
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,53 @@
+# ORFS settings for the flat block mre on ASAP7, arranged by stage.
+# Paths count from the project's root, where the top-level Makefile runs ORFS.
+
+export DESIGN_NAME     = mre
+export DESIGN_NICKNAME = mre
+export PLATFORM        = asap7
+
+# SOURCES AND CONSTRAINTS
+export VERILOG_FILES = rtl/pkg/mre_pkg.sv $(sort $(wildcard rtl/*.sv))
+export SDC_FILE      = flow/constraints/mre_func.sdc
+export MRE_SDC_FILE  = $(SDC_FILE)
+
+MACROS = fakeram7_64x256 fakeram7_256x34 fakeram7_256x32 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# LIBRARIES
+# LVT gives flops, ties and clock buffers; ABC may pick RVT or SLVT per gate.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT       = flow/scripts/synth.tcl
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# FLOORPLAN
+# 1.6 : 1 core, long side east-west, sized for 46% utilization of cells and macros: the first synthesis
+# gave 15,181 um2 of cells and 15,050 um2 of macros, so the core is 324.432 x 202.770 um (6,008 sites, 751 rows).
+export DIE_AREA  = 0 0 329.832 208.170
+export CORE_AREA = 2.700 2.700 327.132 205.470
+export FOOTPRINT_TCL       = flow/scripts/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
+export POST_FLOORPLAN_TCL  = flow/scripts/scan_replace.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = flow/scripts/pdn.tcl
+
+# TIMING IN EVERY STAGE
+export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
+export MRE_DERATE_SDC        = flow/constraints/mre_derate.sdc
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL         = flow/scripts/scan_enable_buffers.tcl
+export TNS_END_PERCENT        = 100
