@@ -22,9 +22,10 @@ SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 SYNTH_ODB     := $(RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 GLOBAL_ODB    := $(RESULTS)/3_3_place_gp.odb
+DETAIL_ODB    := $(RESULTS)/3_5_place_dp.odb
 PLACED_ODB    := $(RESULTS)/3_6_place_repair_timing.odb
 
-.PHONY: all synth floorplan global-place place early check-floorplan test model signoff clean FORCE
+.PHONY: all synth floorplan global-place detail-place place early check-floorplan test model signoff picture report clean FORCE
 all: place
 
 # STAMPS
@@ -60,9 +61,13 @@ global-place: $(GLOBAL_ODB)
 $(GLOBAL_ODB): $(FLOORPLAN_ODB) $(STAMPS)/place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+detail-place: $(DETAIL_ODB)
+$(DETAIL_ODB): $(GLOBAL_ODB)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+
 place: $(PLACED_ODB)
-$(PLACED_ODB): $(GLOBAL_ODB)
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+$(PLACED_ODB): $(DETAIL_ODB)
+	$(ORFS) do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
@@ -75,12 +80,22 @@ check-floorplan: $(CHECK_ODB)
 	MRE_ODB=$(CHECK_ODB) MRE_ROUTING_LAYERS="$$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# CI: the sources' checks, then the flow through global placement and the early check on its database.
+# CI: the sources' checks, then the flow through global placement and legalization, the early check and the floorplan check.
+# The keep-outs are judged on legal placement, so CI runs one stage past global placement.
 test:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory global-place
-	$(MAKE) --no-print-directory early EARLY_ODB=$(GLOBAL_ODB)
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(GLOBAL_ODB)
+	$(MAKE) --no-print-directory detail-place
+	$(MAKE) --no-print-directory early EARLY_ODB=$(DETAIL_ODB)
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(DETAIL_ODB)
+
+# PLACED REPORT: worst ten setup paths at SS and the threshold-voltage mix
+report: $(PLACED_ODB)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_placed.tcl) RUN_LOG_NAME_STEM=report_placed
+
+# LAYOUT PICTURE: doc/layout.png from the placed database
+picture: $(PLACED_ODB)
+	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=$(WORK)/layout_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	python3 scripts/layout_picture.py $(WORK)/layout_boxes.txt doc/layout.png
 
 # PROTOCOL MODELS: Rumur (apt package rumur), outside CI
 MODEL_WORK := $(WORK)/model

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any RTL by reading it against the requirements.
 Each finding below has a failing case, the fix taken into the plan, and the run that covers it.
 A finding stays open until its run passes.
-The status column names the run that closed it.
+The status column names the run that closed it. Runs are listed in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -21,70 +21,70 @@ The status column names the run that closed it.
      - High
      - Each word is written once, at its odd entry's allocation, with the even record from a register; a lone even entry dispatches from that register.
      - Bench run ``ringwrap_rob``
-     - Open
+     - Open: run passes in ``bench-2``; a full ROB with the head on an odd and on an even entry is not yet shown at the ports, and the old whole-word write is not caught by the bench
    * - O2
      - A grant revoked and granted again on another frame still hit in the cache, and the payload went to the old frame.
      - High
      - Grant invalidate register, one reference or all, with the drain rule of L2.
      - Bench run ``grants``
-     - Open
+     - Closed, ``bench-2``
    * - O3
      - The east port needed 6 beats a message, 341 Gb/s, with separate completion writes.
      - High
      - Turns of up to four messages; completion words of one line merge into one strobed write.
      - Bench run ``workload``: ``payload_gbps``, ``w_beats_per_message``
-     - Open
+     - Closed, ``bench-2``: 441.70 Gb/s, 4.50 W beats a message
    * - O4
      - A notification came before its completion word was visible.
      - Medium
      - A notification waits for the B of its write-back.
      - Bench notification check, every run
-     - Open
+     - Open: passes in ``bench-2``; the check is not yet seen to fail on a bad input
    * - O5
      - A realigned message stalled the staging read and later beats took 10 cycles.
      - Medium
      - The 9-cycle bound applies to beats that find the engine empty and W ready; others are measured. A holding register takes the extra beat.
      - Bench latency check, every run; ``misaligned``
-     - Open
+     - Closed, ``bench-2``: 9 cycles at most in every run
    * - L1
      - Same fault as O1, from the fill side: message 31 moved twice and 33 was lost.
      - High
      - As O1.
      - Bench run ``ringwrap_rob``
-     - Open
+     - Open, as O1
    * - L2
      - A walk returning after an invalidate sweep filled a stale mapping.
      - High
      - An invalidate stops new walks, drains those in flight, then sweeps; busy until older messages have their B.
      - Bench run ``invalidate``
-     - Open
+     - Closed, ``bench-2``
    * - L3
      - One bad descriptor hung all 64 rings; an SLVERR on a payload beat left W with undefined data.
      - High
      - Errored messages enter the completion queue complete; W beats after an R error carry strobe 0.
      - Bench run ``faults``
-     - Open
+     - Closed, ``bench-2``
    * - L4
      - Cache valid bits survived reset and an old guest's entries hit.
      - High
      - A 256-cycle sweep after reset; ``db_ready`` stays 0 until it ends.
      - Bench run ``reset``
-     - Open
+     - Closed, ``bench-2``
    * - L5
      - A context read-modify-write by software undid the engine's head update.
      - High
      - Indirect access with a byte-lane mask, merged by the ring front end in one atomic read-modify-write.
      - Bench run ``csr``
-     - Open
+     - Closed, ``bench-2``
    * - B1
      - Staging bank conflicts cut the rate to 389 Gb/s and broke the latency bound.
      - High
      - Each beat goes to the bank not being read; a bank tag per slot keeps the order.
      - Bench run ``workload``; latency check
-     - Open
+     - Closed, ``bench-2``
    * - B2
      - The north band could not hold 14 macros: seven channels need about 300 um of a 285 um core.
      - High
      - Walk caches and grant macros move to the south band; ten macros in the north band.
      - Floorplan run, macro placement and congestion map
-     - Open
+     - Open: macros placed in two bands (``place-2``); the global-route overflow map is not yet run

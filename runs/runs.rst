@@ -1,0 +1,123 @@
+Runs
+====
+
+Each run that decided something, with the commit whose files it used.
+Run folders lie under ``build/`` and are not kept in the repository; excerpts of ``place-2`` are in ``runs/place-2/``.
+Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Result
+   * - ``bench-1``
+     - 8117419
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 of 10 runs pass; 366.76 Gb/s; beats at 10 cycles
+   * - ``bench-2``
+     - f80dd64
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass; 441.70 Gb/s; 9-cycle bound met
+   * - ``mutants-1``
+     - f80dd64
+     - Coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Both pass; 4 survivors listed in the run's mutants.csv
+   * - ``synth-1``
+     - 8117419
+     - Synthesis, ``ROB_DEPTH`` 64
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,481 um2 of cells
+     - 102,841 logic cells, 23,189 registers
+   * - ``synth-2``
+     - f80dd64
+     - Synthesis, ``ROB_DEPTH`` 32
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 94,529 logic cells, 21,178 registers
+   * - ``place-1``
+     - between f627710 and f80dd64
+     - Detailed placement with repair
+     - -4.7
+     - -14.0
+     - not run
+     - 0.73% of tiles (estimate)
+     - not run
+     - 47.2% utilization
+     - Early sign-off and floorplan check pass
+   * - ``place-2``
+     - f80dd64
+     - Detailed placement with repair
+     - -1.9
+     - -7.7
+     - not run
+     - weighted congestion 1.066 (estimate)
+     - not run
+     - 47% utilization, 30,757 um2
+     - Early sign-off and floorplan check pass; SLVT 8.1%
+
+place-2
+-------
+
+The flow ran from synthesis to timing repair after detailed placement at 1.0 GHz, with scan flops and clock gates in place.
+Setup at SS ends 1.9 ps short on the producer walk cache's address pin, and 1.6 ps short on a grant fetch slot register.
+Both are within the 50 ps that the plan allows before the layout goes past placement.
+The placer's routability mode ended at a weighted congestion of 1.066; global routing has not run, so the overflow is an estimate.
+The cell mix is 62.4% RVT, 29.5% LVT and 8.1% SLVT, counted by ``make report`` without fill, decap and tap cells.
+
+place-1 to place-2
+------------------
+
+``place-1`` used an earlier grant checker and ``ROB_DEPTH`` 64.
+The grant checker of ``place-2`` adds fetch slots, and ``ROB_DEPTH`` 32 removes 32 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``place-1``
+     - ``place-2``
+   * - WNS at SS
+     - -4.7 ps
+     - -1.9 ps
+   * - TNS at SS
+     - -14.0 ps
+     - -7.7 ps
+   * - SLVT share
+     - 8.4%
+     - 8.1%
+
+Not run: clock tree, hold at FF, global and detailed routing, DRC, LVS, power and drop.
