@@ -16,7 +16,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=misaligned", "+test=misses", "+test=faults", "+test=grants",
-                 "+test=backpressure", "+test=ringwrap_rob", "+test=invalidate", "+test=csr", "+test=reset"]
+                 "+test=backpressure", "+test=ringwrap_rob", "+test=invalidate", "+test=csr", "+test=reset", "+test=rob_full"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mre_model.py",

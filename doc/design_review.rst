@@ -20,8 +20,8 @@ The status column names the run that closed it. Runs are listed in the run table
      - ROB full at depth 64 with the head on entry 37: allocating entry 36 wrote word 18 whole, and entry 37 took a stale record.
      - High
      - Each word is written once, at its odd entry's allocation, with the even record from a register; a lone even entry dispatches from that register.
-     - Bench run ``ringwrap_rob``
-     - Open: run passes in ``bench-2``; a full ROB with the head on an odd and on an even entry is not yet shown at the ports, and the old whole-word write is not caught by the bench
+     - Bench runs ``rob_full`` and ``ringwrap_rob``
+     - Closed, ``so_mut2``: ``rob_full`` fills the ROB at depth 32 with its head on entry 11 and then on entry 8, and every message is checked at the ports. The old whole-word write still passes the bench, because the record queue holds the odd head before its even neighbour is allocated again ('Montserrat-MRE verification', Known weaknesses)
    * - O2
      - A grant revoked and granted again on another frame still hit in the cache, and the payload went to the old frame.
      - High
@@ -39,7 +39,7 @@ The status column names the run that closed it. Runs are listed in the run table
      - Medium
      - A notification waits for the B of its write-back.
      - Bench notification check, every run
-     - Open: passes in ``bench-2``; the check is not yet seen to fail on a bad input
+     - Closed, ``so_mut2``: the check fails on a completion unit whose notices skip the wait for B (``backpressure`` at cycle 706)
    * - O5
      - A realigned message stalled the staging read and later beats took 10 cycles.
      - Medium
@@ -50,8 +50,8 @@ The status column names the run that closed it. Runs are listed in the run table
      - Same fault as O1, from the fill side: message 31 moved twice and 33 was lost.
      - High
      - As O1.
-     - Bench run ``ringwrap_rob``
-     - Open, as O1
+     - Bench runs ``rob_full`` and ``ringwrap_rob``
+     - As O1
    * - L2
      - A walk returning after an invalidate sweep filled a stale mapping.
      - High

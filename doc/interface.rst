@@ -144,6 +144,7 @@ Payload writes all use ID 0, so their B responses return in order.
 Write-backs use ID 1.
 W beats follow the order of their AW requests.
 The engine issues a read only when it has room for its data, so ``axr_rready`` never falls during operation.
+While its valid output is 0, each channel that the engine drives (AR, AW, W, the notification, and the ``csr_`` B and R channels) holds the payload of its last transfer.
 
 Read IDs
 ^^^^^^^^
@@ -366,6 +367,10 @@ Level ``L`` is indexed by IPA[47:39], [38:30], [29:21] and [20:12] for ``L`` = 0
 
 The producer's page needs read permission and the consumer's page needs write permission.
 The engine caches level-3 results and level-2 entries.
+Each translation unit keeps level-3 results in 256 sets of two ways, and IPA[19:12] selects the set.
+A lookup that hits reads no table.
+A lookup that misses reads its page's level-3 entry once, and later lookups of the same page join that walk.
+A fill replaces the way of its set that was used less recently, and both a hit and a fill count as a use.
 Software changes a mapping only around an invalidate, see `Invalidates`_.
 
 Grants

@@ -341,4 +341,4 @@ With an atomic masked context write and notifications after the write-back's B i
 A whole-word write-back of a context read earlier fails with a descriptor fetched twice (finding L5).
 A notification after the payload B alone fails with a notification ahead of its completion word (finding O4).
 The model leaves out multiple rings, the merge of completion words and errors.
-Each counterexample has a bench run: ``ringwrap_rob`` for O1, ``csr`` for L5, and the notification check of every run for O4.
+Each counterexample has a bench run: ``ringwrap_rob`` and ``rob_full`` for O1, ``csr`` for L5, and the notification check of every run for O4.

@@ -31,6 +31,8 @@ OP_MEASURE_START = 0x0B
 OP_MEASURE_STOP = 0x0C
 OP_EXPECT_IRQ = 0x0D
 OP_SET_R_ORDER = 0x0E
+OP_CSR_WRITE_STROBES = 0x0F
+OP_EXPECT_READS = 0x10
 
 
 # MEMORY LAYOUT
@@ -314,6 +316,10 @@ class Case:
         response = self.engine.csr_write(address, value)
         self.op(OP_CSR_WRITE, a=address, b=response, d=value)
 
+    def csr_write_strobes(self, address, value, strobes):
+        response = self.engine.csr_write(address, value, strobes)
+        self.op(OP_CSR_WRITE_STROBES, a=address, b=response, c=strobes, d=value)
+
     def csr_expect(self, address, mask=None):
         value, response = self.engine.csr_read(address)
         if mask is None:
@@ -423,6 +429,9 @@ class Case:
 
     def measure_stop(self):
         self.op(OP_MEASURE_STOP)
+
+    def expect_reads(self, hpa, count):
+        self.op(OP_EXPECT_READS, a=hpa // m.LINE_BYTES, d=count)
 
     def expect_irq(self):
         self.op(OP_EXPECT_IRQ, d=self.engine.nt_irq())
@@ -623,15 +632,58 @@ def case_misses():
             case.send(ring, sources, pool, length, notify=notify, page=page)
             messages += 1
 
+    # Replacement: three pages a side in TLB set 140, each with a level-3 line of its own.
+    lru_ring = Ring(case, 4, 4)
+    src_first, src_second = case.producer.new_region(), case.producer.new_region()
+    dst_first, dst_second = case.consumer.new_region(), case.consumer.new_region()
+    lru_sources = [sources.add_page(page) for page in (src_first + 140, src_first + 396, src_second + 140)]
+    lru_destinations = [DestinationPool(case, region=page) for page in (dst_first + 140, dst_first + 396, dst_second + 140)]
+    lru_planned = []
+    for page in REPLACEMENT_ORDER:
+        length = rng.randrange(1, 129)
+        src_ipa = sources.buffer(length, page=lru_sources[page])
+        ref, offset, _ = lru_destinations[page].window(length)
+        lru_planned.append((page, src_ipa, length, ref, offset))
+
     case.begin()
     case.set_latency(50, 200, 40)
     case.set_read_order(True)
-    case.program(rings)
+    case.program(rings + [lru_ring])
     for ring in rings:
         case.doorbell(ring)
     case.wait_notify()
+
+    # One message at a time, so that each lookup sees the set as the last fill or hit left it.
+    for (page, src_ipa, length, ref, offset), misses in zip(lru_planned, replacement_misses(REPLACEMENT_ORDER)):
+        case.post(lru_ring, src_ipa, length, ref, offset, None, True, True)
+        case.doorbell(lru_ring)
+        case.wait_notify()
+        src_page = lru_sources[page][0]
+        dst_page = lru_destinations[page].frames[0]["ipa_page"]
+        case.expect_reads(case.producer.entry_address(3, src_page), misses[page])
+        case.expect_reads(case.consumer.entry_address(3, dst_page), misses[page])
     case.end()
     return case
+
+
+# Pages of one TLB set in use order: the third page evicts the one used least recently.
+REPLACEMENT_ORDER = [0, 1, 0, 2, 0, 1, 2, 0]
+
+
+def replacement_misses(order, ways=2):
+    """Misses per page after each use of a set with `ways` ways, in which a hit and a fill
+    make a way the most recently used and a miss replaces the least recently used."""
+    recent = []
+    misses = [0] * (max(order) + 1)
+    for page in order:
+        if page in recent:
+            recent.remove(page)
+        else:
+            misses[page] += 1
+            if len(recent) == ways:
+                recent.pop(0)
+        recent.append(page)
+        yield list(misses)
 
 
 def case_faults():
@@ -1020,6 +1072,75 @@ def case_ringwrap_rob():
     return case
 
 
+def case_rob_full():
+    case = Case("rob_full", 11, "lone messages with a grant miss in every ROB entry; ROB full behind a stalled east port, head odd and even")
+    rng = case.rng
+    grants = case.grants
+    sources = SourcePool(case, 1)
+    ring = Ring(case, 21, 7)
+
+    # Lone messages: the source page hits in the TLB and every grant reference is new, so the
+    # source result comes back long before the grant. The destination frames hit after the first.
+    lone_destinations = DestinationPool(case)
+    lone = []
+    for _ in range(LONE_MESSAGES):
+        length = rng.randrange(1, 129)
+        src_ipa = sources.buffer(length)
+        _, offset, _ = lone_destinations.window(length)
+        ref = grants.take_ref()
+        grants.grant(ref, lone_destinations.frames[-1]["ipa_page"])
+        lone.append((src_ipa, length, ref, offset))
+
+    # Full rounds: 1 KB messages, so that the stalled mover holds only a few and the rest wait
+    # in the ROB. The lone message between the rounds moves the head of the second round to
+    # the other parity.
+    full_destinations = DestinationPool(case, guard=False)
+    rounds = []
+    for _ in range(2):
+        planned = []
+        for _ in range(FULL_ROUND_MESSAGES):
+            src_ipa = sources.buffer(1024, align=0)
+            ref, offset, _ = full_destinations.window(1024, align=0)
+            planned.append((src_ipa, 1024, ref, offset))
+        rounds.append(planned)
+    _, offset, _ = lone_destinations.window(64)
+    shift = (sources.buffer(64), 64, lone_destinations.frames[-1]["ref"], offset)
+
+    case.begin()
+    case.set_latency(20, 60, 20)
+    case.program([ring])
+
+    for src_ipa, length, ref, offset in lone:
+        case.post(ring, src_ipa, length, ref, offset, None, True, True)
+        case.doorbell(ring)
+        case.wait_notify()
+
+    for index, planned in enumerate(rounds):
+        if index == 1:
+            case.post(ring, *shift, None, True, True)
+            case.doorbell(ring)
+            case.wait_notify()
+        case.set_ready(0, 100)
+        for number, (src_ipa, length, ref, offset) in enumerate(planned):
+            last = number == len(planned) - 1
+            case.post(ring, src_ipa, length, ref, offset, None, last or rng.random() < 0.25, last)
+        case.doorbell(ring)
+        case.wait(FULL_ROUND_WAIT)
+        case.set_ready(100, 100)
+        case.wait_notify()
+    case.end()
+    return case
+
+
+# Lone messages cover every ROB entry twice at ROB_DEPTH 32.
+LONE_MESSAGES = 64
+# A full round is longer than the ROB at ROB_DEPTH 32 plus what the stalled mover takes, and
+# even, so that one lone message between rounds moves the head parity.
+FULL_ROUND_MESSAGES = 60
+# Cycles with the east port stalled: every lookup of a round ends within them.
+FULL_ROUND_WAIT = 3000
+
+
 def case_invalidate():
     case = Case("invalidate", 8, "pages remapped, then producer, consumer and grant invalidates with 16 walks in flight")
     rng = case.rng
@@ -1198,8 +1319,15 @@ def case_csr():
             case.csr_write(address, pattern ^ (index * 0x01010101))
         for address in read_write:
             case.csr_expect(address)
-    for address in read_write:
+
+    # Byte strobes: each register starts from its own pattern and takes a second one in the selected bytes.
+    for index, address in enumerate(read_write + [m.CSR_CTRL, m.CSR_IRQ_ENABLE]):
+        case.csr_write(address, 0x5A5A5A5A ^ (index * 0x01010101))
+        for strobes in (0x1, 0x2, 0x4, 0x8, 0x5, 0xA, 0x0, 0xE):
+            case.csr_write_strobes(address, rng.getrandbits(32) | 1, strobes)
+            case.csr_expect(address)
         case.csr_write(address, 0)
+    for address in read_write:
         case.csr_expect(address)
 
     # Read-only registers ignore writes; reserved interrupt bits read 0; IRQ_STATUS is write-one-to-clear.
@@ -1325,7 +1453,7 @@ def case_reset():
 
 
 CASES = [case_workload, case_misaligned, case_misses, case_faults, case_grants, case_backpressure,
-         case_ringwrap_rob, case_invalidate, case_csr, case_reset]
+         case_ringwrap_rob, case_invalidate, case_csr, case_reset, case_rob_full]
 
 
 def self_test():

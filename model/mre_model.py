@@ -283,9 +283,17 @@ class Engine:
             return self.ctx_data[(address - CSR_CTX_DATA) // 4], RESP_OKAY
         return 0, RESP_SLVERR
 
-    def csr_write(self, address, value):
-        """Returns the write response. Invalidates end at once, since no table changes under them."""
+    def csr_write(self, address, value, strobes=0xF):
+        """Returns the write response. Invalidates end at once, since no table changes under them.
+        Strobes keep the unselected bytes of a read-write register; on other registers they are not defined."""
         value &= 0xFFFFFFFF
+        if strobes != 0xF:
+            read_write = address in (CSR_CTRL, CSR_IRQ_ENABLE, CSR_SRC_ROOT, CSR_DST_ROOT, CSR_GRANT_BASE,
+                                     CSR_CTX_MASK) or (CSR_CTX_DATA <= address < CSR_CTX_DATA + 32 and address % 4 == 0)
+            old_value, response = self.csr_read(address)
+            assert read_write or response == RESP_SLVERR, "strobes on register %#x are not defined" % address
+            lanes = sum(0xFF << 8 * byte for byte in range(4) if strobes >> byte & 1)
+            value = old_value & ~lanes | value & lanes
         if address in (CSR_ID, CSR_STATUS, CSR_SRC_INV, CSR_DST_INV, CSR_GNT_INV):
             response = RESP_OKAY
         elif address == CSR_CTRL:

@@ -274,12 +274,17 @@ module mre_tb;
     db_valid = 0;
   endtask
 
-  task automatic csr_write(input logic [11:0] address, input logic [31:0] value);
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                           input logic [1:0] response_expected);
     logic [1:0] response;
     bit done;
-    u_csr.write(address, value, response, done);
+    u_csr.write(address, value, strobes, response, done);
     if (!done) begin
       abort_run($sformatf("CSR_WRITE 0x%03h: no handshake", address));
+    end
+    if (response != response_expected) begin
+      fail(cycle, $sformatf("CSR_WRITE 0x%03h strobes 0x%h: resp %0d, expected %0d",
+                            address, strobes, response, response_expected));
     end
   endtask
 
@@ -334,6 +339,23 @@ module mre_tb;
     end
     meter.stop(cycle, period_ns);
   endtask
+
+  // READ COUNTS
+  // Table reads show the translation caches' hits and misses at the west port.
+  int unsigned line_reads [logic [37:0]];   // AR requests by start line, HPA[43:6]
+
+  always @(posedge clk) begin
+    if (rst_n && axr_arvalid && axr_arready) begin
+      line_reads[axr_araddr[43:6]] = line_reads.exists(axr_araddr[43:6]) ? line_reads[axr_araddr[43:6]] + 1 : 1;
+    end
+  end
+
+  function automatic void expect_reads(input logic [37:0] line, input int unsigned count);
+    int unsigned seen = line_reads.exists(line) ? line_reads[line] : 0;
+    if (seen != count) begin
+      fail(cycle, $sformatf("EXPECT_READS line 0x%06h: %0d reads, expected %0d", line, seen, count));
+    end
+  endfunction
 
   task automatic expect_irq(input bit level);
     @(posedge clk);
@@ -435,7 +457,8 @@ module mre_tb;
     end
     case (opcode)
       OpEnd:          end_run();
-      OpCsrWrite:     csr_write(a[11:0], d);
+      OpCsrWrite:     csr_write(a[11:0], d, 4'hF, b[1:0]);
+      OpCsrWriteStrobes: csr_write(a[11:0], d, c[3:0], b[1:0]);
       OpCsrExpect:    csr_expect(a[11:0], b[1:0], c, d);
       OpCsrPoll:      csr_poll(a[11:0], c, d, (b == 0) ? PollLimit : b);
       OpDoorbell:     ring_doorbell(a[5:0], a[8], d[15:0]);
@@ -458,6 +481,7 @@ module mre_tb;
       OpMeasureStop:  measure_stop();
       OpExpectIrq:    expect_irq(d[0]);
       OpSetROrder:    u_read.set_out_of_order(d[0]);
+      OpExpectReads:  expect_reads(38'(a[14:0]), d);
       default:        abort_run($sformatf("op %0d: unknown opcode 0x%02h", index, opcode));
     endcase
   endtask

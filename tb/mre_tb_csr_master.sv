@@ -44,7 +44,8 @@ module mre_tb_csr_master
   // Both tasks start just after a clk falling edge and end on one.
 
   // Returns done 0 when a handshake did not come in time; the caller then fails the run.
-  task automatic write(input logic [11:0] address, input logic [31:0] value, output logic [1:0] response, output bit done);
+  task automatic write(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobes,
+                       output logic [1:0] response, output bit done);
     bit address_taken = 0;
     bit data_taken = 0;
     int edges = 0;
@@ -53,7 +54,7 @@ module mre_tb_csr_master
     csr_awaddr = address;
     csr_awvalid = 1;
     csr_wdata = value;
-    csr_wstrb = 4'hF;
+    csr_wstrb = strobes;
     csr_wvalid = 1;
     csr_bready = 1;
     while (!done && edges < HandshakeLimit) begin

@@ -26,6 +26,8 @@ package mre_tb_pkg;
   localparam logic [7:0] OpMeasureStop = 8'h0C;
   localparam logic [7:0] OpExpectIrq   = 8'h0D;
   localparam logic [7:0] OpSetROrder   = 8'h0E;
+  localparam logic [7:0] OpCsrWriteStrobes = 8'h0F;
+  localparam logic [7:0] OpExpectReads = 8'h10;
 
   // HOST MEMORY AND CASE FILES
   logic [511:0] memory        [MemoryLines];

@@ -1,4 +1,4 @@
-// Port rules of the testbench: outputs in reset, ready levels out of reset, and valid held until ready.
+// Port rules of the testbench: outputs in reset, ready levels out of reset, valid held until ready, idle payloads held.
 module mre_tb_port_checks
   import mre_tb_pkg::*;
 (
@@ -48,7 +48,7 @@ module mre_tb_port_checks
   bit lite_reset_seen = 0;
   bit lite_reset_before = 1;         // rst_n at the previous lite_clk edge
 
-  // PENDING TRANSFERS AT THE PREVIOUS EDGE
+  // PENDING TRANSFERS AND PAYLOADS AT THE PREVIOUS EDGE
   bit          ar_waiting = 0;
   logic [57:0] ar_held;
   bit          aw_waiting = 0;
@@ -61,6 +61,13 @@ module mre_tb_port_checks
   logic [1:0]  csr_b_held;
   bit          csr_r_waiting = 0;
   logic [33:0] csr_r_held;
+
+  // An idle channel keeps the payload of its last transfer, so idle pins do not toggle.
+  function automatic void check_idle(input bit valid, input bit same, input string channel);
+    if (!valid && !same) begin
+      fail(cycle, $sformatf("%s payload changed while valid was 0", channel));
+    end
+  endfunction
 
   function automatic void check_held(input bit waiting, input bit valid, input bit same, input string channel);
     if (waiting && !valid) begin
@@ -87,6 +94,10 @@ module mre_tb_port_checks
       check_held(aw_waiting, axw_awvalid, aw_held == {axw_awid, axw_awaddr, axw_awlen}, "AW");
       check_held(w_waiting, axw_wvalid, w_held == {axw_wdata, axw_wstrb, axw_wlast}, "W");
       check_held(nt_waiting, nt_valid, nt_held == {nt_ring, nt_dir}, "notification");
+      check_idle(axr_arvalid, ar_held === {axr_arid, axr_araddr, axr_arlen}, "AR");
+      check_idle(axw_awvalid, aw_held === {axw_awid, axw_awaddr, axw_awlen}, "AW");
+      check_idle(axw_wvalid, w_held === {axw_wdata, axw_wstrb, axw_wlast}, "W");
+      check_idle(nt_valid, nt_held === {nt_ring, nt_dir}, "notification");
     end
 
     ar_waiting = rst_n && axr_arvalid && !axr_arready;
@@ -115,6 +126,8 @@ module mre_tb_port_checks
     if (lite_reset_seen && lite_reset_before) begin
       check_held(csr_b_waiting, csr_bvalid, csr_b_held == csr_bresp, "CSR B");
       check_held(csr_r_waiting, csr_rvalid, csr_r_held == {csr_rdata, csr_rresp}, "CSR R");
+      check_idle(csr_bvalid, csr_b_held === csr_bresp, "CSR B");
+      check_idle(csr_rvalid, csr_r_held === {csr_rdata, csr_rresp}, "CSR R");
     end
 
     csr_b_waiting = rst_n && csr_bvalid && !csr_bready;
