@@ -31,6 +31,7 @@ OP_MEASURE_START = 0x0B
 OP_MEASURE_STOP = 0x0C
 OP_EXPECT_IRQ = 0x0D
 OP_SET_R_ORDER = 0x0E
+OP_RETIRE_FRAME = 0x0F
 
 
 # MEMORY LAYOUT
@@ -311,8 +312,11 @@ class Case:
 
     def csr_write(self, address, value):
         # b carries the expected B response (an extension of the case format)
+        retired = len(self.engine.retired)
         response = self.engine.csr_write(address, value)
         self.op(OP_CSR_WRITE, a=address, b=response, d=value)
+        for register, read, frame in self.engine.retired[retired:]:
+            self.op(OP_RETIRE_FRAME, a=frame, b=int(read), c=register)
 
     def csr_expect(self, address, mask=None):
         value, response = self.engine.csr_read(address)
@@ -1020,6 +1024,113 @@ def case_ringwrap_rob():
     return case
 
 
+# Table, grant and descriptor reads of the young-message phases. With 300 cycles a read,
+# the message that holds the drain open walks for 1,200 cycles and the young message is
+# allocated 300 cycles after its doorbell, well inside that drain.
+YOUNG_READ_CYCLES = 300
+
+
+def page_pool(case, offset):
+    """A source pool of one page, at `offset` into a fresh producer region, so that it has a TLB set of its own."""
+    region = case.producer.new_region()
+    pool = SourcePool(case, 0, region=region)
+    pool.pages.append(pool.add_page(region + offset))
+    return pool
+
+
+def young_consumer_setup(case):
+    """Consumer side: W warms page P, D holds the DST_INV drain open with a cold walk, and M,
+    rung after the invalidate, hits P's old entry and then waits on a cold producer walk."""
+    consumer = case.consumer
+    grants = case.grants
+    ring_m = Ring(case, 5, 2)
+    ring_d = Ring(case, 6, 2)
+    warm_source = page_pool(case, 0x31)
+    cold_source = page_pool(case, 0x32)
+
+    p_page = consumer.new_region() + 0x33
+    old_frame = case.frames.take()
+    new_frame = case.frames.take()
+    consumer.map(p_page, old_frame)
+    p_ref = grants.take_ref()
+    grants.grant(p_ref, p_page)
+    q_page = consumer.new_region() + 0x34
+    q_frame = case.frames.take()
+    consumer.map(q_page, q_frame)
+    q_ref = grants.take_ref()
+    grants.grant(q_ref, q_page)
+
+    w_offset, d_offset, m_offset = 256, 512, 1024
+    case.fill_background(old_frame * m.PAGE_BYTES + w_offset, 256)
+    case.fill_background(q_frame * m.PAGE_BYTES + d_offset, 256)
+    for frame in (old_frame, new_frame):
+        case.fill_background(frame * m.PAGE_BYTES + m_offset, 256)
+    case.post(ring_m, warm_source.buffer(256, 0), 256, p_ref, w_offset, notify_tx=True, notify_rx=True)
+    case.post(ring_d, warm_source.buffer(256, 0), 256, q_ref, d_offset, notify_tx=True, notify_rx=True)
+    case.post(ring_m, cold_source.buffer(256, 0), 256, p_ref, m_offset, notify_tx=True, notify_rx=True)
+    # D's walk ends about six read times after its doorbell, M's dst lookup comes about
+    # 1,100 cycles after it, and M's payload about 2,400 cycles after it, past the sweep.
+    either_frame = [(frame * m.PAGE_BYTES + m_offset, 256) for frame in (old_frame, new_frame)]
+    return {"rings": [ring_m, ring_d], "ring_m": ring_m, "ring_d": ring_d, "tables": consumer,
+            "page": p_page, "old_frame": old_frame, "new_frame": new_frame,
+            "register": m.CSR_DST_INV, "invalidate_after": 1000, "either_frame": either_frame}
+
+
+def young_producer_setup(case):
+    """Producer side: W2 warms page S, D2 holds the SRC_INV drain open with a cold walk, and M2,
+    rung after the invalidate, hits S's old entry and then waits on a grant fetch and a cold
+    consumer walk. Both frames of S hold the same bytes, so M2's data does not depend on which it reads."""
+    ring_m = Ring(case, 7, 2)
+    ring_d = Ring(case, 8, 2)
+    source = page_pool(case, 0x35)
+    s_page, old_frame = source.pages[0]
+    new_frame = case.frames.take()
+    case.fill_lines(old_frame * m.PAGE_BYTES, m.PAGE_BYTES)
+    case.poke(new_frame * m.PAGE_BYTES, case.memory.read(old_frame * m.PAGE_BYTES, m.PAGE_BYTES))
+    cold_source = page_pool(case, 0x36)
+
+    warm_destinations = DestinationPool(case, region=case.consumer.new_region() + 0x37)
+    cold_destinations = DestinationPool(case, region=case.consumer.new_region() + 0x38)
+    case.send(ring_m, source, warm_destinations, 256, 0, 0, notify=True)
+    case.send(ring_d, cold_source, warm_destinations, 256, 0, 0, notify=True)
+    case.send(ring_m, source, cold_destinations, 256, 0, 0, notify=True)
+    # D2's walk ends about five read times after its doorbell, M2's src lookup comes about
+    # 950 cycles after it, and M2's payload read about 2,450 cycles after it, past the sweep.
+    return {"rings": [ring_m, ring_d], "ring_m": ring_m, "ring_d": ring_d, "tables": case.producer,
+            "page": s_page, "old_frame": old_frame, "new_frame": new_frame,
+            "register": m.CSR_SRC_INV, "invalidate_after": 600, "either_frame": []}
+
+
+def young_script(case, plan):
+    """W warms the entry; D's cold walk holds the drain open; the page moves, the invalidate is
+    written and M is rung. M is allocated after one read time, inside the drain, and its other
+    side walks for four read times, so without the busy rule its payload comes after busy falls."""
+    case.set_latency(20, 60)
+    case.doorbell(plan["ring_m"], 1)
+    case.wait_notify()
+
+    case.set_latency(YOUNG_READ_CYCLES, YOUNG_READ_CYCLES, 20)
+    case.doorbell(plan["ring_d"])
+    case.wait(plan["invalidate_after"])
+    plan["tables"].map(plan["page"], plan["new_frame"])
+    case.flush_writes()
+    case.csr_write(plan["register"], 0)
+    case.doorbell(plan["ring_m"])
+
+    # M is rung before busy falls, so it may use the old or the new frame.
+    for hpa, length in plan["either_frame"]:
+        case.memory.forget(hpa, length)
+    case.csr_poll(plan["register"], 1, 0)
+
+    # Busy has fallen, so software hands the old frame to another guest. A late access of M shows.
+    old = plan["old_frame"] * m.PAGE_BYTES
+    for line in range(m.PAGE_BYTES // m.LINE_BYTES):
+        case.poke(old + line * m.LINE_BYTES, case.rng.randbytes(m.LINE_BYTES))
+    case.flush_writes()
+    case.set_latency(20, 60)
+    case.wait_notify()
+
+
 def case_invalidate():
     case = Case("invalidate", 8, "pages remapped, then producer, consumer and grant invalidates with 16 walks in flight")
     rng = case.rng
@@ -1101,8 +1212,11 @@ def case_invalidate():
         case.post(item["ring"], item["src_page"] << 12 | src_offset, length, item["ref"], dst_offset,
                   notify_tx=last, notify_rx=last)
 
+    young_consumer = young_consumer_setup(case)
+    young_producer = young_producer_setup(case)
+
     case.begin()
-    case.program([ring0] + walk_rings)
+    case.program([ring0] + walk_rings + young_consumer["rings"] + young_producer["rings"])
     case.doorbell(ring0, warm_tail)
     case.wait_notify()
 
@@ -1156,6 +1270,11 @@ def case_invalidate():
     for ring in [ring0] + walk_rings:
         case.doorbell(ring)
     case.wait_notify()
+
+    # Phases D and E: a message rung after an invalidate write, while the drain is still open,
+    # takes the old entry from a TLB hit. Its payload access must come before busy reads 0.
+    young_script(case, young_consumer)
+    young_script(case, young_producer)
     case.end()
     return case
 

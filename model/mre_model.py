@@ -48,6 +48,9 @@ CTX_CMD_WRITE = 1 << 8
 CTX_CMD_BUSY = 1 << 31
 GNT_INV_ALL = 1 << 16
 
+# Invalidate registers and the translations that each one clears
+INVALIDATE_KINDS = {CSR_SRC_INV: "src", CSR_DST_INV: "dst", CSR_GNT_INV: "grant"}
+
 # Fields the engine writes and the register map defines, per readable register
 CSR_DEFINED_BITS = {
     CSR_ID: 0xFFFFFFFF,
@@ -238,6 +241,7 @@ class Engine:
         self.memory = memory
         self.contexts = [RingContext() for _ in range(RING_PAIRS)]
         self.messages = []
+        self.retired = []  # (register, payload read, HPA frame), in invalidate order
         self.reset()
 
     # RESET
@@ -254,6 +258,10 @@ class Engine:
         self.notify_count = [0] * (2 * RING_PAIRS)
         self.next_ring = 0
         self.pending = set()
+        # Per kind: the HPA frame of each translation used since the last invalidate of that
+        # kind, which the engine may still hold in a cache, and every key used since reset.
+        self.cached = {"src": {}, "dst": {}, "grant": {}}
+        self.used_keys = {"src": set(), "dst": set(), "grant": set()}
 
     # REGISTERS
 
@@ -286,7 +294,10 @@ class Engine:
     def csr_write(self, address, value):
         """Returns the write response. Invalidates end at once, since no table changes under them."""
         value &= 0xFFFFFFFF
-        if address in (CSR_ID, CSR_STATUS, CSR_SRC_INV, CSR_DST_INV, CSR_GNT_INV):
+        if address in INVALIDATE_KINDS:
+            self._invalidate(address, value)
+            response = RESP_OKAY
+        elif address in (CSR_ID, CSR_STATUS):
             response = RESP_OKAY
         elif address == CSR_CTRL:
             self.ctrl = value & 1
@@ -333,6 +344,40 @@ class Engine:
             if self.ctx_mask >> byte & 1:
                 context.word[byte] = new_word[byte]
         self.pending.add(ring)
+
+    # INVALIDATES
+    # Busy falls only when every message allocated before the sweep ended has its payload
+    # write response, so once busy reads 0 no payload access uses a translation or grant
+    # from before the invalidate. A frame that only such a translation reached is retired:
+    # no payload read (src) or write (dst, grant) may reach it after busy reads 0.
+
+    def _invalidate(self, register, value):
+        kind = INVALIDATE_KINDS[register]
+        cached = self.cached[kind]
+        if kind == "grant" and not value & GNT_INV_ALL:
+            cleared = [ref for ref in cached if ref == value & 0xFFFF]
+        else:
+            cleared = list(cached)
+        reached_now = {self._reach(kind, key) for key in self.used_keys[kind]}
+        stale = {cached.pop(key) for key in cleared} - reached_now
+        for frame in sorted(stale):
+            if frame < MEMORY_BYTES // PAGE_BYTES:
+                self.retired.append((register, kind == "src", frame))
+
+    def _reach(self, kind, key):
+        """HPA frame that a translation of this kind and key gives now, or None."""
+        if kind == "src":
+            return self._walk(self.src_root, key << 12, need_write=False)[0]
+        if kind == "dst":
+            return self._walk(self.dst_root, key << 12, need_write=True)[0]
+        entry = self.memory.read_u64((self.grant_base << 12) + 8 * key)
+        if not entry & 1 or not entry >> 2 & 1:
+            return None
+        return self._walk(self.dst_root, entry >> 28 << 12, need_write=True)[0]
+
+    def _remember(self, kind, key, frame):
+        self.cached[kind][key] = frame
+        self.used_keys[kind].add(key)
 
     # DOORBELLS
 
@@ -404,6 +449,7 @@ class Engine:
         if fault is not None:
             self._complete(message, {"read": ST_WALK_READ, "xlate": ST_SRC_XLATE, "perm": ST_SRC_PERM}[fault])
             return
+        self._remember("src", src_ipa >> 12, src_page)
 
         dst_ipa, status = self._grant(grant_ref, context.domain(), dst_offset, length)
         if status != ST_OK:
@@ -414,6 +460,8 @@ class Engine:
         if fault is not None:
             self._complete(message, {"read": ST_WALK_READ, "xlate": ST_DST_XLATE, "perm": ST_DST_PERM}[fault])
             return
+        self._remember("dst", dst_ipa >> 12, dst_page)
+        self._remember("grant", grant_ref, dst_page)
 
         message.src_hpa = src_page << 12 | (src_ipa & 0xFFF)
         message.dst_hpa = dst_page << 12 | dst_offset

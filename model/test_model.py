@@ -40,6 +40,15 @@ def post(memory, slot, tx_low, rx_low):
     memory.write(RX_BASE + 16 * slot, rx_low.to_bytes(8, "little") + b"\x22" * 8)
 
 
+def one_message():
+    """64 bytes from the producer page to the start of grant 5's frame."""
+    memory, engine = build()
+    post(memory, 0, IPA | 64 << 48, 5 | 64 << 28)
+    engine.doorbell(0, 1, 1)
+    engine.doorbell(0, 0, 1)
+    return memory, engine
+
+
 def word(memory, address):
     return int.from_bytes(memory.read(address, 4), "little")
 
@@ -136,6 +145,28 @@ class HandExamples(unittest.TestCase):
         self.assertEqual(engine.csr_read(m.CSR_CTX_DATA + 16)[0], 0x00010001)
         self.assertEqual(engine.csr_read(m.CSR_CTX_DATA + 24)[0] >> 8 & 1, 1)
         self.assertEqual(engine.csr_read(m.CSR_CTX_DATA + 28)[0], 0xC0FFEE05)
+
+    def test_invalidate_retires_old_frames(self):
+        memory, engine = one_message()
+        # Both leaves move: consumer page to frame 0x31, producer page to frame 0x21.
+        memory.write_u64(0x8018, 0x31009)
+        memory.write_u64(0x4018, 0x2100D)
+        engine.csr_write(m.CSR_DST_INV, 0)
+        engine.csr_write(m.CSR_SRC_INV, 0)
+        self.assertEqual(engine.retired, [(m.CSR_DST_INV, False, 0x30), (m.CSR_SRC_INV, True, 0x20)])
+        # Nothing was translated since, so a second invalidate retires nothing.
+        engine.csr_write(m.CSR_SRC_INV, 0)
+        self.assertEqual(len(engine.retired), 2)
+
+    def test_grant_invalidate_retires_only_its_reference(self):
+        memory, engine = one_message()
+        # Grant 5 moves to consumer IPA page 0x40204, which maps frame 0x32.
+        memory.write_u64(0x8020, 0x32009)
+        memory.write_u64(0x9028, 0x1 | 0x4 | 0x42 << 12 | 0x40204 << 28)
+        engine.csr_write(m.CSR_GNT_INV, 6)
+        self.assertEqual(engine.retired, [])
+        engine.csr_write(m.CSR_GNT_INV, 5)
+        self.assertEqual(engine.retired, [(m.CSR_GNT_INV, False, 0x30)])
 
 
 if __name__ == "__main__":

@@ -289,6 +289,7 @@ module mre_tb;
     if (!done) begin
       abort_run($sformatf("CSR read 0x%03h: no handshake", address));
     end
+    retired.busy_read(address, value, cycle);
   endtask
 
   task automatic csr_expect(input logic [11:0] address, input logic [1:0] response_expected,
@@ -407,12 +408,19 @@ module mre_tb;
     int memory_mismatches;
     int notify_mismatches;
     int latency_failures;
+    int unarmed_frames;
     wait_quiet();
     latency_failures = latency.judge();
+    unarmed_frames = retired.unarmed();
+    $display("retired frames: %0d checked from their invalidate's busy-0 read, %0d never reached it",
+             retired.armed_count, unarmed_frames);
     memory_mismatches = compare_memory();
     notify_mismatches = compare_notifications();
     if (latency_failures != 0) begin
       fail(cycle, $sformatf("%0d payload beats broke the %0d-cycle latency bound", latency_failures, LatencyBound));
+    end
+    if (unarmed_frames != 0) begin
+      fail(cycle, $sformatf("%0d retired frames were never checked: no read of their invalidate returned busy 0", unarmed_frames));
     end
     if (memory_mismatches != 0) begin
       fail(cycle, $sformatf("%0d memory bytes differ from expect.hex", memory_mismatches));
@@ -443,6 +451,7 @@ module mre_tb;
       OpWaitNotify:   wait_notifications(d);
       OpReset:        begin
                         u_notify.set_order_check(0);
+                        retired.clear();
                         apply_reset(d, a[0]);
                       end
       OpMemWrite:     memory[a[14:0]] = script_data[d[11:0]];
@@ -458,6 +467,7 @@ module mre_tb;
       OpMeasureStop:  measure_stop();
       OpExpectIrq:    expect_irq(d[0]);
       OpSetROrder:    u_read.set_out_of_order(d[0]);
+      OpRetireFrame:  retired.list(int'(a[8:0]), b[0], c[11:0]);
       default:        abort_run($sformatf("op %0d: unknown opcode 0x%02h", index, opcode));
     endcase
   endtask

@@ -26,6 +26,7 @@ package mre_tb_pkg;
   localparam logic [7:0] OpMeasureStop = 8'h0C;
   localparam logic [7:0] OpExpectIrq   = 8'h0D;
   localparam logic [7:0] OpSetROrder   = 8'h0E;
+  localparam logic [7:0] OpRetireFrame = 8'h0F;
 
   // HOST MEMORY AND CASE FILES
   logic [511:0] memory        [MemoryLines];
@@ -425,7 +426,75 @@ package mre_tb_pkg;
     endfunction
   endclass
 
+  // FRAMES RETIRED BY AN INVALIDATE
+  // The case lists every frame that only a mapping from before an invalidate reached. Once a
+  // read of that invalidate's register returns busy 0, software may hand the frame to another
+  // guest, so a payload access to it then used a stale translation or grant.
+  localparam int Frames = MemoryLines / 64;   // 4 KB frames of the host window
+
+  class retired_frames;
+    bit          listed [2][Frames];          // [0] payload writes, [1] payload reads
+    logic [11:0] register [2][Frames];
+    bit          armed [2][Frames];
+    int unsigned armed_cycle [2][Frames];
+    int          armed_count = 0;
+
+    function void list(input int frame, input bit read, input logic [11:0] address);
+      listed[read][frame] = 1;
+      register[read][frame] = address;
+    endfunction
+
+    function void busy_read(input logic [11:0] address, input logic [31:0] value, input int unsigned cycle);
+      if (value[0]) begin
+        return;
+      end
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int frame = 0; frame < Frames; frame++) begin
+          if (listed[direction][frame] && register[direction][frame] == address) begin
+            listed[direction][frame] = 0;
+            armed[direction][frame] = 1;
+            armed_cycle[direction][frame] = cycle;
+            armed_count++;
+          end
+        end
+      end
+    endfunction
+
+    function void access(input bit read, input logic [43:0] address, input int unsigned cycle);
+      int frame;
+      if (!in_window(address)) begin
+        return;
+      end
+      frame = int'(address[20:12]);
+      if (armed[read][frame] && cycle >= armed_cycle[read][frame]) begin
+        fail(cycle, $sformatf("payload %s at 0x%h: frame 0x%03h was retired by the invalidate at 0x%03h, which read busy 0 at cycle %0d",
+                              read ? "read" : "write", address, frame, register[read][frame], armed_cycle[read][frame]));
+      end
+    endfunction
+
+    // A listed frame whose busy-0 read never came was never checked.
+    function int unarmed();
+      int count = 0;
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int frame = 0; frame < Frames; frame++) begin
+          count += int'(listed[direction][frame]);
+        end
+      end
+      return count;
+    endfunction
+
+    function void clear();
+      for (int direction = 0; direction < 2; direction++) begin
+        for (int frame = 0; frame < Frames; frame++) begin
+          listed[direction][frame] = 0;
+          armed[direction][frame] = 0;
+        end
+      end
+    endfunction
+  endclass
+
   latency_tracker  latency = new();
   throughput_meter meter = new();
+  retired_frames   retired = new();
 
 endpackage

@@ -102,6 +102,7 @@ module mre_tb_read_slave
       payload_bursts++;
       burst.ready_cycle = cycle + payload_latency;
       payload_reads.push_back(burst);
+      retired.access(1, burst.address, cycle);
       latency.read_burst(burst.beats);
     end else begin
       other_bursts++;

@@ -164,6 +164,7 @@ module mre_tb_write_slave
     end
     if (burst.id == 0) begin
       latency.write_beat(beat.cycle, beat.data, beat.strobe);
+      retired.access(0, address, beat.cycle);
     end
     meter.w_beat(beat.cycle, burst.id == 0, beat.strobe, last_expected);
     burst.matched++;
