@@ -5,6 +5,7 @@ The plan was reviewed before any RTL by reading it against the requirements.
 Each finding below has a failing case, the fix taken into the plan, and the run that covers it.
 A finding stays open until its run passes.
 The status column names the run that closed it. Runs are listed in the run table.
+Rows R1 to R6 come from a second review, which read the plan against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,9 @@ The status column names the run that closed it. Runs are listed in the run table
      - Walk caches and grant macros move to the south band; ten macros in the north band.
      - Floorplan run, macro placement and congestion map
      - Open: macros placed in two bands (``place-2``); the global-route overflow map is not yet run
+   * - R2
+     - A DST_INV drained a walk in flight while TLB hits went on. A message rung after the write hit the consumer page's old entry and then waited on a cold producer walk. Busy counted only messages older than the write, so it fell before that message wrote into the old frame. The producer unit had the same gap, and the grant cache one of a single cycle.
+     - High
+     - Busy holds until every message allocated before the unit's sweep ended has its payload B, for both translation units and the grant checker. The epoch advance of the first late change takes the same rule, with the advance in place of the sweep's end.
+     - Bench run ``invalidate``, phases D and E; retired-frame check of every run
+     - Closed, ``bench-inv-2``. The run failed in ``bench-inv-1`` with a write 218 cycles after DST_INV read busy 0. The grant cache's single cycle and the epoch rule have no run.

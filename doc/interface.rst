@@ -518,6 +518,8 @@ Invalidates
 Software writes the new table entry or grant first, then the invalidate register, and rings the doorbells of messages that must use the new entry after busy falls.
 A write to SRC_INV, DST_INV or GNT_INV starts an invalidate, unless one of the same kind is busy, in which case the write is ignored.
 The unit stops new walks or grant fetches, waits for those in flight, and then clears the valid bits of its caches.
-The register reads busy until that sweep ends and every message allocated before the write has received its payload B response.
+Cached translations still hit while the walks drain, so a message doorbelled before busy falls may use the old or the new entry.
+The register reads busy until that sweep ends and every message allocated before the sweep ended has received its payload B response, or has completed with an error.
+Once the register reads busy 0, no payload read or write that uses an entry from before the invalidate is still to come, and software may give the old frame to another guest.
 A message allocated after busy falls uses the tables and grants as they are in memory then.
 A grant invalidate with [16] set clears every cached grant; otherwise it clears the cached copy of the one reference.

@@ -97,6 +97,22 @@ The four spare tag bits take part in the compare against an epoch that is consta
 Every fill writes them as 0.
 This keeps their read pins routed to the compare logic for the epoch change.
 
+Invalidates
+^^^^^^^^^^^
+
+A write to SRC_INV, DST_INV or GNT_INV reaches its unit as a one-cycle command in ``clk``.
+A translation unit then stops new walks, lets the walks in flight finish and fill, and clears the valid bits of all 256 sets of ``tag0``, ``tag1`` and ``wc``.
+The grant checker stops new lookups, lets its fetches in flight fill, and clears one set or all 256 sets of ``gc0`` and ``gc1``.
+
+TLB hits go on during a translation unit's drain, and a miss may still join a walk that started before the command.
+A message allocated after the command can therefore take an old entry, up to the start of the sweep.
+Its register must stay busy until that message's payload write has its response.
+``mre_csr_drain`` holds busy from the command and takes a snapshot of the ROB's allocation count in every cycle up to the unit's last busy cycle, which is the cycle of the sweep's last write.
+Busy falls when the completion unit's retire count has reached that snapshot.
+A message allocated in the last busy cycle or later looks up only after the sweep.
+The retire count includes messages that complete with an error and move nothing.
+The grant checker accepts no lookup from the cycle after the command to the end of its sweep, so only a lookup in the command's own cycle can take an old grant, and the same rule covers it.
+
 Payload path
 ^^^^^^^^^^^^
 
@@ -317,6 +333,10 @@ The layout allows for both.
 
 * Translation epoch: fills store the guest's 4-bit epoch in the spare tag bits, and a hit also needs the epoch to match.
   The spare read bits are already routed to the compare, and the invalidate's drain of walks in flight serves the epoch advance.
+  The epoch advances when the drain ends, so no walk fills with a newer epoch than its own.
+  Hits on the old epoch go on until then, so busy follows the sweep's rule with the advance in place of the sweep's end.
+  ``mre_csr_drain`` takes its allocation snapshot up to the cycle of the advance, and busy falls when every message allocated before it has its payload B response.
+  Every 16th invalidate flushes instead, and then the sweep's last write ends the snapshot as it does now.
 * ROB-full flag: a sticky flag with an interrupt enable.
   The ROB's full signal exists, the interrupt registers have reserved bits that read 0, and ``nt_irq`` exists.
 

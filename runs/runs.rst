@@ -38,6 +38,26 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 
      - 10 of 10 runs pass; 441.70 Gb/s; 9-cycle bound met
+   * - ``bench-inv-1``
+     - c1a37a6
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 9 of 10 runs pass; ``invalidate`` fails: a payload write 218 cycles and a payload read 140 cycles after their invalidate read busy 0
+   * - ``bench-inv-2``
+     - (this commit)
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass; 441.70 Gb/s; busy falls after the young messages' payload accesses
    * - ``mutants-1``
      - f80dd64
      - Coverage and mutants

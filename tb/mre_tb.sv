@@ -420,7 +420,7 @@ module mre_tb;
       fail(cycle, $sformatf("%0d payload beats broke the %0d-cycle latency bound", latency_failures, LatencyBound));
     end
     if (unarmed_frames != 0) begin
-      fail(cycle, $sformatf("%0d retired frames were never checked: no read of their invalidate returned busy 0", unarmed_frames));
+      fail(cycle, $sformatf("retired frames never checked, since no read of their invalidate returned busy 0: %0d", unarmed_frames));
     end
     if (memory_mismatches != 0) begin
       fail(cycle, $sformatf("%0d memory bytes differ from expect.hex", memory_mismatches));

@@ -437,14 +437,18 @@ package mre_tb_pkg;
     logic [11:0] register [2][Frames];
     bit          armed [2][Frames];
     int unsigned armed_cycle [2][Frames];
+    int          early_accesses [2][Frames];   // payload accesses while listed, before the busy-0 read
     int          armed_count = 0;
 
     function void list(input int frame, input bit read, input logic [11:0] address);
       listed[read][frame] = 1;
       register[read][frame] = address;
+      early_accesses[read][frame] = 0;
     endfunction
 
     function void busy_read(input logic [11:0] address, input logic [31:0] value, input int unsigned cycle);
+      int count = 0;
+      int accesses = 0;
       if (value[0]) begin
         return;
       end
@@ -454,10 +458,16 @@ package mre_tb_pkg;
             listed[direction][frame] = 0;
             armed[direction][frame] = 1;
             armed_cycle[direction][frame] = cycle;
-            armed_count++;
+            count++;
+            accesses += early_accesses[direction][frame];
           end
         end
       end
+      if (count != 0) begin
+        $display("retired frames: %0d checked from the busy-0 read of 0x%03h at cycle %0d, after %0d payload accesses to them",
+                 count, address, cycle, accesses);
+      end
+      armed_count += count;
     endfunction
 
     function void access(input bit read, input logic [43:0] address, input int unsigned cycle);
@@ -466,6 +476,9 @@ package mre_tb_pkg;
         return;
       end
       frame = int'(address[20:12]);
+      if (listed[read][frame]) begin
+        early_accesses[read][frame]++;
+      end
       if (armed[read][frame] && cycle >= armed_cycle[read][frame]) begin
         fail(cycle, $sformatf("payload %s at 0x%h: frame 0x%03h was retired by the invalidate at 0x%03h, which read busy 0 at cycle %0d",
                               read ? "read" : "write", address, frame, register[read][frame], armed_cycle[read][frame]));
