@@ -49,7 +49,7 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 9 of 10 runs pass; ``invalidate`` fails: a payload write 218 cycles and a payload read 140 cycles after their invalidate read busy 0
    * - ``bench-inv-2``
-     - (this commit)
+     - fc56a1e
      - RTL bench
      - 
      - 
