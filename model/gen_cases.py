@@ -853,12 +853,119 @@ def case_faults():
     case.csr_write(m.CSR_IRQ_STATUS, 1)
     case.wait(10)
     case.expect_irq()
+
+    # Capacity below the length, far inside a granted frame whose other bytes hold data
+    ref, offset = good_window(1024)
+    bad(good_source(1024), 1024, ref, offset, 256)                                  # CAPACITY, 768 bytes short
+    faults_upper_permissions(case, ring, good, good_source, good_window, fresh_destination, guarded,
+                             [src_region, destinations.region])
+    faults_write_back_errors(case, sources, destinations)
     case.end()
 
     statuses = {message.status for message in case.engine.messages}
     missing = set(range(14)) - statuses
     assert not missing, "faults: status codes not produced: %s" % sorted(missing)
     return case
+
+
+def region_in_own_cache_set(tables, taken):
+    """A fresh 2 MB region whose walk-cache set (IPA[28:21]) no other region of the section uses."""
+    while True:
+        region = tables.new_region()
+        if region >> 9 & 0xFF not in taken:
+            taken.add(region >> 9 & 0xFF)
+            return region
+
+
+def faults_upper_permissions(case, ring, good, good_source, good_window, fresh_destination, guarded, busy_regions):
+    """Permissions count at every level. A first round walks one page of each region through all
+    four levels and fills the walk cache; a second round takes another page of the region, which
+    misses the TLB and hits the walk cache, and the first page again, which hits the TLB."""
+    producer = case.producer
+    consumer = case.consumer
+    taken = {region >> 9 & 0xFF for region in busy_regions}
+
+    def level2_rights(tables, region, read, write):
+        tables.set_entry(2, region, m.table_entry(tables.tables[(3, region >> 9)], read=read, write=write))
+
+    def source_page(region, index):
+        frame = case.frames.take()
+        producer.map(region + index, frame)
+        case.fill_lines(frame * m.PAGE_BYTES + 512, 200)
+        return (region + index) << 12 | 512
+
+    def producer_message(src_ipa):
+        ref, offset = good_window(200)
+        case.post(ring, src_ipa, 200, ref, offset, notify_tx=True, notify_rx=True)
+
+    def consumer_message(region):
+        ref, frame, _ = fresh_destination(region)
+        guarded(frame, 768, 200)
+        case.post(ring, good_source(200), 200, ref, 768, notify_tx=True, notify_rx=True)
+
+    # Producer: level 2 without read refuses; level 2 without write still reads.
+    no_read = region_in_own_cache_set(producer, taken)
+    level2_rights(producer, no_read, read=False, write=True)
+    no_write = region_in_own_cache_set(producer, taken)
+    level2_rights(producer, no_write, read=True, write=False)
+
+    # Consumer: level 2 or level 1 without write refuses; level 2 without read still writes.
+    dst_no_write = region_in_own_cache_set(consumer, taken)
+    level2_rights(consumer, dst_no_write, read=True, write=False)
+    dst_level1 = region_in_own_cache_set(consumer, taken)
+    assert sum(1 for key in consumer.tables if key[0] == 3 and key[1] >> 9 == dst_level1 >> 18) == 1
+    consumer.set_entry(1, dst_level1, m.table_entry(consumer.tables[(2, dst_level1 >> 18)], write=False))
+    dst_no_read = region_in_own_cache_set(consumer, taken)
+    level2_rights(consumer, dst_no_read, read=False, write=True)
+
+    first_no_read = source_page(no_read, 1)
+    first_no_write = source_page(no_write, 1)
+    second_no_read = source_page(no_read, 2)
+    second_no_write = source_page(no_write, 2)
+
+    # First round: full walks
+    producer_message(first_no_read)                                                 # SRC_PERM, level 2
+    producer_message(first_no_write)                                                # OK
+    for region in (dst_no_write, dst_level1, dst_no_read):
+        consumer_message(region)                                                    # DST_PERM, DST_PERM, OK
+    good()
+    case.doorbell(ring)
+    case.wait_notify()
+
+    # Second round: walk-cache hits, then TLB hits
+    producer_message(second_no_read)                                                # SRC_PERM
+    producer_message(second_no_write)                                               # OK
+    for region in (dst_no_write, dst_level1, dst_no_read):
+        consumer_message(region)                                                    # DST_PERM, DST_PERM, OK
+    producer_message(first_no_read)                                                 # SRC_PERM, TLB hit
+    good()
+    case.doorbell(ring)
+    case.wait_notify()
+
+
+def faults_write_back_errors(case, sources, destinations):
+    """Error responses on write-backs: ring 2's second TX line answers SLVERR and ring 3's second
+    RX line DECERR. Every message moves its payload and asks for both notifications; those whose
+    word sits in an erring line get none, and IRQ_STATUS.error rises with no message in error."""
+    rng = case.rng
+    case.csr_write(m.CSR_IRQ_STATUS, 1)
+    case.wait(10)
+    case.csr_expect(m.CSR_IRQ_STATUS)
+    tx_error_ring = Ring(case, 2, 4)
+    rx_error_ring = Ring(case, 3, 4)
+    case.memory.write_resp[tx_error_ring.tx_slot(4) // m.LINE_BYTES] = m.RESP_SLVERR
+    case.memory.write_resp[rx_error_ring.rx_slot(4) // m.LINE_BYTES] = m.RESP_DECERR
+    for error_ring in (tx_error_ring, rx_error_ring):
+        case.write_context(error_ring.number, error_ring.context_lanes())
+    for error_ring in (tx_error_ring, rx_error_ring):
+        for _ in range(12):
+            case.send(error_ring, sources, destinations, rng.randrange(1, 257), notify=True)
+    for error_ring in (tx_error_ring, rx_error_ring):
+        case.doorbell(error_ring)
+    case.wait_notify()
+    case.wait(50)
+    case.csr_expect(m.CSR_IRQ_STATUS)
+    case.expect_irq()
 
 
 def case_grants():

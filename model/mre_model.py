@@ -420,8 +420,10 @@ class Engine:
         self._complete(message, self._move(message, length), length)
 
     def _walk(self, root, ipa, need_write):
-        """Four-level walk. Returns (HPA page, None) or (None, 'read' | 'xlate' | 'perm')."""
+        """Four-level walk. Returns (HPA page, None) or (None, 'read' | 'xlate' | 'perm').
+        The permission is the AND over all four levels, and a bad entry below wins over it."""
         table = root << 12
+        permitted = 1
         for level in range(4):
             index = ipa >> (39 - 9 * level) & 0x1FF
             address = table + 8 * index
@@ -433,7 +435,7 @@ class Engine:
             if bool(entry >> 1 & 1) != (level < 3):
                 return None, "xlate"
             table = (entry >> 12 & 0xFFFFFFFF) << 12
-        permitted = entry >> 3 & 1 if need_write else entry >> 2 & 1
+            permitted &= entry >> 3 & 1 if need_write else entry >> 2 & 1
         if not permitted:
             return None, "perm"
         return table >> 12, None
@@ -493,11 +495,15 @@ class Engine:
         message.status = status
         message.length = length
         word = completion_word(status, length).to_bytes(4, "little")
-        self.memory.write(message.tx_slot, word)
-        self.memory.write(message.rx_slot, word)
-        if message.notify_tx:
-            self.notify_count[2 * message.ring] += 1
-        if message.notify_rx:
-            self.notify_count[2 * message.ring + 1] += 1
+        for direction, slot, notify in ((0, message.tx_slot, message.notify_tx),
+                                        (1, message.rx_slot, message.notify_rx)):
+            self.memory.write(slot, word)
+            if self.memory.write_response(slot - slot % LINE_BYTES) != RESP_OKAY:
+                # Every write-back to the line gets this response, whatever words it merges.
+                # The bench may keep or drop the word; the notification is suppressed.
+                self.memory.forget(slot, 4)
+                self.irq_status |= 1
+            elif notify:
+                self.notify_count[2 * message.ring + direction] += 1
         if status != ST_OK:
             self.irq_status |= 1

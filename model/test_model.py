@@ -9,9 +9,10 @@ import mre_model as m  # noqa: E402
 # Hand-built layout. IPA 0x40203000 has indices 0, 1, 1, 3 at levels 0 to 3.
 # Producer tables in frames 1 to 4 map it to HPA frame 0x20; consumer tables in frames 5 to 8
 # map it to frame 0x30; grant 5 in the table at frame 9 names consumer frame 0x40203.
+# Upper entries give read and write (0xF), since permissions count at every level.
 IPA = 0x40203000
-PRODUCER_ENTRIES = {0x1000: 0x2003, 0x2008: 0x3003, 0x3008: 0x4003, 0x4018: 0x2000D}
-CONSUMER_ENTRIES = {0x5000: 0x6003, 0x6008: 0x7003, 0x7008: 0x8003, 0x8018: 0x30009}
+PRODUCER_ENTRIES = {0x1000: 0x200F, 0x2008: 0x300F, 0x3008: 0x400F, 0x4018: 0x2000D}
+CONSUMER_ENTRIES = {0x5000: 0x600F, 0x6008: 0x700F, 0x7008: 0x800F, 0x8018: 0x30009}
 GRANT_5 = (0x9028, 0x1 | 0x4 | 0x42 << 12 | 0x40203 << 28)
 TX_BASE = 0xA000
 RX_BASE = 0xB000
@@ -85,6 +86,41 @@ class HandExamples(unittest.TestCase):
         engine.doorbell(0, 1, 1)
         engine.doorbell(0, 0, 1)
         self.assertEqual(word(memory, TX_BASE), 0x93)
+
+    def test_permission_at_every_level(self):
+        memory, engine = build()
+        # Slot 0: the producer's level-2 entry gives write only: SRC_PERM -> 0x43.
+        memory.write_u64(0x3008, 0x400B)
+        post(memory, 0, IPA | 16 << 48, 5 | 16 << 28)
+        engine.doorbell(0, 1, 1)
+        engine.doorbell(0, 0, 1)
+        self.assertEqual(word(memory, TX_BASE), 0x43)
+        # Slot 1: the same, with an invalid leaf below it: SRC_XLATE -> 0x33.
+        memory.write_u64(0x4018, 0x2000C)
+        post(memory, 1, IPA | 16 << 48, 5 | 16 << 28)
+        engine.doorbell(0, 1, 2)
+        engine.doorbell(0, 0, 2)
+        self.assertEqual(word(memory, TX_BASE + 16), 0x33)
+        # Slot 2: producer restored; the consumer's level-1 entry gives read only: DST_PERM -> 0x73.
+        memory.write_u64(0x3008, 0x400F)
+        memory.write_u64(0x4018, 0x2000D)
+        memory.write_u64(0x6008, 0x7007)
+        post(memory, 2, IPA | 16 << 48, 5 | 16 << 28)
+        engine.doorbell(0, 1, 3)
+        engine.doorbell(0, 0, 3)
+        self.assertEqual(word(memory, RX_BASE + 32), 0x73)
+
+    def test_write_back_error(self):
+        memory, engine = build()
+        # The TX descriptor line answers SLVERR to writes: no TX notification, the error interrupt.
+        memory.write_resp[TX_BASE // 64] = m.RESP_SLVERR
+        post(memory, 0, IPA | 100 << 48 | 1 << 61, 5 | 100 << 28 | 1 << 61)
+        engine.doorbell(0, 1, 1)
+        engine.doorbell(0, 0, 1)
+        self.assertEqual(bytes(memory.unknown[TX_BASE:TX_BASE + 4]), b"\x01" * 4)
+        self.assertEqual(word(memory, RX_BASE), 0x00640001)
+        self.assertEqual(engine.notify_count[0:2], [0, 1])
+        self.assertEqual(engine.irq_status, 1)
 
     def test_payload_read_error_on_beat_two(self):
         memory, engine = build()

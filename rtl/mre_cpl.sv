@@ -132,6 +132,8 @@ module mre_cpl
   logic [NtBits-1:0]    notice_read;
   logic [NtBits:0]      notice_count;
   logic [NtBits:0]      b_received;     // write-back B responses whose notices are not yet sent
+  logic                 notice_failed [NtDepth];   // the write-back's B was an error response
+  logic                 head_failed;
   logic [2:0]           notice_sent;
   notice_t              notice_head;
   logic                 notice_ready;
@@ -302,7 +304,7 @@ module mre_cpl
       err_event    <= 1'b0;
     end else begin
       retire_count <= retire_count + 9'(retire);
-      err_event    <= retire && (final_status != StOk);
+      err_event    <= (retire && (final_status != StOk)) || (wb_b_valid && wb_b_err);
     end
   end
 
@@ -374,11 +376,13 @@ module mre_cpl
 
   // NOTICE QUEUE
   // One notice per write-back, pushed when it is flushed; write-back B responses return in order.
+  // A write-back whose B is an error sends none of its notifications: the words may not be in memory.
   assign notice_head  = notices[notice_read];
+  assign head_failed  = notice_failed[notice_read];
   assign notice_ready = (b_received != '0) && (notice_count != '0);
-  assign emit_valid   = notice_ready && (notice_sent != notice_head.count);
+  assign emit_valid   = notice_ready && !head_failed && (notice_sent != notice_head.count);
   assign emit_take    = emit_valid && nt_in_ready;
-  assign notice_pop   = notice_ready && ((notice_sent == notice_head.count) || (emit_take && (notice_sent + 1'b1 == notice_head.count)));
+  assign notice_pop   = notice_ready && (head_failed || (notice_sent == notice_head.count) || (emit_take && (notice_sent + 1'b1 == notice_head.count)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,6 +411,13 @@ module mre_cpl
       notices[notice_write] <= '{count: tx_notify_count, ring: tx_ring, dir: 1'b0};
     end else if (rx_grant) begin
       notices[notice_write] <= '{count: rx_notify_count, ring: rx_ring, dir: 1'b1};
+    end
+  end
+
+  // B responses arrive in notice order, so a B belongs to the first notice that has none yet.
+  always_ff @(posedge clk) begin
+    if (wb_b_valid) begin
+      notice_failed[notice_read + b_received[NtBits-1:0]] <= wb_b_err;
     end
   end
 

@@ -77,6 +77,7 @@ module mre_tu_walker
   logic [1:0]            slot_level   [SlotCount];
   logic [HpaWidth-1:12]  slot_table   [SlotCount];   // next table; the page once done
   logic [1:0]            slot_fault   [SlotCount];
+  logic [1:0]            slot_rights  [SlotCount];   // {write, read} ANDed over the levels above
   logic [5:0]            slot_waiters [SlotCount];
   logic [2:0]            slot_entry   [SlotCount];   // entry of the read in flight in its beat
 
@@ -238,7 +239,8 @@ module mre_tu_walker
   );
 
   // WALK-CACHE COMPARE
-  // Word: [0] valid, [19:1] IPA[47:29], [51:20] level-3 table HPA[43:12], [55:52] epoch.
+  // Word: [0] valid, [19:1] IPA[47:29], [51:20] level-3 table HPA[43:12], [55:52] epoch,
+  // [57:56] {write, read} of levels 0 to 2 ANDed, so a hit judges the page as a full walk does.
   logic                 cache_read_valid;
   logic [3:0]           cache_read_slot;
   logic [47:29]         cache_read_tag;
@@ -363,10 +365,12 @@ module mre_tu_walker
   logic        entry_next;            // a good table pointer: the walk goes on
   logic        entry_page;            // a good leaf: the walk ends with a page
   logic [1:0]  entry_fault;
+  logic [1:0]  entry_rights;          // {write, read} of this entry and every level above
 
   assign entry_level = slot_level[entry_slot];
   assign entry_leaf = entry_level == 2'd3;
-  assign entry_permission = NeedWrite ? entry_word[3] : entry_word[2];
+  assign entry_rights = entry_word[3:2] & slot_rights[entry_slot];
+  assign entry_permission = NeedWrite ? entry_rights[1] : entry_rights[0];
   assign entry_next = ~entry_error & entry_word[0] & entry_word[1] & ~entry_leaf;
   assign entry_page = ~entry_error & entry_word[0] & ~entry_word[1] & entry_leaf;
 
@@ -398,7 +402,7 @@ module mre_tu_walker
   always_ff @(posedge clk) begin
     if (entry_valid) begin
       cache_fill_index <= slot_page[entry_slot][28:21];
-      cache_fill_word <= {8'd0, CurrentEpoch, entry_word[43:12], slot_page[entry_slot][47:29], 1'b1};
+      cache_fill_word <= {6'd0, entry_rights, CurrentEpoch, entry_word[43:12], slot_page[entry_slot][47:29], 1'b1};
     end
   end
 
@@ -450,10 +454,12 @@ module mre_tu_walker
       if (cache_read_valid && cache_read_slot == 4'(s)) begin
         slot_level[s] <= cache_hit ? 2'd3 : 2'd0;
         slot_table[s] <= cache_hit ? cache_rdata[51:20] : root;
+        slot_rights[s] <= cache_hit ? cache_rdata[57:56] : 2'b11;
       end else if (entry_valid && entry_slot == 4'(s)) begin
         slot_level[s] <= entry_level + 2'd1;
         slot_table[s] <= entry_word[43:12];
         slot_fault[s] <= entry_fault;
+        slot_rights[s] <= entry_rights;
       end
     end
   end
