@@ -88,3 +88,21 @@ The status column names the run that closed it. Runs are listed in the run table
      - Walk caches and grant macros move to the south band; ten macros in the north band.
      - Floorplan run, macro placement and congestion map
      - Open: macros placed in two bands (``place-2``); the global-route overflow map is not yet run
+   * - R3
+     - A 1,024-byte message into a 256-byte RX buffer at offset 0 of a granted frame passed the plan's grant check (offset plus length within 4 KB), and no listed error compared length with capacity, so 768 bytes past the buffer were overwritten.
+     - High
+     - None needed: status CAPACITY (TX length above the RX capacity) completes the message with an error and no write. The ring front end checks it at allocation.
+     - Bench run ``faults``: capacity one byte short, and 768 bytes short inside a frame whose other bytes hold data
+     - Closed, already handled: passes on the RTL before the R4 and R6 fixes (``so_walker_miss_only``) and after them (``so_fix``)
+   * - R4
+     - An upper table entry (IPA[29:21] level) with write 0 above leaves with write 1: a full walk could refuse the write, a walk-cache hit reads only the leaf and allowed it. The plan did not say whether upper permissions count.
+     - High
+     - Permissions are ANDed over all four levels. The walk cache keeps the AND of levels 0 to 2 in two spare bits, and a hit starts from it. A translation fault at a lower level is reported first.
+     - Bench run ``faults``: producer level 2 without read, consumer level 2 and level 1 without write, each on a full walk and a walk-cache hit, a TLB hit, and controls with the other bit cleared; model hand test
+     - Closed, ``so_fix``. Before, every such message wrote (``so_cases_before``); with the AND on full walks only, the three walk-cache hits still wrote (``so_walker_miss_only``)
+   * - R6
+     - A payload write answered SLVERR, and the plan's error list named no write response, so both guests saw a good completion. An error response to a write-back was not specified either, and its notification sent software to a word that may not be in memory.
+     - High
+     - A payload B error gives status PAYLOAD_WRITE. A write-back B error sets IRQ_STATUS.error and suppresses the notifications of every word that the write-back carries.
+     - Bench run ``faults``: SLVERR and DECERR on a payload B, SLVERR on a TX write-back line, DECERR on an RX write-back line; model hand test
+     - Closed, ``so_fix``. The payload part was already handled (``so_base``). Before the write-back fix, ring 2 TX and ring 3 RX each got 4 extra notifications and IRQ_STATUS read 0 (``so_cases_before``)

@@ -283,7 +283,7 @@ Bytes 4 to 15 are left as they were.
 Status codes
 ^^^^^^^^^^^^
 
-A message with an error moves no payload, except for a payload read error, where the write has started.
+A message with an error moves no payload, except for a payload read or write error, where the write has started.
 Where several errors apply, the first in this table is reported.
 
 .. list-table::
@@ -358,14 +358,18 @@ Level ``L`` is indexed by IPA[47:39], [38:30], [29:21] and [20:12] for ``L`` = 0
    * - 1
      - Table: 1 at levels 0 to 2, 0 at level 3; any other value is malformed
    * - 2
-     - Read permission, judged at level 3 only
+     - Read permission
    * - 3
-     - Write permission, judged at level 3 only
+     - Write permission
    * - 43:12
      - HPA[43:12] of the next table, or of the page at level 3
 
 The producer's page needs read permission and the consumer's page needs write permission.
+A page's permission is the AND of its bit over all four entries of the walk.
+An entry at any level can therefore refuse every page below it.
+A walk that meets an invalid or malformed entry reports a translation fault, even below an entry without the permission.
 The engine caches level-3 results and level-2 entries.
+Both keep the permission of the levels above them, so a page is judged alike whatever is cached.
 Software changes a mapping only around an invalidate, see `Invalidates`_.
 
 Grants
@@ -409,6 +413,10 @@ A notification (``nt_valid``) for a descriptor whose notify bit is set follows t
 Notifications of one ring and direction come in ring order.
 The order between rings and directions is free.
 
+A write-back whose B response is SLVERR or DECERR sends no notification for any completion word that it carries, and sets IRQ_STATUS.error.
+Its words may or may not be in memory.
+The messages keep the status that their words carry, and later write-backs of the ring go on as usual.
+
 Latency and throughput
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -450,7 +458,7 @@ Writes honour ``csr_wstrb`` on read-write fields.
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] error: a message completed with an error. [31:1] reserved, read 0.
+     - [0] error: a message completed with an error, or a write-back received an error response. [31:1] reserved, read 0.
    * - 0x014
      - IRQ_ENABLE
      - RW

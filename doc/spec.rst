@@ -97,6 +97,15 @@ The four spare tag bits take part in the compare against an epoch that is consta
 Every fill writes them as 0.
 This keeps their read pins routed to the compare logic for the epoch change.
 
+Table walks
+^^^^^^^^^^^
+
+Each walk slot keeps the read and write bits ANDed over the entries that it has read.
+The walk cache stores that AND over levels 0 to 2 with each level-2 entry, in word bits 57:56, and a walk that hits starts from it.
+The TLB stores the page's AND over all four levels.
+A full walk, a walk-cache hit and a TLB hit therefore judge a page alike.
+A translation fault found at a lower level is reported ahead of a missing permission above it.
+
 Payload path
 ^^^^^^^^^^^^
 
@@ -152,6 +161,13 @@ That is 4.5 cycles a message, or 455 Gb/s of payload at 1 GHz.
 400 Gb/s needs 5.12 cycles a message.
 A message whose offsets are not 64-byte aligned takes 5 beats on a side, about 370 Gb/s at 256 bytes.
 
+Completion errors
+^^^^^^^^^^^^^^^^^
+
+An error response to a payload write gives the message the status PAYLOAD_WRITE.
+An error response to a write-back raises the error interrupt and suppresses the notifications of every word that the write-back carries.
+Write-back B responses return in order, so the completion unit gives each one to the oldest write-back that has none, and keeps its error bit beside that write-back's notification count.
+
 Memories
 --------
 
@@ -182,7 +198,7 @@ Memories
      - ``wc``
      - ``fakeram_256x64``
      - 256 x 64
-     - Level-2 entries: valid, IPA[47:29], table HPA[43:12], 4 spare bits
+     - Level-2 entries: valid, IPA[47:29], table HPA[43:12], 4 spare bits, read and write of levels 0 to 2
    * - Grant checker
      - ``gc0``, ``gc1``
      - ``fakeram_256x64``

@@ -38,6 +38,46 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 
      - 10 of 10 runs pass; 441.70 Gb/s; 9-cycle bound met
+   * - ``so_base``
+     - 597a48f
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass; 441.70 Gb/s
+   * - ``so_cases_before``
+     - 597a48f RTL, e588b0a cases
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``faults`` fails: 1,420 bytes in 37 lines, 8 extra notifications, IRQ_STATUS 0 after write-back errors
+   * - ``so_walker_miss_only``
+     - e588b0a cases, walker ANDs rights on full walks only
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``faults`` fails: 609 bytes in 14 lines, the three walk-cache hits
+   * - ``so_fix``
+     - e588b0a
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass; 441.70 Gb/s; 9-cycle bound met
    * - ``mutants-1``
      - f80dd64
      - Coverage and mutants
