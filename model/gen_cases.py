@@ -1039,8 +1039,46 @@ def case_grants():
         case.post(ring, sources.buffer(40), 40, frame["ref"], other_offset, notify_tx=last, notify_rx=last)
     case.doorbell(ring)
     case.wait_notify()
+    grants_after_sources(case, ring, sources)
     case.end()
     return case
+
+
+def grants_after_sources(case, ring, sources):
+    """Every ROB entry waits for its grant last. A warm-up round puts five consumer pages in the
+    TLB. Then 36 messages go one at a time into the empty ROB, so they take every entry as the
+    head; each names a grant of its own to a window in one of the pages, fetched at 150 to 250
+    cycles, while both translations hit. Five pages, so that an entry's previous message used
+    another page, and a dispatch ahead of the grant writes to the wrong frame."""
+    rng = case.rng
+    consumer = case.consumer
+    grants = case.grants
+    region = consumer.new_region()
+    pages = []
+    for index in range(5):
+        hpa_frame = case.frames.take()
+        consumer.map(region + index, hpa_frame)
+        pages.append({"ipa_page": region + index, "hpa_frame": hpa_frame, "cursor": 0})
+
+    def message(page, notify):
+        ref = grants.take_ref()
+        grants.grant(ref, page["ipa_page"])
+        length = rng.randrange(1, 100)
+        offset = page["cursor"] + rng.randrange(1, 16)
+        page["cursor"] = offset + length
+        case.fill_background(page["hpa_frame"] * m.PAGE_BYTES + offset, length)
+        case.post(ring, sources.buffer(length), length, ref, offset, notify_tx=notify, notify_rx=notify)
+
+    for index, page in enumerate(pages):
+        message(page, notify=index == len(pages) - 1)
+    case.doorbell(ring)
+    case.wait_notify()
+
+    case.set_latency(150, 250)
+    for index in range(36):
+        message(pages[index % len(pages)], notify=True)
+        case.doorbell(ring)
+        case.wait_notify()
 
 
 def case_backpressure():

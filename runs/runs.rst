@@ -78,6 +78,26 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 
      - 10 of 10 runs pass; 441.70 Gb/s; 9-cycle bound met
+   * - ``so_covmut``
+     - e588b0a
+     - Coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Both pass; 5 survivors, among them a ROB entry that dispatches before its grant result (``mre_rob``, entry 17)
+   * - ``so_grants2``
+     - the commit that adds the single grant messages
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass in 14 s; 441.70 Gb/s; the ``so_covmut`` ROB survivor now fails ``grants`` (16 bytes in 2 lines)
    * - ``mutants-1``
      - f80dd64
      - Coverage and mutants
