@@ -89,7 +89,7 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - Both pass; 5 survivors, among them a ROB entry that dispatches before its grant result (``mre_rob``, entry 17)
    * - ``so_grants2``
-     - the commit that adds the single grant messages
+     - 55e31f3
      - RTL bench
      - 
      - 
@@ -98,6 +98,16 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 
      - 10 of 10 runs pass in 14 s; 441.70 Gb/s; the ``so_covmut`` ROB survivor now fails ``grants`` (16 bytes in 2 lines)
+   * - ``so_covmut2``
+     - 55e31f3
+     - Coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Both pass; the ROB survivor is caught by ``grants``; 4 survivors, those of ``mutants-1``
    * - ``mutants-1``
      - f80dd64
      - Coverage and mutants
