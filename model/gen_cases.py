@@ -909,12 +909,119 @@ def case_faults():
     case.csr_write(m.CSR_IRQ_STATUS, 1)
     case.wait(10)
     case.expect_irq()
+
+    # Capacity below the length, far inside a granted frame whose other bytes hold data
+    ref, offset = good_window(1024)
+    bad(good_source(1024), 1024, ref, offset, 256)                                  # CAPACITY, 768 bytes short
+    faults_upper_permissions(case, ring, good, good_source, good_window, fresh_destination, guarded,
+                             [src_region, destinations.region])
+    faults_write_back_errors(case, sources, destinations)
     case.end()
 
     statuses = {message.status for message in case.engine.messages}
     missing = set(range(14)) - statuses
     assert not missing, "faults: status codes not produced: %s" % sorted(missing)
     return case
+
+
+def region_in_own_cache_set(tables, taken):
+    """A fresh 2 MB region whose walk-cache set (IPA[28:21]) no other region of the section uses."""
+    while True:
+        region = tables.new_region()
+        if region >> 9 & 0xFF not in taken:
+            taken.add(region >> 9 & 0xFF)
+            return region
+
+
+def faults_upper_permissions(case, ring, good, good_source, good_window, fresh_destination, guarded, busy_regions):
+    """Permissions count at every level. A first round walks one page of each region through all
+    four levels and fills the walk cache; a second round takes another page of the region, which
+    misses the TLB and hits the walk cache, and the first page again, which hits the TLB."""
+    producer = case.producer
+    consumer = case.consumer
+    taken = {region >> 9 & 0xFF for region in busy_regions}
+
+    def level2_rights(tables, region, read, write):
+        tables.set_entry(2, region, m.table_entry(tables.tables[(3, region >> 9)], read=read, write=write))
+
+    def source_page(region, index):
+        frame = case.frames.take()
+        producer.map(region + index, frame)
+        case.fill_lines(frame * m.PAGE_BYTES + 512, 200)
+        return (region + index) << 12 | 512
+
+    def producer_message(src_ipa):
+        ref, offset = good_window(200)
+        case.post(ring, src_ipa, 200, ref, offset, notify_tx=True, notify_rx=True)
+
+    def consumer_message(region):
+        ref, frame, _ = fresh_destination(region)
+        guarded(frame, 768, 200)
+        case.post(ring, good_source(200), 200, ref, 768, notify_tx=True, notify_rx=True)
+
+    # Producer: level 2 without read refuses; level 2 without write still reads.
+    no_read = region_in_own_cache_set(producer, taken)
+    level2_rights(producer, no_read, read=False, write=True)
+    no_write = region_in_own_cache_set(producer, taken)
+    level2_rights(producer, no_write, read=True, write=False)
+
+    # Consumer: level 2 or level 1 without write refuses; level 2 without read still writes.
+    dst_no_write = region_in_own_cache_set(consumer, taken)
+    level2_rights(consumer, dst_no_write, read=True, write=False)
+    dst_level1 = region_in_own_cache_set(consumer, taken)
+    assert sum(1 for key in consumer.tables if key[0] == 3 and key[1] >> 9 == dst_level1 >> 18) == 1
+    consumer.set_entry(1, dst_level1, m.table_entry(consumer.tables[(2, dst_level1 >> 18)], write=False))
+    dst_no_read = region_in_own_cache_set(consumer, taken)
+    level2_rights(consumer, dst_no_read, read=False, write=True)
+
+    first_no_read = source_page(no_read, 1)
+    first_no_write = source_page(no_write, 1)
+    second_no_read = source_page(no_read, 2)
+    second_no_write = source_page(no_write, 2)
+
+    # First round: full walks
+    producer_message(first_no_read)                                                 # SRC_PERM, level 2
+    producer_message(first_no_write)                                                # OK
+    for region in (dst_no_write, dst_level1, dst_no_read):
+        consumer_message(region)                                                    # DST_PERM, DST_PERM, OK
+    good()
+    case.doorbell(ring)
+    case.wait_notify()
+
+    # Second round: walk-cache hits, then TLB hits
+    producer_message(second_no_read)                                                # SRC_PERM
+    producer_message(second_no_write)                                               # OK
+    for region in (dst_no_write, dst_level1, dst_no_read):
+        consumer_message(region)                                                    # DST_PERM, DST_PERM, OK
+    producer_message(first_no_read)                                                 # SRC_PERM, TLB hit
+    good()
+    case.doorbell(ring)
+    case.wait_notify()
+
+
+def faults_write_back_errors(case, sources, destinations):
+    """Error responses on write-backs: ring 2's second TX line answers SLVERR and ring 3's second
+    RX line DECERR. Every message moves its payload and asks for both notifications; those whose
+    word sits in an erring line get none, and IRQ_STATUS.error rises with no message in error."""
+    rng = case.rng
+    case.csr_write(m.CSR_IRQ_STATUS, 1)
+    case.wait(10)
+    case.csr_expect(m.CSR_IRQ_STATUS)
+    tx_error_ring = Ring(case, 2, 4)
+    rx_error_ring = Ring(case, 3, 4)
+    case.memory.write_resp[tx_error_ring.tx_slot(4) // m.LINE_BYTES] = m.RESP_SLVERR
+    case.memory.write_resp[rx_error_ring.rx_slot(4) // m.LINE_BYTES] = m.RESP_DECERR
+    for error_ring in (tx_error_ring, rx_error_ring):
+        case.write_context(error_ring.number, error_ring.context_lanes())
+    for error_ring in (tx_error_ring, rx_error_ring):
+        for _ in range(12):
+            case.send(error_ring, sources, destinations, rng.randrange(1, 257), notify=True)
+    for error_ring in (tx_error_ring, rx_error_ring):
+        case.doorbell(error_ring)
+    case.wait_notify()
+    case.wait(50)
+    case.csr_expect(m.CSR_IRQ_STATUS)
+    case.expect_irq()
 
 
 def case_grants():
@@ -988,8 +1095,46 @@ def case_grants():
         case.post(ring, sources.buffer(40), 40, frame["ref"], other_offset, notify_tx=last, notify_rx=last)
     case.doorbell(ring)
     case.wait_notify()
+    grants_after_sources(case, ring, sources)
     case.end()
     return case
+
+
+def grants_after_sources(case, ring, sources):
+    """Every ROB entry waits for its grant last. A warm-up round puts five consumer pages in the
+    TLB. Then 36 messages go one at a time into the empty ROB, so they take every entry as the
+    head; each names a grant of its own to a window in one of the pages, fetched at 150 to 250
+    cycles, while both translations hit. Five pages, so that an entry's previous message used
+    another page, and a dispatch ahead of the grant writes to the wrong frame."""
+    rng = case.rng
+    consumer = case.consumer
+    grants = case.grants
+    region = consumer.new_region()
+    pages = []
+    for index in range(5):
+        hpa_frame = case.frames.take()
+        consumer.map(region + index, hpa_frame)
+        pages.append({"ipa_page": region + index, "hpa_frame": hpa_frame, "cursor": 0})
+
+    def message(page, notify):
+        ref = grants.take_ref()
+        grants.grant(ref, page["ipa_page"])
+        length = rng.randrange(1, 100)
+        offset = page["cursor"] + rng.randrange(1, 16)
+        page["cursor"] = offset + length
+        case.fill_background(page["hpa_frame"] * m.PAGE_BYTES + offset, length)
+        case.post(ring, sources.buffer(length), length, ref, offset, notify_tx=notify, notify_rx=notify)
+
+    for index, page in enumerate(pages):
+        message(page, notify=index == len(pages) - 1)
+    case.doorbell(ring)
+    case.wait_notify()
+
+    case.set_latency(150, 250)
+    for index in range(36):
+        message(pages[index % len(pages)], notify=True)
+        case.doorbell(ring)
+        case.wait_notify()
 
 
 def case_backpressure():

@@ -108,6 +108,76 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - not run
      - 47% utilization, 30,757 um2
      - Early sign-off and floorplan check pass; SLVT 8.1%
+   * - ``so_base``
+     - 597a48f
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass; 441.70 Gb/s
+   * - ``so_cases_before``
+     - 597a48f RTL, e588b0a cases
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``faults`` fails: 1,420 bytes in 37 lines, 8 extra notifications, IRQ_STATUS 0 after write-back errors
+   * - ``so_walker_miss_only``
+     - e588b0a cases, walker ANDs rights on full walks only
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``faults`` fails: 609 bytes in 14 lines, the three walk-cache hits
+   * - ``so_fix``
+     - e588b0a
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass; 441.70 Gb/s; 9-cycle bound met
+   * - ``so_covmut``
+     - e588b0a
+     - Coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Both pass; 5 survivors, among them a ROB entry that dispatches before its grant result (``mre_rob``, entry 17)
+   * - ``so_grants2``
+     - 55e31f3
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 runs pass in 14 s; 441.70 Gb/s; the ``so_covmut`` ROB survivor now fails ``grants`` (16 bytes in 2 lines)
+   * - ``so_covmut2``
+     - 55e31f3
+     - Coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Both pass; the ROB survivor is caught by ``grants``; 4 survivors, those of ``mutants-1``
 
 place-2
 -------
