@@ -16,7 +16,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=misaligned", "+test=misses", "+test=faults", "+test=grants",
-                 "+test=backpressure", "+test=ringwrap_rob", "+test=invalidate", "+test=csr", "+test=reset"]
+                 "+test=backpressure", "+test=ringwrap_rob", "+test=invalidate", "+test=csr", "+test=reset",
+                 "+test=slow_payload", "+test=staging_clash"]
   },
   "spec": "doc/spec.rst",
   "model": "model/mre_model.py",

@@ -14,6 +14,7 @@ DATA_LINES = 4096
 OPS_LIMIT = 4096
 FRAMES = m.MEMORY_BYTES // m.PAGE_BYTES
 DOMAIN = 0x0042
+FULL_RATE_GBPS = 400  # aligned 256-byte messages, 'Latency and throughput'
 
 # OPCODES
 OP_END = 0x00
@@ -409,8 +410,9 @@ class Case:
         self.engine.reset()
         self.op(OP_RESET, a=phase, d=cycles)
 
-    def set_latency(self, low, high, payload=0):
-        self.op(OP_SET_LATENCY, b=payload, c=low, d=high)
+    def set_latency(self, low, high, payload=0, spacing=0, write=0):
+        """spacing: cycles between payload beats; write: B latency, by default the payload latency."""
+        self.op(OP_SET_LATENCY, a=write << 8 | spacing, b=payload, c=low, d=high)
 
     def set_ready(self, write_percent, notify_percent):
         self.op(OP_SET_READY, c=write_percent, d=notify_percent)
@@ -421,8 +423,8 @@ class Case:
     def measure_start(self):
         self.op(OP_MEASURE_START)
 
-    def measure_stop(self):
-        self.op(OP_MEASURE_STOP)
+    def measure_stop(self, minimum_gbps=0):
+        self.op(OP_MEASURE_STOP, d=minimum_gbps)
 
     def expect_irq(self):
         self.op(OP_EXPECT_IRQ, d=self.engine.nt_irq())
@@ -524,16 +526,17 @@ def stream(case, rings, sources, destinations, count, src_align, dst_align, leng
             case.send(ring, sources, destinations, length, src_align, dst_align, notify=index % 4 == 3)
 
 
-def measured_stream(case, rings, warm_messages, measured_messages, cool_messages):
-    """Doorbells the whole stream, measures from the end of the warm-up to the start of the cool-down."""
+def measured_stream(case, rings, warm_messages, measured_messages, cool_messages, minimum_gbps=0, tail=None):
+    """Doorbells the stream up to `tail` (default: all posted), measures from the end of the warm-up
+    to the start of the cool-down."""
     before = case.notifications()
     for ring in rings:
-        case.doorbell(ring)
+        case.doorbell(ring, tail)
     per_notification = 2  # one notification each way for four messages
     case.wait_notify(before + warm_messages // per_notification)
     case.measure_start()
     case.wait_notify(before + (warm_messages + measured_messages) // per_notification)
-    case.measure_stop()
+    case.measure_stop(minimum_gbps)
     assert case.notifications() == before + (warm_messages + measured_messages + cool_messages) // per_notification
     case.wait_notify()
 
@@ -549,7 +552,61 @@ def case_workload():
     case.begin()
     case.set_latency(20, 60, 20)
     case.program(rings)
-    measured_stream(case, rings, warm, measured, cool)
+    measured_stream(case, rings, warm, measured, cool, FULL_RATE_GBPS)
+    case.end()
+    return case
+
+
+def case_slow_payload():
+    case = Case("slow_payload", 11, "aligned 256-byte streams with 240-cycle payload reads, B after 20 and after 240 cycles")
+    sources = SourcePool(case, 4)
+    destinations = DestinationPool(case, guard=False)
+    rings = [Ring(case, 2, 10), Ring(case, 3, 10)]
+    # The window closes on a notification, which trails its payload by a read and two write round trips.
+    warm, measured, cool = 128, 384, 192
+    per_ring = (warm + measured + cool) // len(rings)
+    write_latencies = (20, 240)
+    stream(case, rings, sources, destinations, len(write_latencies) * per_ring, 0, 0)
+
+    # A walk that hits the walk cache is one memory read, so a miss within 256 cycles allows
+    # payload reads of 240 cycles. Table, grant and descriptor reads stay as in the workload.
+    # The first stream has fast write responses, the second write responses as slow as the reads.
+    case.begin()
+    case.program(rings)
+    for index, write_latency in enumerate(write_latencies):
+        case.set_latency(20, 60, 240, write=write_latency)
+        measured_stream(case, rings, warm, measured, cool, FULL_RATE_GBPS, tail=(index + 1) * per_ring)
+    case.end()
+    return case
+
+
+def case_staging_clash():
+    case = Case("staging_clash", 12, "staging FIFO refilled by one bank while the other is read; W stalls of swept length")
+    sources = SourcePool(case, 4)
+    destinations = DestinationPool(case)
+    ring = Ring(case, 5, 8)
+    messages = 200
+    for index in range(messages):
+        last = index == messages - 1
+        case.send(ring, sources, destinations, 1024, 0, 0, notify=last)
+
+    # R beats come every second cycle, so while the old beats alternate banks every beat
+    # written lands beside a read of the same bank and all go to one bank. W stalls then refill
+    # the FIFO with that bank's run at its head. Each release is held for a different time,
+    # so one of them ends when the run is longest.
+    case.begin()
+    case.set_latency(20, 60, 30, spacing=2)
+    case.program([ring])
+    case.set_ready(0, 100)
+    case.doorbell(ring)
+    case.wait(1500)
+    for release in range(60, 260, 10):
+        case.set_ready(100, 100)
+        case.wait(release)
+        case.set_ready(0, 100)
+        case.wait(300)
+    case.set_ready(100, 100)
+    case.wait_notify()
     case.end()
     return case
 
@@ -1325,7 +1382,8 @@ def case_reset():
 
 
 CASES = [case_workload, case_misaligned, case_misses, case_faults, case_grants, case_backpressure,
-         case_ringwrap_rob, case_invalidate, case_csr, case_reset]
+         case_ringwrap_rob, case_invalidate, case_csr, case_reset, case_slow_payload,
+         case_staging_clash]
 
 
 def self_test():

@@ -32,6 +32,9 @@ module mre_pm_staging (
   logic       head_err;
   logic       head_skip;
 
+  logic [7:0] slots_used;
+
+  assign slots_used     = slot_write_pointer - slot_read_pointer;
   assign slots_nonempty = slot_write_pointer != slot_read_pointer;
   assign head_bank      = slot_bank[slot_read_pointer[6:0]];
   assign head_err       = slot_err[slot_read_pointer[6:0]];
@@ -42,10 +45,13 @@ module mre_pm_staging (
   logic [5:0] bank_read_pointer [2];
   logic [6:0] bank_count [2];
   logic [1:0] bank_full;
+  logic [1:0] bank_empty;
   logic       bank1_emptier;
 
   assign bank_full[0]  = bank_count[0][6];
   assign bank_full[1]  = bank_count[1][6];
+  assign bank_empty[0] = bank_count[0] == 7'd0;
+  assign bank_empty[1] = bank_count[1] == 7'd0;
   assign bank1_emptier = bank_count[1] < bank_count[0];
 
   // OUTPUT QUEUE: READ REGISTER AND HOLDING REGISTER
@@ -222,5 +228,11 @@ module mre_pm_staging (
   assign out_data  = hold_valid ? hold_data : read_register_data;
   assign out_err   = hold_valid ? hold_err : read_register_err;
   assign out_skip  = hold_valid ? hold_skip : read_register_skip;
+
+  // STAGING ASSERTIONS
+  // A beat lost or written over shows as a write into a full bank, a read of an empty one or more than 128 beats.
+  assert property (@(posedge clk) disable iff (!rst_n) !write_valid || !bank_full[write_bank]);
+  assert property (@(posedge clk) disable iff (!rst_n) !read_enable || !bank_empty[head_bank]);
+  assert property (@(posedge clk) disable iff (!rst_n) slots_used <= 8'd128);
 
 endmodule

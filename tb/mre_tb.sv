@@ -326,13 +326,13 @@ module mre_tb;
     end
   endtask
 
-  task automatic measure_stop();
+  task automatic measure_stop(input int unsigned minimum_gbps);
     // W beats taken before their AW belong to the window too, so let them find their burst.
     int unsigned start = cycle;
     while (u_write.unmatched_beats() != 0 && cycle - start < 1000) begin
       @(negedge clk);
     end
-    meter.stop(cycle, period_ns);
+    meter.stop(cycle, period_ns, minimum_gbps);
   endtask
 
   task automatic expect_irq(input bit level);
@@ -448,14 +448,15 @@ module mre_tb;
       OpMemWrite:     memory[a[14:0]] = script_data[d[11:0]];
       OpSetLatency:   begin
                         u_read.set_latency(b, c, d);
-                        u_write.set_response_latency(b);
+                        u_read.set_payload_spacing(a[7:0]);
+                        u_write.set_response_latency((a[23:8] != 0) ? 32'(a[23:8]) : b);
                       end
       OpSetReady:     begin
                         u_write.set_ready_percent(c);
                         u_notify.set_ready_percent(d);
                       end
       OpMeasureStart: meter.start(cycle);
-      OpMeasureStop:  measure_stop();
+      OpMeasureStop:  measure_stop(d);
       OpExpectIrq:    expect_irq(d[0]);
       OpSetROrder:    u_read.set_out_of_order(d[0]);
       default:        abort_run($sformatf("op %0d: unknown opcode 0x%02h", index, opcode));

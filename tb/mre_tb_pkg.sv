@@ -7,6 +7,8 @@ package mre_tb_pkg;
   localparam int ScriptOps    = 4096;
   localparam int RingSlots    = 128;       // index 2 * ring + direction
   localparam int LatencyBound = 9;         // cycles, 'Latency and throughput'
+  localparam int RreadyLowBeats = 116;     // payload beats inside that allow axr_rready 0: 128 less the
+                                           // 5 after the engine's decision and a few in W stages
   localparam int ReportLimit  = 20;        // mismatch lines printed at END
   localparam int ErrorPrintLimit = 50;
 
@@ -247,6 +249,20 @@ package mre_tb_pkg;
       end
     endfunction
 
+    // Payload R beats taken and not yet matched by a W beat of their message. A realigned
+    // message is off by at most one beat while its W burst runs.
+    function int beats_inside();
+      int held = 0;
+      foreach (open_messages[i]) begin
+        int taken = open_messages[i].read_cycle.size();
+        int sent = open_messages[i].write_cycle.size();
+        if (taken > sent) begin
+          held += taken - sent;
+        end
+      end
+      return held;
+    endfunction
+
     // Called once per clk edge from cycle 0, in order.
     function void wready_sample(input bit wready);
       wready_low_edges.push_back(wready_lows);
@@ -411,7 +427,8 @@ package mre_tb_pkg;
       end
     endfunction
 
-    function void stop(input int unsigned cycle, input real period_ns);
+    // A nonzero minimum_gbps makes a window below it a failure.
+    function void stop(input int unsigned cycle, input real period_ns, input int unsigned minimum_gbps);
       real gbps;
       real beats_per_message;
       int unsigned cycles = cycle - start_cycle;
@@ -422,6 +439,9 @@ package mre_tb_pkg;
                payload_bytes, w_beats, messages, cycles);
       $display("FIGURE payload_gbps %0.2f", gbps);
       $display("FIGURE w_beats_per_message %0.2f", beats_per_message);
+      if (minimum_gbps != 0 && gbps < real'(minimum_gbps)) begin
+        fail(cycle, $sformatf("payload rate %0.2f Gb/s below the %0d Gb/s required", gbps, minimum_gbps));
+      end
     endfunction
   endclass
 

@@ -80,8 +80,12 @@ module mre_tb_port_checks
     end
 
     if (reset_seen && reset_before) begin
-      if (!axr_rready || !axw_bready) begin
-        fail(cycle, $sformatf("out of reset: axr_rready %0d axw_bready %0d, both must be 1", axr_rready, axw_bready));
+      if (!axw_bready) begin
+        fail(cycle, "out of reset: axw_bready 0, must be 1");
+      end
+      if (!axr_rready && latency.beats_inside() < RreadyLowBeats) begin
+        fail(cycle, $sformatf("out of reset: axr_rready 0 with %0d payload beats inside, at least %0d needed",
+                              latency.beats_inside(), RreadyLowBeats));
       end
       check_held(ar_waiting, axr_arvalid, ar_held == {axr_arid, axr_araddr, axr_arlen}, "AR");
       check_held(aw_waiting, axw_awvalid, aw_held == {axw_awid, axw_awaddr, axw_awlen}, "AW");

@@ -31,6 +31,7 @@ module mre_tb_read_slave
 
   // SETTINGS FROM THE SCRIPT
   int unsigned payload_latency = 20;
+  int unsigned payload_spacing = 1;   // cycles from one payload beat handshake to the next, at least
   int unsigned other_latency_min = 20;
   int unsigned other_latency_max = 20;
   bit          out_of_order = 0;
@@ -42,6 +43,7 @@ module mre_tb_read_slave
   bit          presenting_payload = 0;
   int          presenting_index = 0;
   bit          payload_turn = 0;    // round robin when both classes have a beat ready
+  int unsigned payload_next_cycle = 0;  // first edge that may take the next payload beat
 
   logic        rvalid_q = 0;
 
@@ -60,6 +62,12 @@ module mre_tb_read_slave
     end
     other_latency_min = low;
     other_latency_max = (high < low) ? low : high;
+  endfunction
+
+  function automatic void set_payload_spacing(input int unsigned cycles);
+    if (cycles != 0) begin
+      payload_spacing = cycles;
+    end
   endfunction
 
   function automatic void set_out_of_order(input bit enable);
@@ -151,6 +159,7 @@ module mre_tb_read_slave
       if (axr_rid == 0) begin
         latency.read_beat(cycle, axr_rdata, axr_rresp);
       end
+      payload_next_cycle = cycle + payload_spacing;
       payload_reads[0].sent++;
       if (payload_reads[0].sent == payload_reads[0].beats) begin
         void'(payload_reads.pop_front());
@@ -169,6 +178,7 @@ module mre_tb_read_slave
       payload_reads.delete();
       other_reads.delete();
       presenting = 0;
+      payload_next_cycle = 0;
       rvalid_q <= 0;
     end else begin
       if (presenting && axr_rvalid && axr_rready) begin
@@ -181,7 +191,8 @@ module mre_tb_read_slave
       end
 
       if (!presenting) begin
-        payload_ready = payload_reads.size() != 0 && payload_reads[0].ready_cycle <= cycle + 1;
+        payload_ready = payload_reads.size() != 0 && payload_reads[0].ready_cycle <= cycle + 1
+                     && payload_next_cycle <= cycle + 1;
         other_index = ready_other_read();
         if (payload_ready && (other_index < 0 || payload_turn)) begin
           presenting = 1;
