@@ -115,6 +115,7 @@ module mre
   logic [511:0]       r_data;
   logic               r_err;
   logic               r_last;
+  logic               pay_r_room;
 
   // READ REQUESTS
   logic               pay_ar_valid, pay_ar_ready;
@@ -243,7 +244,7 @@ module mre
     .clk, .rst_n,
     .move_valid, .move_ready, .move,
     .ar_valid(pay_ar_valid), .ar_ready(pay_ar_ready), .ar_addr(pay_ar_addr), .ar_len(pay_ar_len),
-    .r_valid, .r_id, .r_data, .r_err, .r_last,
+    .r_valid, .r_id, .r_data, .r_err, .r_last, .r_room(pay_r_room),
     .aw_valid(pay_aw_valid), .aw_ready(pay_aw_ready), .aw_addr(pay_aw_addr), .aw_len(pay_aw_len),
     .w_valid(pay_w_valid), .w_ready(pay_w_ready), .w_data(pay_w_data), .w_strb(pay_w_strb), .w_last(pay_w_last),
     .done_valid(move_done_valid), .done_err(move_done_err)
@@ -258,6 +259,7 @@ module mre
     .src_ar_valid, .src_ar_ready, .src_ar_slot, .src_ar_addr,
     .dst_ar_valid, .dst_ar_ready, .dst_ar_slot, .dst_ar_addr,
     .gnt_ar_valid, .gnt_ar_ready, .gnt_ar_slot, .gnt_ar_addr,
+    .pay_r_room,
     .r_valid, .r_id, .r_data, .r_err, .r_last
   );
 

@@ -35,8 +35,9 @@ module mre_cpl
   output logic [8:0]   retire_count
 );
 
-  localparam int Depth    = 24;   // messages between the ROB and their final status
-  localparam int Lines    = 8;    // descriptor line pairs referenced by those messages
+  // Sized at 4.5 cycles a message: Depth covers a 240-cycle payload read, the mover and a 20-cycle B.
+  localparam int Depth    = 64;   // messages between the ROB and their final status
+  localparam int Lines    = 16;   // descriptor line pairs referenced by those messages, four each
   localparam int NtDepth  = 16;   // write-backs waiting for their B or their notifications
   localparam int DepthBits = $clog2(Depth);
   localparam int LineBits  = $clog2(Lines);

@@ -20,6 +20,7 @@ module mre_pm
   input  logic [511:0] r_data,
   input  logic         r_err,
   input  logic         r_last,
+  output logic         r_room,          // the staging FIFO takes every beat that a high axr_rready can admit
 
   // PAYLOAD WRITE: ONE BURST PER MESSAGE, ID 0
   output logic         aw_valid,
@@ -49,7 +50,7 @@ module mre_pm
     logic [5:0]  dst_last_byte;
   } burst_record_t;
 
-  localparam int QueueDepth  = 16;    // moves from read issue to merge; 16 of 4 beats keep full rate up to 50 cycles of read latency
+  localparam int QueueDepth  = 64;    // moves from read issue to merge; 64 of 4 beats keep 400 Gb/s up to about 300 cycles of read latency
   localparam int RecordWidth = $bits(burst_record_t);
   localparam int ReadHead    = 0;
   localparam int WriteHead   = 1;
@@ -150,7 +151,8 @@ module mre_pm
     .write_valid(stage_valid), .write_data(stage_data), .write_err(stage_err), .write_skip(stage_skip),
     .out_valid(staged_valid), .out_data(staged_data), .out_err(staged_err), .out_skip(staged_skip),
     .out_pop(staged_pop),
-    .read_fire(credit_return)
+    .read_fire(credit_return),
+    .r_room
   );
 
   // MERGE, STROBES AND DONE

@@ -1,4 +1,4 @@
-// Payload move intake: decodes each move and issues its read burst when the staging FIFO has room for every beat.
+// Payload move intake: decodes each move and issues its read burst within the payload read credits.
 module mre_pm_issue
   import mre_pkg::*;
 (
@@ -32,7 +32,9 @@ module mre_pm_issue
   output logic [5:0]   push_dst_last_byte
 );
 
-  localparam logic [7:0] StagingBeats = 8'd128;
+  // Beats read or in the staging FIFO. 256 cover 0.78 beats a cycle over 328 cycles, so a 240-cycle payload
+  // read keeps 400 Gb/s; the 128-beat FIFO alone would cap it at 266 Gb/s. axr_rready guards the FIFO.
+  localparam logic [8:0] ReadBeats = 9'd256;
 
   // SKID REGISTER BEHIND THE REGISTERED READY
   logic   skid_valid;
@@ -127,11 +129,11 @@ module mre_pm_issue
   end
 
   // LAUNCH: READ BURST AND BURST RECORD TOGETHER
-  logic [7:0] credits;
+  logic [8:0] credits;
   logic       credits_cover_burst;
   logic       ar_free;
 
-  assign credits_cover_burst = credits > 8'(decoded_src_beats_less1);
+  assign credits_cover_burst = credits > 9'(decoded_src_beats_less1);
   assign ar_free             = !ar_valid || ar_ready;
   assign launch              = decoded_valid && credits_cover_burst && !queue_full && ar_free;
 
@@ -150,17 +152,17 @@ module mre_pm_issue
     end
   end
 
-  // STAGING CREDITS
-  // Taken for the whole burst at launch and returned beat by beat at the staging read, so an R beat always has a slot.
-  logic [7:0] credits_taken;
+  // READ CREDITS
+  // Taken for the whole burst at launch and returned beat by beat at the staging read.
+  logic [8:0] credits_taken;
 
-  assign credits_taken = launch ? 8'(decoded_src_beats_less1) + 8'd1 : 8'd0;
+  assign credits_taken = launch ? 9'(decoded_src_beats_less1) + 9'd1 : 9'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= StagingBeats;
+      credits <= ReadBeats;
     end else begin
-      credits <= credits - credits_taken + 8'(credit_return);
+      credits <= credits - credits_taken + 9'(credit_return);
     end
   end
 

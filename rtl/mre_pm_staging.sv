@@ -16,8 +16,9 @@ module mre_pm_staging (
   output logic         out_skip,
   input  logic         out_pop,
 
-  // CREDIT RETURN
-  output logic         read_fire
+  // CREDIT RETURN AND R FLOW CONTROL
+  output logic         read_fire,
+  output logic         r_room
 );
 
   // SLOT ORDER: BANK TAG, ERROR AND SKIP FLAGS PER SLOT
@@ -133,6 +134,13 @@ module mre_pm_staging (
     .clk(clk), .enable(bank_enable[1]), .write(bank_write[1]), .addr(bank_address[1]),
     .wdata(write_data[511:256]), .rdata(bank_high_data[1])
   );
+
+  // R FLOW CONTROL
+  // Five beats may still arrive after a slot count seen here: the rotator's three registers, the beat
+  // at the pins in this cycle and the one that the registered axr_rready admits next.
+  localparam logic [7:0] RoomSlots = 8'd123;
+
+  assign r_room = slots_used <= RoomSlots;
 
   // SLOT AND BANK STATE
   always_ff @(posedge clk) begin

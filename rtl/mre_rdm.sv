@@ -42,6 +42,9 @@ module mre_rdm
   input  logic [2:0]   gnt_ar_slot,
   input  logic [43:6]  gnt_ar_addr,
 
+  // STAGING ROOM FOR PAYLOAD BEATS
+  input  logic         pay_r_room,
+
   // R BEAT, ONE CYCLE AFTER THE PINS
   output logic         r_valid,
   output logic [5:0]   r_id,
@@ -169,12 +172,14 @@ module mre_rdm
   assign axr_arburst = 2'd1;
 
   // R INPUT REGISTER
+  // Payload reads may exceed the staging room, so R stops while the staging FIFO is nearly full.
+  // That happens only under W back-pressure, and the FIFO drains to W without any R beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axr_rready <= 1'b0;
       r_valid    <= 1'b0;
     end else begin
-      axr_rready <= 1'b1;
+      axr_rready <= pay_r_room;
       r_valid    <= axr_rvalid && axr_rready;
     end
   end
