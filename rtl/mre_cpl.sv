@@ -35,10 +35,11 @@ module mre_cpl
   output logic [8:0]   retire_count
 );
 
-  // Sized at 4.5 cycles a message: Depth covers a 240-cycle payload read, the mover and a 20-cycle B.
-  localparam int Depth    = 64;   // messages between the ROB and their final status
-  localparam int Lines    = 16;   // descriptor line pairs referenced by those messages, four each
-  localparam int NtDepth  = 16;   // write-backs waiting for their B or their notifications
+  // Sized at 4.5 cycles a message for 240-cycle payload reads and B responses: Depth covers the read,
+  // the mover and the payload B; NtDepth covers the write-back B of two write-backs every four messages.
+  localparam int Depth    = 112;  // messages between the ROB and their final status
+  localparam int Lines    = 32;   // descriptor line pairs referenced by those messages, four each
+  localparam int NtDepth  = 32;   // write-backs waiting for their B or their notifications
   localparam int DepthBits = $clog2(Depth);
   localparam int LineBits  = $clog2(Lines);
   localparam int NtBits    = $clog2(NtDepth);
