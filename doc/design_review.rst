@@ -88,3 +88,15 @@ The status column names the run that closed it. Runs are listed in the run table
      - Walk caches and grant macros move to the south band; ten macros in the north band.
      - Floorplan run, macro placement and congestion map
      - Open: macros placed in two bands (``place-2``); the global-route overflow map is not yet run
+   * - R1
+     - R beats every second cycle, each beside a read of bank 0, fill bank 1 alone; a W stall then refills the FIFO to 128 with bank 1's run at its head, and a new beat meets bank 0 full while bank 1 is read.
+     - High
+     - None needed: such a beat goes to the bank being read, whose read waits one cycle; the FIFO never holds more than 128 beats, so that bank has a free slot. Assertions on full-bank writes, empty-bank reads and the beat count.
+     - Bench run ``staging_clash``; staging assertions
+     - Closed, ``bench-5``: the clash occurs, no assertion fires, memory matches
+   * - R5
+     - 240-cycle payload reads: 128 staging credits held from AR to the staging read cap the rate at 266 Gb/s; 16 burst records and 24 completion-queue entries cap it lower. Measured 129.80 Gb/s with 20-cycle B responses and 98.74 Gb/s with 240-cycle ones.
+     - High
+     - 256 read credits that do not wait for staging room; ``axr_rready`` falls at 124 staged beats, which only W back-pressure reaches. 64 burst records; completion queue of 112 messages, 32 line pairs and 32 write-backs.
+     - Bench run ``slow_payload``
+     - Closed, ``bench-5``: 442.65 Gb/s and 444.06 Gb/s

@@ -75,7 +75,7 @@ Port list
    * - ``axr_rvalid``, ``axr_rready``
      - in, out
      - 1
-     - R handshake. ``axr_rready`` is 1 whenever ``rst_n`` is high.
+     - R handshake. ``axr_rready`` is 0 only in reset and while at least 124 payload beats wait inside the engine.
    * - ``axw_awid``
      - out
      - 4
@@ -143,7 +143,9 @@ Payload reads all use ID 0 and return in order; the other reads use their own ID
 Payload writes all use ID 0, so their B responses return in order.
 Write-backs use ID 1.
 W beats follow the order of their AW requests.
-The engine issues a read only when it has room for its data, so ``axr_rready`` never falls during operation.
+Payload reads may exceed the engine's room for their data.
+``axr_rready`` falls while 124 or more payload beats wait inside the engine, which happens only under W back-pressure, and rises as W drains them.
+Beats of every read ID wait on R while it is low.
 
 Read IDs
 ^^^^^^^^
@@ -415,6 +417,7 @@ Latency and throughput
 A payload beat that arrives on R while no earlier payload beat waits inside the engine, and while ``axw_wready`` is 1, leaves on W at most 9 cycles after its R handshake.
 For a realigned message an output beat counts from the later of its two input beats.
 On a stream of 64-byte aligned 256-byte messages, with table walks that return within 256 cycles, the engine moves at least 400 Gb/s of payload at 1 GHz.
+This holds for payload reads of up to 240 cycles from AR to the first R beat, and for B responses of up to 240 cycles after the last W beat, with ``axw_wready`` high.
 
 Registers
 ---------

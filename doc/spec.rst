@@ -103,8 +103,18 @@ Payload path
 The staging FIFO holds 128 beats in two banks.
 Each bank is two macros (low and high 256 bits) of 64 beats.
 Each beat is written to the bank that is not being read in that cycle, and a 1-bit bank tag per FIFO slot keeps the order.
-A read therefore never waits for a write, and R is never stalled.
-A payload read is issued only when the FIFO has room for all of its beats.
+When that bank is full, the beat is written to the bank being read, and the read waits one cycle.
+The FIFO never holds more than 128 beats, so the bank being read then has a free slot, and no beat is lost.
+This happens only when the FIFO is at least half full, so it costs no latency under the bound.
+
+A payload read is issued within 256 read credits, taken for its whole burst at issue and returned beat by beat at the staging read.
+The credits do not wait for staging room, because 128 beats over a 240-cycle read round trip would cap the rate at 266 Gb/s.
+Instead ``axr_rready`` falls while the FIFO holds 124 beats or more.
+Five more beats can still arrive after that count is seen: three in the rotator registers, one at the pins and one that the registered ``axr_rready`` admits.
+The FIFO fills that far only under W back-pressure, and it drains to W without any R beat, so the stall cannot deadlock.
+
+The payload mover keeps 64 burst records from read issue to the merge, and the completion queue keeps 112 messages from the reorder buffer to the payload B, with 32 descriptor line pairs and 32 write-backs waiting for their B.
+At 4.5 cycles a message these cover a 240-cycle payload read, the mover and a 240-cycle payload B, and then a 240-cycle write-back B.
 
 .. list-table::
    :header-rows: 1

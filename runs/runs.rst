@@ -48,6 +48,36 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 
      - Both pass; 4 survivors listed in the run's mutants.csv
+   * - ``bench-3``
+     - 513963a
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs pass; ``slow_payload`` 129.80 Gb/s with 20-cycle B, 98.74 Gb/s with 240-cycle B; ``staging_clash`` passes
+   * - ``bench-4``
+     - b553f20
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 12 runs pass; ``slow_payload`` 425.52 Gb/s with 20-cycle B, 242.93 Gb/s with 240-cycle B; ``workload`` 439.47 Gb/s
+   * - ``bench-5``
+     - 488c9fb
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass; ``slow_payload`` 442.65 and 444.06 Gb/s; ``workload`` 439.47 Gb/s; 9-cycle bound met
    * - ``synth-1``
      - 8117419
      - Synthesis, ``ROB_DEPTH`` 64
