@@ -78,6 +78,16 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 
      - 12 of 12 runs pass; ``slow_payload`` 442.65 and 444.06 Gb/s; ``workload`` 439.47 Gb/s; 9-cycle bound met
+   * - ``mutants-2``
+     - 488c9fb
+     - Coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Both pass; lines 99.744%, branches 99.238%; mutants 27 of 30 and 18 of 20; 5 survivors, none in the payload mover or read master
    * - ``synth-1``
      - 8117419
      - Synthesis, ``ROB_DEPTH`` 64
