@@ -89,6 +89,12 @@ Rows R1 to R6 come from a second review, which read the plan against the require
      - Walk caches and grant macros move to the south band; ten macros in the north band.
      - Floorplan run, macro placement and congestion map
      - Open: macros placed in two bands (``place-2``); the global-route overflow map is not yet run
+   * - R1
+     - R beats every second cycle, each beside a read of bank 0, fill bank 1 alone; a W stall then refills the FIFO to 128 with bank 1's run at its head, and a new beat meets bank 0 full while bank 1 is read.
+     - High
+     - None needed: such a beat goes to the bank being read, whose read waits one cycle; the FIFO never holds more than 128 beats, so that bank has a free slot. Assertions on full-bank writes, empty-bank reads and the beat count.
+     - Bench run ``slow_payload``, staging phase; staging assertions
+     - Closed, ``bench-5``: the clash occurs, no assertion fires, memory matches
    * - R2
      - A DST_INV drained a walk in flight while TLB hits went on. A message rung after the write hit the consumer page's old entry and then waited on a cold producer walk. Busy counted only messages older than the write, so it fell before that message wrote into the old frame. The producer unit had the same gap, and the grant cache one of a single cycle.
      - High
@@ -107,6 +113,12 @@ Rows R1 to R6 come from a second review, which read the plan against the require
      - Permissions are ANDed over all four levels. The walk cache keeps the AND of levels 0 to 2 in two spare bits, and a hit starts from it. A translation fault at a lower level is reported first.
      - Bench run ``faults``: producer level 2 without read, consumer level 2 and level 1 without write, each on a full walk and a walk-cache hit, a TLB hit, and controls with the other bit cleared; model hand test
      - Closed, ``so_fix``. Before, every such message wrote (``so_cases_before``); with the AND on full walks only, the three walk-cache hits still wrote (``so_walker_miss_only``)
+   * - R5
+     - 240-cycle payload reads: 128 staging credits held from AR to the staging read cap the rate at 266 Gb/s; 16 burst records and 24 completion-queue entries cap it lower. Measured 129.80 Gb/s with 20-cycle B responses and 98.74 Gb/s with 240-cycle ones.
+     - High
+     - 256 read credits that do not wait for staging room; ``axr_rready`` falls at 124 staged beats, which only W back-pressure reaches. 64 burst records; completion queue of 112 messages, 32 line pairs and 32 write-backs.
+     - Bench run ``slow_payload``
+     - Closed, ``bench-5``: 442.65 Gb/s and 444.06 Gb/s
    * - R6
      - A payload write answered SLVERR, and the plan's error list named no write response, so both guests saw a good completion. An error response to a write-back was not specified either, and its notification sent software to a word that may not be in memory.
      - High

@@ -16,8 +16,9 @@ module mre_pm_staging (
   output logic         out_skip,
   input  logic         out_pop,
 
-  // CREDIT RETURN
-  output logic         read_fire
+  // CREDIT RETURN AND R FLOW CONTROL
+  output logic         read_fire,
+  output logic         r_room
 );
 
   // SLOT ORDER: BANK TAG, ERROR AND SKIP FLAGS PER SLOT
@@ -32,6 +33,9 @@ module mre_pm_staging (
   logic       head_err;
   logic       head_skip;
 
+  logic [7:0] slots_used;
+
+  assign slots_used     = slot_write_pointer - slot_read_pointer;
   assign slots_nonempty = slot_write_pointer != slot_read_pointer;
   assign head_bank      = slot_bank[slot_read_pointer[6:0]];
   assign head_err       = slot_err[slot_read_pointer[6:0]];
@@ -42,10 +46,13 @@ module mre_pm_staging (
   logic [5:0] bank_read_pointer [2];
   logic [6:0] bank_count [2];
   logic [1:0] bank_full;
+  logic [1:0] bank_empty;
   logic       bank1_emptier;
 
   assign bank_full[0]  = bank_count[0][6];
   assign bank_full[1]  = bank_count[1][6];
+  assign bank_empty[0] = bank_count[0] == 7'd0;
+  assign bank_empty[1] = bank_count[1] == 7'd0;
   assign bank1_emptier = bank_count[1] < bank_count[0];
 
   // OUTPUT QUEUE: READ REGISTER AND HOLDING REGISTER
@@ -127,6 +134,13 @@ module mre_pm_staging (
     .clk(clk), .enable(bank_enable[1]), .write(bank_write[1]), .addr(bank_address[1]),
     .wdata(write_data[511:256]), .rdata(bank_high_data[1])
   );
+
+  // R FLOW CONTROL
+  // Five beats may still arrive after a slot count seen here: the rotator's three registers, the beat
+  // at the pins in this cycle and the one that the registered axr_rready admits next.
+  localparam logic [7:0] RoomSlots = 8'd123;
+
+  assign r_room = slots_used <= RoomSlots;
 
   // SLOT AND BANK STATE
   always_ff @(posedge clk) begin
@@ -222,5 +236,11 @@ module mre_pm_staging (
   assign out_data  = hold_valid ? hold_data : read_register_data;
   assign out_err   = hold_valid ? hold_err : read_register_err;
   assign out_skip  = hold_valid ? hold_skip : read_register_skip;
+
+  // STAGING ASSERTIONS
+  // A beat lost or written over shows as a write into a full bank, a read of an empty one or more than 128 beats.
+  assert property (@(posedge clk) disable iff (!rst_n) !write_valid || !bank_full[write_bank]);
+  assert property (@(posedge clk) disable iff (!rst_n) !read_enable || !bank_empty[head_bank]);
+  assert property (@(posedge clk) disable iff (!rst_n) slots_used <= 8'd128);
 
 endmodule
