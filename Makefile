@@ -10,13 +10,18 @@ STAMPS    := $(WORK)/stamps
 
 # DFFHQx4 has no scan twin; the platform sets DONT_USE_CELLS itself, so it is given here in full.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-        WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+ORFS_ARGS := WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk $(ORFS_ARGS)
+# Clock tree and later stages read config_route.mk, which includes config.mk.
+ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config_route.mk $(ORFS_ARGS)
 
 RTL             := rtl/pkg/mre_pkg.sv $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS    := $(RTL) flow/config.mk flow/scripts/synth.tcl $(wildcard flow/constraints/*.sdc)
 FLOORPLAN_INPUTS := flow/config.mk $(addprefix flow/scripts/,floorplan_plan.tcl pins.tcl macros.tcl scan_replace.tcl pdn.tcl parasitics.tcl)
 PLACE_INPUTS    := flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_buffers.tcl flow/scripts/parasitics.tcl
+CTS_INPUTS      := flow/config_route.mk $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl spare_cells.tcl)
+ROUTE_INPUTS    := flow/config_route.mk
+FINAL_INPUTS    := flow/config_route.mk flow/scripts/final_pre.tcl
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 SYNTH_ODB     := $(RESULTS)/1_synth.odb
@@ -24,9 +29,14 @@ FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 GLOBAL_ODB    := $(RESULTS)/3_3_place_gp.odb
 DETAIL_ODB    := $(RESULTS)/3_5_place_dp.odb
 PLACED_ODB    := $(RESULTS)/3_6_place_repair_timing.odb
+CTS_ODB       := $(RESULTS)/4_cts.odb
+GRT_ODB       := $(RESULTS)/5_1_grt.odb
+ROUTED_ODB    := $(RESULTS)/5_route.odb
+FINAL_ODB     := $(RESULTS)/6_final.odb
+FINAL_GDS     := $(RESULTS)/6_final.gds
 
-.PHONY: all synth floorplan global-place detail-place place early check-floorplan test model signoff picture report clean FORCE
-all: place
+.PHONY: all synth floorplan global-place detail-place place cts global-route route final clock-report feed-points early check-floorplan test model signoff picture report clean FORCE
+all: final
 
 # STAMPS
 # $(call stamp,NAME,FILES) writes the hash of FILES and of the ORFS command to $(STAMPS)/NAME when it changed.
@@ -42,6 +52,12 @@ $(STAMPS)/floorplan: FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
 $(STAMPS)/place: FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
+$(STAMPS)/cts: FORCE
+	$(call stamp,cts,$(CTS_INPUTS))
+$(STAMPS)/route: FORCE
+	$(call stamp,route,$(ROUTE_INPUTS))
+$(STAMPS)/final: FORCE
+	$(call stamp,final,$(FINAL_INPUTS))
 
 # SYNTHESIS
 synth: $(SYNTH_ODB)
@@ -69,6 +85,27 @@ place: $(PLACED_ODB)
 $(PLACED_ODB): $(DETAIL_ODB)
 	$(ORFS) do-3_place do-3_place.sdc do-3_6_place_repair_timing
 
+# CLOCK TREE
+# The tree starts from the repaired placement, which ORFS keeps apart from 3_place.odb.
+cts: $(CTS_ODB)
+$(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts
+	cp $(PLACED_ODB) $(RESULTS)/3_place.odb
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+
+# ROUTING: global route with repair, detailed route, filler cells
+global-route: $(GRT_ODB)
+$(GRT_ODB): $(CTS_ODB) $(STAMPS)/route
+	$(ORFS_ROUTE) do-5_1_grt
+
+route: $(ROUTED_ODB)
+$(ROUTED_ODB): $(GRT_ODB)
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISHING: final database, netlist, DEF, report and GDS
+final: $(FINAL_GDS)
+$(FINAL_GDS): $(ROUTED_ODB) $(STAMPS)/final
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
 EARLY_ODB ?= $(PLACED_ODB)
@@ -87,6 +124,21 @@ test:
 	$(MAKE) --no-print-directory detail-place
 	$(MAKE) --no-print-directory early EARLY_ODB=$(DETAIL_ODB)
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(DETAIL_ODB)
+
+# CLOCK REPORT: skew, insertion, SRAM clock lead and lite_clk match, one corner a session
+CLOCK_STAGE ?= 4_cts
+CLOCK_LOGS  := $(WORK)/logs/asap7/mre/base
+clock-report:
+	@status=0; for corner in slow fast; do \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    CORNERS=$$corner MRE_CLOCK_STAGE=$(CLOCK_STAGE) MRE_FLOW_SCRIPTS=$(abspath flow/scripts) > /dev/null; \
+	  grep -E '^(clock report|clk|lite_clk|macro)' $(CLOCK_LOGS)/clock_report_$$corner.log; \
+	  grep -q 'clock report: all targets met' $(CLOCK_LOGS)/clock_report_$$corner.log || status=1; \
+	done; exit $$status
+
+# FEED POINTS: prints signoff/mre.toml's [power] sources from the floorplan's straps
+feed-points: $(FLOORPLAN_ODB)
+	@MRE_ODB=$(FLOORPLAN_ODB) openroad -no_init -exit scripts/feed_points.tcl | grep '^sources'
 
 # PLACED REPORT: worst ten setup paths at SS and the threshold-voltage mix
 report: $(PLACED_ODB)
@@ -108,8 +160,8 @@ model:
 	  grep -q 'No error found' $(MODEL_WORK)/$$name.log || exit 1; \
 	done
 
-# SIGN-OFF: every check on the database that the flow has reached
-signoff: place
+# SIGN-OFF: every check on the final database
+signoff: final
 	signoff run signoff/mre.toml
 
 clean:

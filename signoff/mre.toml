@@ -7,6 +7,12 @@ synth = "build/mre/results/asap7/mre/base/1_2_yosys.v"
 odb = "build/mre/results/asap7/mre/base/6_final.odb"
 gds = "build/mre/results/asap7/mre/base/6_final.gds"
 
+# Feed points: the SoC grid's bumps, at a 43.2 um pitch on every second M9 strap of each rail.
+# Written by scripts/feed_points.tcl (make feed-points) from the floorplan database.
+[power]
+sources.VDD = [["M9", 7.900, 7.900], ["M9", 7.900, 51.100], ["M9", 7.900, 94.300], ["M9", 7.900, 137.500], ["M9", 7.900, 180.700], ["M9", 51.100, 7.900], ["M9", 51.100, 51.100], ["M9", 51.100, 94.300], ["M9", 51.100, 137.500], ["M9", 51.100, 180.700], ["M9", 94.300, 7.900], ["M9", 94.300, 51.100], ["M9", 94.300, 94.300], ["M9", 94.300, 137.500], ["M9", 94.300, 180.700], ["M9", 137.500, 7.900], ["M9", 137.500, 51.100], ["M9", 137.500, 94.300], ["M9", 137.500, 137.500], ["M9", 137.500, 180.700], ["M9", 180.700, 7.900], ["M9", 180.700, 51.100], ["M9", 180.700, 94.300], ["M9", 180.700, 137.500], ["M9", 180.700, 180.700], ["M9", 223.900, 7.900], ["M9", 223.900, 51.100], ["M9", 223.900, 94.300], ["M9", 223.900, 137.500], ["M9", 223.900, 180.700], ["M9", 267.100, 7.900], ["M9", 267.100, 51.100], ["M9", 267.100, 94.300], ["M9", 267.100, 137.500], ["M9", 267.100, 180.700], ["M9", 310.300, 7.900], ["M9", 310.300, 51.100], ["M9", 310.300, 94.300], ["M9", 310.300, 137.500], ["M9", 310.300, 180.700]]
+sources.VSS = [["M9", 4.700, 4.700], ["M9", 4.700, 47.900], ["M9", 4.700, 91.100], ["M9", 4.700, 134.300], ["M9", 4.700, 177.500], ["M9", 47.900, 4.700], ["M9", 47.900, 47.900], ["M9", 47.900, 91.100], ["M9", 47.900, 134.300], ["M9", 47.900, 177.500], ["M9", 91.100, 4.700], ["M9", 91.100, 47.900], ["M9", 91.100, 91.100], ["M9", 91.100, 134.300], ["M9", 91.100, 177.500], ["M9", 134.300, 4.700], ["M9", 134.300, 47.900], ["M9", 134.300, 91.100], ["M9", 134.300, 134.300], ["M9", 134.300, 177.500], ["M9", 177.500, 4.700], ["M9", 177.500, 47.900], ["M9", 177.500, 91.100], ["M9", 177.500, 134.300], ["M9", 177.500, 177.500], ["M9", 220.700, 4.700], ["M9", 220.700, 47.900], ["M9", 220.700, 91.100], ["M9", 220.700, 134.300], ["M9", 220.700, 177.500], ["M9", 263.900, 4.700], ["M9", 263.900, 47.900], ["M9", 263.900, 91.100], ["M9", 263.900, 134.300], ["M9", 263.900, 177.500], ["M9", 307.100, 4.700], ["M9", 307.100, 47.900], ["M9", 307.100, 91.100], ["M9", 307.100, 134.300], ["M9", 307.100, 177.500]]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/mre_func.sdc"]

@@ -1,0 +1,139 @@
+# After the tree: the SRAM clocks join the register tree ahead of the flops, lite_clk is delayed to
+# clk's insertion, the constraints are read again with the tree built, and timing is repaired.
+source [file dirname [info script]]/clock_arrivals.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+update_arrivals
+
+# LEAF BALANCING
+source [file dirname [info script]]/clock_skew_balance.tcl
+
+# SRAM CLOCKS
+# Each macro gets a clock buffer of its own beside its clock pin, fed from an ungated net of the clk
+# tree chosen so that the macro's clock arrives about 50 ps (SS) before the flops' mean. That lead
+# meets most of the macros' 50 ps input hold, and the read paths out of the macros gain it. The
+# 25 fF clock pin hung straight on a tree net far away arrived 69 ps after the net's driver at FF.
+set macro_lead_ps 50.0
+set macro_buffer BUFx4_ASAP7_75t_SL
+set macro_buffer_delay_ps 20.0
+set macro_reach_um 40.0
+set flop_mean_ps [mean_arrival_ps [clock_flop_pins clk]]
+set macro_target_ps [expr {$flop_mean_ps - $macro_lead_ps - $macro_buffer_delay_ps}]
+
+# Ungated nets of clk, each with its driver's place and arrival.
+set ungated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[clock_root_of_buffer $inst] ne "clk"} continue
+  set driver [$inst findITerm Y]
+  set net [$driver getNet]
+  if {$net eq "NULL"} continue
+  lassign [$driver getAvgXY] found x y
+  if {!$found} continue
+  set arrival [pin_arrival_ps [sta::find_pin "[$inst getName]/Y"]]
+  if {$arrival eq ""} continue
+  lappend ungated_nets [list $net $x $y $arrival]
+}
+if {[llength $ungated_nets] == 0} { error "cts_post.tcl: no ungated clk buffers" }
+
+# The wire to the macro's buffer costs about 0.3 ps a um at SS; nets beyond the reach count only
+# where no nearer one exists.
+set buffer_master [[ord::get_db] findMaster $macro_buffer]
+set macro_index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne "NULL"} { error "cts_post.tcl: $name/clk is already on [[$pin getNet] getName]" }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_error 1e9
+  foreach entry $ungated_nets {
+    lassign $entry net x y arrival
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set error [expr {abs($arrival + 0.3 * $distance - $macro_target_ps)}]
+    if {$distance > $macro_reach_um} { set error [expr {$error + 1000.0}] }
+    if {$error < $best_error} {
+      set best_error $error
+      set best $entry
+    }
+  }
+  set tree_net [lindex $best 0]
+  set buffer [odb::dbInst_create $block $buffer_master clk_macro_buffer_$macro_index]
+  # Just outside the macro edge that holds its pins.
+  set box [$inst getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set buffer_x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$box xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tree_net
+  set macro_net [odb::dbNet_create $block clk_macro_$macro_index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts [format "cts_post.tcl: %s/clk by clk_macro_buffer_%d from %s (driver arrival %.1f ps, target %.1f ps%s)" \
+    $name $macro_index [$tree_net getName] [lindex $best 3] $macro_target_ps [expr {$best_error >= 1000.0 ? ", beyond reach" : ""}]]
+  incr macro_index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+update_arrivals
+set macro_leads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_leads [expr {$flop_mean_ps - [pin_arrival_ps [sta::find_pin "[$inst getName]/clk"]]}]
+  }
+}
+set macro_leads [lsort -real $macro_leads]
+puts [format "cts_post.tcl: macro clock lead on the flops' mean %.1f to %.1f ps" [lindex $macro_leads 0] [lindex $macro_leads end]]
+
+# LITE_CLK INSERTION
+# lite_clk's tree is small, so its insertion falls short of clk's. Buffers at its root add the
+# difference, so the paths between the two clocks see little skew. The window is 30 ps.
+# The buffers are SLVT, as the tree's are, so that the match holds at FF too: with LVT buffers
+# lite_clk came early at FF and its paths into clk missed hold by up to 63 ps.
+set lite_buffer BUFx4_ASAP7_75t_SL
+set lite_port_box [[$block findBTerm lite_clk] getBBox]
+set lite_x [expr {[$lite_port_box xMin] / double($dbu)}]
+set lite_y [expr {[$lite_port_box yMin] / double($dbu)}]
+set lite_pins [clock_flop_pins lite_clk]
+for {set index 0} {$index < 40} {incr index} {
+  set shortfall [expr {$flop_mean_ps - [mean_arrival_ps $lite_pins]}]
+  if {$shortfall < 10.0} break
+  insert_buffer -buffer_cell $lite_buffer -net [get_nets lite_clk] \
+    -location [list $lite_x [expr {$lite_y - 6.0}]] \
+    -buffer_name lite_clk_delay_$index -net_name lite_clk_delayed_$index
+  estimate_parasitics -placement
+  update_arrivals
+}
+puts [format "cts_post.tcl: %d lite_clk delay buffers, clk mean %.1f ps, lite_clk mean %.1f ps" \
+  $index $flop_mean_ps [mean_arrival_ps $lite_pins]]
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE BUILT
+# The port budgets in the SDC count from the registers' mean arrival, which exists only now.
+# scan_en is left free in the flow, so that the shift paths (QN to SI) get hold repair. Its setup to
+# the SE pins is left out at 1 GHz, because scan_en changes only in shift at 100 MHz, where the
+# shift mode's sign-off times it.
+set ::clock_tree_built 1
+source $::env(MRE_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
