@@ -114,3 +114,14 @@ signoff: place
 
 clean:
 	rm -rf $(WORK)
+
+# PROJECT SIMULATIONS
+# scan-sim shifts a pattern through every scan chain of a database; ODB may name the placed one.
+# reset-sim runs the RTL, flattened to generic gates, through a reset of the minimum length in Icarus.
+.PHONY: scan-sim reset-sim
+ODB ?= $(RESULTS)/6_final.odb
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(ODB) --work build/scan_sim
+
+reset-sim:
+	python3 scripts/reset_sim.py --work build/reset_sim
