@@ -39,6 +39,11 @@ def write_models(flow_home, target, clock_to_qn_ns):
                 lambda match: match.group(0).replace("buf (QN, int_fwire_IQN);",
                                                      f"buf #({clock_to_qn_ns}) (QN, int_fwire_IQN);"), text)
             parts.append(text)
+    text = "\n".join(parts)
+    scan_flops = len(SCAN_FLOP_MODULE.findall(text))
+    delayed = text.count(f"buf #({clock_to_qn_ns}) (QN, int_fwire_IQN);")
+    if scan_flops == 0 or delayed != scan_flops:
+        raise ValueError(f"kit models: {delayed} of {scan_flops} SDFH models took the clock-to-QN delay")
     with open(target, "w") as handle:
-        handle.write("\n".join(parts))
-    return texts
+        handle.write(text)
+    return text

@@ -78,12 +78,12 @@ def main():
     # SIMULATION
     program = os.path.join(arguments.work, "reset.vvp")
     check.run(["iverilog", "-g2012", "-o", program, "-s", "reset_tb", BENCH, netlist] + MACRO_MODELS,
-        os.path.join(arguments.work, "compile.log"), arguments.timeout)
+              os.path.join(arguments.work, "compile.log"), arguments.timeout)
     failures = []
     for name, plusargs in RUNS:
         log = os.path.join(arguments.work, f"{name}.log")
         check.run(["vvp", "-n", program, f"+reset_cycles={RESET_CYCLES}", f"+check_cycles={CHECK_CYCLES}"] + plusargs,
-            log, arguments.timeout)
+                  log, arguments.timeout)
         with open(log) as handle:
             lines = [line.rstrip() for line in handle if line.startswith("RESET-TB")]
         for line in lines:

@@ -35,9 +35,10 @@ def write_netlist(database, work, timeout):
 
 def measured_chain(inputs, outputs, chain, cycles):
     """The delay in edges and the inversion with which scan_out follows scan_in, or the reason it does not."""
-    sent = [word[15 - chain] for word in inputs]
-    seen = [word[15 - chain] for word in outputs]
-    for delay in range(0, cycles - WINDOW + 1):
+    sent = [word[CHAINS - 1 - chain] for word in inputs]
+    seen = [word[CHAINS - 1 - chain] for word in outputs]
+    # A record is taken before the next pattern bit is applied, so even a chain without flops shows a delay of 1.
+    for delay in range(1, cycles - WINDOW + 1):
         if seen[delay] not in "01":
             continue
         inversion = int(seen[delay]) ^ int(sent[0])
@@ -72,18 +73,21 @@ def main():
         check.fail(f"{arguments.design} is neither an .odb database nor a .v netlist")
     print(f"netlist: {netlist_path}")
 
-    # CHAINS IN THE NETLIST
+    # CELL MODELS
     models = os.path.join(arguments.work, "cells.v")
-    model_texts = write_models(flow_home, models, CLOCK_TO_QN_NS)
+    try:
+        model_texts = [write_models(flow_home, models, CLOCK_TO_QN_NS)]
+    except (OSError, ValueError) as error:
+        check.fail(str(error))
     for path in MACRO_MODELS:
         with open(path) as handle:
             model_texts.append(handle.read())
-    directions = cell_directions(model_texts)
-    for suffix in ("L", "SL"):
-        directions.update({name.replace("_75t_R", f"_75t_{suffix}"): pins
-                           for name, pins in list(directions.items()) if name.endswith("_75t_R")})
-    netlist = Netlist(netlist_path)
-    tracer = ChainTracer(netlist, directions)
+
+    # CHAINS IN THE NETLIST
+    try:
+        tracer = ChainTracer(Netlist(netlist_path), cell_directions(model_texts))
+    except (KeyError, ValueError, IndexError) as error:
+        check.fail(f"netlist {netlist_path} not read: {error}")
     chains, scan_flops = tracer.check()
     with open(os.path.join(arguments.work, "chains.json"), "w") as handle:
         json.dump([{key: value for key, value in chain.items() if key != "flops"} if chain else None for chain in chains],
@@ -107,10 +111,10 @@ def main():
     # Icarus, because the kit's flop and clock gate models are UDP tables.
     program = os.path.join(arguments.work, "scan_shift.vvp")
     check.run(["iverilog", "-g2012", "-o", program, "-s", "scan_shift_tb", BENCH, netlist_path, models] + MACRO_MODELS,
-        os.path.join(arguments.work, "compile.log"), arguments.timeout)
+              os.path.join(arguments.work, "compile.log"), arguments.timeout)
     simulation_log = os.path.join(arguments.work, "simulation.log")
     check.run(["vvp", "-n", program, f"+pattern={pattern}", f"+record={record}", f"+cycles={cycles}"],
-        simulation_log, arguments.timeout)
+              simulation_log, arguments.timeout)
     with open(simulation_log) as handle:
         if f"SCAN-TB DONE {cycles} cycles" not in handle.read():
             check.fail(f"the shift bench did not finish (log {simulation_log})")
