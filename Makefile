@@ -137,7 +137,8 @@ clock-report:
 	done; exit $$status
 
 # FEED POINTS: prints signoff/mre.toml's [power] sources from the floorplan's straps
-feed-points: $(FLOORPLAN_ODB)
+feed-points:
+	@test -f $(FLOORPLAN_ODB) || { echo "feed-points: no $(FLOORPLAN_ODB)"; exit 1; }
 	@MRE_ODB=$(FLOORPLAN_ODB) openroad -no_init -exit scripts/feed_points.tcl | grep '^sources'
 
 # PLACED REPORT: worst ten setup paths at SS and the threshold-voltage mix
@@ -160,9 +161,17 @@ model:
 	  grep -q 'No error found' $(MODEL_WORK)/$$name.log || exit 1; \
 	done
 
-# SIGN-OFF: every check on the final database
+# SIGN-OFF: every check on the final database, then the project's own: the clock report at both
+# corners, the scan shift and reset simulations and the floorplan check. Each runs even when an
+# earlier one fails, and the target fails if any did.
 signoff: final
-	signoff run signoff/mre.toml
+	@status=0; \
+	signoff run signoff/mre.toml --record || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

@@ -29,10 +29,11 @@ export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 
 # FLOORPLAN
-# 1.6 : 1 core, long side east-west, sized for 46% utilization of cells and macros: the first synthesis
-# gave 15,181 um2 of cells and 15,050 um2 of macros, so the core is 324.432 x 202.770 um (6,008 sites, 751 rows).
-export DIE_AREA  = 0 0 329.832 208.170
-export CORE_AREA = 2.700 2.700 327.132 205.470
+# 1.6 : 1 core, long side east-west, sized for 46% utilization of cells and macros at synthesis:
+# the frozen RTL gives 32,900 um2 (17,850 um2 of cells and 15,050 um2 of macros, run synth-3),
+# so the core is 338.310 x 211.410 um (6,265 sites, 783 rows).
+export DIE_AREA  = 0 0 343.710 216.810
+export CORE_AREA = 2.700 2.700 341.010 214.110
 export FOOTPRINT_TCL       = flow/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/scripts/macros.tcl
 export POST_FLOORPLAN_TCL  = flow/scripts/scan_replace.tcl

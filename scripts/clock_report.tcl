@@ -19,6 +19,7 @@ if {$::env(MRE_CLOCK_STAGE) eq "6_final" && [file exists $spef]} {
   set parasitics "placement estimate"
 }
 set_propagated_clock [all_clocks]
+update_arrivals
 
 # TARGETS (ps)
 set skew_limit 40.0
@@ -37,18 +38,22 @@ proc check {name value ok} {
 puts "clock report: $::env(MRE_CLOCK_STAGE) at corner $corner, $parasitics"
 
 # FLOPS
+# Insertion counts from the clock pin, after the driver that the SDC puts on the port.
 foreach clock {clk lite_clk} {
+  set port_arrival [pin_arrival_ps [sta::find_pin $clock]]
+  if {$port_arrival eq ""} { error "clock_report.tcl: no arrival at the port $clock" }
   set arrivals {}
   foreach pin [clock_flop_pins $clock] {
     set arrival [pin_arrival_ps $pin]
     if {$arrival eq ""} { error "clock_report.tcl: no arrival at [get_full_name $pin]" }
     lappend arrivals $arrival
   }
-  set arrivals [lsort -real $arrivals]
+  set arrivals [lsort -real [lmap arrival $arrivals {expr {$arrival - $port_arrival}}]]
   set earliest [lindex $arrivals 0]
   set latest [lindex $arrivals end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   dict set means $clock $mean
+  dict set ports $clock $port_arrival
   puts [format "%-8s %6d flops, insertion earliest %.1f mean %.1f latest %.1f ps" \
     $clock [llength $arrivals] $earliest $mean $latest]
   check "$clock skew" [expr {$latest - $earliest}] [expr {$latest - $earliest <= $skew_limit}]
@@ -67,7 +72,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set arrival [pin_arrival_ps [sta::find_pin "[$inst getName]/clk"]]
   if {$arrival eq ""} { error "clock_report.tcl: no clock at [$inst getName]/clk" }
-  lappend leads [expr {[dict get $means clk] - $arrival}]
+  lappend leads [expr {[dict get $means clk] - ($arrival - [dict get $ports clk])}]
 }
 if {[llength $leads] != 18} { error "clock_report.tcl: [llength $leads] macros, the plan has 18" }
 set leads [lsort -real $leads]
