@@ -19,7 +19,6 @@ source [file dirname [info script]]/clock_skew_balance.tcl
 set macro_lead_ps 50.0
 set macro_buffer BUFx4_ASAP7_75t_SL
 set macro_buffer_delay_ps 20.0
-set macro_reach_um 40.0
 set flop_mean_ps [mean_arrival_ps [clock_flop_pins clk]]
 set macro_target_ps [expr {$flop_mean_ps - $macro_lead_ps - $macro_buffer_delay_ps}]
 
@@ -39,8 +38,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength $ungated_nets] == 0} { error "cts_post.tcl: no ungated clk buffers" }
 
-# The wire to the macro's buffer costs about 0.3 ps a um at SS; nets beyond the reach count only
-# where no nearer one exists.
+# The macro's buffer hangs on a net that arrives before the target, the nearest such net winning
+# unless it is much earlier; delay buffers below then bring the macro up to its lead. A late
+# clock could not be mended that way.
 set buffer_master [[ord::get_db] findMaster $macro_buffer]
 set macro_index 0
 foreach inst [$block getInsts] {
@@ -50,17 +50,18 @@ foreach inst [$block getInsts] {
   if {[$pin getNet] ne "NULL"} { error "cts_post.tcl: $name/clk is already on [[$pin getNet] getName]" }
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
-  set best_error 1e9
+  set best_score 1e9
   foreach entry $ungated_nets {
     lassign $entry net x y arrival
+    if {$arrival > $macro_target_ps} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set error [expr {abs($arrival + 0.3 * $distance - $macro_target_ps)}]
-    if {$distance > $macro_reach_um} { set error [expr {$error + 1000.0}] }
-    if {$error < $best_error} {
-      set best_error $error
+    set score [expr {$distance + 2.0 * ($macro_target_ps - $arrival)}]
+    if {$score < $best_score} {
+      set best_score $score
       set best $entry
     }
   }
+  if {$best eq ""} { error "cts_post.tcl: no clk net arrives before $macro_target_ps ps for $name" }
   set tree_net [lindex $best 0]
   set buffer [odb::dbInst_create $block $buffer_master clk_macro_buffer_$macro_index]
   # Just outside the macro edge that holds its pins.
@@ -77,22 +78,74 @@ foreach inst [$block getInsts] {
   $macro_net setSigType CLOCK
   [$buffer findITerm Y] connect $macro_net
   $pin connect $macro_net
-  puts [format "cts_post.tcl: %s/clk by clk_macro_buffer_%d from %s (driver arrival %.1f ps, target %.1f ps%s)" \
-    $name $macro_index [$tree_net getName] [lindex $best 3] $macro_target_ps [expr {$best_error >= 1000.0 ? ", beyond reach" : ""}]]
+  puts [format "cts_post.tcl: %s/clk by clk_macro_buffer_%d from %s (driver arrival %.1f ps, target %.1f ps)" \
+    $name $macro_index [$tree_net getName] [lindex $best 3] $macro_target_ps]
   incr macro_index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 update_arrivals
-set macro_leads {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_leads [expr {$flop_mean_ps - [pin_arrival_ps [sta::find_pin "[$inst getName]/clk"]]}]
+
+# The wire from a trunk net to the macro's buffer adds tens of ps that the choice above cannot see.
+# Each macro short of the window moves to a net earlier by what it lacks; one that leads by too
+# much gets a delay buffer at the head of its net.
+set macro_lead_min_ps 35.0
+set macro_lead_max_ps 65.0
+for {set round 0} {$round < 6} {incr round} {
+  set changes 0
+  set macro_leads {}
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_net [[$inst findITerm clk] getNet]
+    set lead [expr {$flop_mean_ps - [pin_arrival_ps [sta::find_pin "[$inst getName]/clk"]]}]
+    lappend macro_leads $lead
+    if {$lead > $macro_lead_max_ps} {
+      lappend moves [list delay $macro_net]
+    } elseif {$lead < $macro_lead_min_ps} {
+      set buffer_input [[$macro_net getFirstOutput] getInst]
+      set feed [[$buffer_input findITerm A] getNet]
+      set feed_arrival [pin_arrival_ps [sta::find_pin "[[[$feed getFirstOutput] getInst] getName]/Y"]]
+      lappend moves [list earlier $buffer_input [expr {$feed_arrival - ($macro_lead_ps - $lead)}]]
+    }
   }
+  foreach move $moves {
+    if {[lindex $move 0] eq "delay"} {
+      set name [[lindex $move 1] getName]
+      insert_buffer -buffer_cell $macro_buffer -net [get_nets $name] \
+        -buffer_name clk_macro_delay_${round}_$name -net_name clk_macro_delayed_${round}_$name
+    } else {
+      lassign $move kind buffer target
+      lassign [[$buffer findITerm Y] getAvgXY] found buffer_x buffer_y
+      set best ""
+      set best_score 1e9
+      foreach entry $ungated_nets {
+        lassign $entry net x y arrival
+        if {$arrival > $target} continue
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+        set score [expr {$distance + 2.0 * ($target - $arrival)}]
+        if {$score < $best_score} {
+          set best_score $score
+          set best $entry
+        }
+      }
+      if {$best eq ""} continue
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $best 0]
+    }
+    incr changes
+  }
+  if {$changes == 0} break
+  estimate_parasitics -placement
+  update_arrivals
 }
 set macro_leads [lsort -real $macro_leads]
 puts [format "cts_post.tcl: macro clock lead on the flops' mean %.1f to %.1f ps" [lindex $macro_leads 0] [lindex $macro_leads end]]
+detailed_placement
+estimate_parasitics -placement
+update_arrivals
 
 # LITE_CLK INSERTION
 # lite_clk's tree is small, so its insertion falls short of clk's. Buffers at its root add the
