@@ -108,12 +108,15 @@ $(FINAL_GDS): $(ROUTED_ODB) $(STAMPS)/final
 
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
+# Neither rebuilds its database: they judge the one that is there.
 EARLY_ODB ?= $(PLACED_ODB)
-early: $(EARLY_ODB)
-	signoff run signoff/mre.toml --early $(EARLY_ODB)
+early:
+	@test -f $(EARLY_ODB) || { echo "early: no $(EARLY_ODB)"; exit 1; }
+	signoff run signoff/mre.toml -D work=$(WORK) --early $(EARLY_ODB)
 
 CHECK_ODB ?= $(PLACED_ODB)
-check-floorplan: $(CHECK_ODB)
+check-floorplan:
+	@test -f $(CHECK_ODB) || { echo "check-floorplan: no $(CHECK_ODB)"; exit 1; }
 	MRE_ODB=$(CHECK_ODB) MRE_ROUTING_LAYERS="$$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -166,7 +169,7 @@ model:
 # earlier one fails, and the target fails if any did.
 signoff: final
 	@status=0; \
-	signoff run signoff/mre.toml --record || status=1; \
+	signoff run signoff/mre.toml -D work=$(WORK) --record || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \

@@ -3,7 +3,8 @@ Runs
 
 Each run that decided something, with the commit whose files it used.
 Run folders lie under ``build/`` and are not kept in the repository; excerpts of ``place-2`` are in ``runs/place-2/``.
-Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
+Slacks are setup at SS with 5% derates; placement parasitics with ideal clocks up to placement, then the propagated tree, and global-route parasitics at global route.
+Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +219,106 @@ Slacks are setup at SS with 5% derates and placement parasitics, clocks ideal.
      - 
      - 
      - Both pass; the ROB survivor is caught by ``grants``; 4 survivors, those of ``mutants-1``
+   * - ``bench-m1``
+     - 8fd831d
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 runs pass; 441.7 Gb/s
+   * - ``bench-m2``
+     - 4c579cb
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 runs pass; 441.7 Gb/s
+   * - ``bench-m3``
+     - 6e46886
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass; 439.47 Gb/s; worst queued latency 46 cycles
+   * - ``mut-m3``
+     - 6e46886
+     - Coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Lines 99.75%, branches 99.37%; mutants 30 of 30 and 20 of 20 caught
+   * - ``place-3``
+     - 597a48f RTL, 58e51d8 flow
+     - Detailed placement with repair (``place-2`` inputs again)
+     - 
+     - 
+     - not run
+     - 
+     - not run
+     - 47%
+     - Start of ``cts-1``
+   * - ``cts-1``
+     - 597a48f RTL, 58e51d8 flow (SRAMs straight on tree nets, LVT lite_clk buffers)
+     - Clock tree with repair
+     - -7.5
+     - -13.5
+     - -62.9 ps, 3,965 hold buffers
+     - 
+     - 
+     - 48%
+     - Clock report fails: skew 117.9 ps, insertion 481.5 ps, SRAM lead -85.2 to 25.9 ps
+   * - ``grt-1``
+     - as ``cts-1``
+     - Global route with repair
+     - -41.2
+     - -864
+     - -23.9 ps
+     - 0
+     - not run
+     - 51%, 33,653 um2
+     - Detailed route stopped at 34 GB in its first iteration, to free memory for ``cts-2``
+   * - ``synth-3``
+     - 817ce80
+     - Synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 32,900 um2
+     - 136,481 cells, 11,185 of them buffers and ties, 29,105 flops, 305 clock gates
+   * - ``place-4``
+     - 1a476dd
+     - Detailed placement with repair
+     - +0.1
+     - 0
+     - not run
+     - 
+     - not run
+     - 50%
+     - Early sign-off and floorplan check pass (``early-m2``)
+   * - ``cts-2``
+     - 29c95fc
+     - Clock tree with repair
+     - -15.3
+     - -122
+     - -34.3 ps, 19,234 hold buffers
+     - 
+     - 
+     - 
+     - SRAM leads 43.8 to 64.9 ps; lite_clk 8.7 ps after clk; 4,401 leaf delay buffers
 
 place-2
 -------
@@ -251,3 +352,47 @@ The grant checker of ``place-2`` adds fetch slots, and ``ROB_DEPTH`` 32 removes 
      - 8.1%
 
 Not run: clock tree, hold at FF, global and detailed routing, DRC, LVS, power and drop.
+
+cts-1 and grt-1
+---------------
+
+The first tree was built on the ``place-2`` database of the earlier RTL, to find the flow's faults before the RTL was frozen.
+The tree builder put the 232 clock gates on a tree of their own and balanced it against the register tree with 90 delay buffers.
+The clk flops' arrivals still spread over 117.9 ps at SS, and the insertion reached 481.5 ps (``runs/cts-1/``).
+The SRAMs, hung straight on tree nets near them, came up to 85 ps after the flops' mean: the 25 fF pin at the end of a long trunk wire arrived 69 ps after its net's driver at FF.
+That left hold at -62.9 ps on the context SRAM's data pins after repair.
+Global routing then ran without overflow, and repair there took 68 minutes, most of it on hold.
+Its end: setup -41.2 ps (``rst_n`` to the reset flops, at the port budget of 550 ps), hold -23.9 ps, 64 slew misses (``runs/grt-1/``).
+Detailed routing took 34 GB in its first iteration and was stopped, so that the frozen RTL's run could route.
+
+Three changes followed in ``cts_post.tcl``, run in ``cts-2``:
+
+- Each SRAM gets a buffer of its own beside its clock pin. The buffer moves to an earlier net by what the lead lacks, and delay buffers follow where it leads by more than 65 ps.
+- Leaf nets whose flops come more than 35 ps before the latest get one SLVT buffer at their head, for up to four rounds.
+- The ``lite_clk`` delay buffers are SLVT, as the tree's are, so the match holds at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cts-1``
+     - ``cts-2``
+   * - SRAM clock lead at SS
+     - -85.2 to 25.9 ps
+     - 43.8 to 64.9 ps
+   * - lite_clk mean after clk's
+     - -3.1 ps at SS, -16.7 ps at FF
+     - 8.7 ps at SS
+   * - Setup after the tree's repair
+     - -7.5 ps
+     - -15.3 ps
+   * - Hold after the tree's repair
+     - -62.9 ps
+     - -34.3 ps
+   * - Hold buffers
+     - 3,965
+     - 19,234
+
+``cts-2`` is on the frozen RTL, which has 29,105 flops against 21,178, so its hold figures are not a like-for-like comparison.
+Both runs leave ``scan_en`` free in the flow, so that the shift paths (QN to SI) get hold repair.
+The clock report has not run on ``cts-2`` yet.

@@ -1,11 +1,14 @@
 include = "signoff/mre.limits.toml"
 design = "design.json"
 
-# ORFS leaves its results under build/mre (see the top-level Makefile).
+# ORFS leaves its results under the Makefile's WORK folder, build/mre unless -D work= names another.
+[vars]
+work = "build/mre"
+
 [files]
-synth = "build/mre/results/asap7/mre/base/1_2_yosys.v"
-odb = "build/mre/results/asap7/mre/base/6_final.odb"
-gds = "build/mre/results/asap7/mre/base/6_final.gds"
+synth = "$work/results/asap7/mre/base/1_2_yosys.v"
+odb = "$work/results/asap7/mre/base/6_final.odb"
+gds = "$work/results/asap7/mre/base/6_final.gds"
 
 # Feed points: the SoC grid's bumps, at a 43.2 um pitch on every second M9 strap of each rail.
 # Written by scripts/feed_points.tcl (make feed-points) from the floorplan database.
