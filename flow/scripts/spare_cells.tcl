@@ -67,9 +67,10 @@ dict for {region pattern} $regions {
       set inst [odb::dbInst_create $block $master ${prefix}_$member_index]
       $inst setLocation [expr {$x + ($member_index % 6) * 2 * $dbu}] [expr {$y + ($member_index / 6) * round(0.27 * $dbu)}]
       $inst setPlacementStatus PLACED
+      # A flop's CLK has the signal type CLOCK, so the type alone does not pick the inputs.
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
         if {[$mterm getName] eq "CLK"} {
           $iterm connect $clock_net
         } else {
