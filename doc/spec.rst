@@ -256,8 +256,12 @@ Register writes pass from ``lite_clk`` to ``clk``, and read data back, as ordina
 A pulse from ``clk`` to ``lite_clk`` is held for two ``clk`` cycles, so that either ``lite_clk`` phase sees it.
 
 The clock tree of ``clk`` is built from its pin.
-The macros' clock pins hang on the register tree and arrive about 50 ps ahead of the flops' mean, so that the skew meets most of the macros' 50 ps input hold.
+The macros' clock pins come off the net before the tree is built, so the tree builder makes no macro tree of its own.
+After it, each macro gets one buffer beside its clock pin, fed from an ungated net of the register tree.
+The net is chosen so that the macro's clock arrives about 50 ps (35 to 65 ps) ahead of the flops' mean at SS, so that the skew meets most of the macros' 50 ps input hold.
 Hold buffers at the macro edges meet the rest at the FF corner.
+The tree builder balances the subtrees of the clock gates against the ungated register tree only coarsely.
+A leaf net whose flops come more than 35 ps before the latest therefore gets a buffer at its head, in up to four rounds.
 The ``lite_clk`` tree is matched to the ``clk`` insertion within 30 ps.
 Targets: skew among flops at most 40 ps, insertion at SS at most 350 ps.
 
@@ -312,7 +316,7 @@ Floorplan
 ---------
 
 The outline is a 1.6 : 1 rectangle, long side east-west, at 46% utilization of cells and macros over the core.
-It is sized at the first synthesis and fixed at RTL freeze.
+It was sized at the first synthesis, sized again for the RTL that was frozen, and is fixed from RTL freeze on: die 343.710 x 216.810 um, core 338.310 x 211.410 um.
 
 * South band, west to east, the payload path.
   The ``axr_`` pins and input registers sit on the west edge, then the rotator.
