@@ -108,12 +108,23 @@ class ChainTracer:
         return {"chain": chain, "length": len(flops), "parity": inversions % 2, "clocks": sorted(map(str, clocks)),
                 "flops": flops}
 
+    def unused_spare(self, instance):
+        """A spare flop that no ECO has used yet: the flow's spare cells, whose QN drives nothing."""
+        if not instance.startswith("spare_"):
+            return False
+        net = self.net(instance, "QN")
+        return net is None or not self.loads.get(net)
+
     def check(self):
         """Traces every chain and checks the chain set as a whole; problems collects every fault found."""
         chains = [self.trace(chain) for chain in range(CHAINS)]
 
         # EVERY FLOP ON ONE CHAIN
-        scan_flops = {name for name, (cell, _) in self.netlist.instances.items() if SCAN_FLOP.match(cell)}
+        # Unused spare flops stand outside the chains until an ECO wires one in; then it must join.
+        spares = {name for name, (cell, _) in self.netlist.instances.items()
+                  if SCAN_FLOP.match(cell) and self.unused_spare(name)}
+        self.spare_count = len(spares)
+        scan_flops = {name for name, (cell, _) in self.netlist.instances.items() if SCAN_FLOP.match(cell)} - spares
         placed = [flop for chain in chains if chain for flop in chain["flops"]]
         if len(placed) != len(set(placed)):
             self.problems.append(f"{len(placed) - len(set(placed))} scan flops sit on two chains")
@@ -127,6 +138,8 @@ class ChainTracer:
         # SCAN ENABLE
         loose = []
         for name, (cell, _) in sorted(self.netlist.instances.items()):
+            if name in spares:
+                continue
             if SCAN_FLOP.match(cell) or CLOCK_GATE.match(cell):
                 port, inversions = self.source_port(self.net(name, "SE"), through_gates=False)
                 if port != "scan_en" or inversions % 2:

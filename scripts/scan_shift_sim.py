@@ -92,7 +92,8 @@ def main():
     with open(os.path.join(arguments.work, "chains.json"), "w") as handle:
         json.dump([{key: value for key, value in chain.items() if key != "flops"} if chain else None for chain in chains],
                   handle, indent=1)
-    print(f"netlist: {scan_flops} scan flops, {sum(chain['length'] for chain in chains if chain)} on traced chains")
+    print(f"netlist: {scan_flops} scan flops, {sum(chain['length'] for chain in chains if chain)} on traced chains, "
+          f"{tracer.spare_count} unused spare flops outside them")
     problems = list(tracer.problems)
 
     # PATTERN
