@@ -35,7 +35,7 @@ ROUTED_ODB    := $(RESULTS)/5_route.odb
 FINAL_ODB     := $(RESULTS)/6_final.odb
 FINAL_GDS     := $(RESULTS)/6_final.gds
 
-.PHONY: all synth floorplan global-place detail-place place cts global-route route final clock-report feed-points early check-floorplan test model signoff picture report clean FORCE
+.PHONY: all synth floorplan global-place detail-place place cts global-route route final clock-report feed-points routed-picture early check-floorplan test model signoff picture report clean FORCE
 all: final
 
 # STAMPS
@@ -152,6 +152,11 @@ report: $(PLACED_ODB)
 picture: $(PLACED_ODB)
 	PICTURE_ODB=$(PLACED_ODB) PICTURE_BOXES=$(WORK)/layout_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
 	python3 scripts/layout_picture.py $(WORK)/layout_boxes.txt doc/layout.png
+
+# ROUTED PICTURE: doc/layout_routed.png from the final GDS, in the kit's layer colours
+routed-picture:
+	@test -f $(FINAL_GDS) || { echo "routed-picture: no $(FINAL_GDS)"; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/layout_gds_picture.py $(FINAL_GDS) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp doc/layout_routed.png
 
 # PROTOCOL MODELS: Rumur (apt package rumur), outside CI
 MODEL_WORK := $(WORK)/model

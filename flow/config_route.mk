@@ -20,6 +20,10 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Signals on M2 to M7; the grid owns M8 and M9.
+# Global route runs without repair: on the frozen RTL its hold repair stopped gaining at -315.6 ps
+# of TNS after 5,000 passes and 8,100 buffers (run grt-2). The post-route ECO repairs with
+# extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -319,6 +319,16 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - 
      - SRAM leads 43.8 to 64.9 ps; lite_clk 8.7 ps after clk; 4,401 leaf delay buffers
+   * - ``grt-2``
+     - 29c95fc
+     - Global route with repair, stopped in hold repair
+     - +0.1
+     - 0
+     - -16.8 ps (TNS -315.6 ps) when stopped
+     - 0
+     - not run
+     - +1.5% in hold buffers
+     - Setup met after repair; hold repair stopped gaining after 5,000 passes and 8,100 buffers and was stopped (``runs/grt-2/``)
 
 place-2
 -------
