@@ -329,6 +329,16 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - not run
      - +1.5% in hold buffers
      - Setup met after repair; hold repair stopped gaining after 5,000 passes and 8,100 buffers and was stopped (``runs/grt-2/``)
+   * - ``grt-3``
+     - b5ad7f4
+     - Global route without repair
+     - -93.9
+     - -25,427
+     - 2,624 endpoints
+     - 0
+     - not run
+     - 22.9% of the tracks
+     - 133 slew misses; detailed route follows with 12 threads (``runs/grt-3/``)
 
 place-2
 -------
@@ -406,3 +416,18 @@ Three changes followed in ``cts_post.tcl``, run in ``cts-2``:
 ``cts-2`` is on the frozen RTL, which has 29,105 flops against 21,178, so its hold figures are not a like-for-like comparison.
 Both runs leave ``scan_en`` free in the flow, so that the shift paths (QN to SI) get hold repair.
 The clock report has not run on ``cts-2`` yet.
+
+grt-2 and grt-3
+---------------
+
+Global routing of the frozen RTL found no overflow: 22.9% of the tracks, M2 and M3 at 36%.
+Repair at global route met setup (WNS +0.07 ps) in ``grt-2``.
+Its hold repair then went from -41.0 ps (TNS -25.4 ns, 6,861 endpoints) to -16.8 ps (TNS -315.6 ps) and stopped gaining.
+It ran 5,000 more passes and placed 8,100 buffers without a change, so the run was stopped (``runs/grt-2/``).
+``grt-3`` routed the same database without repair, to reach detailed routing: WNS -93.9 ps on ``src_ar_addr`` and ``move`` registers, 2,624 hold endpoints, 133 slew misses (``runs/grt-3/``).
+
+The endpoint that stopped the hold repair shows the cause.
+Two leaf delay buffers of the balancing step stand in series ahead of ``gnt_req[16]``, and the last one drives its 11 flops over a long wire.
+Its clock pin sees a slew of 118.6 ps and arrives 39 ps after the buffer at FF, so the data path needs more delay than a hold buffer on it can give before its setup slack ends.
+``insert_buffer`` placed each balancing buffer at the old driver, not among its loads.
+The next tree places each balancing buffer at the centre of its flops and stops at one buffer a leaf.
