@@ -8,15 +8,16 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 
 Placed layout of run `place-2`, the RTL before freeze (macros blue, scan flops red, other cells green; drawn by `make picture`).
 
-**This design is not signed off.** The frozen RTL has reached global routing (`grt-2`); detailed routing, GDS and the whole `signoff` run are open, and so are both ECOs.
+**This design is not signed off.** The frozen RTL has reached global routing without overflow (`grt-3`); detailed routing, GDS and the whole `signoff` run are open, and so are both ECOs.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz in every run | all |
-| Setup at SS, 5% OCV | no violation | after the tree: WNS -15.3 ps, TNS -122 ps (placement parasitics) | `cts-2` |
-| Hold at SS and FF | no violation | after the tree: -34.3 ps, with 19,234 hold buffers | `cts-2` |
+| Setup at SS, 5% OCV | no violation | after the tree: WNS -15.3 ps, TNS -122 ps (placement parasitics); at global route without repair: WNS -93.9 ps, TNS -25.4 ns | `cts-2`, `grt-3` |
+| Hold at SS and FF | no violation | after the tree: -34.3 ps, with 19,234 hold buffers; at global route: 2,624 endpoints | `cts-2`, `grt-3` |
+| Global-route overflow | none | 0, 22.9% of the tracks | `grt-3` |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` check PASS | `early-m2` |
 | SLVT share | at most 32% of cells | 8.1% of cells at placement (earlier RTL) | `place-2` |
 | Static IR drop | at most 3% per rail | not measured | open |
@@ -30,7 +31,7 @@ Placed layout of run `place-2`, the RTL before freeze (macros blue, scan flops r
 | `lite_clk` insertion against `clk` (plan) | within 30 ps | 12.8 ps at SS, 9.9 ps at FF | `cts-2` |
 
 The bench, coverage and mutant figures come from commit 6e46886 (runs `bench-m3`, `mut-m3`).
-The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads).
+The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads) and b5ad7f4 (`grt-3`, 12 threads).
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 ## RTL freeze
@@ -51,13 +52,14 @@ Closed:
 - Constraints for `func` and `shift`; `signoff run --early` passes lock, placement, sdc, constrained and exceptions on the frozen RTL's placed database (`early-m2`).
 - Floorplan, pins, macros, power grid, scan replacement and 16 chains, placement; `make check-floorplan` passes on the frozen RTL (`place-4`).
 - Clock tree with the SRAM clocks on their own buffers, leaf balancing and the `lite_clk` match; the clock report (`make clock-report`) gives skew, insertion, SRAM lead and the `lite_clk` match per corner.
-- Own checks, each seen to fail on a bad input: the floorplan check, the clock report (on `cts-1`), the scan shift simulation (`make scan-sim`, passes on the placed database) and the four-state reset simulation (`make reset-sim`).
+- Own checks, each seen to fail on a bad input: the floorplan check, the clock report (on `cts-1`), the scan shift simulation (`make scan-sim`: all 16 chains shift on the frozen RTL's clock-tree database, `cts-2`) and the four-state reset simulation (`make reset-sim`).
+- `signoff run --only lock,design,size` passes on the frozen RTL's netlist (`so-size-m2`).
 
-Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/), [runs/cts-2/](runs/cts-2/), [runs/grt-1/](runs/grt-1/).
+Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/), [runs/cts-2/](runs/cts-2/), [runs/grt-1/](runs/grt-1/), [runs/grt-2/](runs/grt-2/), [runs/grt-3/](runs/grt-3/).
 
 Still open:
 - Detailed routing, antenna check, filler cells and GDS of the frozen RTL; then the whole `signoff` run in both modes with `--record`, and `signoff/pending` with a row for every failing item.
-- Setup and hold after the tree (`cts-2`), to be repaired at global route and, for what remains, by an ECO on the routed database.
+- Setup and hold: global route of the frozen RTL runs without repair (`grt-3`: WNS -93.9 ps, 2,624 hold endpoints), because its hold repair stopped gaining in `grt-2`. The cause is the leaf balancing: stacked delay buffers placed at the old driver give some clock pins 118.6 ps of slew ([runs/runs.rst](runs/runs.rst)). The next tree places each balancing buffer among its flops; what remains is for a post-route ECO stage, not yet written.
 - Clock insertion (530.7 ps against 350 ps) and skew at SS (47.1 ps against 40 ps); the 305 clock gates' subtrees and the leaf balancing set both.
 - The 160 spare flops of the `cts-2` database have no clock: the spare-cell script connected no CLK pin (fixed in 85f6561, after that database was made).
 - `rst_n` to the reset flops missed setup by 41.2 ps at global route in `grt-1`: `rst_n` has no register at its pin, against the specification's rule that every port is registered next to its pin.
@@ -98,7 +100,7 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
-CI runs `.ci/run`, which calls `make test`. From a fresh clone it passed in 27 minutes on 8 threads on the RTL before freeze (run `ci-1`, commit faae17a).
+CI runs `.ci/run`, which calls `make test`. From a fresh clone of a4fe0ce it passed in 24 minutes 42 seconds on 8 threads (run `ci-2`).
 
 ## Layout of the repository
 
