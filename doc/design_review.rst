@@ -88,7 +88,7 @@ Rows R1 to R6 come from a second review, which read the plan against the require
      - High
      - Walk caches and grant macros move to the south band; ten macros in the north band.
      - Floorplan run, macro placement and congestion map
-     - Open: macros placed in two bands (``place-2``); the global-route overflow map is not yet run
+     - Closed, ``grt-3``: ten macros in the north band and eight in the south band on the frozen RTL's outline, global route without overflow (22.9% of the tracks)
    * - R1
      - R beats every second cycle, each beside a read of bank 0, fill bank 1 alone; a W stall then refills the FIFO to 128 with bank 1's run at its head, and a new beat meets bank 0 full while bank 1 is read.
      - High
