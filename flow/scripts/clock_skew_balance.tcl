@@ -52,15 +52,29 @@ for {set round 0} {$round < $skew_rounds} {incr round} {
   puts [format "clock_skew_balance.tcl: round %d, clk flops from %.1f to %.1f ps, %d early, %d leaves" \
     $round $earliest $latest $early_flops [dict size $leaves]]
   # Arrivals first, edits after: each edit sends the timer back to work.
+  # Each buffer stands at the centre of its flops, so that the long wire from the old driver
+  # carries one input pin and the flops keep short wires. At the old driver, the last buffer of
+  # two in series drove 11 flops with a 118.6 ps slew (run grt-3).
   set early_nets {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   dict for {name pins} $leaves {
     set leaf_earliest 1e9
-    foreach pin $pins { set leaf_earliest [expr {min($leaf_earliest, [pin_arrival_ps $pin])}] }
-    if {$leaf_earliest < $latest - $skew_goal_ps} { lappend early_nets $name }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set leaf_earliest [expr {min($leaf_earliest, [pin_arrival_ps $pin])}]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$leaf_earliest < $latest - $skew_goal_ps} {
+      lappend early_nets [list $name [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
+    }
   }
   set inserted 0
-  foreach name $early_nets {
-    insert_buffer -buffer_cell $skew_buffer -net [get_nets $name] \
+  foreach entry $early_nets {
+    lassign $entry name centre_x centre_y
+    insert_buffer -buffer_cell $skew_buffer -net [get_nets $name] -location [list $centre_x $centre_y] \
       -buffer_name clk_skew_${round}_$skew_inserted -net_name clk_skew_net_${round}_$skew_inserted
     incr inserted
     incr skew_inserted
