@@ -40,17 +40,20 @@ set skew_inserted 0
 for {set round 0} {$round < $skew_rounds} {incr round} {
   update_arrivals
   set leaves [clock_leaf_nets clk]
-  set latest 0.0
+  set round_latest 0.0
   set earliest 1e9
   foreach pin [clock_flop_pins clk] {
     set arrival [pin_arrival_ps $pin]
-    set latest [expr {max($latest, $arrival)}]
+    set round_latest [expr {max($round_latest, $arrival)}]
     set earliest [expr {min($earliest, $arrival)}]
   }
+  # The goal counts from the first round's latest flop: a buffer that overshoots it must not
+  # send the later rounds chasing it (they did on the cts-1 copy).
+  if {$round == 0} { set latest $round_latest }
   set early_flops 0
   foreach pin [clock_flop_pins clk] { if {[pin_arrival_ps $pin] < $latest - $skew_goal_ps} { incr early_flops } }
   puts [format "clock_skew_balance.tcl: round %d, clk flops from %.1f to %.1f ps, %d early, %d leaves" \
-    $round $earliest $latest $early_flops [dict size $leaves]]
+    $round $earliest $round_latest $early_flops [dict size $leaves]]
   # Arrivals first, edits after: each edit sends the timer back to work.
   # Each buffer stands at the centre of its flops, so that the long wire from the old driver
   # carries one input pin and the flops keep short wires. At the old driver, the last buffer of
