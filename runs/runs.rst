@@ -339,6 +339,16 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - not run
      - 22.9% of the tracks
      - 133 slew misses; detailed route follows with 12 threads (``runs/grt-3/``)
+   * - ``route-2``
+     - b5ad7f4
+     - Detailed route, first iteration
+     - 
+     - 
+     - 
+     - 
+     - 61,902 router violations after iteration 0
+     - 
+     - 40 min and a peak of 47.8 GB with 12 threads (with swap); still routing at the session's stop (``runs/route-2/``)
 
 place-2
 -------
@@ -431,3 +441,8 @@ Two leaf delay buffers of the balancing step stand in series ahead of ``gnt_req[
 Its clock pin sees a slew of 118.6 ps and arrives 39 ps after the buffer at FF, so the data path needs more delay than a hold buffer on it can give before its setup slack ends.
 ``insert_buffer`` placed each balancing buffer at the old driver, not among its loads.
 The next tree places each balancing buffer at the centre of its flops and stops at one buffer a leaf.
+
+Detailed routing of the frozen RTL (``route-2``) took 40 minutes and a peak of 47.8 GB for its first iteration with 12 threads, and left 61,902 violations.
+The machine has 48 GB, so the run needed swap, and no other large run can share the machine with it.
+It had not finished when this session stopped.
+Its violation count is high for a design without overflow; the next run reads ``5_route_drc.rpt`` by layer and rule before it changes anything.

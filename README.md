@@ -58,7 +58,7 @@ Closed:
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/), [runs/cts-2/](runs/cts-2/), [runs/grt-1/](runs/grt-1/), [runs/grt-2/](runs/grt-2/), [runs/grt-3/](runs/grt-3/).
 
 Still open:
-- Detailed routing, antenna check, filler cells and GDS of the frozen RTL; then the whole `signoff` run in both modes with `--record`, and `signoff/pending` with a row for every failing item.
+- Detailed routing, antenna check, filler cells and GDS of the frozen RTL. Detailed routing (`route-2`) left 61,902 violations after its first iteration (40 minutes, 47.8 GB with 12 threads) and had not finished when the session stopped. Then the whole `signoff` run in both modes with `--record`, and `signoff/pending` with a row for every failing item.
 - Setup and hold: global route of the frozen RTL runs without repair (`grt-3`: WNS -93.9 ps, 2,624 hold endpoints), because its hold repair stopped gaining in `grt-2`. The cause is the leaf balancing: stacked delay buffers placed at the old driver give some clock pins 118.6 ps of slew ([runs/runs.rst](runs/runs.rst)). The next tree places each balancing buffer among its flops; what remains is for a post-route ECO stage, not yet written.
 - Clock insertion (530.7 ps against 350 ps) and skew at SS (47.1 ps against 40 ps); the 305 clock gates' subtrees and the leaf balancing set both.
 - The 160 spare flops of the `cts-2` database have no clock: the spare-cell script connected no CLK pin (fixed in 85f6561, after that database was made).
