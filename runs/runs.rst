@@ -445,6 +445,6 @@ The next tree places each balancing buffer at the centre of its flops and stops 
 Detailed routing of the frozen RTL (``route-2``) took 40 minutes and a peak of 47.8 GB for its first iteration with 12 threads, and left 61,902 violations.
 The machine has 48 GB, so the run needed swap, and no other large run can share the machine with it.
 It had not finished when this session stopped.
-Of the 61,902, 37,479 are on M2 (17,850 end-of-line keep-outs, 5,505 shorts) and 15,440 on M3, which is where pin access and the densest signal wiring meet; M5 to M7 hold 1,342 (``runs/route-2/progress.txt``).
+Of the 61,902, 37,479 are on M2 (17,850 end-of-line keep-outs, 5,505 shorts) and 15,440 on M3, which is where pin access and the densest signal wiring meet; M5 to M7 hold 1,668 (``runs/route-2/progress.txt``).
 The wire length after the first iteration is 1,232,400 um.
 Whether later iterations clear them was not seen.
