@@ -6,7 +6,8 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 
 ![Placed layout](doc/layout.png)
 
-Placed layout of run `place-2`, the RTL before freeze (macros blue, scan flops red, other cells green; drawn by `make picture`).
+Placed layout of run `place-4`, the frozen RTL (macros blue, scan flops red, other cells green; drawn by `make picture` from `build/mre2`).
+The logic sits in the belt between the two macro bands; the north-band channels between the TLB tag and data macros stay nearly empty, so the compare logic is not where the plan puts it.
 
 **This design is not signed off.** The frozen RTL has reached global routing without overflow (`grt-3`); detailed routing, GDS and the whole `signoff` run are open, and so are both ECOs.
 
