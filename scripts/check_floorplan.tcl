@@ -164,6 +164,23 @@ result [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk
 result [expr {$on_chain == $scan_flops && $plain_flops == 0}] "every flop is a scan flop on a chain: $on_chain of $scan_flops, $plain_flops plain"
 result [expr {$free_gates == 0}] "every clock gate's SE on scan_en, $free_gates not"
 
+# THRESHOLD-VOLTAGE MIX
+# SLVT at most 32% of the standard-cell instances; fill, decap and tap cells are left out.
+set flavours [dict create R 0 L 0 SL 0]
+set counted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_SPACER"} continue
+  if {[string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+    incr counted
+  }
+}
+set slvt_share [expr {$counted ? 100.0 * [dict get $flavours SL] / $counted : 100.0}]
+result [expr {$counted > 0 && $slvt_share <= 32.0}] [format "SLVT %.1f%% of %d cells (RVT %d, LVT %d, SLVT %d) at most 32%%" \
+  $slvt_share $counted [dict get $flavours R] [dict get $flavours L] [dict get $flavours SL]]
+
 # ROUTING LAYERS
 # Signals on M2 to M7; supply straps on M1, M2, M5, M6, M8 and M9, with only vias on M7.
 # pdngen's small DRCFILL patches around via stacks are no straps.
