@@ -22,6 +22,7 @@ PLACE_INPUTS    := flow/config.mk flow/scripts/scan_stitch.tcl flow/scripts/scan
 CTS_INPUTS      := flow/config_route.mk $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl spare_cells.tcl)
 ROUTE_INPUTS    := flow/config_route.mk
 FINAL_INPUTS    := flow/config_route.mk flow/scripts/final_pre.tcl
+ECO_INPUTS      := flow/config_route.mk flow/scripts/eco_route.tcl flow/scripts/clock_arrivals.tcl
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 SYNTH_ODB     := $(RESULTS)/1_synth.odb
@@ -35,7 +36,7 @@ ROUTED_ODB    := $(RESULTS)/5_route.odb
 FINAL_ODB     := $(RESULTS)/6_final.odb
 FINAL_GDS     := $(RESULTS)/6_final.gds
 
-.PHONY: all synth floorplan global-place detail-place place cts global-route route final clock-report feed-points routed-picture early check-floorplan test model signoff picture report clean FORCE
+.PHONY: all synth floorplan global-place detail-place place cts global-route route final eco clock-report feed-points routed-picture early check-floorplan test model signoff picture report clean FORCE
 all: final
 
 # STAMPS
@@ -58,6 +59,8 @@ $(STAMPS)/route: FORCE
 	$(call stamp,route,$(ROUTE_INPUTS))
 $(STAMPS)/final: FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
+$(STAMPS)/eco: FORCE
+	$(call stamp,eco,$(ECO_INPUTS))
 
 # SYNTHESIS
 synth: $(SYNTH_ODB)
@@ -105,6 +108,23 @@ $(ROUTED_ODB): $(GRT_ODB)
 final: $(FINAL_GDS)
 $(FINAL_GDS): $(ROUTED_ODB) $(STAMPS)/final
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# POST-ROUTE ECO
+# The final database's remaining misses are repaired in place (eco_route.tcl) in the flow variant
+# eco, whose final report and GDS then come from the stock steps. ECO_SPEF_DIR may name the folder
+# of sign-off's per-corner SPEF files; without it the flow extracts its own parasitics.
+ECO_RESULTS  := $(WORK)/results/asap7/mre/eco
+ECO_GDS      := $(ECO_RESULTS)/6_final.gds
+ECO_SPEF_DIR ?=
+eco: $(ECO_GDS)
+$(ECO_GDS): $(FINAL_GDS) $(STAMPS)/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(FINAL_ODB) $(ECO_RESULTS)/6_eco_in.odb
+	for name in 6_eco_in 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
+	$(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts) MRE_ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: no 6_1_fill.odb"; exit 1; }
+	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds
 
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
@@ -169,12 +189,14 @@ model:
 	  grep -q 'No error found' $(MODEL_WORK)/$$name.log || exit 1; \
 	done
 
-# SIGN-OFF: every check on the final database, then the project's own: the clock report at both
+# SIGN-OFF: every check on the final database of VARIANT (base, or eco after 'make eco'), then the
+# project's own on the base database: the clock report at both
 # corners, the scan shift and reset simulations and the floorplan check. Each runs even when an
 # earlier one fails, and the target fails if any did.
+VARIANT ?= base
 signoff: final
 	@status=0; \
-	signoff run signoff/mre.toml -D work=$(WORK) --record || status=1; \
+	signoff run signoff/mre.toml -D work=$(WORK) -D variant=$(VARIANT) --record || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \

@@ -1,14 +1,19 @@
 include = "signoff/mre.limits.toml"
 design = "design.json"
+# The frozen RTL maps to 136,481 cells, 2.7 times the planned 50,000, so every tool gets three
+# times its usual time-out.
+patience = 3
 
-# ORFS leaves its results under the Makefile's WORK folder, build/mre unless -D work= names another.
+# ORFS leaves its results under the Makefile's WORK folder, build/mre unless -D work= names another,
+# in the flow variant base, or eco after the post-route ECO (-D variant=eco).
 [vars]
 work = "build/mre"
+variant = "base"
 
 [files]
 synth = "$work/results/asap7/mre/base/1_2_yosys.v"
-odb = "$work/results/asap7/mre/base/6_final.odb"
-gds = "$work/results/asap7/mre/base/6_final.gds"
+odb = "$work/results/asap7/mre/$variant/6_final.odb"
+gds = "$work/results/asap7/mre/$variant/6_final.gds"
 
 # Feed points: the SoC grid's bumps, at a 43.2 um pitch on every second M9 strap of each rail.
 # Written by scripts/feed_points.tcl (make feed-points) from the floorplan database.
