@@ -22,15 +22,23 @@ Clocks and reset
    * - ``lite_clk``
      - Register clock, 500 MHz, from the same source as ``clk``. Its rising edges coincide with every other rising edge of ``clk``.
    * - ``rst_n``
-     - Active-low reset, synchronous to ``clk``, sampled on rising edges of ``clk`` and ``lite_clk``.
+     - Active-low reset, synchronous to ``clk``, sampled on rising edges of ``clk`` by one register next to its pin.
 
 ``rst_n`` resets the whole engine. It must stay low for at least 8 ``clk`` cycles, which covers four ``lite_clk`` edges and every pipeline stage.
-While ``rst_n`` is low no port accepts a transfer: ``axr_rready``, ``axw_bready``, ``db_ready``, ``nt_valid``, ``axr_arvalid``, ``axw_awvalid``, ``axw_wvalid`` and every ``csr_*`` ready and valid output are 0.
-The AXI fabric is reset with the engine, so no R or B beat is outstanding across a reset.
+Every unit takes its reset from the pin register, so reset acts one ``clk`` cycle after ``rst_n`` changes, when it starts and when it ends.
+The engine's logic on ``clk`` is in reset at each ``clk`` edge whose preceding ``clk`` edge found ``rst_n`` low.
+Its registered outputs show the reset one edge later still.
+At every ``clk`` edge from the third that finds ``rst_n`` low to the second that finds it high, no port accepts a transfer: ``axr_rready``, ``axw_bready``, ``db_ready``, ``nt_valid``, ``axr_arvalid``, ``axw_awvalid`` and ``axw_wvalid`` are 0.
+At the first two edges that find ``rst_n`` low these outputs may still show the state before the reset.
+The AXI fabric is reset with the engine, so it takes no transfer while ``rst_n`` is low, and no R or B beat is outstanding across a reset.
+A transfer on a ``clk`` port can first complete at the third ``clk`` edge that finds ``rst_n`` high.
 
-After ``rst_n`` rises the engine clears the valid bits of its translation and grant caches in 256 ``clk`` cycles.
+The register block is in reset at each ``lite_clk`` edge whose preceding ``clk`` edge found ``rst_n`` low.
+Its ``csr_*`` ready and valid outputs are 0 from the ``lite_clk`` edge after the first such edge up to the first ``lite_clk`` edge out of reset.
+Its ready outputs can first be 1 at the ``lite_clk`` edge after that, where it accepts accesses.
+
+After reset ends the engine clears the valid bits of its translation and grant caches in 256 ``clk`` cycles.
 ``db_ready`` stays 0 until that sweep ends, and STATUS.init_busy reads 1.
-The register block accepts accesses from the first ``lite_clk`` edge after reset.
 Reset returns every register to its reset value and forgets every pending doorbell.
 The context memory is not cleared: software writes each ring's context again before it rings the ring.
 
@@ -103,7 +111,7 @@ Port list
    * - ``axw_bvalid``, ``axw_bready``
      - in, out
      - 1
-     - B handshake. ``axw_bready`` is 1 whenever ``rst_n`` is high.
+     - B handshake. ``axw_bready`` is 1 whenever the engine is out of reset, see `Clocks and reset`_.
    * - ``db_valid``, ``db_ready``
      - in, out
      - 1

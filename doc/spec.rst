@@ -252,7 +252,7 @@ Clocks and reset
 ``clk`` runs at 1.0 GHz: 400 Gb/s over 512 bits is 781 MHz, plus 28% for descriptor, walk and completion beats.
 ``lite_clk`` runs at 500 MHz for ``mre_csr``.
 Both come from one source with rising edges aligned at the ports, and are timed as synchronous clocks.
-Register writes pass from ``lite_clk`` to ``clk``, and read data back, as ordinary single-cycle paths of ``clk``.
+Register writes pass from ``lite_clk`` to ``clk``, and read data and the registered reset back, as ordinary single-cycle paths of ``clk``.
 A pulse from ``clk`` to ``lite_clk`` is held for two ``clk`` cycles, so that either ``lite_clk`` phase sees it.
 
 The clock tree of ``clk`` is built from its pin.
@@ -269,6 +269,10 @@ Clock gates (``ICGx1`` with the test enable on ``scan_en``) are inferred in synt
 They are forced on during reset, since reset is part of every enable.
 
 ``rst_n`` is synchronous to ``clk`` and already synchronized in the SoC.
+Like every other input it is registered next to its pin, on ``clk``, in a register without a reset of its own.
+Every unit takes its reset from that register, the ``lite_clk`` registers of ``mre_csr`` included.
+Its output has a whole ``clk`` cycle to reach the reset flops across the block, not only the 420 ps inside budget of the pin.
+Reset therefore starts and ends one ``clk`` cycle after ``rst_n`` does, and lasts as many cycles.
 Only control state is reset.
 Datapath registers are not.
 
@@ -308,6 +312,9 @@ The setup budget of a ``clk`` path at SS is 1,000 ps less 30 ps of uncertainty, 
    * - ``csr_`` on ``lite_clk``
      - 900 ps
      - 2,000 - 900 - 60 = 1,040 ps
+   * - ``rst_n``
+     - 550 ps
+     - 1,000 - 550 - 30 = 420 ps
 
 Every port is registered next to its pin, so each inside budget holds one register and the wire to the pin.
 The translation hit has 240 ps of derated macro read, then compare and select, and is held to 600 ps so that at least 80 ps of slack at SS remain for the epoch match.

@@ -170,6 +170,15 @@ module mre
   cpl_t               cpl;
   logic               move_done_valid, move_done_err;
 
+  // RESET PIN REGISTER
+  // rst_n is registered at its pin like every other input, so its wide fan-out gets a whole cycle
+  // instead of what the port budget leaves. The register needs no reset: rst_n itself sets it.
+  logic               unit_rst_n;      // rst_n one clk cycle late, for every unit
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   assign init_busy = src_init_busy | dst_init_busy | gnt_init_busy;
 
   // Scan chains are stitched after placement; the RTL ties the outputs low.
@@ -177,7 +186,7 @@ module mre
 
   // UNITS
   mre_csr u_csr (
-    .clk, .lite_clk, .rst_n,
+    .clk, .lite_clk, .rst_n(unit_rst_n),
     .csr_awaddr, .csr_awvalid, .csr_awready, .csr_wdata, .csr_wstrb, .csr_wvalid, .csr_wready,
     .csr_bresp, .csr_bvalid, .csr_bready, .csr_araddr, .csr_arvalid, .csr_arready,
     .csr_rdata, .csr_rresp, .csr_rvalid, .csr_rready,
@@ -190,7 +199,7 @@ module mre
   );
 
   mre_rfe u_rfe (
-    .clk, .rst_n, .init_busy, .engine_enable,
+    .clk, .rst_n(unit_rst_n), .init_busy, .engine_enable,
     .db_valid, .db_ready, .db_ring, .db_dir, .db_tail,
     .desc_ar_valid, .desc_ar_ready, .desc_ar_slot, .desc_ar_addr,
     .r_valid, .r_id, .r_data, .r_err,
@@ -199,7 +208,7 @@ module mre
   );
 
   mre_rob #(.Depth(ROB_DEPTH)) u_rob (
-    .clk, .rst_n,
+    .clk, .rst_n(unit_rst_n),
     .alloc_valid, .alloc_ready, .alloc_msg,
     .src_req_valid, .src_req_ready, .src_req,
     .gnt_req_valid, .gnt_req_ready, .gnt_req,
@@ -212,7 +221,7 @@ module mre
   );
 
   mre_tu #(.ArClass(ArClassSrcTu), .NeedWrite(1'b0)) u_tu_src (
-    .clk, .rst_n, .root(src_root),
+    .clk, .rst_n(unit_rst_n), .root(src_root),
     .req_valid(src_req_valid), .req_ready(src_req_ready), .req(src_req),
     .res_valid(src_res_valid), .res(src_res),
     .ar_valid(src_ar_valid), .ar_ready(src_ar_ready), .ar_slot(src_ar_slot), .ar_addr(src_ar_addr),
@@ -221,7 +230,7 @@ module mre
   );
 
   mre_gnt u_gnt (
-    .clk, .rst_n, .grant_base,
+    .clk, .rst_n(unit_rst_n), .grant_base,
     .req_valid(gnt_req_valid), .req_ready(gnt_req_ready), .req(gnt_req),
     .res_valid(gnt_res_valid), .res(gnt_res),
     .dst_req_valid, .dst_req_ready, .dst_req,
@@ -232,7 +241,7 @@ module mre
   );
 
   mre_tu #(.ArClass(ArClassDstTu), .NeedWrite(1'b1)) u_tu_dst (
-    .clk, .rst_n, .root(dst_root),
+    .clk, .rst_n(unit_rst_n), .root(dst_root),
     .req_valid(dst_req_valid), .req_ready(dst_req_ready), .req(dst_req),
     .res_valid(dst_res_valid), .res(dst_res),
     .ar_valid(dst_ar_valid), .ar_ready(dst_ar_ready), .ar_slot(dst_ar_slot), .ar_addr(dst_ar_addr),
@@ -241,7 +250,7 @@ module mre
   );
 
   mre_pm u_pm (
-    .clk, .rst_n,
+    .clk, .rst_n(unit_rst_n),
     .move_valid, .move_ready, .move,
     .ar_valid(pay_ar_valid), .ar_ready(pay_ar_ready), .ar_addr(pay_ar_addr), .ar_len(pay_ar_len),
     .r_valid, .r_id, .r_data, .r_err, .r_last, .r_room(pay_r_room),
@@ -251,7 +260,7 @@ module mre
   );
 
   mre_rdm u_rdm (
-    .clk, .rst_n,
+    .clk, .rst_n(unit_rst_n),
     .axr_arid, .axr_araddr, .axr_arlen, .axr_arsize, .axr_arburst, .axr_arvalid, .axr_arready,
     .axr_rid, .axr_rdata, .axr_rresp, .axr_rlast, .axr_rvalid, .axr_rready,
     .pay_ar_valid, .pay_ar_ready, .pay_ar_addr, .pay_ar_len,
@@ -264,7 +273,7 @@ module mre
   );
 
   mre_wrm u_wrm (
-    .clk, .rst_n,
+    .clk, .rst_n(unit_rst_n),
     .axw_awid, .axw_awaddr, .axw_awlen, .axw_awsize, .axw_awburst, .axw_awvalid, .axw_awready,
     .axw_wdata, .axw_wstrb, .axw_wlast, .axw_wvalid, .axw_wready,
     .axw_bid, .axw_bresp, .axw_bvalid, .axw_bready,
@@ -275,7 +284,7 @@ module mre
   );
 
   mre_cpl u_cpl (
-    .clk, .rst_n,
+    .clk, .rst_n(unit_rst_n),
     .cpl_valid, .cpl_ready, .cpl,
     .move_done_valid, .move_done_err,
     .pay_b_valid, .pay_b_err,

@@ -4,7 +4,7 @@ module mre_csr
 (
   input  logic         clk,
   input  logic         lite_clk,
-  input  logic         rst_n,
+  input  logic         rst_n,           // from a clk register; the lite_clk registers take it as a path from clk
 
   // AXI4-LITE SLAVE PINS (LITE_CLK)
   input  logic [11:0]  csr_awaddr,

@@ -20,6 +20,8 @@ module mre_tb;
   logic        clk = 0;
   logic        lite_clk = 0;
   logic        rst_n = 0;
+  logic        rst_n_registered = 1;   // the engine's register at the rst_n pin
+  logic        rst_n_at_outputs = 1;   // the reset that set the outputs seen at this clk edge
   int unsigned cycle = 0;          // number of the current clk edge; lite_clk rises on even ones
   bit          finished = 0;
   int          last_reset_op = -1;
@@ -99,6 +101,12 @@ module mre_tb;
     cycle <= cycle + 1;
   end
 
+  // The engine registers rst_n at its pin and applies that copy one edge later.
+  always @(posedge clk) begin
+    rst_n_registered <= rst_n;
+    rst_n_at_outputs <= rst_n_registered;
+  end
+
   // DESIGN
   mre dut (
     .clk, .lite_clk, .rst_n,
@@ -142,7 +150,7 @@ module mre_tb;
   );
 
   mre_tb_port_checks u_checks (
-    .clk, .lite_clk, .rst_n, .cycle,
+    .clk, .lite_clk, .rst_n, .rst_n_registered, .rst_n_at_outputs, .cycle,
     .axr_arid, .axr_araddr, .axr_arlen, .axr_arvalid, .axr_arready, .axr_rready,
     .axw_awid, .axw_awaddr, .axw_awlen, .axw_awvalid, .axw_awready,
     .axw_wdata, .axw_wstrb, .axw_wlast, .axw_wvalid, .axw_wready, .axw_bready,
@@ -151,9 +159,10 @@ module mre_tb;
     .csr_arready, .csr_rdata, .csr_rresp, .csr_rvalid, .csr_rready
   );
 
-  // The fabric is reset with the engine: payload bursts in flight are forgotten.
+  // The fabric is reset with the engine: payload bursts in flight are forgotten once the
+  // engine's reset has acted, so the port rules of the edge before still see them.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_at_outputs) begin
       latency.clear();
     end
   end

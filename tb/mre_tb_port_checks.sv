@@ -5,6 +5,8 @@ module mre_tb_port_checks
   input  logic         clk,
   input  logic         lite_clk,
   input  logic         rst_n,
+  input  logic         rst_n_registered,  // the engine's register at the rst_n pin
+  input  logic         rst_n_at_outputs,  // rst_n two clk edges back
   input  int unsigned  cycle,
 
   input  logic [5:0]   axr_arid,
@@ -41,12 +43,13 @@ module mre_tb_port_checks
   input  logic         csr_rready
 );
 
-  // Outputs seen at an edge were set at the edge before, so each rule looks at the reset
-  // level sampled one edge earlier. Nothing is judged before the first reset has acted.
+  // Outputs seen at an edge were set at the edge before, from the engine's registered copy of
+  // rst_n. The clk rules therefore look at rst_n two clk edges back, and the lite_clk rules at
+  // the registered copy at the previous lite_clk edge. Nothing is judged before the first reset has acted.
+  // The fabric side (waiting transfers) follows rst_n itself.
   bit reset_seen = 0;
-  bit reset_before = 1;              // rst_n at the previous clk edge
   bit lite_reset_seen = 0;
-  bit lite_reset_before = 1;         // rst_n at the previous lite_clk edge
+  bit lite_reset_before = 1;         // rst_n_registered at the previous lite_clk edge
 
   // PENDING TRANSFERS AND PAYLOADS AT THE PREVIOUS EDGE
   bit          ar_waiting = 0;
@@ -79,14 +82,18 @@ module mre_tb_port_checks
 
   // CLK PORTS
   always @(posedge clk) begin
-    if (reset_seen && !reset_before) begin
+    if (!rst_n_at_outputs) begin
+      reset_seen = 1;
+    end
+
+    if (reset_seen && !rst_n_at_outputs) begin
       if (axr_arvalid || axw_awvalid || axw_wvalid || nt_valid || axr_rready || axw_bready || db_ready) begin
         fail(cycle, $sformatf("in reset: arvalid %0d awvalid %0d wvalid %0d nt_valid %0d rready %0d bready %0d db_ready %0d, all must be 0",
                               axr_arvalid, axw_awvalid, axw_wvalid, nt_valid, axr_rready, axw_bready, db_ready));
       end
     end
 
-    if (reset_seen && reset_before) begin
+    if (reset_seen && rst_n_at_outputs) begin
       if (!axw_bready) begin
         fail(cycle, "out of reset: axw_bready 0, must be 1");
       end
@@ -112,10 +119,6 @@ module mre_tb_port_checks
     w_held = {axw_wdata, axw_wstrb, axw_wlast};
     nt_waiting = rst_n && nt_valid && !nt_ready;
     nt_held = {nt_ring, nt_dir};
-    if (!rst_n) begin
-      reset_seen = 1;
-    end
-    reset_before = rst_n;
   end
 
   // LITE_CLK PORTS
@@ -138,10 +141,10 @@ module mre_tb_port_checks
     csr_b_held = csr_bresp;
     csr_r_waiting = rst_n && csr_rvalid && !csr_rready;
     csr_r_held = {csr_rdata, csr_rresp};
-    if (!rst_n) begin
+    if (!rst_n_registered) begin
       lite_reset_seen = 1;
     end
-    lite_reset_before = rst_n;
+    lite_reset_before = rst_n_registered;
   end
 
 endmodule

@@ -124,7 +124,7 @@ module reset_tb;
   // The receiver reads these in every cycle; every other output is read only with its valid.
   wire [CONTROLS-1:0] control = {axr_arvalid, axr_rready, axw_awvalid, axw_wvalid, axw_bready, db_ready, nt_valid,
                                  nt_irq, csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid};
-  // Outputs that 'Clocks and reset' of the interface specification holds at 0 while rst_n is low.
+  // Outputs that 'Clocks and reset' of the interface specification holds at 0 in reset.
   wire [CONTROLS-1:0] zero_in_reset = 13'b1111111011111;
 
   function [8*12-1:0] control_name(input integer bit_index);
