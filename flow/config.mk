@@ -46,7 +46,12 @@ export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
 export MRE_DERATE_SDC        = flow/constraints/mre_derate.sdc
 
 # PLACEMENT
+# One site of padding each side of every cell: detailed routing of the frozen RTL packed at 0.60
+# still held 2,640 M2 end-of-line keep-out and 1,295 M3 spacing violations after three iterations
+# (run route-3), where pin access is crowded.
 export PLACE_DENSITY          = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = flow/scripts/scan_stitch.tcl
