@@ -4,6 +4,10 @@ design = "design.json"
 # times its usual time-out.
 patience = 3
 
+# clk and lite_clk come from one SoC source at 1 GHz and 500 MHz with a fixed phase, and the paths
+# between them are single-cycle paths of clk, timed as they are (no synchroniser).
+related_clocks = [["clk", "lite_clk"]]
+
 # ORFS leaves its results under the Makefile's WORK folder, build/mre unless -D work= names another,
 # in the flow variant base, or eco after the post-route ECO (-D variant=eco).
 [vars]
@@ -18,8 +22,8 @@ gds = "$work/results/asap7/mre/$variant/6_final.gds"
 # Feed points: the SoC grid's bumps, at a 43.2 um pitch on every second M9 strap of each rail.
 # Written by scripts/feed_points.tcl (make feed-points) from the floorplan database.
 [power]
-sources.VDD = [["M9", 7.900, 7.900], ["M9", 7.900, 51.100], ["M9", 7.900, 94.300], ["M9", 7.900, 137.500], ["M9", 7.900, 180.700], ["M9", 51.100, 7.900], ["M9", 51.100, 51.100], ["M9", 51.100, 94.300], ["M9", 51.100, 137.500], ["M9", 51.100, 180.700], ["M9", 94.300, 7.900], ["M9", 94.300, 51.100], ["M9", 94.300, 94.300], ["M9", 94.300, 137.500], ["M9", 94.300, 180.700], ["M9", 137.500, 7.900], ["M9", 137.500, 51.100], ["M9", 137.500, 94.300], ["M9", 137.500, 137.500], ["M9", 137.500, 180.700], ["M9", 180.700, 7.900], ["M9", 180.700, 51.100], ["M9", 180.700, 94.300], ["M9", 180.700, 137.500], ["M9", 180.700, 180.700], ["M9", 223.900, 7.900], ["M9", 223.900, 51.100], ["M9", 223.900, 94.300], ["M9", 223.900, 137.500], ["M9", 223.900, 180.700], ["M9", 267.100, 7.900], ["M9", 267.100, 51.100], ["M9", 267.100, 94.300], ["M9", 267.100, 137.500], ["M9", 267.100, 180.700], ["M9", 310.300, 7.900], ["M9", 310.300, 51.100], ["M9", 310.300, 94.300], ["M9", 310.300, 137.500], ["M9", 310.300, 180.700]]
-sources.VSS = [["M9", 4.700, 4.700], ["M9", 4.700, 47.900], ["M9", 4.700, 91.100], ["M9", 4.700, 134.300], ["M9", 4.700, 177.500], ["M9", 47.900, 4.700], ["M9", 47.900, 47.900], ["M9", 47.900, 91.100], ["M9", 47.900, 134.300], ["M9", 47.900, 177.500], ["M9", 91.100, 4.700], ["M9", 91.100, 47.900], ["M9", 91.100, 91.100], ["M9", 91.100, 134.300], ["M9", 91.100, 177.500], ["M9", 134.300, 4.700], ["M9", 134.300, 47.900], ["M9", 134.300, 91.100], ["M9", 134.300, 134.300], ["M9", 134.300, 177.500], ["M9", 177.500, 4.700], ["M9", 177.500, 47.900], ["M9", 177.500, 91.100], ["M9", 177.500, 134.300], ["M9", 177.500, 177.500], ["M9", 220.700, 4.700], ["M9", 220.700, 47.900], ["M9", 220.700, 91.100], ["M9", 220.700, 134.300], ["M9", 220.700, 177.500], ["M9", 263.900, 4.700], ["M9", 263.900, 47.900], ["M9", 263.900, 91.100], ["M9", 263.900, 134.300], ["M9", 263.900, 177.500], ["M9", 307.100, 4.700], ["M9", 307.100, 47.900], ["M9", 307.100, 91.100], ["M9", 307.100, 134.300], ["M9", 307.100, 177.500]]
+sources.VDD = [["M9", 7.900, 10.849], ["M9", 7.900, 54.049], ["M9", 7.900, 97.249], ["M9", 7.900, 140.449], ["M9", 7.900, 183.649], ["M9", 51.100, 10.849], ["M9", 51.100, 54.049], ["M9", 51.100, 97.249], ["M9", 51.100, 140.449], ["M9", 51.100, 183.649], ["M9", 94.300, 10.849], ["M9", 94.300, 54.049], ["M9", 94.300, 97.249], ["M9", 94.300, 140.449], ["M9", 94.300, 183.649], ["M9", 137.500, 10.849], ["M9", 137.500, 54.049], ["M9", 137.500, 97.249], ["M9", 137.500, 140.449], ["M9", 137.500, 183.649], ["M9", 180.700, 10.849], ["M9", 180.700, 54.049], ["M9", 180.700, 97.249], ["M9", 180.700, 140.449], ["M9", 180.700, 183.649], ["M9", 223.900, 10.849], ["M9", 223.900, 54.049], ["M9", 223.900, 97.249], ["M9", 223.900, 140.449], ["M9", 223.900, 183.649], ["M9", 267.100, 10.849], ["M9", 267.100, 54.049], ["M9", 267.100, 97.249], ["M9", 267.100, 140.449], ["M9", 267.100, 183.649], ["M9", 310.300, 10.849], ["M9", 310.300, 54.049], ["M9", 310.300, 97.249], ["M9", 310.300, 140.449], ["M9", 310.300, 183.649]]
+sources.VSS = [["M9", 4.700, 5.449], ["M9", 4.700, 48.649], ["M9", 4.700, 91.849], ["M9", 4.700, 135.049], ["M9", 4.700, 178.249], ["M9", 47.900, 5.449], ["M9", 47.900, 48.649], ["M9", 47.900, 91.849], ["M9", 47.900, 135.049], ["M9", 47.900, 178.249], ["M9", 91.100, 5.449], ["M9", 91.100, 48.649], ["M9", 91.100, 91.849], ["M9", 91.100, 135.049], ["M9", 91.100, 178.249], ["M9", 134.300, 5.449], ["M9", 134.300, 48.649], ["M9", 134.300, 91.849], ["M9", 134.300, 135.049], ["M9", 134.300, 178.249], ["M9", 177.500, 5.449], ["M9", 177.500, 48.649], ["M9", 177.500, 91.849], ["M9", 177.500, 135.049], ["M9", 177.500, 178.249], ["M9", 220.700, 5.449], ["M9", 220.700, 48.649], ["M9", 220.700, 91.849], ["M9", 220.700, 135.049], ["M9", 220.700, 178.249], ["M9", 263.900, 5.449], ["M9", 263.900, 48.649], ["M9", 263.900, 91.849], ["M9", 263.900, 135.049], ["M9", 263.900, 178.249], ["M9", 307.100, 5.449], ["M9", 307.100, 48.649], ["M9", 307.100, 91.849], ["M9", 307.100, 135.049], ["M9", 307.100, 178.249]]
 
 [[mode]]
 name = "func"
@@ -50,3 +54,19 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# AXI address, size and burst fields that the interface fixes, and response bits that only
+# EXOKAY would set.
+[[allow]]
+what = "constant_output"
+names = ["axr_araddr[0]", "axr_araddr[1]", "axr_araddr[2]", "axr_araddr[3]", "axr_araddr[4]", "axr_araddr[5]",
+         "axr_arburst", "axr_arlen[6]", "axr_arlen[7]", "axr_arsize",
+         "axw_awaddr[0]", "axw_awaddr[1]", "axw_awaddr[2]", "axw_awaddr[3]", "axw_awaddr[4]", "axw_awaddr[5]",
+         "axw_awburst", "axw_awid[1]", "axw_awid[2]", "axw_awid[3]", "axw_awlen[6]", "axw_awlen[7]", "axw_awsize",
+         "csr_bresp[0]", "csr_rresp[0]"]
+reason = "requests are 64-byte aligned INCR bursts of 64-byte beats and at most 64 beats; AW IDs are 0 and 1; the register block answers OKAY or SLVERR only"
+
+[[allow]]
+what = "unread_input"
+names = ["axr_rlast", "axr_rresp[0]", "axw_bresp[0]", "csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "the read master counts beats itself; only SLVERR and DECERR count as errors, so bit 0 of a response is not read; registers are 32-bit words"

@@ -38,6 +38,7 @@ proc region_points {pattern} {
 }
 
 set spare_count 0
+set kept_cells {}
 dict for {region pattern} $regions {
   set points [region_points $pattern]
   if {[llength $points] == 0} { error "spare_cells.tcl: no registers match $pattern" }
@@ -77,12 +78,15 @@ dict for {region pattern} $regions {
           $iterm connect $tie_net
         }
       }
-      if {$master_name ne $spare_flop} { $inst setDoNotTouch 1 }
+      if {$master_name ne $spare_flop} { lappend kept_cells $inst }
       incr member_index
       incr spare_count
     }
-    $tie setDoNotTouch 1
+    lappend kept_cells $tie
   }
 }
+# global_connect skips dont_touch cells, so the supplies are joined first: the other order left 880
+# spare gates and ties without VDD and VSS pins on a net (run route-3, grid check).
 global_connect
+foreach inst $kept_cells { $inst setDoNotTouch 1 }
 puts "spare_cells.tcl: $spare_count spare cells in [expr {[dict size $regions] * $clusters_per_region}] clusters"
