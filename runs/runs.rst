@@ -349,6 +349,36 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 61,902 router violations after iteration 0
      - 
      - 40 min and a peak of 47.8 GB with 12 threads (with swap); still routing at the session's stop (``runs/route-2/``)
+   * - ``route-3``
+     - 3260357
+     - Detailed route, fill, final database and GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations after 8 iterations
+     - 54.8% of the core
+     - 3 h 34 min, peak 48.8 GB with 12 threads; 1,226,389 um of wire, 1,756,831 vias (``runs/route-3/``)
+   * - ``so-route3``
+     - 3260357
+     - Sign-off of ``route-3``, six groups side by side with ``--record``
+     - -100.5
+     - -21,850
+     - -32.7 ps FF, 2,418 endpoints
+     - 
+     - 181 markers
+     - 
+     - 21 checks pass or N/A; slack, clocks, electrical, constrained, rtl, structure, crossings, grid, ir, drc and lvs fail (``runs/route-3/verdicts.txt``)
+   * - ``so-route3-logic2``
+     - 5a7bb5b
+     - ``structure`` and ``crossings`` again on ``route-3``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - crossings PASS with ``related_clocks``; structure fails only on the 160 spare flop clocks
 
 place-2
 -------
@@ -448,3 +478,74 @@ It had not finished when this session stopped.
 Of the 61,902, 37,479 are on M2 (17,850 end-of-line keep-outs, 5,505 shorts) and 15,440 on M3, which is where pin access and the densest signal wiring meet; M5 to M7 hold 1,668 (``runs/route-2/progress.txt``).
 The wire length after the first iteration is 1,232,400 um.
 Whether later iterations clear them was not seen.
+
+route-3 and so-route3
+---------------------
+
+``route-3`` is ``route-2`` run again on the same global-route database (``grt-3``), alone on the machine, with 12 threads.
+The router's violations fell from 61,902 after the first iteration to 10,183, 7,696, 488, 50, 3, 3 and 0.
+The first three iterations took 42, 65 and 48 minutes; the run took 3 h 34 min and a peak of 48.8 GB, 11 GB of it in swap (``runs/route-3/progress.txt``).
+The final database holds 166,638 placed instances at 54.8% of the core, 1,226,389 um of wire and 1,756,831 vias.
+
+Sign-off ran as six groups side by side, each with ``--record`` (``runs/route-3/verdicts.txt``, ``runs/signoff.csv``).
+A run with ``--record`` and only ``gatesim`` or only ``drc,lvs`` ends in a ``record`` error, since those checks give no figure; the checks themselves are judged as printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Verdicts
+   * - function
+     - design, bench, coverage (99.75% lines, 99.37% branches), mutants and gatesim (24 of 24) pass
+   * - logic
+     - size and equiv pass; rtl, structure and crossings fail; frozen N/A
+   * - layout
+     - placement, macros, routing (0 opens, 0 shorts, 0 rule violations) and power (147.1 mW at TT on the workload) pass; grid fails; ir cannot run; antenna N/A (the kit has no antenna rules)
+   * - decks
+     - drc fails with 181 markers of two rules; lvs fails with one open net, VDD
+   * - timing
+     - corners, parasitics, sdc and exceptions pass; slack, clocks, electrical and constrained fail
+   * - project
+     - lock and goals pass; rebuilt, levels and faults N/A
+
+Worst slack per mode and corner (``runs/route-3/worst_paths.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func SS
+     - -100.5
+     - -31.5
+   * - func TT
+     - -13.5
+     - -31.8
+   * - func FF
+     - +11.2
+     - -32.7
+   * - shift SS
+     - +5,434.8
+     - -31.5
+   * - shift TT
+     - +5,536.5
+     - -31.8
+   * - shift FF
+     - +5,561.2
+     - -32.7
+
+The failures have five causes:
+
+- The power grid. Every VDD stack from M5 to M8 was missing, since an M6 pair lay under each VDD M8 strap and a stack's M6 pad would have shorted to VSS; pdngen dropped them without an error. VDD below M8 was cut off from its pins, which gives the grid and LVS failures, and the VSS stacks' 1.6 um tall M6 pads broke M6's 0.64 um width limit 143 times. ``pdn.tcl`` now places M8 between M6 pairs and limits each stack to six rows of cuts.
+- The spare cells. ``global_connect`` skips dont_touch cells, so 880 spare gates and ties had no supply net (grid, ir), and the 160 spare flops of this database have no clock (constrained, structure). Both are fixed in the scripts; this database predates them.
+- Timing repair. Global route ran without repair (``grt-3``), and no post-route ECO ran, so setup misses by 100.5 ps at SS and hold by up to 32.7 ps at 2,418 endpoints. The clock slew misses (115.6 ps at 108 clock pins) are the stacked leaf balancing buffers found in ``grt-2``.
+- ``rst_n`` has no pin register in this netlist: -13.5 ps at TT into the ``lite_clk`` context registers.
+- The rtl check. Twelve registers differ from the RTL (walker ``slot_state``, grant waiter slot and tag) and three are undecided. equiv and the gate-level bench pass. The cause has not been found.
+
+The first run of ``crossings`` listed 3,285 paths between ``clk`` and ``lite_clk``, which the plan times as single-cycle paths of ``clk``. With ``related_clocks`` it passes (``so-route3-logic2``).
+The interface fixes 31 output bits (aligned addresses, size, burst, IDs) and leaves 7 input bits unread; they are listed under ``[[allow]]``.
+
+The clock report on the routed database, with extracted parasitics, misses skew (82.2 ps at SS, 69.2 ps at FF), insertion (520.4 ps) and the SRAMs' largest lead (77.8 ps); the ``lite_clk`` match is 29.2 ps at SS (``runs/route-3/clock_report.txt``).
+The scan shift simulation passes on the final database: 16 chains, 29,105 flops (``runs/route-3/scan_sim.txt``).
+

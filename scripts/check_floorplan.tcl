@@ -155,6 +155,8 @@ set plain_flops 0
 set free_gates 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  # Spare flops (from the clock tree stage on) wait off the chains for a metal-only change.
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* $name]} { incr scan_flops }
   if {[string match DFF* $name]} { incr plain_flops }
   if {[string match ICG* $name] && [driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} { incr free_gates }

@@ -9,30 +9,33 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 Placed layout of run `place-4`, the frozen RTL (macros blue, scan flops red, other cells green; drawn by `make picture` from `build/mre2`).
 The logic sits in the belt between the two macro bands; the north-band channels between the TLB tag and data macros stay nearly empty, so the compare logic is not where the plan puts it.
 
-**This design is not signed off.** The frozen RTL has reached global routing without overflow (`grt-3`); detailed routing, GDS and the whole `signoff` run are open, and so are both ECOs.
+**This design is not signed off.** The frozen RTL has been routed to GDS with no router violation (`route-3`, [routed layout](doc/layout_routed.png)), and every `signoff` check has a verdict (`so-route3`): 21 pass or do not apply, 11 fail and stand in [signoff/pending](signoff/pending). Both ECOs are open.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz in every run | all |
-| Setup at SS, 5% OCV | no violation | after the tree: WNS -15.3 ps, TNS -122 ps (placement parasitics); at global route without repair: WNS -93.9 ps, TNS -25.4 ns | `cts-2`, `grt-3` |
-| Hold at SS and FF | no violation | after the tree: -34.3 ps, with 19,234 hold buffers; at global route: 2,624 endpoints | `cts-2`, `grt-3` |
+| Setup, 5% OCV, extracted | no violation | func: -100.5 ps at SS (743 endpoints, TNS -21.85 ns), -13.5 ps at TT, +11.2 ps at FF; shift: met | `so-route3` |
+| Hold, extracted | no violation | -31.5 ps at SS, -31.8 ps at TT, -32.7 ps at FF (2,418 endpoints), both modes | `so-route3` |
 | Global-route overflow | none | 0, 22.9% of the tracks | `grt-3` |
+| Router violations, DRC, LVS | none | router 0; DRC 181 markers (M6.W.2, V7.M7.EN.1); LVS 1 open net (VDD) | `route-3`, `so-route3` |
+| Wire length | | 1,226,389 um, 1,756,831 vias | `route-3` |
+| Power on the workload | | 147.1 mW at TT (macros 97.0 mW, clock 23.6 mW, leakage 2.9 mW) | `so-route3` |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` check PASS | `early-m2` |
-| SLVT share | at most 32% of cells | 8.1% of cells at placement (earlier RTL) | `place-2` |
-| Static IR drop | at most 3% per rail | not measured | open |
+| SLVT share | at most 32% of cells | 12.1% of 166,638 cells in the final database | `so-route3` |
+| Static IR drop | at most 3% per rail | no figure: the check cannot count 880 spare cells with no supply net | `so-route3` |
 | Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 439.47 Gb/s; 442.65 and 444.06 Gb/s with 240-cycle payload reads | `bench-m3` |
 | West-to-east latency, empty engine | at most 9 cycles | 9 cycles | `bench-m3` |
 | Size | about 50,000 cells | 136,481 cells, 125,296 without buffers and ties | `synth-3` |
-| Utilization at floorplan | 46% | 46.0% at synthesis, 50.0% after placement | `synth-3`, `place-4` |
-| Clock skew among flops (plan) | at most 40 ps | 47.1 ps at SS, 37.3 ps at FF | `cts-2` |
-| Clock insertion at SS (plan) | at most 350 ps | 530.7 ps | `cts-2` |
-| SRAM clock lead at SS (plan) | about 50 ps | 44.9 to 65.9 ps | `cts-2` |
-| `lite_clk` insertion against `clk` (plan) | within 30 ps | 12.8 ps at SS, 9.9 ps at FF | `cts-2` |
+| Utilization at floorplan | 46% | 46.0% at synthesis, 50.0% after placement, 54.4% routed | `synth-3`, `place-4`, `so-route3` |
+| Clock skew among flops (plan) | at most 40 ps | 82.2 ps at SS, 69.2 ps at FF (extracted) | `so-route3` |
+| Clock insertion at SS (plan) | at most 350 ps | 520.4 ps | `so-route3` |
+| SRAM clock lead at SS (plan) | about 50 ps | 41.1 to 77.8 ps | `so-route3` |
+| `lite_clk` insertion against `clk` (plan) | within 30 ps | 29.2 ps at SS, 19.1 ps at FF | `so-route3` |
 
 The bench, coverage and mutant figures come from commit 6e46886 (runs `bench-m3`, `mut-m3`).
-The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads) and b5ad7f4 (`grt-3`, 12 threads).
+The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads), b5ad7f4 (`grt-3`, 12 threads) and 3260357 (`route-3` and the sign-off run `so-route3`, 12 threads); they are of the RTL before the `rst_n` pin register.
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 ## RTL freeze
@@ -41,6 +44,8 @@ The RTL is frozen at commit 1a476dd.
 Its outline: die 343.710 x 216.810 um (74,520 um2), core 338.310 x 211.410 um, 1.6 : 1, long side east-west.
 Its netlist: 136,481 cells, of them 11,185 buffers and ties, 29,105 flops and 305 clock gates (run `synth-3`).
 Later RTL changes need a reason from a report, a review or a failing test, written in the commit message.
+Since the freeze:
+- b0027a7 registers `rst_n` at its pin, after `grt-1` missed setup by 41.2 ps from `rst_n` to the reset flops; the plan registers every port next to its pin. Reset now acts one `clk` cycle later ([doc/interface.rst](doc/interface.rst)). Not yet through the flow.
 
 ## What is closed and what is open
 
@@ -55,16 +60,21 @@ Closed:
 - Clock tree with the SRAM clocks on their own buffers, leaf balancing and the `lite_clk` match; the clock report (`make clock-report`) gives skew, insertion, SRAM lead and the `lite_clk` match per corner.
 - Own checks, each seen to fail on a bad input: the floorplan check, the clock report (on `cts-1`), the scan shift simulation (`make scan-sim`: all 16 chains shift on the frozen RTL's clock-tree database, `cts-2`) and the four-state reset simulation (`make reset-sim`).
 - `signoff run --only lock,design,size` passes on the frozen RTL's netlist (`so-size-m2`).
+- Detailed routing, fill, final database and GDS of the frozen RTL: 0 router violations after 8 iterations (`route-3`, [doc/layout_routed.png](doc/layout_routed.png)).
+- A first verdict for every `signoff` check on that database (`so-route3`), recorded in [runs/signoff.csv](runs/signoff.csv); each failing item has a row in [signoff/pending](signoff/pending). Passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, placement, macros, routing, power, corners, parasitics, sdc, exceptions, goals, and crossings once `clk` and `lite_clk` are declared related (`so-route3-logic2`). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults.
+- On the routed database the scan shift simulation passes (16 chains, 29,105 flops) and the floorplan check passes (54.4% utilization, SLVT 12.1%).
+- Post-route ECO stage (`make eco`, `flow/scripts/eco_route.tcl`): written, not yet run.
 
-Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/), [runs/cts-2/](runs/cts-2/), [runs/grt-1/](runs/grt-1/), [runs/grt-2/](runs/grt-2/), [runs/grt-3/](runs/grt-3/).
+Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/), [runs/cts-2/](runs/cts-2/), [runs/grt-1/](runs/grt-1/), [runs/grt-2/](runs/grt-2/), [runs/grt-3/](runs/grt-3/), [runs/route-3/](runs/route-3/) (verdicts, worst paths per mode and corner, clock report, scan simulation, router progress).
 
-Still open:
-- Detailed routing, antenna check, filler cells and GDS of the frozen RTL. Detailed routing (`route-2`) left 61,902 violations after its first iteration (40 minutes, 47.8 GB with 12 threads) and had not finished when the session stopped. Then the whole `signoff` run in both modes with `--record`, and `signoff/pending` with a row for every failing item.
-- Setup and hold: global route of the frozen RTL runs without repair (`grt-3`: WNS -93.9 ps, 2,624 hold endpoints), because its hold repair stopped gaining in `grt-2`. The cause is the leaf balancing: stacked delay buffers placed at the old driver give some clock pins 118.6 ps of slew ([runs/runs.rst](runs/runs.rst)). The next tree places each balancing buffer among its flops; what remains is for a post-route ECO stage, not yet written.
-- Clock insertion (530.7 ps against 350 ps) and skew at SS (47.1 ps against 40 ps); the 305 clock gates' subtrees and the leaf balancing set both.
-- The 160 spare flops of the `cts-2` database have no clock: the spare-cell script connected no CLK pin (fixed in 85f6561, after that database was made).
-- `rst_n` to the reset flops missed setup by 41.2 ps at global route in `grt-1`: `rst_n` has no register at its pin, against the specification's rule that every port is registered next to its pin.
-- Power, static IR drop and the SLVT share of the frozen RTL.
+Still open (the rows of [signoff/pending](signoff/pending), from `so-route3`):
+- Power grid: every VDD stack from M5 to M8 was missing, so VDD below M8 is cut off (grid, LVS), and the VSS stacks' M6 pads break M6's width limit (DRC, 143 of 181 markers). `pdn.tcl` is fixed in 5a7bb5b and gives both nets 630 stacks on the next floorplan; not yet routed or judged.
+- Spare cells: 880 spare gates and ties have no supply net (grid, IR drop has no figure) and the 160 spare flops no clock (constrained, structure); both fixed in the scripts after this database.
+- Timing: setup -100.5 ps at SS, hold -32.7 ps at FF on 2,418 endpoints, 346 slew misses at SS, 108 clock pins at 115.6 ps of slew. Global route ran without repair and the post-route ECO stage has not run. The clock slew comes from stacked leaf balancing buffers, which the tree script now places one a leaf among its flops (not yet run).
+- `rtl`: 12 registers differ from the RTL (walker `slot_state`, grant waiter slot and tag) and 3 are undecided, while `equiv` and the gate-level bench pass. The cause is not found.
+- Clock insertion (520.4 ps against 350 ps) and skew (82.2 ps at SS against 40 ps) after routing.
+- Three scan ports meet logic with no buffer (`scan_in[12]`, `scan_in[13]`, `scan_out[0]`).
+- The next pass (`build/mre3`: `rst_n` pin register, grid and spare-cell fixes, one-site cell padding, the fixed leaf balancing) had reached placement at this commit.
 - ECO 1 (translation epoch) and ECO 2 (ROB-full flag), and the hand-off views.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
@@ -74,6 +84,9 @@ Known weaknesses:
 - `axr_rready` now falls under W back-pressure, which the first plan ruled out; the interface specification states when.
 - AR back-pressure is never tested, so the read master's AR skid register is not covered.
 - The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
+- Detailed routing of 166,638 instances needs 48.8 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 3 h 34 min.
+- With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
+- pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
 
 ## Size and `ROB_DEPTH`
 
@@ -94,10 +107,13 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make test` | The CI test: `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | The flow stages; each reruns only when the content of its inputs changes |
 | `make signoff` | The flow to GDS, the whole `signoff` run with `--record`, the clock report at both corners, the scan and reset simulations and the floorplan check |
+| `make eco` | The post-route ECO on the final database, in the flow variant `eco`; `make signoff VARIANT=eco` judges it |
+| `python3 scripts/verdicts.py RUN REPORT...`, `python3 scripts/worst_paths.py FOLDER RUN` | The run records in `runs/`: each check's verdict from `report.json` files, and the worst path per mode and corner from a sign-off folder |
 | `make early`, `make check-floorplan`, `make clock-report` | The early sign-off, the floorplan and scan target check, and the clock report on the database that is there |
 | `make scan-sim`, `make reset-sim` | The scan shift simulation through every chain, and the four-state reset simulation |
 | `make feed-points` | Prints the supply feed points for `signoff/mre.toml` from the floorplan |
 | `make picture` | Redraws `doc/layout.png` from the placed database |
+| `make routed-picture` | Redraws `doc/layout_routed.png` from the final GDS |
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
