@@ -24,9 +24,9 @@ set_false_path -setup -from [get_ports scan_en]
 # Sign-off's extraction, one SPEF a corner, when MRE_ECO_SPEF_DIR names its folder; else the
 # flow's single-corner extraction.
 if {[info exists ::env(MRE_ECO_SPEF_DIR)] && $::env(MRE_ECO_SPEF_DIR) ne ""} {
-  foreach corner {slow fast} {
-    set spef [lindex [glob -nocomplain $::env(MRE_ECO_SPEF_DIR)/*${corner}*.spef] 0]
-    if {$spef eq ""} { error "eco_route.tcl: no $corner SPEF in $::env(MRE_ECO_SPEF_DIR)" }
+  foreach {corner signoff_corner} {slow SS fast FF} {
+    set spef $::env(MRE_ECO_SPEF_DIR)/$signoff_corner.spef
+    if {![file exists $spef]} { error "eco_route.tcl: no $spef" }
     log_cmd read_spef -corner $corner $spef
   }
 } else {
