@@ -86,6 +86,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco_route.tcl: $spare_clocks spare flop clocks connected"
 
+# SPARE CELL SUPPLIES
+# global_connect skips dont_touch cells, so the spare gates' flag is lifted around it.
+set kept_spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept_spares $inst
+  }
+}
+global_connect
+foreach inst $kept_spares { $inst setDoNotTouch 1 }
+
 # REPAIR
 # Unchanged cells are locked through legalisation, so that only new and resized cells move.
 remove_fillers
