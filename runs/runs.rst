@@ -379,6 +379,16 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - 
      - crossings PASS with ``related_clocks``; structure fails only on the 160 spare flop clocks
+   * - ``eco-1``
+     - 617a206
+     - Post-route ECO on ``route-3`` with sign-off's parasitics, stopped in detailed routing
+     - +0.07
+     - 0
+     - met with 10 ps margin, 10,903 buffers
+     - 
+     - 
+     - +2.0%
+     - Estimate only: the incremental route of 22,518 nets grew to 44 GB by 20% of its first iteration and was stopped (``runs/eco-1/``)
 
 place-2
 -------
@@ -548,4 +558,17 @@ The interface fixes 31 output bits (aligned addresses, size, burst, IDs) and lea
 
 The clock report on the routed database, with extracted parasitics, misses skew (82.2 ps at SS, 69.2 ps at FF), insertion (520.4 ps) and the SRAMs' largest lead (77.8 ps); the ``lite_clk`` match is 29.2 ps at SS (``runs/route-3/clock_report.txt``).
 The scan shift simulation passes on the final database: 16 chains, 29,105 flops (``runs/route-3/scan_sim.txt``).
+
+eco-1
+-----
+
+``eco-1`` tried the post-route ECO stage on ``route-3``'s final database with the SS and FF parasitics of ``so-route3``.
+With those parasitics the flow read the same setup slack as sign-off (-100.5 ps) and a hold slack of -36.4 ps.
+repair_design mended 40 nets over the slew limit in 26 s.
+Setup repair reached +0.07 ps on all 632 failing endpoints in 239 s, by resizing 573 cells (426 of them Vt swaps), cloning 23 and swapping pins on 106.
+Hold repair met all 7,172 endpoints with its 10 ps margin in 136 s, with 10,903 buffers (+2.0% area).
+These are the flow's figures before routing; sign-off has not judged them.
+The incremental route then had 22,518 nets on 11,432 new or changed cells to route again, spread over the whole die.
+Its first iteration covered the whole die: 44 GB by 20%, beside the next pass's clock tree stage, so it was stopped.
+The ECO's route needs the machine to itself, like ``route-3``; the hold buffers, not the setup edits, make most of its nets.
 
