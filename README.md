@@ -63,7 +63,7 @@ Closed:
 - Detailed routing, fill, final database and GDS of the frozen RTL: 0 router violations after 8 iterations (`route-3`, [doc/layout_routed.png](doc/layout_routed.png)).
 - A first verdict for every `signoff` check on that database (`so-route3`), recorded in [runs/signoff.csv](runs/signoff.csv); each failing item has a row in [signoff/pending](signoff/pending). Passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, placement, macros, routing, power, corners, parasitics, sdc, exceptions, goals, and crossings once `clk` and `lite_clk` are declared related (`so-route3-logic2`). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults.
 - On the routed database the scan shift simulation passes (16 chains, 29,105 flops) and the floorplan check passes (54.4% utilization, SLVT 12.1%).
-- Post-route ECO stage (`make eco`, `flow/scripts/eco_route.tcl`): written, not yet run.
+- Post-route ECO stage (`make eco`, `flow/scripts/eco_route.tcl`). With sign-off's parasitics of `so-route3` it met setup (+0.07 ps, from -100.5 ps) and hold (7,172 endpoints, 10,903 buffers, +2.0% area) before routing (`eco-1`). Its incremental route was stopped for memory, so nothing of it is signed off.
 
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/), [runs/cts-2/](runs/cts-2/), [runs/grt-1/](runs/grt-1/), [runs/grt-2/](runs/grt-2/), [runs/grt-3/](runs/grt-3/), [runs/route-3/](runs/route-3/) (verdicts, worst paths per mode and corner, clock report, scan simulation, router progress).
 
