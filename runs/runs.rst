@@ -389,6 +389,26 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - +2.0%
      - Estimate only: the incremental route of 22,518 nets grew to 44 GB by 20% of its first iteration and was stopped (``runs/eco-1/``)
+   * - ``cts-3``
+     - 5a7bb5b
+     - Clock tree of the next pass (``build/mre3``): ``rst_n`` pin register, grid and spare fixes, one-site padding, leaf buffers at their flops' centre
+     - -1.6
+     - -4.3
+     - -64.0 ps, 20,424 hold buffers
+     - 
+     - 
+     - +3.9% (hold buffers)
+     - Skew 90.6 ps SS, 76.9 ps FF; insertion 524.3 ps; SRAM lead 43.9 to 64.4 ps; lite_clk within 1.5 ps (``runs/cts-3/``)
+   * - ``grt-4``
+     - 5a7bb5b
+     - Global route of ``cts-3``, no repair
+     - -169.5
+     - -41,846
+     - -67.8 ps, 2,906 endpoints
+     - 0, 24.4% of the tracks
+     - 
+     - 
+     - 231 slew misses; worse than ``grt-3`` (-93.9 ps), so ``cts-3`` is not routed (``runs/grt-4/``)
 
 place-2
 -------
@@ -571,4 +591,17 @@ These are the flow's figures before routing; sign-off has not judged them.
 The incremental route then had 22,518 nets on 11,432 new or changed cells to route again, spread over the whole die.
 Its first iteration covered the whole die: 44 GB by 20%, beside the next pass's clock tree stage, so it was stopped.
 The ECO's route needs the machine to itself, like ``route-3``; the hold buffers, not the setup edits, make most of its nets.
+
+cts-3
+-----
+
+``cts-3`` is the clock tree of the next pass, with the leaf balancing that places each buffer at its flops' centre and counts its goal from the first round's latest flop.
+It made the skew worse, not better: 90.6 ps at SS against 47.1 ps in ``cts-2``, with the placement estimate.
+The first round found 27,307 of 28,760 flops more than 35 ps before the latest (517.7 ps), so the goal was set by a few late leaves.
+Four rounds placed 4,984 leaf buffers and lifted the earliest flop only from 404.0 to 433.7 ps; 158 flops were still early at the end, and the latest rose to 524.9 ps.
+Hold repair then met 19,795 failing endpoints only down to -64.0 ps with 20,424 buffers (``cts-2``: -34.3 ps with 19,234), in 20 minutes.
+Setup was met within 1.6 ps.
+The balancing goal needs another basis, such as the mean arrival, or the late leaves need to come earlier, before this tree is routed.
+Global route of that tree (``grt-4``) found no overflow at 24.4% of the tracks, with the one-site padding, but setup at -169.5 ps and hold at -67.8 ps.
+Both are worse than ``grt-3``, so this database goes no further; the next pass starts again from its clock tree.
 

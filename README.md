@@ -70,11 +70,11 @@ Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/
 Still open (the rows of [signoff/pending](signoff/pending), from `so-route3`):
 - Power grid: every VDD stack from M5 to M8 was missing, so VDD below M8 is cut off (grid, LVS), and the VSS stacks' M6 pads break M6's width limit (DRC, 143 of 181 markers). `pdn.tcl` is fixed in 5a7bb5b and gives both nets 630 stacks on the next floorplan; not yet routed or judged.
 - Spare cells: 880 spare gates and ties have no supply net (grid, IR drop has no figure) and the 160 spare flops no clock (constrained, structure); both fixed in the scripts after this database.
-- Timing: setup -100.5 ps at SS, hold -32.7 ps at FF on 2,418 endpoints, 346 slew misses at SS, 108 clock pins at 115.6 ps of slew. Global route ran without repair and the post-route ECO stage has not run. The clock slew comes from stacked leaf balancing buffers, which the tree script now places one a leaf among its flops (not yet run).
+- Timing: setup -100.5 ps at SS, hold -32.7 ps at FF on 2,418 endpoints, 346 slew misses at SS, 108 clock pins at 115.6 ps of slew. Global route ran without repair and the post-route ECO stage has not run. The clock slew comes from stacked leaf balancing buffers; placing them at their flops' centre (`cts-3`) did not reduce the skew.
 - `rtl`: 12 registers differ from the RTL (walker `slot_state`, grant waiter slot and tag) and 3 are undecided, while `equiv` and the gate-level bench pass. The cause is not found.
 - Clock insertion (520.4 ps against 350 ps) and skew (82.2 ps at SS against 40 ps) after routing.
 - Three scan ports meet logic with no buffer (`scan_in[12]`, `scan_in[13]`, `scan_out[0]`).
-- The next pass (`build/mre3`: `rst_n` pin register, grid and spare-cell fixes, one-site cell padding, the fixed leaf balancing) had reached placement at this commit.
+- The next pass (`build/mre3`: `rst_n` pin register, grid and spare-cell fixes, one-site cell padding) reached global route with no overflow, but its leaf balancing made skew worse (90.6 ps at SS, `cts-3`) and hold repair stopped at -64.0 ps; at global route setup is -169.5 ps and hold -67.8 ps (`grt-4`). The balancing goal needs another basis before that pass is routed.
 - ECO 1 (translation epoch) and ECO 2 (ROB-full flag), and the hand-off views.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
