@@ -35,7 +35,7 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 | `lite_clk` insertion against `clk` (plan) | within 30 ps | 29.2 ps at SS, 19.1 ps at FF | `so-route3` |
 
 The bench, coverage and mutant figures come from commit 6e46886 (runs `bench-m3`, `mut-m3`).
-The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads), b5ad7f4 (`grt-3`, 12 threads) and 3260357 (`route-3` and the sign-off run `so-route3`, 12 threads); they are of the RTL before the `rst_n` pin register.
+The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads), b5ad7f4 (`grt-3`, 12 threads) and 3260357 (`route-3` and the sign-off run `so-route3`, 12 threads); they are of the RTL before the `rst_n` pin register. `cts-3` and `grt-4` come from commit 5a7bb5b in `build/mre3` (4 threads).
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 ## RTL freeze
@@ -117,7 +117,7 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
-CI runs `.ci/run`, which calls `make test`. From a fresh clone of a4fe0ce it passed in 24 minutes 42 seconds on 8 threads (run `ci-2`).
+CI runs `.ci/run`, which calls `make test`. From a fresh clone of 8fa5bc7 with an empty HOME it passed in 21 minutes 32 seconds (run `ci-3`).
 
 ## Layout of the repository
 
