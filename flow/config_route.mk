@@ -20,10 +20,11 @@ export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Signals on M2 to M7; the grid owns M8 and M9.
-# Global route runs without repair: on the frozen RTL its hold repair stopped gaining at -315.6 ps
-# of TNS after 5,000 passes and 8,100 buffers (run grt-2). The post-route ECO repairs with
-# extracted parasitics instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route repairs slew, setup and hold with its own parasitics. Without that, long signal
+# wires read 300 to 380 ps of slew there and setup fell from -1.6 ps after the tree to -169.5 ps
+# (run grt-4). On the frozen RTL hold repair here had stalled at -315.6 ps of TNS (run grt-2),
+# behind stacked leaf buffers with 118.6 ps of slew; the leaf buffers now stand at their flops.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

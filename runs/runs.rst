@@ -409,6 +409,16 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - 
      - 231 slew misses; worse than ``grt-3`` (-93.9 ps), so ``cts-3`` is not routed (``runs/grt-4/``)
+   * - ``cts-4``
+     - see text
+     - Clock tree of ``build/mre3`` again: only each leaf net's early flops move behind a buffer, clock gates and late flops stay; port buffers
+     - -2.6
+     - -9.3
+     - -63.2 ps, 20,249 hold buffers
+     - 
+     - 
+     - +3.9% (hold buffers)
+     - Skew 41.1 ps SS, 51.5 ps FF; insertion 523.6 ps; SRAM lead 43.7 to 64.2 ps; lite_clk within 1.4 ps (``runs/cts-4/``)
 
 place-2
 -------
@@ -604,4 +614,17 @@ Setup was met within 1.6 ps.
 The balancing goal needs another basis, such as the mean arrival, or the late leaves need to come earlier, before this tree is routed.
 Global route of that tree (``grt-4``) found no overflow at 24.4% of the tracks, with the one-site padding, but setup at -169.5 ps and hold at -67.8 ps.
 Both are worse than ``grt-3``, so this database goes no further; the next pass starts again from its clock tree.
+
+cts-4
+-----
+
+``cts-4`` rebuilds the tree of ``build/mre3`` from the same placement, with the leaf balancing of the commit that adds this record.
+On each net that clocks flops, only the flops more than 35 ps before the latest move behind a buffer at their centre.
+Clock gates, buffers and the late flops on the same net stay where they are; ``cts-3`` had left alone every net that also drove a gate or a buffer.
+Six rounds placed 5,175 leaf buffers; the earliest flop rose from 404.0 to 482.7 ps, and no flop was early after the sixth round.
+The clock report reads 41.1 ps of skew at SS and 51.5 ps at FF (``cts-3``: 90.6 and 76.9), against the 40 ps target.
+Insertion stays at 523.6 ps: the tree builder puts four delay buffers (about 120 ps at SS) ahead of the ungated register tree to match the 232 clock gates' subtrees.
+Hold repair found 19,642 failing endpoints and stopped at -63.2 ps with 20,249 buffers: the hold misses are scan shift links and the ``scan_in`` ports, not skew.
+Seven ports that repair had left without a buffer (``scan_in[8]``, ``[10]``, ``[11]``, ``[12]``, ``scan_out[0]``, ``[1]``, ``[12]``) get one after repair.
+The stage took 45 min 47 s with 8 threads.
 

@@ -184,6 +184,44 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_timing_helper
+
+# PORT BUFFERS
+# Every signal port meets one buffer and nothing else, so that its load and drive are the buffer's.
+# Repair had replaced or bypassed the placement's port buffers on scan_in[12], scan_in[13] and
+# scan_out[0] (run so-route3, electrical). The buffers are dont_touch so later repair keeps them.
+set port_buffer BUFx2_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set name [$bterm getName]
+  if {$name in {clk lite_clk}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+    set master_name [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match BUF* [$master_name getName]]} continue
+  }
+  if {[llength $iterms] == 0} continue
+  # A constant output comes straight from its tie cell.
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location $location \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers]
+  }
+  puts "cts_post.tcl: port buffer on $name"
+  incr port_buffers
+}
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "cts_post.tcl: $port_buffers port buffers added"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
