@@ -410,7 +410,7 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - 231 slew misses; worse than ``grt-3`` (-93.9 ps), so ``cts-3`` is not routed (``runs/grt-4/``)
    * - ``cts-4``
-     - see text
+     - 4b1a5be
      - Clock tree of ``build/mre3`` again: only each leaf net's early flops move behind a buffer, clock gates and late flops stay; port buffers
      - -2.6
      - -9.3
@@ -618,7 +618,7 @@ Both are worse than ``grt-3``, so this database goes no further; the next pass s
 cts-4
 -----
 
-``cts-4`` rebuilds the tree of ``build/mre3`` from the same placement, with the leaf balancing of the commit that adds this record.
+``cts-4`` rebuilds the tree of ``build/mre3`` from the same placement, with the leaf balancing of commit 4b1a5be.
 On each net that clocks flops, only the flops more than 35 ps before the latest move behind a buffer at their centre.
 Clock gates, buffers and the late flops on the same net stay where they are; ``cts-3`` had left alone every net that also drove a gate or a buffer.
 Six rounds placed 5,175 leaf buffers; the earliest flop rose from 404.0 to 482.7 ps, and no flop was early after the sixth round.
