@@ -4,6 +4,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# read_slang makes each unpacked register array a memory. Mapped here, each word becomes flops named
+# after the array and its index (waiter_tag[1]), as the RTL check names them. Left to synth,
+# memory_share and opt_mem_widen first join the words of a loop's write ports (16 words of 7 bits
+# become 2 of 56), so waiter_tag[1][0] would hold bit 0 of word 8.
+# Tcl's own proc hides the Yosys pass of that name.
+yosys proc
+memory_collect
+memory_map
+
 # GENERIC LOGIC
 # Without ABC here and without the adder map, the one ABC run below maps every cone for delay.
 synth -top $::env(DESIGN_NAME) -flatten -noabc
