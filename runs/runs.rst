@@ -419,6 +419,16 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - +3.9% (hold buffers)
      - Skew 41.1 ps SS, 51.5 ps FF; insertion 523.6 ps; SRAM lead 43.7 to 64.2 ps; lite_clk within 1.4 ps (``runs/cts-4/``)
+   * - ``grt-5``
+     - 4b1a5be
+     - Global route of ``cts-4`` with repair
+     - -73.1
+     - -2,124
+     - met (+2.0 ps at FF), 11,564 hold buffers
+     - 0, 24.4% of the tracks
+     - 
+     - 56% utilization
+     - Setup met at -0.01 ps after its repair, then lost 73 ps to hold buffers and legalization; 2 slew misses; 2 h 39 min (``runs/grt-5/``)
 
 place-2
 -------
@@ -627,4 +637,18 @@ Insertion stays at 523.6 ps: the tree builder puts four delay buffers (about 120
 Hold repair found 19,642 failing endpoints and stopped at -63.2 ps with 20,249 buffers: the hold misses are scan shift links and the ``scan_in`` ports, not skew.
 Seven ports that repair had left without a buffer (``scan_in[8]``, ``[10]``, ``[11]``, ``[12]``, ``scan_out[0]``, ``[1]``, ``[12]``) get one after repair.
 The stage took 45 min 47 s with 8 threads.
+
+grt-5
+-----
+
+``grt-5`` is the global route of ``cts-4`` with the flow's repair, 8 threads.
+Routing found no overflow; 24.4% of the M2 to M7 tracks are used, M7 0.85%.
+repair_design mended 78 slew misses with 134 buffers.
+Setup repair started at -115.3 ps on 1,119 endpoints and ended at -0.01 ps (1,614 resized, 230 buffers, 44 clones).
+Hold repair then met 7,634 endpoints with 11,564 buffers (+2.1% area); it took most of the stage's 2 h 39 min, one endpoint at a time with global-route parasitics.
+After the hold buffers and legalization, setup reads -73.1 ps (TNS -2.12 ns) at SS: the worst path, from ``r_id[1]`` to ``gnt_req_ready``, loses 73.3 ps on one wire into a buffer of fanout 52.
+Hold is met at FF with 2.0 ps to spare in the flow's view; two pins miss the slew limit by 63 ps.
+``check_power_grid`` finds every VDD and VSS shape connected on the ``cts-4`` database.
+The port buffers added after the tree are dont_touch and had no supply net; the final report's supply step now joins every dont_touch cell (0 supply pins on no net on a copy of this database).
+This database is the start of the next detailed route; its remaining setup miss is left to the post-route ECO.
 
