@@ -429,6 +429,36 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - 56% utilization
      - Setup met at -0.01 ps after its repair, then lost 73 ps to hold buffers and legalization; 2 slew misses; 2 h 39 min (``runs/grt-5/``)
+   * - ``rtl-cts3``
+     - 4b1a5be
+     - ``signoff --only rtl,equiv`` on the ``cts-3`` database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - equiv PASS; rtl: the same 12 registers differ as in ``so-route3``, 3 undecided, 126 macro inputs (``runs/rtl-cts3/``)
+   * - ``so-rtl4``
+     - f2b43bd
+     - ``signoff --only rtl,equiv`` on the synthesized netlist of the array-mapping script (``synth-4``: 136,344 cells)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - equiv PASS; rtl registers 29,141 proved and 136 by random runs, macros 2,242 of 2,242; the two pending rows fail only for having nothing under them (``runs/so-rtl4/``)
+   * - ``early-grt5``
+     - 095f4b4
+     - ``signoff --early`` on the ``grt-5`` database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lock, placement (taps of 180,732 cells), exceptions, constrained (19 of 19, spare flops clocked) and sdc pass (``runs/early-grt5/``)
 
 place-2
 -------
@@ -651,4 +681,16 @@ Hold is met at FF with 2.0 ps to spare in the flow's view; two pins miss the sle
 ``check_power_grid`` finds every VDD and VSS shape connected on the ``cts-4`` database.
 The port buffers added after the tree are dont_touch and had no supply net; the final report's supply step now joins every dont_touch cell (0 supply pins on no net on a copy of this database).
 This database is the start of the next detailed route; its remaining setup miss is left to the post-route ECO.
+
+rtl-cts3 and so-rtl4
+--------------------
+
+The rtl check on the ``cts-3`` database, from the RTL with the ``rst_n`` pin register, found the same 12 registers as ``so-route3``: the layout's age is not the cause.
+read_slang makes each unpacked register array a memory, and synthesis joined the words of a loop's write ports before mapping them to flops.
+``waiter_tag`` (16 words of 7 bits) became 2 words of 56 bits, ``waiter_slot`` 2 of 16, and the walkers' ``slot_state`` 1 of 48 and 2 of 24.
+The flops took the wide word's name, so the netlist's ``waiter_tag[1][0]`` holds bit 0 of word 8, and the check compared it with word 1.
+A proof of ``mre_gnt_wait`` alone with Yosys left 37 of 214 points unproved with the old script and none of 340 with the new one; the same proof of the walker did not end in 15 minutes.
+Commit f2b43bd maps register arrays word by word before ``synth``: 136,344 cells (+402) and 29,062 flops, every register with a partner in the RTL (``synth-4``, synthesis alone).
+On that netlist equiv passes, rtl proves 29,141 registers, rests 136 wide tag-mux registers on 64 random runs with no difference, and passes all 2,242 macro inputs (``so-rtl4``).
+The next pass through the flow starts from this synthesis; ``build/mre3`` keeps the old one, so its sign-off will still show the rtl rows.
 
