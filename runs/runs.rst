@@ -459,6 +459,16 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - 
      - lock, placement (taps of 180,732 cells), exceptions, constrained (19 of 19, spare flops clocked) and sdc pass (``runs/early-grt5/``)
+   * - ``ci-4``
+     - 095f4b4
+     - ``.ci/run`` from a fresh clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS in 23 min 58 s: design, bench, coverage, mutants, the flow through detailed placement on the array-mapping synthesis, the early check and the floorplan check (29,062 scan flops on 16 chains, SLVT 6.2% of 136,118 cells)
 
 place-2
 -------

@@ -9,7 +9,7 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 Placed layout of run `place-4`, the frozen RTL (macros blue, scan flops red, other cells green; drawn by `make picture` from `build/mre2`).
 The logic sits in the belt between the two macro bands; the north-band channels between the TLB tag and data macros stay nearly empty, so the compare logic is not where the plan puts it.
 
-**This design is not signed off.** The frozen RTL has been routed to GDS with no router violation (`route-3`, [routed layout](doc/layout_routed.png)), and every `signoff` check has a verdict (`so-route3`): 21 pass or do not apply, 11 fail and stand in [signoff/pending](signoff/pending). Both ECOs are open.
+**This design is not signed off.** The frozen RTL has been routed to GDS with no router violation (`route-3`, [routed layout](doc/layout_routed.png)), and every `signoff` check has a verdict (`so-route3`): 21 pass or do not apply, 11 fail and stand in [signoff/pending](signoff/pending). The next pass, with the `rst_n` pin register and the grid, spare-cell, balancing and port-buffer fixes, has a global route with no overflow and hold met, and is not yet routed (`grt-5`). Both ECOs are open.
 
 ## Targets and results
 
@@ -29,13 +29,13 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 | West-to-east latency, empty engine | at most 9 cycles | 9 cycles | `bench-m3` |
 | Size | about 50,000 cells | 136,481 cells, 125,296 without buffers and ties | `synth-3` |
 | Utilization at floorplan | 46% | 46.0% at synthesis, 50.0% after placement, 54.4% routed | `synth-3`, `place-4`, `so-route3` |
-| Clock skew among flops (plan) | at most 40 ps | 82.2 ps at SS, 69.2 ps at FF (extracted) | `so-route3` |
+| Clock skew among flops (plan) | at most 40 ps | 82.2 ps at SS, 69.2 ps at FF (extracted); next pass 41.1 ps at SS, 51.5 ps at FF (placement estimate) | `so-route3`, `cts-4` |
 | Clock insertion at SS (plan) | at most 350 ps | 520.4 ps | `so-route3` |
 | SRAM clock lead at SS (plan) | about 50 ps | 41.1 to 77.8 ps | `so-route3` |
 | `lite_clk` insertion against `clk` (plan) | within 30 ps | 29.2 ps at SS, 19.1 ps at FF | `so-route3` |
 
 The bench, coverage and mutant figures come from commit 6e46886 (runs `bench-m3`, `mut-m3`).
-The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads), b5ad7f4 (`grt-3`, 12 threads) and 3260357 (`route-3` and the sign-off run `so-route3`, 12 threads); they are of the RTL before the `rst_n` pin register. `cts-3` and `grt-4` come from commit 5a7bb5b in `build/mre3` (4 threads).
+The layout figures come from commit 29c95fc (runs `synth-3` to `cts-2`, in `build/mre2`, 6 threads), b5ad7f4 (`grt-3`, 12 threads) and 3260357 (`route-3` and the sign-off run `so-route3`, 12 threads); they are of the RTL before the `rst_n` pin register. `cts-3` and `grt-4` come from commit 5a7bb5b in `build/mre3` (4 threads); `cts-4` and `grt-5` from 4b1a5be in the same folder (8 threads). The rtl check's cause comes from runs `rtl-cts3` (4b1a5be) and `so-rtl4` (f2b43bd).
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 ## RTL freeze
@@ -45,7 +45,9 @@ Its outline: die 343.710 x 216.810 um (74,520 um2), core 338.310 x 211.410 um, 1
 Its netlist: 136,481 cells, of them 11,185 buffers and ties, 29,105 flops and 305 clock gates (run `synth-3`).
 Later RTL changes need a reason from a report, a review or a failing test, written in the commit message.
 Since the freeze:
-- b0027a7 registers `rst_n` at its pin, after `grt-1` missed setup by 41.2 ps from `rst_n` to the reset flops; the plan registers every port next to its pin. Reset now acts one `clk` cycle later ([doc/interface.rst](doc/interface.rst)). Not yet through the flow.
+- b0027a7 registers `rst_n` at its pin, after `grt-1` missed setup by 41.2 ps from `rst_n` to the reset flops; the plan registers every port next to its pin. Reset now acts one `clk` cycle later ([doc/interface.rst](doc/interface.rst)). Through global route in `build/mre3` (`grt-5`), not yet routed.
+
+Synthesis changed once since the freeze, with the RTL unchanged: f2b43bd maps register arrays word by word, so that every flop keeps its RTL name (136,344 cells, run `synth-4`).
 
 ## What is closed and what is open
 
@@ -70,11 +72,12 @@ Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/
 Still open (the rows of [signoff/pending](signoff/pending), from `so-route3`):
 - Power grid: every VDD stack from M5 to M8 was missing, so VDD below M8 is cut off (grid, LVS), and the VSS stacks' M6 pads break M6's width limit (DRC, 143 of 181 markers). `pdn.tcl` is fixed in 5a7bb5b and gives both nets 630 stacks on the next floorplan; not yet routed or judged.
 - Spare cells: 880 spare gates and ties have no supply net (grid, IR drop has no figure) and the 160 spare flops no clock (constrained, structure); both fixed in the scripts after this database.
-- Timing: setup -100.5 ps at SS, hold -32.7 ps at FF on 2,418 endpoints, 346 slew misses at SS, 108 clock pins at 115.6 ps of slew. Global route ran without repair and the post-route ECO stage has not run. The clock slew comes from stacked leaf balancing buffers; placing them at their flops' centre (`cts-3`) did not reduce the skew.
-- `rtl`: 12 registers differ from the RTL (walker `slot_state`, grant waiter slot and tag) and 3 are undecided, while `equiv` and the gate-level bench pass. The cause is not found.
-- Clock insertion (520.4 ps against 350 ps) and skew (82.2 ps at SS against 40 ps) after routing.
-- Three scan ports meet logic with no buffer (`scan_in[12]`, `scan_in[13]`, `scan_out[0]`).
-- The next pass (`build/mre3`: `rst_n` pin register, grid and spare-cell fixes, one-site cell padding) reached global route with no overflow, but its leaf balancing made skew worse (90.6 ps at SS, `cts-3`) and hold repair stopped at -64.0 ps; at global route setup is -169.5 ps and hold -67.8 ps (`grt-4`). The balancing goal needs another basis before that pass is routed.
+- Timing: setup -100.5 ps at SS, hold -32.7 ps at FF on 2,418 endpoints, 346 slew misses at SS, 108 clock pins at 115.6 ps of slew. Global route ran without repair and the post-route ECO stage has not run. The clock slew comes from stacked leaf balancing buffers; the next pass places them at their flops.
+- `rtl`: 12 registers differ from the RTL (walker `slot_state`, grant waiter slot and tag) and 3 are undecided, while `equiv` and the gate-level bench pass. Cause: synthesis joined the words of register arrays and named the wide words after one of them, so the check paired different words (`rtl-cts3`). f2b43bd maps the arrays word by word; on that netlist the registers and macros pass (`so-rtl4`). No layout has this synthesis yet.
+- Clock insertion (520.4 ps against 350 ps) and skew (82.2 ps at SS against 40 ps) after routing. In the next pass the tree builder puts four delay buffers (about 120 ps at SS) ahead of the ungated register tree to match the 232 clock gates' subtrees, and insertion stays at 523.6 ps (`cts-4`).
+- Three scan ports meet logic with no buffer (`scan_in[12]`, `scan_in[13]`, `scan_out[0]`). The tree stage now buffers every port after repair (7 ports in `cts-4`); not yet routed.
+- The next pass (`build/mre3`: `rst_n` pin register, grid and spare-cell fixes, one-site cell padding) is not routed. Its leaf balancing now moves only each net's early flops behind a buffer: skew 41.1 ps at SS and 51.5 ps at FF (`cts-4`, from 90.6 and 76.9 in `cts-3`). Global route with repair (`grt-5`): no overflow, hold met at FF (+2.0 ps in the flow's view), setup -73.1 ps at SS after 11,564 hold buffers, 2 slew misses. VDD and VSS are connected on the tree's database (`check_power_grid`). Its detailed route (about 3.5 h, 48 GB with swap) and the post-route ECO come next.
+- Hold repair at global route took 2 h 29 min of the 2 h 39 min stage (`grt-5`): it works one endpoint at a time with global-route parasitics.
 - ECO 1 (translation epoch) and ECO 2 (ROB-full flag), and the hand-off views.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
@@ -117,7 +120,7 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
-CI runs `.ci/run`, which calls `make test`. From a fresh clone of 8fa5bc7 with an empty HOME it passed in 21 minutes 32 seconds (run `ci-3`).
+CI runs `.ci/run`, which calls `make test`. From a fresh clone of 8fa5bc7 with an empty HOME it passed in 21 minutes 32 seconds (run `ci-3`). From a fresh clone of 095f4b4, with the array-mapping synthesis, it passed in 23 minutes 58 seconds (run `ci-4`).
 
 ## Layout of the repository
 
