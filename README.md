@@ -90,6 +90,7 @@ Known weaknesses:
 - Detailed routing of 166,638 instances needs 48.8 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 3 h 34 min.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
+- A setup-only repair of the `grt-5` database inside an incremental global route stopped with GRT-0228 (edge usage 65,535 against 3,300) after 115 passes at -57.5 ps; the OpenROAD issue "grt: routing congestion with 3D edge usage underflow" (#10254) describes such an underflow. That trial is not part of the flow.
 
 ## Size and `ROB_DEPTH`
 
