@@ -469,6 +469,26 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 
      - 
      - PASS in 23 min 58 s: design, bench, coverage, mutants, the flow through detailed placement on the array-mapping synthesis, the early check and the floorplan check (29,062 scan flops on 16 chains, SLVT 6.2% of 136,118 cells)
+   * - ``route-5``
+     - 0493b53
+     - Detailed route of ``grt-5``, fill, final database and GDS (``build/mre3``)
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations after 8 iterations
+     - 56.3% of the core
+     - 2 h 31 min, peak 48.9 GB with 12 threads; 1,341,939 um of wire, 1,862,701 vias; 180,732 instances (``runs/route-5/``)
+   * - ``so-route5``
+     - 0493b53
+     - Sign-off of ``route-5``, six groups side by side with ``--record``
+     - -64.8
+     - -2,247
+     - -5.1 ps FF, 15 endpoints
+     - 
+     - 0 markers
+     - 
+     - 23 checks pass or N/A; drc, lvs, grid, structure and constrained fail only on old pending rows with nothing left under them; slack, clocks (slew at TT), electrical (slew), ir (4.56%) and rtl fail (``runs/route-5/verdicts.txt``)
 
 place-2
 -------
@@ -704,3 +724,72 @@ Commit f2b43bd maps register arrays word by word before ``synth``: 136,344 cells
 On that netlist equiv passes, rtl proves 29,141 registers, rests 136 wide tag-mux registers on 64 random runs with no difference, and passes all 2,242 macro inputs (``so-rtl4``).
 The next pass through the flow starts from this synthesis; ``build/mre3`` keeps the old one, so its sign-off will still show the rtl rows.
 
+
+route-5 and so-route5
+---------------------
+
+``route-5`` is the detailed route of ``grt-5`` (``build/mre3``), alone on the machine with 12 threads and swap on.
+The router's violations fell from 56,500 after the first iteration to 8,063, 5,614, 185, 2, 1, 1 and 0 after 8 iterations.
+The route took 2 h 31 min (``route-3``: 3 h 34 min) and a peak of 48.9 GB (``runs/route-5/progress.txt``).
+The final database holds 180,732 instances at 56.3% of the core, 1,341,939 um of wire and 1,862,701 vias.
+
+Sign-off ran as six groups side by side, each with ``--record`` (``runs/route-5/verdicts.txt``, ``runs/signoff.csv``).
+The grid, spare-cell and port-buffer fixes of this pass clear grid, drc, lvs, constrained and structure, and crossings passes as in ``so-route3-logic2``.
+slack, clocks, electrical, ir and rtl still fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``so-route3``
+     - ``so-route5``
+   * - Setup, func SS
+     - -100.5 ps, 743 endpoints, -21.85 ns
+     - -64.8 ps, 152 endpoints, -2.25 ns
+   * - Setup, func TT
+     - -13.5 ps
+     - +160.3 ps
+   * - Hold, worst
+     - -32.7 ps FF, 2,418 endpoints
+     - -5.1 ps FF, 15 endpoints
+   * - Slew over 320 ps (SS, TT, FF)
+     - 346, 233, 361 pins
+     - 75, 49, 134 pins
+   * - Clock-pin slew at TT
+     - 115.6 ps, 108 pins
+     - 80.8 ps, 36 pins
+   * - DRC
+     - 181 markers
+     - 0
+   * - LVS
+     - VDD open
+     - clean
+   * - Grid
+     - 1,760 supply pins on no net, VDD cut off
+     - clean
+   * - Static IR drop
+     - no figure
+     - 4.33% VDD, 4.56% VSS
+   * - Power on the workload, TT
+     - 147.1 mW
+     - 150.4 mW (macros 97.1, clock 25.1, leakage 2.9)
+   * - Constrained, structure
+     - 160 spare flops without a clock
+     - clean
+
+structure, grid, drc, lvs and constrained failed only on pending rows with nothing left under them; those rows are removed.
+The rtl rows stay: ``build/mre3`` has the synthesis from before f2b43bd.
+
+The remaining timing misses:
+
+- Setup at SS: the worst path runs from ``r_id[1]`` to ``gnt_req_ready`` through the wire into a BUFx12f of fanout 52 that the hold buffers and legalization of global route cost (``grt-5``). 152 endpoints miss.
+- Hold at FF: 15 endpoints, all ``axr_rdata`` inputs into their ``r_data`` port registers, worst -5.1 ps. Global route left hold at +2.0 ps in the flow's view.
+- Slew: 75 to 134 pins over 320 ps on long signal wires.
+- Clock-pin slew at TT: 36 pins at up to 80.8 ps against 60 ps. The worst, ``u_gnt.look_domain[13]``, hangs on two leaf balancing buffers in series: the first round moved its 7 flops behind ``clk_skew_0_*``, and the second round moved the same flops again behind ``clk_skew_1_*``, a BUFx4 that drives them over 41 um.
+
+The static drop misses 3% on both rails (``runs/route-5/ir_map.txt``).
+The worst node is the north-east SRAM ``u_tu_dst.u_lookup.dat1`` (30.3 mV on VDD, 31.9 mV on VSS).
+The feed points end 33 um short of the north and east edges, since every second M9 strap from the west and south edges carries one; the north macro band reads 11.5 to 30.3 mV on VDD, the belt between the bands 6 to 17 mV.
+
+The clock report with extracted parasitics reads 65.1 ps of skew at SS and 61.6 ps at FF, 508.2 ps of insertion, an SRAM lead of 35.4 to 71.1 ps at SS and the ``lite_clk`` match within 18.1 ps (``runs/route-5/clock_report.txt``).
+The scan shift simulation passes on all 16 chains (29,106 flops), and the floorplan check passes at 55.9% utilization with SLVT at 12.0% of 180,732 cells.
