@@ -99,6 +99,13 @@ global_connect
 foreach inst $kept_spares { $inst setDoNotTouch 1 }
 
 # REPAIR
+# With sign-off's parasitics the flow reads sign-off's slack, so the margins cover only the
+# nets that are routed again. The flow's 10 ps hold margin put 1,371 buffers on 15 failing
+# endpoints (run eco-2) and spread the route over the whole die.
+if {[info exists ::env(MRE_ECO_SPEF_DIR)] && $::env(MRE_ECO_SPEF_DIR) ne ""} {
+  set ::env(SETUP_SLACK_MARGIN) 5
+  set ::env(HOLD_SLACK_MARGIN) 4
+}
 # Unchanged cells are locked through legalisation, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
@@ -141,7 +148,27 @@ puts "eco_route.tcl: $changed_cells cells new or changed, [dict size $changed_ne
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# The router can stop on an untouched pin that a new neighbour left without an access point
+# (DRT-1231, u_cpl.lines[2][1] SE in run eco-2, in the third pass). Such pins' nets lose their
+# wires too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} break
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
+  set blocked_nets [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[llength [$iterm getPrefAccessPoints]] == 0} { dict set blocked_nets [$net getName] $net }
+    }
+  }
+  if {[dict size $blocked_nets] == 0} { error "eco_route.tcl: DRT-1231, but every pin has an access point" }
+  dict for {name net} $blocked_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco_route.tcl: route attempt $attempt stopped on DRT-1231; [dict size $blocked_nets] nets without a pin access point lose their wires"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
