@@ -489,6 +489,26 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
      - 0 markers
      - 
      - 23 checks pass or N/A; drc, lvs, grid, structure and constrained fail only on old pending rows with nothing left under them; slack, clocks (slew at TT), electrical (slew), ir (4.56%) and rtl fail (``runs/route-5/verdicts.txt``)
+   * - ``eco-2``
+     - 0493b53
+     - Post-route ECO on ``route-5`` with the parasitics of ``so-route5``, stopped in detailed routing
+     - +0.01
+     - 0
+     - met with 10 ps margin, 1,371 buffers
+     - 
+     - 
+     - +0.2%
+     - Flow's figures before routing; the route stopped after 76 min in its third pass with DRT-1231 on an untouched pin (``runs/eco-2/``)
+   * - ``eco-3``
+     - 8c67232
+     - ``eco-2`` again with ECO margins (setup 5 ps, hold 4 ps) and a second route on DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Running when this record was written
 
 place-2
 -------
@@ -793,3 +813,20 @@ The feed points end 33 um short of the north and east edges, since every second 
 
 The clock report with extracted parasitics reads 65.1 ps of skew at SS and 61.6 ps at FF, 508.2 ps of insertion, an SRAM lead of 35.4 to 71.1 ps at SS and the ``lite_clk`` match within 18.1 ps (``runs/route-5/clock_report.txt``).
 The scan shift simulation passes on all 16 chains (29,106 flops), and the floorplan check passes at 55.9% utilization with SLVT at 12.0% of 180,732 cells.
+
+eco-2
+-----
+
+``eco-2`` ran the post-route ECO stage on ``route-5``'s final database with the SS and FF parasitics of ``so-route5`` (``runs/eco-2/summary.txt``).
+With those parasitics the flow read setup at -64.8 ps, as sign-off did, and hold at -2.7 ps.
+repair_design mended 16 slew misses with 16 buffers.
+Setup repair reached +0.01 ps on all 153 failing endpoints in 61 s, by resizing 56 cells (47 Vt swaps), cloning 3 and swapping pins on 8.
+Hold repair met 1,350 endpoints with its 10 ps margin in 33 s, with 1,371 buffers; sign-off had found only 15 below zero.
+The route then had 2,885 nets on 1,441 new or changed cells to route again, spread over the die.
+Its first two passes took 32 and 34 minutes at 42 to 48 GB (5,852, then 2,345 violations), and the third stopped with DRT-1231: ``u_cpl.lines[2][1]`` had no access point on its SE pin.
+That flop was not changed; a new neighbour had taken its access.
+
+Two changes follow (commit 8c67232).
+With sign-off's parasitics the flow reads sign-off's slack, so the ECO's margins need cover only the nets routed again: 5 ps for setup and 4 ps for hold, in place of the flow's 0 and 10 ps.
+On DRT-1231 the nets of every pin without an access point lose their wires, and the route runs again, up to three times.
+``eco-3`` is that run.

@@ -64,13 +64,15 @@ Closed:
 - `signoff run --only lock,design,size` passes on the frozen RTL's netlist (`so-size-m2`).
 - Detailed routing, fill, final database and GDS: 0 router violations after 8 iterations (`route-5`, [doc/layout_routed.png](doc/layout_routed.png)).
 - A verdict for every `signoff` check on that database (`so-route5`), recorded in [runs/signoff.csv](runs/signoff.csv); each failing item has a row in [signoff/pending](signoff/pending). Passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, crossings, placement, macros, routing, power, corners, parasitics, sdc, exceptions and goals; grid, drc, lvs, constrained and structure find nothing (they fail only on the old pending rows, now removed). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults.
+- Spare cells as the plan places them: 40 clusters beside the TLB compare logic of both translation units, the ROB control and the CSR block, with 840 gates, 160 scan flops and 40 ties in all (`flow/scripts/spare_cells.tcl`). The gates are dont_touch with their inputs tied low; the flops sit on `clk` leaves. `structure` passes with them and needs no `[[allow]]` entry, so none is listed (`so-route5`).
 - Power grid: every supply pin on its net, VDD and VSS each in one piece, no DRC marker (`so-route5`).
 - On the routed database the scan shift simulation passes (16 chains, 29,106 flops) and the floorplan check passes (55.9% utilization, SLVT 12.0%) (`route-5`).
-- Post-route ECO stage (`make eco`, `flow/scripts/eco_route.tcl`). With sign-off's parasitics of `so-route3` it met setup (+0.07 ps, from -100.5 ps) and hold (7,172 endpoints, 10,903 buffers, +2.0% area) before routing (`eco-1`). Its incremental route was stopped for memory, so nothing of it is signed off.
+- Post-route ECO stage (`make eco`, `flow/scripts/eco_route.tcl`). With sign-off's parasitics of `so-route5` it met setup (+0.01 ps, from -64.8 ps, 56 cells resized) and hold (1,371 buffers at a 10 ps margin) before routing (`eco-2`). Its route stopped after 76 min with DRT-1231 on an untouched pin; the stage now routes again after such a stop, with ECO margins of 5 ps setup and 4 ps hold (`eco-3`, running at this commit). Nothing of the ECO is signed off.
 
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-4/](runs/cts-4/), [runs/grt-1/](runs/grt-1/) to [runs/grt-5/](runs/grt-5/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open (the rows of [signoff/pending](signoff/pending), from `so-route5`):
+- The post-route ECO (`eco-3`) and the sign-off of its database, which would close setup, hold and slew if it routes.
 - Setup: -64.8 ps at SS on 152 endpoints, from `r_id[1]` to `gnt_req_ready` through a wire into a buffer of fanout 52 that global route's hold buffers and legalization cost.
 - Hold: -5.1 ps at FF on 15 `axr_rdata` inputs into their port registers.
 - Slew: 75 to 134 pins over 320 ps on long signal wires.
