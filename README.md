@@ -72,7 +72,7 @@ Closed:
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-4/](runs/cts-4/), [runs/grt-1/](runs/grt-1/) to [runs/grt-5/](runs/grt-5/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open (the rows of [signoff/pending](signoff/pending), from `so-route5`):
-- The post-route ECO (`eco-3`) and the sign-off of its database, which would close setup, hold and slew if it routes.
+- The post-route ECO (`eco-3`) was routing at this commit; its database has no sign-off yet.
 - Setup: -64.8 ps at SS on 152 endpoints, from `r_id[1]` to `gnt_req_ready` through a wire into a buffer of fanout 52 that global route's hold buffers and legalization cost.
 - Hold: -5.1 ps at FF on 15 `axr_rdata` inputs into their port registers.
 - Slew: 75 to 134 pins over 320 ps on long signal wires.
@@ -81,6 +81,7 @@ Still open (the rows of [signoff/pending](signoff/pending), from `so-route5`):
 - `rtl`: `build/mre3` keeps the synthesis from before f2b43bd, so 12 registers (walker `slot_state`, grant waiter slot and tag) are paired with the wrong words and 126 macro inputs differ behind them. On the netlist of f2b43bd the registers and macros pass (`so-rtl4`). No layout has that synthesis yet.
 - Clock skew (65.1 ps at SS against the plan's 40 ps) and insertion (508.2 ps against 350 ps) after routing. The tree builder puts four delay buffers (about 120 ps at SS) ahead of the ungated register tree to match the 232 clock gates' subtrees.
 - Hold repair at global route took 2 h 29 min of the 2 h 39 min stage (`grt-5`): it works one endpoint at a time with global-route parasitics.
+- The plan keeps 80 ps of setup slack at SS on the translation hit path after routing, for ECO 1's epoch compare. That slack has not been measured on `route-5`.
 - ECO 1 (translation epoch) and ECO 2 (ROB-full flag), and the hand-off views.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
