@@ -502,13 +502,13 @@ Hold is the worst hold slack at FF or SS. Excerpts are in ``runs/NAME/``.
    * - ``eco-3``
      - 8c67232
      - ``eco-2`` again with ECO margins (setup 5 ps, hold 4 ps) and a second route on DRT-1231
+     - +5.0
+     - 0
+     - met with 4 ps margin, 65 buffers
      - 
      - 
-     - 
-     - 
-     - 
-     - 
-     - Running when this record was written
+     - +0.0%
+     - Flow's figures before routing: 90 cells resized, 167 new or changed, 380 nets to route again; in the router's first pass when this record was written
 
 place-2
 -------
@@ -830,3 +830,6 @@ Two changes follow (commit 8c67232).
 With sign-off's parasitics the flow reads sign-off's slack, so the ECO's margins need cover only the nets routed again: 5 ps for setup and 4 ps for hold, in place of the flow's 0 and 10 ps.
 On DRT-1231 the nets of every pin without an access point lose their wires, and the route runs again, up to three times.
 ``eco-3`` is that run.
+With the new margins setup repair ended at +5.0 ps in the flow's view (90 cells resized), and hold repair met 63 endpoints with 65 buffers.
+167 cells are new or changed and 380 nets are routed again, against 1,441 and 2,885 in ``eco-2``.
+The router still visits the whole die in its first pass.
