@@ -22,7 +22,7 @@ PLACE_INPUTS    := flow/config.mk flow/scripts/global_place_post.tcl flow/script
 CTS_INPUTS      := flow/config_route.mk $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl clock_arrivals.tcl clock_skew_balance.tcl spare_cells.tcl)
 ROUTE_INPUTS    := flow/config_route.mk flow/scripts/global_route_post.tcl
 FINAL_INPUTS    := flow/config_route.mk flow/scripts/final_pre.tcl
-ECO_INPUTS      := flow/config_route.mk flow/scripts/eco_route.tcl flow/scripts/route_retry.tcl flow/scripts/clock_arrivals.tcl
+ECO_INPUTS      := flow/config_route.mk flow/scripts/eco_route.tcl flow/scripts/clock_arrivals.tcl
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 SYNTH_ODB     := $(RESULTS)/1_synth.odb
@@ -112,7 +112,8 @@ $(FINAL_GDS): $(ROUTED_ODB) $(STAMPS)/final
 # POST-ROUTE ECO
 # The base's final database is extracted by sign-off (its parasitics check alone), and the misses
 # that remain on those parasitics are repaired in place (eco_route.tcl) in the flow variant eco,
-# whose final report and GDS then come from the stock steps. The eco database is the one signed off.
+# routed in a session of their own (eco_detail_route.tcl, as the revisions are), and the final
+# report and GDS then come from the stock steps. The eco database is the one signed off.
 ECO_RESULTS  := $(WORK)/results/asap7/mre/eco
 ECO_GDS      := $(ECO_RESULTS)/6_final.gds
 ECO_SPEF_DIR := $(WORK)/signoff_spef/parasitics
@@ -121,14 +122,16 @@ $(ECO_SPEF_DIR)/SS.spef: $(FINAL_GDS)
 	@for corner in SS FF; do test -s $(ECO_SPEF_DIR)/$$corner.spef || { echo "eco: no $$corner.spef"; exit 1; }; done
 
 eco: $(ECO_GDS)
-$(ECO_GDS): $(FINAL_GDS) $(ECO_SPEF_DIR)/SS.spef $(STAMPS)/eco
+$(ECO_RESULTS)/6_eco_global.odb: $(FINAL_GDS) $(ECO_SPEF_DIR)/SS.spef $(STAMPS)/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(FINAL_ODB) $(ECO_RESULTS)/6_eco_in.odb
 	for name in 6_eco_in 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
 	$(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts) MRE_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
-	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: no 6_1_fill.odb"; exit 1; }
-	$(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds
+	@test -f $@ || { echo "eco: no $@"; exit 1; }
+
+$(ECO_GDS): $(ECO_RESULTS)/6_eco_global.odb eco/eco_detail_route.tcl flow/scripts/route_retry.tcl
+	$(call eco_route,eco)
 
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.

@@ -1,4 +1,5 @@
-# Detailed route, fill and the database of a revision, after its edit script (eco1.tcl, eco2.tcl).
+# Detailed route, fill and the database after an edit in place: the post-route ECO stage of the
+# base (flow/scripts/eco_route.tcl) or a revision's edit script (eco1.tcl, eco2.tcl).
 # Reads 6_eco_global.odb and writes 6_1_fill.odb, which the stock final report and GDS take.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_global.odb 6_eco_in.sdc

@@ -1,8 +1,10 @@
-# POST-ROUTE ECO
+# POST-ROUTE ECO, REPAIR
 # Repairs the routed database's remaining timing misses in place: spare flops join the clock,
-# slew, setup and hold are repaired against sign-off's own parasitics, and only the nets that
-# changed are routed again. Run by 'make eco' in the flow variant eco; it reads 6_eco_in.odb and
-# writes 6_1_fill.odb, which the stock final report and GDS steps then take.
+# slew, setup and hold are repaired against sign-off's own parasitics, and the nets that changed
+# lose their wires. Run by 'make eco' in the flow variant eco; it reads 6_eco_in.odb and ends
+# after the incremental global route (6_eco_global.odb). The detailed route runs in a session of
+# its own (eco/eco_detail_route.tcl), without the parasitics of both corners in memory: in one
+# session the route peaked at 47.5 GB and swapped (eco-4).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MRE_FLOW_SCRIPTS)/clock_arrivals.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -147,17 +149,4 @@ dict for {name net} $changed_nets {
 puts "eco_route.tcl: $changed_cells cells new or changed, [dict size $changed_nets] nets to route again"
 global_route -end_incremental
 
-# ROUTE AND FILL
-source $::env(MRE_FLOW_SCRIPTS)/route_retry.tcl
-detailed_route_with_retry $::env(REPORTS_DIR)/6_eco_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco_route.tcl: after the ECO (flow extraction)"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_eco_global.odb

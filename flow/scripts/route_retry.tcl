@@ -1,24 +1,73 @@
-# Detailed route of an edited routed database. The router can stop on an untouched pin that a new
-# neighbour left without an access point (DRT-1231, u_cpl.lines[2][1] SE in run eco-2, in the third
-# pass). Such pins' nets lose their wires too, and the route runs again, three times at most.
+# Detailed route of an edited routed database. The router can stop on an untouched pin without
+# an access point (DRT-1231: u_cpl.lines[2][1] SE in run eco-2, u_cpl.lines[21][55] SE in
+# eco-4). In eco-4 the pin kept its access point in the database and no new cell stood within
+# 10 um in its row; freeing its net's wires and routing again stopped on the same pin. The
+# router's own pin access, run afresh in every route, finds none for it where it stands. So
+# each pin that the error names has its cell moved by the fewest free sites along its row, the
+# cell's nets lose their wires, and the route runs again, four times at most.
 proc detailed_route_with_retry {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} { error $message }
-    set blocked_nets [dict create]
-    foreach inst [$block getInsts] {
+    if {$attempt == 4 || ![string match *DRT-1231* $message]} { error $message }
+    # The error reaches Tcl as its code alone; the pins it names are in the step's log.
+    flush stdout
+    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    if {![file exists $log_file]} { error "route_retry.tcl: DRT-1231, and no log $log_file to find its pins" }
+    set log [open $log_file]
+    set log_text [read $log]
+    close $log
+    set cells [dict create]
+    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $log_text] {
+      set pin_name [string map [list "\\" ""] $pin_name]
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst [route_retry_escaped $inst_name]]
+      if {$inst eq "NULL"} { error "route_retry.tcl: no instance for the pin $pin_name that DRT-1231 names" }
+      dict set cells $inst_name $inst
+    }
+    if {[dict size $cells] == 0} { error "route_retry.tcl: DRT-1231, but $log_file names no pin" }
+    set freed 0
+    dict for {name inst} $cells {
+      route_retry_shift $block $inst
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[llength [$iterm getPrefAccessPoints]] == 0} { dict set blocked_nets [$net getName] $net }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr freed }
       }
     }
-    if {[dict size $blocked_nets] == 0} { error "route_retry.tcl: DRT-1231, but every pin has an access point" }
-    dict for {name net} $blocked_nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "route_retry.tcl: route attempt $attempt stopped on DRT-1231; [dict size $blocked_nets] nets without a pin access point lose their wires"
+    puts "route_retry.tcl: route attempt $attempt stopped on DRT-1231; [dict size $cells] cells moved, $freed nets lose their wires"
   }
 }
+
+# Moves a cell along its row to the nearest free place 1 to 8 sites away, keeping one site clear
+# of each neighbour.
+proc route_retry_shift {block inst} {
+  set box [$inst getBBox]
+  set site [[[$inst getMaster] getSite] getWidth]
+  set spans {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
+    if {[$other_box xMax] < [$box xMin] - 10 * $site || [$other_box xMin] > [$box xMax] + 10 * $site} continue
+    lappend spans [list [$other_box xMin] [$other_box xMax]]
+  }
+  lassign [$inst getLocation] x y
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set left [expr {[$box xMin] + $step * $site}]
+    set right [expr {[$box xMax] + $step * $site}]
+    set clear 1
+    foreach span $spans {
+      if {$left < [lindex $span 1] + $site && $right > [lindex $span 0] - $site} { set clear 0; break }
+    }
+    if {!$clear} continue
+    $inst setLocation [expr {$x + $step * $site}] $y
+    puts "route_retry.tcl: [$inst getName] moved by $step sites"
+    return
+  }
+  error "route_retry.tcl: no free place within 8 sites for [$inst getName]"
+}
+
+# The database keeps the brackets of an index that is part of a name escaped.
+proc route_retry_escaped {name} { string map [list "\[" "\\\[" "\]" "\\\]"] $name }
