@@ -6,7 +6,7 @@ load_design 6_eco_global.odb 6_eco_in.sdc
 
 # ROUTE
 source $::env(MRE_FLOW_SCRIPTS)/route_retry.tcl
-detailed_route_with_retry $::env(REPORTS_DIR)/6_eco_drc.rpt
+detailed_route_clean $::env(REPORTS_DIR)/6_eco_drc.rpt
 
 # FILL
 # Fillers that a new cell displaced were not put back; new ones fill those gaps under their own prefix.

@@ -71,3 +71,44 @@ proc route_retry_shift {block inst} {
 
 # The database keeps the brackets of an index that is part of a name escaped.
 proc route_retry_escaped {name} { string map [list "\[" "\\\[" "\]" "\\\]"] $name }
+
+# Detailed route of an edited routed database until it is clean. In eco-5 the router ended with
+# 2,200 violations after 64 passes, stuck from its first pass on: shorts and spacing between
+# rerouted nets and unchanged wires, which its later passes left alone. Every signal net in a
+# violation then loses its wires and the route runs again, at most twice.
+proc detailed_route_clean {drc_report} {
+  set block [ord::get_db_block]
+  detailed_route_with_retry $drc_report
+  for {set round 1} {1} {incr round} {
+    set nets [route_violation_nets $block $drc_report]
+    if {[dict size $nets] == 0} return
+    if {$round > 2} { error "route_retry.tcl: violations remain on [dict size $nets] nets after $round routes ($drc_report)" }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "route_retry.tcl: cleanup round $round: [dict size $nets] nets in violations lose their wires"
+    detailed_route_with_retry $drc_report
+  }
+}
+
+# The signal nets that the router's violation report names.
+proc route_violation_nets {block drc_report} {
+  if {![file exists $drc_report]} { error "route_retry.tcl: no violation report $drc_report" }
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  set violations [regexp -all {violation type:} $text]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    # Port nets keep their brackets plain, other nets escape them.
+    set plain [string map [list "\\" ""] $name]
+    set net [$block findNet $plain]
+    if {$net eq "NULL"} { set net [$block findNet [route_retry_escaped $plain]] }
+    if {$net eq "NULL"} { error "route_retry.tcl: the violation report names a net $name that the database lacks" }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+  puts "route_retry.tcl: $violations violations on [dict size $nets] signal nets ($drc_report)"
+  return $nets
+}
