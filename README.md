@@ -9,8 +9,8 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 Placed layout of run `place-6` in `build/mre4`, each cell in the colour of its unit, macros as frames (drawn by `make picture`).
 The logic sits in the belt between the two macro bands; the north-band channels between the TLB tag and data macros stay nearly empty, so the compare logic is not where the plan puts it.
 
-**This design is not signed off.** The last signed-off database is `route-5` (`build/mre3`): every `signoff` check has a verdict on it (`so-route5`); 23 pass or do not apply; slack, clocks, electrical, ir and rtl fail and stand in [signoff/pending](signoff/pending).
-A new pass (`build/mre4`) from the synthesis of f2b43bd, with the clock tree built from the floorplan, the bump-fed grid and the post-route ECO in `make signoff`, is routed to GDS at commit 898e976 (`route-6`, [routed layout](doc/layout_routed.png): 0 router violations, 160,248 cells, 3 h 7 min from synthesis to GDS against 6 h 35 min before). Its post-route ECO on sign-off's parasitics was running at this commit; nothing of it is signed off yet.
+**This design is not signed off.** The latest sign-off run is `so-eco5`, on the post-route ECO database of the new pass (`build/mre4`, variant `eco`, commit 658813d): every `signoff` check passes or does not apply except slack, which misses setup at SS by 43.5 ps on 26 endpoints ([signoff/pending](signoff/pending)).
+Hold, slew, clock-pin slew, static IR drop and rtl, which failed on `route-5`, pass there. The own scan, reset and floorplan checks pass on that database; the clock report misses skew and insertion against the plan.
 Both late changes exist as specified, reviewed and bench-tested patches with their ECO scripts; neither is routed or signed off.
 
 ## Targets and results
@@ -18,30 +18,30 @@ Both late changes exist as specified, reviewed and bench-tested patches with the
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz in every run | all |
-| Setup, 5% OCV, extracted | no violation | func: -64.8 ps at SS (152 endpoints, TNS -2.25 ns), +160.3 ps at TT, +216.2 ps at FF; shift: met | `so-route5` |
-| Hold, extracted | no violation | +12.4 ps at SS, +6.6 ps at TT, -5.1 ps at FF (15 endpoints, `axr_rdata` inputs), both modes | `so-route5` |
-| Global-route overflow | none | 0, 24.4% of the tracks | `grt-5` |
-| Router violations, DRC, LVS | none | 0, 0, clean | `route-5`, `so-route5` |
-| Wire length | | 1,341,939 um, 1,862,701 vias | `route-5` |
-| Power on the workload | | 150.4 mW at TT (macros 97.1 mW, clock 25.1 mW, leakage 2.9 mW) | `so-route5` |
-| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` check PASS | `so-route5` |
-| SLVT share | at most 32% of cells | 12.0% of 180,732 cells in the final database | `so-route5` |
-| Static IR drop | at most 3% per rail | 4.33% on VDD, 4.56% on VSS, worst at the north-east SRAM | `so-route5` |
-| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s in sign-off's bench run; 442.65 and 444.06 Gb/s with 240-cycle payload reads | `so-route5`, `bench-m3` |
-| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | `so-route5` |
-| Size | about 50,000 cells | 135,924 cells in `build/mre3`'s synthesis; 125,296 without buffers and ties at the freeze | `so-route5`, `synth-3` |
-| Utilization at floorplan | 46% | 46.0% at synthesis, 50.0% after placement, 55.9% routed | `synth-3`, `place-4`, `route-5` |
-| Clock skew among flops (plan) | at most 40 ps | 65.1 ps at SS, 61.6 ps at FF (extracted) | `route-5` |
-| Clock insertion at SS (plan) | at most 350 ps | 508.2 ps | `route-5` |
-| SRAM clock lead at SS (plan) | about 50 ps | 35.4 to 71.1 ps | `route-5` |
-| `lite_clk` insertion against `clk` (plan) | within 30 ps | 18.1 ps at SS, 11.2 ps at FF | `route-5` |
-| Clock skew and insertion, new tree (plan) | 40 ps, 350 ps | 72.6 ps SS, 63.6 ps FF; 392.5 ps (flow extraction) | `route-6` |
-| Router violations and run time, new pass | none | 0 after 6 iterations; route 1 h 21 min at 47.8 GB peak with 10 threads | `route-6` |
-| Translation hit path setup slack at SS (plan) | at least 80 ps | 253.2 ps `u_tu_src`, 255.5 ps `u_tu_dst` with sign-off's parasitics; 340.9 and 165.8 ps on the new pass's final database (flow extraction) | `route-5`, `route-6` |
-| Static IR drop, flow's analysis of the placed database | at most 3% per rail | 1.16% VDD, 1.05% VSS with the bump feed points at 150.5 mW | `place-6` |
+| Setup, 5% OCV, extracted | no violation | func: -43.5 ps at SS (26 endpoints, TNS -0.57 ns), +147.7 ps at TT, +208.0 ps at FF; shift: met | `so-eco5` |
+| Hold, extracted | no violation | +23.5 ps at SS, +13.2 ps at TT, +3.8 ps at FF, both modes | `so-eco5` |
+| Global-route overflow | none | 0, 23.4% of the tracks | `grt-6` |
+| Router violations, DRC, LVS | none | 0 (after one cleanup round), 0, clean | `eco-5`, `so-eco5` |
+| Wire length | | 1,275,389 um, 1,708,758 vias | `eco-5` |
+| Power on the workload | | 152.6 mW at TT | `so-eco5` |
+| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` check PASS | `so-eco5` |
+| SLVT share | at most 32% of cells | 11.2% of 152,001 cells in the final database | `so-eco5` (floorplan check) |
+| Static IR drop | at most 3% per rail | 1.17% on VDD (8.18 mV), 1.06% on VSS (7.45 mV), with the bump feed points | `so-eco5` |
+| Electrical slew | at most 320 ps | 0 pins over; worst 310.9 ps at SS | `so-eco5` |
+| Clock-pin slew at TT | at most 60 ps | 57.3 ps, 0 of 29,222 pins over | `so-eco5` |
+| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s in sign-off's bench run; 442.65 and 444.06 Gb/s with 240-cycle payload reads | `so-eco5`, `bench-m3` |
+| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | `so-eco5` |
+| Size | about 50,000 cells | 136,326 cells in `build/mre4`'s synthesis; 125,296 without buffers and ties at the freeze | `so-eco5`, `synth-3` |
+| Utilization at floorplan | 46% | 46.0% at synthesis, 53.2% routed after the ECO | `synth-3`, `so-eco5` (floorplan check) |
+| Clock skew among flops (plan) | at most 40 ps | 71.9 ps at SS, 63.1 ps at FF (extracted) | `so-eco5` (clock report) |
+| Clock insertion at SS (plan) | at most 350 ps | 391.9 ps (`clk`), 402.6 ps (`lite_clk`) | `so-eco5` (clock report) |
+| SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.2 ps | `so-eco5` (clock report) |
+| `lite_clk` insertion against `clk` (plan) | within 30 ps | 40.1 ps at SS, 23.4 ps at FF | `so-eco5` (clock report) |
+| Translation hit path setup slack at SS (plan) | at least 80 ps | 341.1 ps `u_tu_src`, 165.9 ps `u_tu_dst` with sign-off's parasitics | `so-eco5` (`make hit-path`) |
+| Run time, synthesis to the signed-off database | about 6 h | 3 h 7 min to `route-6`; the post-route ECO about 2 h more (repair 8 min, route 52 min with one stop on DRT-1231, cleanup round 47 min, report and GDS 12 min); sign-off 35 min in six groups side by side | `route-6`, `eco-5`, `so-eco5` |
 
-The table's figures come from `build/mre3`, the RTL with the `rst_n` pin register and the synthesis of 1a476dd, unless a row names a run of `build/mre4` (`place-6`, `cts-6`, `grt-6` with 8 threads, `route-6` with 10: synthesis of f2b43bd, commit 898e976). In `build/mre3`: `cts-4` and `grt-5` from commit 4b1a5be (8 threads), `route-5` and the sign-off run `so-route5` from 0493b53 (12 threads). The throughput with slow payload reads comes from `bench-m3` (6e46886).
-The first pass (`route-3`, `so-route3`, in `build/mre2`, before the `rst_n` pin register) and the rtl check's cause (`rtl-cts3`, `so-rtl4`) are recorded in [runs/runs.rst](runs/runs.rst).
+The table's figures come from `build/mre4` (synthesis of f2b43bd): `place-6`, `cts-6` and `grt-6` with 8 threads and `route-6` with 10 at commit 898e976, the post-route ECO `eco-5` (8 threads) and its sign-off `so-eco5` at commit 658813d. The throughput with slow payload reads comes from `bench-m3` (6e46886).
+The earlier passes (`route-3`/`so-route3` in `build/mre2`, `route-5`/`so-route5` in `build/mre3`) and the rtl check's cause (`rtl-cts3`, `so-rtl4`) are recorded in [runs/runs.rst](runs/runs.rst).
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 ## RTL freeze
@@ -70,12 +70,17 @@ Closed:
 - Own checks, each seen to fail on a bad input: the floorplan check, the clock report (on `cts-1`), the scan shift simulation (`make scan-sim`: all 16 chains shift on the frozen RTL's clock-tree database, `cts-2`) and the four-state reset simulation (`make reset-sim`).
 - `signoff run --only lock,design,size` passes on the frozen RTL's netlist (`so-size-m2`).
 - Detailed routing, fill, final database and GDS: 0 router violations after 8 iterations (`route-5`) and after 6 (`route-6`, [doc/layout_routed.png](doc/layout_routed.png)).
-- A verdict for every `signoff` check on that database (`so-route5`), recorded in [runs/signoff.csv](runs/signoff.csv); each failing item has a row in [signoff/pending](signoff/pending). Passing: lock, design, bench, coverage, mutants, gatesim, size, equiv, crossings, placement, macros, routing, power, corners, parasitics, sdc, exceptions and goals; grid, drc, lvs, constrained and structure find nothing (they fail only on the old pending rows, now removed). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults.
+- A verdict for every `signoff` check on the new pass's post-route ECO database (`so-eco5`), recorded in [runs/signoff.csv](runs/signoff.csv): all pass but slack (setup at SS), which has the one row of [signoff/pending](signoff/pending). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults. The six other rows of `so-route5` (hold, clock-pin slew, slew, IR drop, rtl registers and macros) had nothing under them and are removed ([runs/so-eco5/](runs/so-eco5/)).
+- Hold at FF: +3.8 ps with sign-off's parasitics after the post-route ECO (-13.2 ps before it, -5.1 ps in `so-route5`).
+- Slew: 0 pins over 320 ps at every corner (75 to 134 in `so-route5`); clock-pin slew 57.3 ps at TT (80.8 ps).
+- Static IR drop with the bump-fed grid: 1.17% on VDD and 1.06% on VSS in `ir` (4.33% and 4.56% in `so-route5`), as the flow's own analysis of the placed database predicted (1.16% and 1.05%, `place-6`).
+- `rtl` passes on the netlist of the word-by-word array synthesis (f2b43bd); `equiv` passes.
+- Post-route ECO stage (`make eco`): repair on sign-off's parasitics, the route in a session of its own, a retry that moves a cell whose pin the router finds no access to (DRT-1231), and a cleanup round that frees the nets of any remaining violations and routes again; 0 router violations on `eco-5`.
+- On the ECO database the scan shift simulation (16 chains, 29,062 flops), the reset simulation and the floorplan check (53.2%, SLVT 11.2%) pass, and the hit path keeps 341.1 and 165.9 ps with sign-off's parasitics (`so-eco5`).
 - Spare cells as the plan places them: 40 clusters beside the TLB compare logic of both translation units, the ROB control and the CSR block, with 840 gates, 160 scan flops and 40 ties in all (`flow/scripts/spare_cells.tcl`). The gates are dont_touch with their inputs tied low; the flops sit on `clk` leaves. `structure` passes with them and needs no `[[allow]]` entry, so none is listed (`so-route5`).
 - Power grid: every supply pin on its net, VDD and VSS each in one piece, no DRC marker (`so-route5`).
 - On the routed database the scan shift simulation passes (16 chains, 29,106 flops) and the floorplan check passes (55.9% utilization, SLVT 12.0%) (`route-5`).
 - On the new pass's final database the scan shift simulation passes (16 chains, 29,062 flops) and the floorplan check passes (53.2% utilization, SLVT 11.1%) (`route-6`).
-- Post-route ECO stage in the base flow: `make signoff` extracts the base with sign-off's parasitics check, repairs the residue on those parasitics (`make eco`, 5 ps setup and 4 ps hold margin, a second route on DRT-1231) and signs off the eco database. On `route-5` it met setup and hold before routing (`eco-2`, `eco-3`); neither of those routes finished.
 - Clock tree from the floorplan (`cts-6`): the 305 synthesis gates cloned into 2,552 gates beside their registers, a register tree on `clk` and `lite_clk` only, one balancing buffer per early group and never one behind another, SRAM clock buffers BUFx6f. Hold at the tree stage fell from 19,642 endpoints and 20,249 buffers (`cts-4`) to 3,438 and 5,018; scan chains keep a gate's registers together.
 - Global route with a setup step after hold repair (`grt-6`): 314 hold buffers in 21 min (11,564 in 2 h 29 min in `grt-5`), setup -0.7 ps after legalization (-73.1 ps in `grt-5`).
 - Power grid derived from the power density and a bump pattern: 16 um pads on a 43.2 um pitch per rail over the whole block, six feed points each; M9 straps at 5.4 um and M8 pairs at 10.8 um per rail; M5 straps over every macro ([doc/spec.rst](doc/spec.rst), `grid-1`). The flow's own drop analysis (`make grid-drop`) reads 1.16% and 1.05% on the new pass's placed database (`place-6`).
@@ -84,19 +89,13 @@ Closed:
 - Late changes specified for revision A (translation epoch) and revision B (ROB-full flag) in [doc/spec.rst](doc/spec.rst) and [doc/interface.rst](doc/interface.rst), reviewed by a reader with no part in them: one serious and three minor faults (E1 to E4 in [doc/design_review.rst](doc/design_review.rst)), each fixed with its covering run. The RTL and bench changes are patches (`eco/epoch.patch`, `eco/rob_full.patch`) that `make rev-src` applies to a copy; both copies pass design, bench (12 of 12), coverage and mutants (30 of 30) in their own configurations `signoff/mre_eco1.toml` and `signoff/mre_eco2.toml`.
 - Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`): on `route-5`'s database revision A adds 116 cells (82 spare gates and 8 spare flops used) and revision B 8, none moved; new flops join existing chains; `frozen` passes on the trial database and the scan shift simulation passes.
 
-Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-4/](runs/cts-4/), [runs/grt-1/](runs/grt-1/) to [runs/grt-5/](runs/grt-5/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
+Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
-Still open (the rows of [signoff/pending](signoff/pending) are `so-route5`'s, on `build/mre3`):
-- The new pass: the post-route ECO on sign-off's parasitics (running at this commit) and a whole sign-off of its database. Until then the rows below stand. Its final database reads -30.3 ps of setup and +2.1 ps of hold with the flow's extraction (`route-6`).
-- Setup: -64.8 ps at SS on 152 endpoints in `so-route5`, from `r_id[1]` to `gnt_req_ready` through a wire into a buffer of fanout 52 that global route's hold buffers and legalization cost. In `grt-6` the same stage ends at -0.7 ps.
-- Hold: -5.1 ps at FF on 15 `axr_rdata` inputs into their port registers (`so-route5`); the post-route ECO on sign-off's parasitics is meant to take such residue.
-- Slew: 75 to 134 pins over 320 ps on long signal wires (`so-route5`); repair now aims 20% under the limit.
-- Clock-pin slew at TT: 80.8 ps against 60 ps on 36 pins behind a stacked balancing buffer (`so-route5`); balancing buffers are no longer stacked.
-- Static IR drop: 4.33% on VDD and 4.56% on VSS (`so-route5`, old grid); the new grid reads 1.16% in the flow's analysis and has no sign-off yet.
-- `rtl`: `build/mre3` keeps the synthesis from before f2b43bd; `build/mre4` has the new one.
-- Clock skew and insertion against the plan's 40 ps and 350 ps: three trees tried (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps; routed, `route-6`: 72.6 ps, 392.5 ps). On `route-6` `lite_clk` also lags `clk` by 40.0 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. An own trunk would be the next attempt.
-- Revision A and B: routed databases, `equiv` and `rtl` against the resynthesised patched RTL, sign-off. On `route-5`'s database the edits read -114.0 ps of setup at global route (the walk-cache compare into `slot_table`) and -22.9 ps of hold on one new scan input; they get timing repair on the new base.
-- Hand-off views of the base from the new pass and of both revisions; release 1.0.
+Still open:
+- Setup at SS: -43.5 ps on 26 endpoints (`so-eco5`), in the walker of `u_tu_dst`. The post-route ECO met every setup miss with 5 ps margin on sign-off's parasitics (-30.3 ps before), and its cleanup round then rerouted `net16338` on that path to 61.8 ps of wire. A second repair round on the rerouted database is the next step; the row stays in [signoff/pending](signoff/pending) until it passes.
+- Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 391.9 ps at SS; `lite_clk` lags `clk` by 40.1 ps (window 30 ps) and one SRAM clock leads by 75.2 ps (window 70 ps). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
+- Revision A and B: routed databases, `equiv` and `rtl` against the resynthesised patched RTL, sign-off. The revision scripts now repair timing on global-route parasitics after the edit; on the ECO database revision A reads +48.7 ps of setup and -51.1 ps of hold before repair, and the repair stopped with RSZ-0074 on a net that the incremental global route left routed to one of its 20 pins (`rev-trial-2`). The patched sources and their synthesis are built (`make rev-src`, `make rev-synth`: 136,790 and 136,752 cells).
+- Hand-off views of the signed-off base and of both revisions; release 1.0.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
 Known weaknesses:
@@ -105,7 +104,11 @@ Known weaknesses:
 - `axr_rready` now falls under W back-pressure, which the first plan ruled out; the interface specification states when.
 - Under AR back-pressure the bench checks the order of payload reads only. Descriptor, table and grant reads are checked by their outcome.
 - The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
-- Detailed routing of 180,732 instances needs 48.9 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 2 h 31 min (`route-5`). With 10 threads the new pass's route held 47 GB by 20% of its first iteration (`route-6`): the memory follows the design more than the thread count.
+- Detailed routing of 180,732 instances needs 48.9 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 2 h 31 min (`route-5`). With 10 threads the new pass's route held 47 GB by 20% of its first iteration (`route-6`), and the ECO's route 47.8 GB with 8 (`eco-5`): the memory follows the design more than the thread count. Nothing else can run beside a route.
+- The router visits the whole die in every ECO route: its first pass takes about 23 min however few nets changed (`eco-5`).
+- The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after).
+- DRT-1231 stopped the ECO route on an unchanged flop's SE pin twice in `eco-4` and once in `eco-5`; the cause inside the router's pin access is not known. The retry moves the named cell by one site.
+- In `eco-5` the cleanup round ran from the database that the first route wrote, in a session of its own, so that the 40-minute first route was not repeated; `make eco` runs both in one step. The eco stage's stamp was rewritten when `route_retry.tcl` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
 - A setup-only repair of the `grt-5` database inside an incremental global route stopped with GRT-0228 (edge usage 65,535 against 3,300) after 115 passes at -57.5 ps; the OpenROAD issue "grt: routing congestion with 3D edge usage underflow" (#10254) describes such an underflow. That trial is not part of the flow.
@@ -129,7 +132,7 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make test` | The CI test: `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | The flow stages; each reruns only when the content of its inputs changes |
 | `make signoff` | The flow to GDS, the whole `signoff` run with `--record`, the clock report at both corners, the scan and reset simulations and the floorplan check |
-| `make eco` | Sign-off's parasitics of the base's final database, then the post-route ECO on them in the flow variant `eco`; `make signoff` judges that database (`VARIANT=base` the one before it) |
+| `make eco` | Sign-off's parasitics of the base's final database, the post-route ECO's repair on them (`6_eco_global.odb`), then its route with the DRT-1231 retry and the cleanup round, in the flow variant `eco`; `make signoff` judges that database (`VARIANT=base` the one before it) |
 | `make hit-path HIT_STAGE=... [HIT_SPEF=...]` | The translation hit path's setup slack per unit at SS at one stage |
 | `make grid-drop [ODB=...]` | The flow's own static drop analysis of a placed database at the workload's power, with the bump feed points |
 | `make views WORK=... VARIANT=...` | The hand-off views of a variant's final database |
