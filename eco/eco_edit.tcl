@@ -402,6 +402,83 @@ proc eco_scan_insert {flop clock} {
     and [$later getName], [format %.1f [expr {$best_detour / double($dbu)}]] um longer"
 }
 
+# TIMING REPAIR
+# The edit's new paths are timed on placement parasitics, which the routed nets of the start also
+# get here, and repaired in a second incremental round. Global-route parasitics stopped repair
+# with RSZ-0074: the incremental route had left an edited net (net25163, 20 pins) routed to one
+# pin, also after a full global route first (rev-trial-2, rev-trial-3). Repair may resize and add
+# cells but removes none, so that every start cell stays (frozen counts a removed cell as moved).
+# Unchanged cells are locked through legalisation. The setup margin is route-6's loss from global
+# route's estimate to extraction (29.6 ps on the worst path); its size for placement parasitics
+# is not measured yet. Hold paths are short and lose little.
+set ::eco_setup_margin_ps 30
+set ::eco_hold_margin_ps 5
+proc eco_repair {} {
+  set block [ord::get_db_block]
+  # Constraints as in the post-route ECO stage: the tree is built, and scan_en stays free so that
+  # shift paths keep their hold repair.
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(MRE_SDC_FILE)]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  estimate_parasitics -placement
+  puts "$::eco_revision: before repair (placement parasitics)"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  foreach path_end [find_timing_paths -sort_by_slack -group_path_count 5 -unique_paths_to_endpoint] {
+    puts [format "$::eco_revision: setup %.1f ps from %s to %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+
+  set repair_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set repair_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  set ::env(SETUP_SLACK_MARGIN) $::eco_setup_margin_ps
+  set ::env(HOLD_SLACK_MARGIN) $::eco_hold_margin_ps
+  set ::env(SKIP_BUFFER_REMOVAL) 1
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $repair_before $name]
+        && [lindex [dict get $repair_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $repair_before $name]
+        && [dict get $repair_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      eco_touch $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -placement
+  puts "$::eco_revision: repair changed or added $repaired cells"
+  puts "$::eco_revision: after repair (placement parasitics)"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+
 # FINISH
 # New cells are legalised with every other cell locked, the fillers go back where no new cell
 # stands, the nets of every new, used or rewired cell lose their wires, and global route ends.
@@ -430,9 +507,23 @@ proc eco_finish {output_odb} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
+  # Changed nets
+  dict for {name net} $::eco_touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+
+  eco_repair
+
   # Fillers back
+  # A filler returns where no new, resized or moved cell now stands.
   set taken [dict create]
-  foreach inst $::eco_new_cells {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set name [$inst getName]
+    if {[dict exists $::eco_before $name]
+        && [dict get $::eco_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
@@ -454,16 +545,7 @@ proc eco_finish {output_odb} {
     incr restored
   }
   puts "$::eco_revision: [llength $fillers] fillers, $restored back in place"
-
-  # Supplies
   global_connect
-
-  # Changed nets
-  dict for {name net} $::eco_touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  global_route -end_incremental
 
   # Figures
   set added 0

@@ -94,7 +94,7 @@ Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/
 Still open:
 - Setup at SS: -43.5 ps on 26 endpoints (`so-eco5`), in the walker of `u_tu_dst`. The post-route ECO met every setup miss with 5 ps margin on sign-off's parasitics (-30.3 ps before), and its cleanup round then rerouted `net16338` on that path to 61.8 ps of wire. A second repair round on the rerouted database is the next step; the row stays in [signoff/pending](signoff/pending) until it passes.
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 391.9 ps at SS; `lite_clk` lags `clk` by 40.1 ps (window 30 ps) and one SRAM clock leads by 75.2 ps (window 70 ps). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- Revision A and B: routed databases, `equiv` and `rtl` against the resynthesised patched RTL, sign-off. The revision scripts now repair timing on global-route parasitics after the edit; on the ECO database revision A reads +48.7 ps of setup and -51.1 ps of hold before repair, and the repair stopped with RSZ-0074 on a net that the incremental global route left routed to one of its 20 pins (`rev-trial-2`). The patched sources and their synthesis are built (`make rev-src`, `make rev-synth`: 136,790 and 136,752 cells).
+- Revision A and B: routed databases, `equiv` and `rtl` against the resynthesised patched RTL, sign-off. The revision scripts now repair timing after the edit, on placement parasitics, since global-route parasitics stopped repair with RSZ-0074 on an edited net (`rev-trial-2`, `rev-trial-3`). On the ECO database revision A reads -186.9 ps of setup on 844 endpoints before repair (the epoch register through the walk-cache compare into `slot_table`) and +30.1 ps after it, with hold +5.0 ps; it adds 209 cells and moves 8 (goal: at most 300) (`rev-trial-4`). Its route has not run; global route's estimate of the same edit read +48.7 ps, so the route decides which estimate holds. The patched sources and their synthesis are built (`make rev-src`, `make rev-synth`: 136,790 and 136,752 cells).
 - Hand-off views of the signed-off base and of both revisions; release 1.0.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
