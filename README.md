@@ -147,7 +147,7 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
-CI runs `.ci/run`, which calls `make test`. From a fresh clone of 8fa5bc7 with an empty HOME it passed in 21 minutes 32 seconds (run `ci-3`). From a fresh clone of 095f4b4, with the array-mapping synthesis, it passed in 23 minutes 58 seconds (run `ci-4`).
+CI runs `.ci/run`, which calls `make test`. From a fresh clone of 8fa5bc7 with an empty HOME it passed in 21 minutes 32 seconds (run `ci-3`). From a fresh clone of 095f4b4, with the array-mapping synthesis, it passed in 23 minutes 58 seconds (run `ci-4`). From a fresh clone of 1b13fd9 with an empty HOME it passed in 27 minutes 12 seconds (run `ci-5`).
 
 ## Layout of the repository
 
