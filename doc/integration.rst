@@ -5,9 +5,11 @@ Montserrat-MRE is one flat ASAP7 block of 343.710 x 216.810 um with 18 SRAM macr
 It runs on ``clk`` at 1.0 GHz and on ``lite_clk`` at 500 MHz, and every port is registered next to its pin.
 Ports and their behaviour are specified in Montserrat-MRE interface, and the floorplan and clocking in Montserrat-MRE specification.
 
-**The block is not signed off.**
-The views of this page were made from the final database of run ``route-5`` (``build/mre3``).
-Its sign-off run ``so-route5`` misses setup by 64.8 ps at SS, hold by 5.1 ps at FF and the static drop limit of 3% by 1.56 percentage points on ``VSS`` (see `Supplies and drop`_).
+**The base revision is signed off.**
+The views of this page were made in run ``views-eco6`` from the final database of run ``eco-6`` (``build/mre4``, flow variant ``eco_r2``).
+That database is ``route-6`` (synthesis of f2b43bd) after two rounds of post-route ECO, ``eco-5`` and ``eco-6``.
+Its sign-off run ``so-eco6`` passes every check, with +2.5 ps of setup slack at SS and +4.2 ps of hold slack at FF.
+The slack check still reads FAIL there, only because the pending row for setup at SS has no miss left under it.
 
 Pins
 ----
@@ -77,18 +79,19 @@ The supply pins are the top straps of the block's grid.
      - Extent (um)
    * - ``VDD``, ``VSS``
      - M9, vertical
-     - 16 each
+     - 62 ``VDD``, 63 ``VSS``
      - 1.6
-     - 21.6 per net
+     - 5.4 per net
      - y 2.691 to 214.119
    * - ``VDD``, ``VSS``
      - M8, horizontal
-     - 10 each
+     - 19 ``VDD``, 20 ``VSS``
      - 1.6
-     - 21.6 per net
+     - 10.8 per net
      - x 2.700 to 341.010
 
-M8 and M9 carry no signal wire (0 um in ``so-route5``), so the abstract leaves both layers open and the SoC grid can land on the straps from above.
+The strap counts are those of the abstract in ``views-eco6``.
+M8 and M9 carry no signal wire (0 um in ``so-eco6``), so the abstract leaves both layers open and the SoC grid can land on the straps from above.
 
 Clocks
 ------
@@ -99,9 +102,12 @@ Paths between the two clocks are single-cycle paths of ``clk`` with 60 ps of set
 A phase error between the two pins therefore adds to those paths, and the chip's timing must cover it with the Liberty models below.
 
 Inside the block both trees are built from the pins.
-In ``route-5`` the ``lite_clk`` insertion is matched to ``clk`` within 18.1 ps at SS and 11.2 ps at FF (``runs/route-5/clock_report.txt``).
+The clock report of ``so-eco6`` puts the mean ``lite_clk`` insertion 40.6 ps behind ``clk`` at SS and 23.7 ps behind at FF.
+The SS figure misses the 30 ps match of Montserrat-MRE specification, Clocks and reset.
+Sign-off times every path between the two clocks on the trees as built, and all of them meet setup and hold in ``so-eco6``.
 The Liberty models give each clock's tree delays from an ideal edge at the pin, without derates, and a chip tree that balances the block against other sinks should use them.
-The clock report counts latest arrivals with the late derate and the SDC's driving cell (``clk`` flops 443.1 to 508.2 ps at SS), so its figures are higher.
+The clock report counts latest arrivals with the late derate and the SDC's driving cell (``clk`` flops 320.3 to 392.2 ps at SS), so its figures are higher.
+The table gives the figures of the ``views-eco6`` models.
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +118,15 @@ The clock report counts latest arrivals with the late derate and the SDC's drivi
      - Tree delay at TT (ps)
      - Tree delay at FF (ps)
    * - ``clk``
-     - 16.92
-     - 333.7 to 491.8
-     - 263.6 to 388.0
-     - 221.8 to 340.3
+     - 15.05
+     - 224.1 to 372.5
+     - 182.3 to 305.6
+     - 160.5 to 270.9
    * - ``lite_clk``
-     - 1.18
-     - 436.6 to 528.2
-     - 333.0 to 389.3
-     - 275.1 to 316.9
+     - 1.10
+     - 336.0 to 420.2
+     - 262.7 to 311.8
+     - 222.4 to 259.0
 
 Reset
 -----
@@ -135,8 +141,9 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``.
-Chains 0 to 14 hold the ``clk`` flops (1,906 or 1,907 each) and chain 15 the 506 ``lite_clk`` flops, 29,106 in all (``runs/route-5/scan_sim.txt``).
-The scan flops shift through their inverted outputs, so a chain with an odd number of flops inverts its data (the parity column of that record).
+Chains 0 to 14 hold the ``clk`` flops (1,903 or 1,904 each) and chain 15 the 506 ``lite_clk`` flops, 29,062 in all (scan shift simulation of ``so-eco6``).
+The scan flops shift through their inverted outputs, so a chain with an odd number of flops inverts its data.
+In the base revision these are chains 0, 3, 7 and 11, with 1,903 flops each.
 The tester shifts with ``scan_en`` at 1 and both clocks at 100 MHz.
 In functional mode ``scan_en`` must be held at 0, and the functional timing views assume it.
 The 160 spare flops are on no chain.
@@ -145,14 +152,21 @@ Supplies and drop
 -----------------
 
 The block has one supply, ``VDD``, and its ground ``VSS``.
-Sign-off feeds each rail at 40 points on the M9 straps, every second strap at a 43.2 um pitch, where the SoC grid is assumed to land (``signoff/mre.toml``).
+The SoC feeds each rail from 40 bumps, 16 um square pads on a 43.2 um square pitch, with the ``VSS`` bumps half a pitch off in x and y (Montserrat-MRE specification, Feed points).
+The chip must place the block so that its first ``VDD`` bump is centred at (10.8, 14.0) um and its first ``VSS`` bump at (32.4, 35.6) um from the block's lower left corner.
+Each pad then covers three M9 straps and two M8 straps of its rail.
+Sign-off feeds the rail at those six crossings under every pad, 240 points a rail (``signoff/mre.toml``).
 The block's own static drop is limited to 3% of the supply on each rail.
-The SoC grid's drop up to those points comes on top of it, so the chip budget must leave the block its 3%.
+The SoC grid's drop up to the bumps comes on top of it, so the chip budget must leave the block its 3%.
 
-``so-route5`` measured 150.4 mW at TT on the throughput workload and a drop of 30.3 mV (4.33%) on ``VDD`` and 31.9 mV (4.56%) on ``VSS``.
-Both miss the 3% limit.
-The worst point is the north-east SRAM, 33 um from the nearest feed point, and the drop map is in ``runs/route-5/ir_map.txt``.
-The drop has been measured with these 40 feed points only.
+``so-eco6`` measured 152.6 mW at TT on the throughput workload and a static drop of 8.18 mV (1.17%) on ``VDD`` and 7.45 mV (1.06%) on ``VSS``.
+Both are within the 3% limit.
+
+* The worst ``VDD`` point is the consumer's TLB data macro in the north-east corner (``u_tu_dst.u_lookup.dat1`` at (336.8, 193.3) um), 17.2 um from the nearest ``VDD`` feed point and east of the last column of ``VDD`` bumps.
+* The worst ``VSS`` point is the producer's TLB tag macro in the north-west corner (``u_tu_src.u_lookup.tag0`` at (7.2, 192.9) um), 20.2 um from the nearest ``VSS`` feed point and west of the first column of ``VSS`` bumps.
+
+The drop maps of ``so-eco6`` are the per-pin voltage files of its ir check (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``), which stay in the sign-off output folder and are not in the repository.
+The drop has been measured with these 240 feed points a rail only.
 
 Port budgets
 ------------
@@ -160,7 +174,7 @@ Port budgets
 The SDC views count every port delay from a register near the mean clock arrival, as sign-off does.
 The outside budgets and the inside time that remains at SS are as follows (Montserrat-MRE specification, Timing budgets).
 
-The last two columns take the SS Liberty model's worst arc of each group and measure it from the mean arrival of the clock's registers at SS (``clk`` 402.0 ps, ``lite_clk`` 449.4 ps, run ``views-route5``).
+The last two columns take the SS Liberty model's worst arc of each group and measure it from the mean arrival of the clock's registers at SS (``clk`` 297.0 ps, ``lite_clk`` 359.8 ps, run ``views-eco6``).
 For an input this is its setup value plus the mean, for an output its clock-to-output at 10 fF less the mean.
 The model carries no derate and no uncertainty.
 
@@ -177,74 +191,116 @@ The model carries no derate and no uncertainty.
      - ``clk``
      - 400
      - 570
-     - 487.8 (``axr_rdata[290]``)
-     - 284.8 (``axr_arid[3]``)
+     - 279.0 (``axr_arready``)
+     - 308.7 (``axr_rready``)
    * - ``axw_``
      - ``clk``
      - 400
      - 570
-     - 484.2 (``axw_wready``)
-     - 268.6 (``axw_wdata[478]``)
+     - 380.9 (``axw_wready``)
+     - 257.7 (``axw_awaddr[22]``)
    * - ``db_``
      - ``clk``
      - 550
      - 420
-     - 309.1 (``db_valid``)
-     - 202.1 (``db_ready``)
+     - 332.9 (``db_valid``)
+     - 240.3 (``db_ready``)
    * - ``nt_``
      - ``clk``
      - 550
      - 420
-     - 260.4 (``nt_ready``)
-     - 235.6 (``nt_dir``)
+     - 245.8 (``nt_ready``)
+     - 284.8 (``nt_valid``)
    * - ``csr_``
      - ``lite_clk``
      - 900
      - 1,040
-     - 334.1 (``csr_arvalid``)
-     - 195.6 (``csr_arready``)
+     - 297.0 (``csr_arvalid``)
+     - 184.0 (``csr_rdata[31]``)
    * - ``rst_n``
      - ``clk``
      - 550
      - 420
-     - 168.7
+     - 179.8
      -
    * - ``scan_in``, ``scan_out``, chains 0 to 14
      - ``clk``
      - 550
      - 420
-     - 278.1 (``scan_in[1]``)
-     - 289.4 (``scan_out[12]``)
+     - 265.1 (``scan_in[13]``)
+     - 294.1 (``scan_out[12]``)
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``lite_clk``
      - 550
      - 1,390
-     - 129.8
-     - 272.5
+     - 152.7
+     - 323.3
 
 Every group fits its budget at SS before derates.
-The tightest are the AXI inputs, where ``axr_rdata[290]`` leaves 82.2 ps and ``axw_wready`` 85.8 ps.
+The tightest is ``db_valid``, which leaves 87.1 ps of its 420 ps.
+``scan_out[12]`` leaves 125.9 ps and ``nt_valid`` 135.2 ps, and every AXI port leaves at least 189.1 ps.
 The uncertainty is already taken out of the inside budget, so that remainder covers the 5% derates.
 
-Hold needs more care at FF.
-The FF model's hold arcs, measured from the FF mean arrival, leave the ``axr_rdata`` inputs 41.0 ps with the SDC's minimum input delay of 0.
-Sign-off, with derates and 8 ps of uncertainty, finds them 5.1 ps short on 15 inputs (``so-route5``).
-The model shows that miss only once the chip adds its own derates and uncertainty.
+Hold is the tighter side at FF.
+The FF model's hold arcs, measured from the FF mean arrival (``clk`` 207.4 ps, ``lite_clk`` 238.5 ps), leave every input at least 49.9 ps (``csr_araddr[3]``) with the SDC's minimum input delay of 0.
+The ``axr_rdata`` inputs keep 53.9 ps (``axr_rdata[349]``).
+Sign-off, with derates and 8 ps of uncertainty, finds the inputs' hold at FF met by 11.7 ps at worst (``csr_wdata[31]``) and the ``axr_rdata`` inputs by 17.4 ps (``axr_rdata[349]``) in the functional mode (``so-eco6``).
+The model therefore shows 36 to 38 ps more hold margin than sign-off, and the chip's timing must add its own derates and uncertainty to see the real figure.
 
 Revisions
 ---------
 
 Three revisions of the block are to be delivered, each with its own views.
 
-* The base revision is the frozen RTL as routed in ``route-5``.
+* The base revision is the frozen RTL as synthesised at f2b43bd, routed in ``route-6`` and closed by ``eco-5`` and ``eco-6``.
+  Every figure of this note is the base revision's.
 * Revision A adds the translation epoch: fills store a 4-bit epoch in the spare tag bits, and a hit also needs the epoch to match.
 * Revision B is revision A with a sticky ROB-full flag and its interrupt enable.
 
-Both changes are scripts on the routed database with at most 300 cells added or moved, and the floorplan, pins, grid and clock tree stay as they are.
-Neither change adds a port: the epoch lives in existing tag bits and registers, and the ROB-full flag uses reserved bits of IRQ_STATUS and IRQ_ENABLE and the existing ``nt_irq``.
-The abstract and the pin list are therefore the same for all three, and only the netlists, parasitics and timing change.
-Montserrat-MRE specification, Late changes, describes both.
-Neither revision has a database yet, so no views of them exist.
+Both revisions are being built as ECOs on the ``eco-6`` database.
+Revision A is the flow variant ``eco1`` (``make eco1``), and revision B edits revision A's database in the variant ``eco2`` (``make eco2``).
+Each has its own sign-off configuration (``signoff/mre_eco1.toml``, ``signoff/mre_eco2.toml``).
+Each change is a script on the routed database with at most 300 cells added or moved, and the floorplan, pins, pin order, grid and clock tree stay as they are.
+
+No revision adds, removes or moves a port, so the abstract and the pin list are the same for all three.
+The netlists, parasitics and timing differ, so each revision needs its own Liberty models and SDC views.
+The differences at the ports and registers are as follows (Montserrat-MRE interface, Revisions, and Montserrat-MRE specification, Late changes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Revision A
+     - Revision B
+   * - SRC_INV (0x030), DST_INV (0x034)
+     - A write starts an invalidate that clears the unit's caches
+     - A write advances the guest's epoch, and every 16th write that starts an invalidate also clears the caches
+     - As revision A
+   * - IRQ_STATUS (0x010), IRQ_ENABLE (0x014)
+     - Bit 0 (error), bits 31:1 reserved
+     - As the base
+     - Bit 1 added (``rob_full``), bits 31:2 reserved
+   * - ``nt_irq``
+     - Error bit only
+     - As the base
+     - Either bit, and it rises at most 4 ``clk`` edges after the ROB becomes full while its enable is 1
+   * - ``csr_rdata[1]``
+     - Reads 0 from IRQ_STATUS and IRQ_ENABLE
+     - As the base
+     - Reads ``rob_full``
+   * - New flops
+     -
+     - 8 on ``clk``, the two units' epochs
+     - 3 more on ``clk`` (full and its stretcher), 2 on ``lite_clk`` (flag and enable)
+
+The epoch is not visible to software.
+With no message and no walk in the engine, an invalidate that only advances the epoch reads busy 0 within 200 ``clk`` cycles of its write response, and the 16th takes about 256 ``clk`` cycles longer because it also clears the caches.
+The new ``clk`` flops take spare flops on existing ``clk`` leaves and join the shortest ``clk`` chains, and the new ``lite_clk`` flops join chain 15.
+The chain lengths, the scan flop count and the spare flop count therefore differ from the base, and the test patterns of each revision must be made from its own netlist.
+
+The databases and views of revisions A and B are not yet part of this note.
+No figure of this note describes them.
 
 How the views are made
 ----------------------
@@ -258,28 +314,28 @@ Every session runs OpenROAD with one thread, and the logs go to ``VIEWS/logs``.
 
    * - File
      - Content
-     - Size in ``views-route5``
+     - Size in ``views-eco6``
    * - ``mre.odb``, ``mre.gds``
      - Copies of the final database and GDS
-     - 346.3 MB, 246.3 MB
+     - 317.1 MB, 228.6 MB
    * - ``mre.v``
      - Netlist without supply pins and without fill, tap and decap cells, for timing and simulation
-     - 21.4 MB
+     - 18.9 MB
    * - ``mre.pg.v``
      - Netlist with ``VDD`` and ``VSS`` on every cell, fill, tap and decap cells included, for the chip's LVS
-     - 47.5 MB
+     - 43.0 MB
    * - ``mre.lef``
      - Abstract
-     - 0.22 MB
+     - 0.23 MB
    * - ``mre_SS.spef``, ``mre_TT.spef``, ``mre_FF.spef``
      - Parasitics of each corner
-     - 313.3 MB each
+     - 287.1 MB each
    * - ``mre_SS.lib``, ``mre_TT.lib``, ``mre_FF.lib``
      - Timing models of the functional mode
      - 1.2 MB each
    * - ``mre_func.sdc``, ``mre_shift.sdc``
      - Constraints of each mode
-     - 0.61 MB, 0.60 MB
+     - 0.60 MB, 0.58 MB
 
 The target makes them in these steps.
 
@@ -301,6 +357,9 @@ The target makes them in these steps.
   Each Liberty must have every port, both clock pins and setup, hold and clock-to-output arcs on both clocks, and must read back into OpenSTA.
   Each SDC must propagate both clocks and hold ``scan_en`` at its mode's value.
 
+``views-eco6`` ran ``make views WORK=build/mre4 VARIANT=eco_r2`` in 13 min 2 s, and every check passed.
+Its functional SDC view, read with all three corners, gives setup +2.51 ps and hold +4.16 ps, as ``so-eco6`` does.
+
 ``make views WORK=build/nowhere`` stops with ``views: no build/nowhere/results/asap7/mre/base/6_final.odb``, and the check fails on a views folder with a broken abstract and Liberty (``build/views-fail/``).
 
 Figures that are estimates
@@ -311,8 +370,8 @@ The SDC puts a 10% derate on their cell delays, but the Liberty models set every
 These figures rest on the typical SRAM views and are estimates:
 
 * sign-off's slack on every path that starts or ends at an SRAM, at SS and at FF;
-* the SRAM clock lead of 35.4 to 71.1 ps at SS and the macro hold it serves;
-* the power (97.1 mW of the 150.4 mW are the macros') and the static drop that follows from it;
+* the SRAM clock lead of 46.2 to 75.0 ps at SS (clock report of ``so-eco6``) and the macro hold it serves;
+* the power (97.0 mW of the 152.6 mW in ``so-eco6`` are the macros') and the static drop that follows from it;
 * any tree delay of the Liberty models that ends at an SRAM clock pin.
 
 The port arcs of the models do not pass through an SRAM, since every port is registered next to its pin.
