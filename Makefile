@@ -111,27 +111,49 @@ $(FINAL_GDS): $(ROUTED_ODB) $(STAMPS)/final
 
 # POST-ROUTE ECO
 # The base's final database is extracted by sign-off (its parasitics check alone), and the misses
-# that remain on those parasitics are repaired in place (eco_route.tcl) in the flow variant eco,
-# routed in a session of their own (eco_detail_route.tcl, as the revisions are), and the final
-# report and GDS then come from the stock steps. The eco database is the one signed off.
-ECO_RESULTS  := $(WORK)/results/asap7/mre/eco
-ECO_GDS      := $(ECO_RESULTS)/6_final.gds
-ECO_SPEF_DIR := $(WORK)/signoff_spef/parasitics
+# that remain on those parasitics are repaired in place (eco_route.tcl), routed in a session of
+# their own (eco_detail_route.tcl, as the revisions are), and the final report and GDS then come
+# from the stock steps. Round 1 (flow variant eco) repairs the base's final database; round 2
+# (eco_r2) repairs round 1's, on sign-off's parasitics of that one, because a route after a repair
+# moves wires of unchanged nets too (eco-5: +5 ps after repair, -43.5 ps after the route). The
+# database of round 2 is the one signed off.
+ECO_RESULTS     := $(WORK)/results/asap7/mre/eco
+ECO_GDS         := $(ECO_RESULTS)/6_final.gds
+ECO_SPEF_DIR    := $(WORK)/signoff_spef/parasitics
+ECO_R2_RESULTS  := $(WORK)/results/asap7/mre/eco_r2
+ECO_R2_GDS      := $(ECO_R2_RESULTS)/6_final.gds
+ECO_R2_SPEF_DIR := $(WORK)/signoff_spef_eco/parasitics
+
+# $(call eco_spef,VARIANT,OUT): sign-off's SS, TT and FF parasitics of VARIANT's final database.
+define eco_spef
+	signoff run signoff/mre.toml -D work=$(WORK) -D variant=$(1) --only parasitics --out $(2)
+	@for corner in SS FF; do test -s $(2)/parasitics/$$corner.spef || { echo "eco: no $$corner.spef in $(2)"; exit 1; }; done
+endef
+
+# $(call eco_repair,VARIANT,START_RESULTS,SPEF_DIR): the repair of START_RESULTS' final database.
+define eco_repair
+	mkdir -p $(WORK)/results/asap7/mre/$(1)
+	cp $(2)/6_final.odb $(WORK)/results/asap7/mre/$(1)/6_eco_in.odb
+	for name in 6_eco_in 6_1_fill 6_final; do cp $(2)/6_final.sdc $(WORK)/results/asap7/mre/$(1)/$$name.sdc; done
+	$(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_$(1) \
+	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts) MRE_ECO_SPEF_DIR=$(abspath $(3))
+	@test -f $(WORK)/results/asap7/mre/$(1)/6_eco_global.odb || { echo "$(1): no 6_eco_global.odb"; exit 1; }
+endef
+
+eco: $(ECO_R2_GDS)
 $(ECO_SPEF_DIR)/SS.spef: $(FINAL_GDS)
-	signoff run signoff/mre.toml -D work=$(WORK) -D variant=base --only parasitics --out $(WORK)/signoff_spef
-	@for corner in SS FF; do test -s $(ECO_SPEF_DIR)/$$corner.spef || { echo "eco: no $$corner.spef"; exit 1; }; done
-
-eco: $(ECO_GDS)
+	$(call eco_spef,base,$(WORK)/signoff_spef)
 $(ECO_RESULTS)/6_eco_global.odb: $(FINAL_GDS) $(ECO_SPEF_DIR)/SS.spef $(STAMPS)/eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(FINAL_ODB) $(ECO_RESULTS)/6_eco_in.odb
-	for name in 6_eco_in 6_1_fill 6_final; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
-	$(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts) MRE_ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
-	@test -f $@ || { echo "eco: no $@"; exit 1; }
-
+	$(call eco_repair,eco,$(RESULTS),$(ECO_SPEF_DIR))
 $(ECO_GDS): $(ECO_RESULTS)/6_eco_global.odb eco/eco_detail_route.tcl flow/scripts/route_retry.tcl
 	$(call eco_route,eco)
+
+$(ECO_R2_SPEF_DIR)/SS.spef: $(ECO_GDS)
+	$(call eco_spef,eco,$(WORK)/signoff_spef_eco)
+$(ECO_R2_RESULTS)/6_eco_global.odb: $(ECO_GDS) $(ECO_R2_SPEF_DIR)/SS.spef $(STAMPS)/eco
+	$(call eco_repair,eco_r2,$(ECO_RESULTS),$(ECO_R2_SPEF_DIR))
+$(ECO_R2_GDS): $(ECO_R2_RESULTS)/6_eco_global.odb eco/eco_detail_route.tcl flow/scripts/route_retry.tcl
+	$(call eco_route,eco_r2)
 
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
@@ -237,19 +259,44 @@ model:
 	  grep -q 'No error found' $(MODEL_WORK)/$$name.log || exit 1; \
 	done
 
-# SIGN-OFF: every check on the final database of VARIANT (eco: the base after the post-route ECO;
-# base: before it), then the project's own on the same database: the clock report at both
-# corners, the scan shift and reset simulations and the floorplan check. Each runs even when an
-# earlier one fails, and the target fails if any did.
-VARIANT ?= eco
+# SIGN-OFF
+# signoff builds and judges the base and both revisions, each with its views; one that fails does
+# not stop the next, and the target fails if any did. signoff-base judges the final database of
+# VARIANT (eco_r2: the base after both rounds of the post-route ECO; eco: after round 1; base:
+# before it); signoff-eco1 and signoff-eco2 the revisions, from their patched sources and
+# synthesis. Each runs the whole signoff run with --record, then the project's own checks on the
+# same database: the clock report at both corners, the scan shift and reset simulations and the
+# floorplan check.
+VARIANT ?= eco_r2
 SIGNOFF_RESULTS := $(WORK)/results/asap7/mre/$(VARIANT)
-signoff: $(if $(filter eco,$(VARIANT)),eco,final)
+.PHONY: signoff-base signoff-eco1 signoff-eco2
+signoff:
+	@status=0; \
+	for target in signoff-base signoff-eco1 signoff-eco2; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+# $(call own_checks,VARIANT): the project's own checks on VARIANT's final database.
+define own_checks
+	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_VARIANT=$(1) || status=1; \
+	$(MAKE) --no-print-directory scan-sim ODB=$(WORK)/results/asap7/mre/$(1)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(WORK)/results/asap7/mre/$(1)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views VARIANT=$(1) || status=1
+endef
+
+signoff-base: $(if $(filter eco_r2,$(VARIANT)),eco,$(if $(filter eco,$(VARIANT)),$(ECO_GDS),final))
 	@status=0; \
 	signoff run signoff/mre.toml -D work=$(WORK) -D variant=$(VARIANT) --record || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final CLOCK_VARIANT=$(VARIANT) || status=1; \
-	$(MAKE) --no-print-directory scan-sim ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(SIGNOFF_RESULTS)/6_final.odb || status=1; \
+	$(call own_checks,$(VARIANT)); \
+	exit $$status
+
+signoff-eco1 signoff-eco2: signoff-%:
+	$(MAKE) --no-print-directory rev-src REV=$*
+	$(MAKE) --no-print-directory rev-synth REV=$*
+	$(MAKE) --no-print-directory $*
+	@status=0; \
+	signoff run signoff/mre_$*.toml -D work=$(WORK) --record || status=1; \
+	$(call own_checks,$*); \
 	exit $$status
 
 clean:
@@ -369,11 +416,11 @@ rev-synth:
 	@grep -E '^ +[0-9]+ .* cells$$' $(WORK)/reports/asap7/mre/$(REV)/synth_stat.txt
 
 # REVISION ECOS
-# Each revision edits a routed database: eco1 the base after its post-route ECO, eco2 the final
+# Each revision edits a routed database: eco1 the base after both rounds of its post-route ECO, eco2 the final
 # database of eco1. eco1-global and eco2-global make the edits and end after the incremental global
 # route (6_eco_global.odb); eco1 and eco2 then route in detail, fill, and write the final report and
 # GDS of the flow variant, which signoff/mre_eco1.toml and mre_eco2.toml judge.
-ECO1_START ?= $(ECO_RESULTS)/6_final.odb
+ECO1_START ?= $(ECO_R2_RESULTS)/6_final.odb
 ECO2_START ?= $(WORK)/results/asap7/mre/eco1/6_final.odb
 ECO1_GDS   := $(WORK)/results/asap7/mre/eco1/6_final.gds
 ECO2_GDS   := $(WORK)/results/asap7/mre/eco2/6_final.gds
@@ -399,19 +446,25 @@ define eco_route
 	$(ORFS_ROUTE) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
-.PHONY: eco1-global eco2-global eco1 eco2
+# eco1-route and eco2-route route a revision from its saved 6_eco_global.odb, so that a stopped
+# route resumes without the edit.
+.PHONY: eco1-global eco2-global eco1-route eco2-route eco1 eco2
 eco1-global:
 	$(call eco_global,eco1,$(ECO1_START))
 
 eco2-global:
 	$(call eco_global,eco2,$(ECO2_START))
 
+eco1-route eco2-route:
+	@test -f $(WORK)/results/asap7/mre/$(@:-route=)/6_eco_global.odb || { echo "$@: no 6_eco_global.odb; run make $(@:-route=)-global"; exit 1; }
+	$(call eco_route,$(@:-route=))
+
 eco1: $(ECO1_GDS)
-$(ECO1_GDS): $(ECO_GDS) eco/eco1.tcl $(ECO_SCRIPTS)
+$(ECO1_GDS): $(ECO_R2_GDS) eco/eco1.tcl $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco1-global
-	$(call eco_route,eco1)
+	$(MAKE) --no-print-directory eco1-route
 
 eco2: $(ECO2_GDS)
 $(ECO2_GDS): $(ECO1_GDS) eco/eco2.tcl $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco2-global
-	$(call eco_route,eco2)
+	$(MAKE) --no-print-directory eco2-route

@@ -8,8 +8,7 @@ Ports and their behaviour are specified in Montserrat-MRE interface, and the flo
 **The base revision is signed off.**
 The views of this page were made in run ``views-eco6`` from the final database of run ``eco-6`` (``build/mre4``, flow variant ``eco_r2``).
 That database is ``route-6`` (synthesis of f2b43bd) after two rounds of post-route ECO, ``eco-5`` and ``eco-6``.
-Its sign-off run ``so-eco6`` passes every check, with +2.5 ps of setup slack at SS and +4.2 ps of hold slack at FF.
-The slack check still reads FAIL there, only because the pending row for setup at SS has no miss left under it.
+Its sign-off run ``so-eco6-whole`` gives SIGNOFF PASS, with +2.5 ps of setup slack at SS and +4.2 ps of hold slack at FF.
 
 Pins
 ----

@@ -4,15 +4,15 @@ mre,bench_payload_gbps,440.42
 mre,bench_staging_clashes,173
 mre,bench_w_beats_per_message,4.5
 mre,bench_worst_latency_cycles,43
-mre,cell_area_um2,23007.4
+mre,cell_area_um2,23008.6
 mre,core_area_um2,71522.1
 mre,die_area_um2,74519.8
 mre,excepted_endpoints,0
 mre,exceptions,2
-mre,hold_slack_ns,0.003824
+mre,hold_slack_ns,0.004163
 mre,period_ns,1
-mre,power_mw,152.583
-mre,setup_slack_ns,-0.043503
+mre,power_mw,152.585
+mre,setup_slack_ns,0.002509
 mre,synth_cells,136326
 mre,timed_endpoints,127196
-mre,wire_length_um,1.27539e+06
+mre,wire_length_um,1.27542e+06

@@ -9,38 +9,39 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 Placed layout of run `place-6` in `build/mre4`, each cell in the colour of its unit, macros as frames (drawn by `make picture`).
 The logic sits in the belt between the two macro bands; the north-band channels between the TLB tag and data macros stay nearly empty, so the compare logic is not where the plan puts it.
 
-**This design is not signed off.** The latest sign-off run is `so-eco5`, on the post-route ECO database of the new pass (`build/mre4`, variant `eco`, commit 658813d): every `signoff` check passes or does not apply except slack, which misses setup at SS by 43.5 ps on 26 endpoints ([signoff/pending](signoff/pending)).
-Hold, slew, clock-pin slew, static IR drop and rtl, which failed on `route-5`, pass there. The own scan, reset and floorplan checks pass on that database; the clock report misses skew and insertion against the plan.
-Both late changes exist as specified, reviewed and bench-tested patches with their ECO scripts; neither is routed or signed off.
+**The base revision is signed off: SIGNOFF PASS.** The whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (`build/mre4`, variant `eco_r2`) passes 28 checks, and 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)). The same checks in six groups side by side gave the figures of the table (`so-eco6`).
+The database comes from commit 0330b01's flow with round 2 of the ECO stage, which the commit that records this run adds to the Makefile. The run used `make`'s stages one at a time over two sessions, not one `make signoff` from a clean checkout.
+The own scan, reset and floorplan checks pass on that database. The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead after three trees; these stand as the project's own rows in [signoff/pending](signoff/pending).
+Revisions A and B are specified, reviewed and bench-tested patches with their ECO scripts; their routes run on this database, and neither is signed off yet.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz in every run | all |
-| Setup, 5% OCV, extracted | no violation | func: -43.5 ps at SS (26 endpoints, TNS -0.57 ns), +147.7 ps at TT, +208.0 ps at FF; shift: met | `so-eco5` |
-| Hold, extracted | no violation | +23.5 ps at SS, +13.2 ps at TT, +3.8 ps at FF, both modes | `so-eco5` |
+| Setup, 5% OCV, extracted | no violation | func: +2.5 ps at SS, +147.8 ps at TT, +208.2 ps at FF; shift: +5.54 ns at SS | `so-eco6` |
+| Hold, extracted | no violation | +23.5 ps at SS, +13.3 ps at TT, +4.2 ps at FF, both modes | `so-eco6` |
 | Global-route overflow | none | 0, 23.4% of the tracks | `grt-6` |
-| Router violations, DRC, LVS | none | 0 (after one cleanup round), 0, clean | `eco-5`, `so-eco5` |
-| Wire length | | 1,275,389 um, 1,708,758 vias | `eco-5` |
-| Power on the workload | | 152.6 mW at TT | `so-eco5` |
-| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` check PASS | `so-eco5` |
-| SLVT share | at most 32% of cells | 11.2% of 152,001 cells in the final database | `so-eco5` (floorplan check) |
-| Static IR drop | at most 3% per rail | 1.17% on VDD (8.18 mV), 1.06% on VSS (7.45 mV), with the bump feed points | `so-eco5` |
-| Electrical slew | at most 320 ps | 0 pins over; worst 310.9 ps at SS | `so-eco5` |
-| Clock-pin slew at TT | at most 60 ps | 57.3 ps, 0 of 29,222 pins over | `so-eco5` |
-| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s in sign-off's bench run; 442.65 and 444.06 Gb/s with 240-cycle payload reads | `so-eco5`, `bench-m3` |
-| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | `so-eco5` |
-| Size | about 50,000 cells | 136,326 cells in `build/mre4`'s synthesis; 125,296 without buffers and ties at the freeze | `so-eco5`, `synth-3` |
-| Utilization at floorplan | 46% | 46.0% at synthesis, 53.2% routed after the ECO | `synth-3`, `so-eco5` (floorplan check) |
-| Clock skew among flops (plan) | at most 40 ps | 71.9 ps at SS, 63.1 ps at FF (extracted) | `so-eco5` (clock report) |
-| Clock insertion at SS (plan) | at most 350 ps | 391.9 ps (`clk`), 402.6 ps (`lite_clk`) | `so-eco5` (clock report) |
-| SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.2 ps | `so-eco5` (clock report) |
-| `lite_clk` insertion against `clk` (plan) | within 30 ps | 40.1 ps at SS, 23.4 ps at FF | `so-eco5` (clock report) |
-| Translation hit path setup slack at SS (plan) | at least 80 ps | 341.1 ps `u_tu_src`, 165.9 ps `u_tu_dst` with sign-off's parasitics | `so-eco5` (`make hit-path`) |
-| Run time, synthesis to the signed-off database | about 6 h | 3 h 7 min to `route-6`; the post-route ECO about 2 h more (repair 8 min, route 52 min with one stop on DRT-1231, cleanup round 47 min, report and GDS 12 min); sign-off 35 min in six groups side by side | `route-6`, `eco-5`, `so-eco5` |
+| Router violations, DRC, LVS | none | 0, 0, clean | `eco-6`, `so-eco6` |
+| Wire length | | 1,275,422 um, 1,708,869 vias | `eco-6` |
+| Power on the workload | | 152.6 mW at TT | `so-eco6` |
+| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` check PASS | `so-eco6` |
+| SLVT share | at most 32% of cells | 11.2% of 152,011 cells in the final database | `so-eco6` (floorplan check) |
+| Static IR drop | at most 3% per rail | 1.17% on VDD (8.18 mV), 1.06% on VSS (7.45 mV), with the bump feed points | `so-eco6` |
+| Electrical slew | at most 320 ps | 0 pins over; worst 255.6 ps at SS | `so-eco6` |
+| Clock-pin slew at TT | at most 60 ps | 57.3 ps, 0 of 29,222 pins over | `so-eco6` |
+| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s in sign-off's bench run; 442.65 and 444.06 Gb/s with 240-cycle payload reads | `so-eco6`, `bench-m3` |
+| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | `so-eco6` |
+| Size | about 50,000 cells | 136,326 cells in `build/mre4`'s synthesis; 125,296 without buffers and ties at the freeze | `so-eco6`, `synth-3` |
+| Utilization at floorplan | 46% | 46.0% at synthesis, 53.2% routed after the ECO | `synth-3`, `so-eco6` (floorplan check) |
+| Clock skew among flops (plan) | at most 40 ps | 71.9 ps at SS, 63.5 ps at FF (extracted) | `so-eco6` (clock report) |
+| Clock insertion at SS (plan) | at most 350 ps | 392.2 ps (`clk`), 403.1 ps (`lite_clk`) | `so-eco6` (clock report) |
+| SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps | `so-eco6` (clock report) |
+| `lite_clk` insertion against `clk` (plan) | within 30 ps | 40.6 ps at SS, 23.7 ps at FF | `so-eco6` (clock report) |
+| Translation hit path setup slack at SS (plan) | at least 80 ps | 341.1 ps `u_tu_src`, 165.7 ps `u_tu_dst` with sign-off's parasitics | `so-eco6` (`make hit-path`) |
+| Run time, synthesis to the signed-off database | about 6 h | 3 h 7 min to `route-6`; the post-route ECO's round 1 about 2 h (repair 8 min, route 52 min with one stop on DRT-1231, cleanup round 47 min, report and GDS 12 min) and round 2 54 min (repair 7 min, route 39 min, report and GDS 8 min): 6 h in all; sign-off 32 min in six groups side by side | `route-6`, `eco-5`, `eco-6`, `so-eco6` |
 
-The table's figures come from `build/mre4` (synthesis of f2b43bd): `place-6`, `cts-6` and `grt-6` with 8 threads and `route-6` with 10 at commit 898e976, the post-route ECO `eco-5` (8 threads) and its sign-off `so-eco5` at commit 658813d. The throughput with slow payload reads comes from `bench-m3` (6e46886).
+The table's figures come from `build/mre4` (synthesis of f2b43bd): `place-6`, `cts-6` and `grt-6` with 8 threads and `route-6` with 10 at commit 898e976, round 1 of the post-route ECO `eco-5` (8 threads) at commit 658813d, and round 2 `eco-6` (8 threads) with its sign-off `so-eco6` at the commit that adds round 2 to the Makefile. The throughput with slow payload reads comes from `bench-m3` (6e46886).
 The earlier passes (`route-3`/`so-route3` in `build/mre2`, `route-5`/`so-route5` in `build/mre3`) and the rtl check's cause (`rtl-cts3`, `so-rtl4`) are recorded in [runs/runs.rst](runs/runs.rst).
 [runs/runs.rst](runs/runs.rst) lists every run.
 
@@ -69,14 +70,15 @@ Closed:
 - Clock tree with the SRAM clocks on their own buffers, leaf balancing and the `lite_clk` match; the clock report (`make clock-report`) gives skew, insertion, SRAM lead and the `lite_clk` match per corner.
 - Own checks, each seen to fail on a bad input: the floorplan check, the clock report (on `cts-1`), the scan shift simulation (`make scan-sim`: all 16 chains shift on the frozen RTL's clock-tree database, `cts-2`) and the four-state reset simulation (`make reset-sim`).
 - `signoff run --only lock,design,size` passes on the frozen RTL's netlist (`so-size-m2`).
-- Detailed routing, fill, final database and GDS: 0 router violations after 8 iterations (`route-5`) and after 6 (`route-6`, [doc/layout_routed.png](doc/layout_routed.png)).
+- Detailed routing, fill, final database and GDS: 0 router violations after 8 iterations (`route-5`) and after 6 (`route-6`). [doc/layout_routed.png](doc/layout_routed.png) draws the signal wires of the signed-off database (`eco-6`) over the macro outlines.
 - A verdict for every `signoff` check on the new pass's post-route ECO database (`so-eco5`), recorded in [runs/signoff.csv](runs/signoff.csv): all pass but slack (setup at SS), which has the one row of [signoff/pending](signoff/pending). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults. The six other rows of `so-route5` (hold, clock-pin slew, slew, IR drop, rtl registers and macros) had nothing under them and are removed ([runs/so-eco5/](runs/so-eco5/)).
-- Hold at FF: +3.8 ps with sign-off's parasitics after the post-route ECO (-13.2 ps before it, -5.1 ps in `so-route5`).
-- Slew: 0 pins over 320 ps at every corner (75 to 134 in `so-route5`); clock-pin slew 57.3 ps at TT (80.8 ps).
+- Setup at SS: +2.5 ps with sign-off's parasitics after round 2 of the post-route ECO (`so-eco6`); -43.5 ps after round 1 (`so-eco5`), -64.8 ps in `so-route5`. Round 2 changed 33 cells and 84 nets, and its route needed no cleanup round (`eco-6`).
+- Hold at FF: +4.2 ps with sign-off's parasitics after the post-route ECO (`so-eco6`; -13.2 ps before it, -5.1 ps in `so-route5`).
+- Slew: 0 pins over 320 ps at every corner, worst 255.6 ps (75 to 134 pins over in `so-route5`); clock-pin slew 57.3 ps at TT (80.8 ps).
 - Static IR drop with the bump-fed grid: 1.17% on VDD and 1.06% on VSS in `ir` (4.33% and 4.56% in `so-route5`), as the flow's own analysis of the placed database predicted (1.16% and 1.05%, `place-6`).
 - `rtl` passes on the netlist of the word-by-word array synthesis (f2b43bd); `equiv` passes.
-- Post-route ECO stage (`make eco`): repair on sign-off's parasitics, the route in a session of its own, a retry that moves a cell whose pin the router finds no access to (DRT-1231), and a cleanup round that frees the nets of any remaining violations and routes again; 0 router violations on `eco-5`.
-- On the ECO database the scan shift simulation (16 chains, 29,062 flops), the reset simulation and the floorplan check (53.2%, SLVT 11.2%) pass, and the hit path keeps 341.1 and 165.9 ps with sign-off's parasitics (`so-eco5`).
+- Post-route ECO stage (`make eco`) in two rounds, each a repair on sign-off's parasitics of its start database, the route in a session of its own, a retry that moves a cell whose pin the router finds no access to (DRT-1231), and a cleanup round that frees the nets of any remaining violations and routes again; 0 router violations on `eco-5` and `eco-6`.
+- On the round-2 ECO database the scan shift simulation (16 chains, 29,062 flops), the reset simulation and the floorplan check (53.2%, SLVT 11.2%) pass, and the hit path keeps 341.1 and 165.7 ps with sign-off's parasitics (`so-eco6`).
 - Spare cells as the plan places them: 40 clusters beside the TLB compare logic of both translation units, the ROB control and the CSR block, with 840 gates, 160 scan flops and 40 ties in all (`flow/scripts/spare_cells.tcl`). The gates are dont_touch with their inputs tied low; the flops sit on `clk` leaves. `structure` passes with them and needs no `[[allow]]` entry, so none is listed (`so-route5`).
 - Power grid: every supply pin on its net, VDD and VSS each in one piece, no DRC marker (`so-route5`).
 - On the routed database the scan shift simulation passes (16 chains, 29,106 flops) and the floorplan check passes (55.9% utilization, SLVT 12.0%) (`route-5`).
@@ -92,8 +94,7 @@ Closed:
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open:
-- Setup at SS: -43.5 ps on 26 endpoints (`so-eco5`), in the walker of `u_tu_dst`. The post-route ECO met every setup miss with 5 ps margin on sign-off's parasitics (-30.3 ps before), and its cleanup round then rerouted `net16338` on that path to 61.8 ps of wire. A second repair round on the rerouted database is the next step; the row stays in [signoff/pending](signoff/pending) until it passes.
-- Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 391.9 ps at SS; `lite_clk` lags `clk` by 40.1 ps (window 30 ps) and one SRAM clock leads by 75.2 ps (window 70 ps). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
+- Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
 - Revision A and B: routed databases, `equiv` and `rtl` against the resynthesised patched RTL, sign-off. The revision scripts now repair timing after the edit, on placement parasitics, since global-route parasitics stopped repair with RSZ-0074 on an edited net (`rev-trial-2`, `rev-trial-3`). On the ECO database revision A reads -186.9 ps of setup on 844 endpoints before repair (the epoch register through the walk-cache compare into `slot_table`) and +30.1 ps after it, with hold +5.0 ps; it adds 209 cells and moves 8 (goal: at most 300) (`rev-trial-4`). Its route has not run; global route's estimate of the same edit read +48.7 ps, so the route decides which estimate holds. The patched sources and their synthesis are built (`make rev-src`, `make rev-synth`: 136,790 and 136,752 cells).
 - Hand-off views of the signed-off base and of both revisions; release 1.0.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
@@ -106,9 +107,10 @@ Known weaknesses:
 - The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
 - Detailed routing of 180,732 instances needs 48.9 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 2 h 31 min (`route-5`). With 10 threads the new pass's route held 47 GB by 20% of its first iteration (`route-6`), and the ECO's route 47.8 GB with 8 (`eco-5`): the memory follows the design more than the thread count. Nothing else can run beside a route.
 - The router visits the whole die in every ECO route: its first pass takes about 23 min however few nets changed (`eco-5`).
-- The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after).
+- The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after). Round 2 repairs what it costs; `eco-6` needed no cleanup.
 - DRT-1231 stopped the ECO route on an unchanged flop's SE pin twice in `eco-4` and once in `eco-5`; the cause inside the router's pin access is not known. The retry moves the named cell by one site.
 - In `eco-5` the cleanup round ran from the database that the first route wrote, in a session of its own, so that the 40-minute first route was not repeated; `make eco` runs both in one step. The eco stage's stamp was rewritten when `route_retry.tcl` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
+- `eco-6` read the parasitics that `so-eco5`'s parasitics check wrote for the same database, linked into the folder where `make eco` writes them; `make` was told (`-o`) not to rebuild round 1.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
 - A setup-only repair of the `grt-5` database inside an incremental global route stopped with GRT-0228 (edge usage 65,535 against 3,300) after 115 passes at -57.5 ps; the OpenROAD issue "grt: routing congestion with 3D edge usage underflow" (#10254) describes such an underflow. That trial is not part of the flow.
@@ -131,12 +133,12 @@ Run every stage of one build folder with the same `NUM_CORES`.
 |---|---|
 | `make test` | The CI test: `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | The flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | The flow to GDS, the whole `signoff` run with `--record`, the clock report at both corners, the scan and reset simulations and the floorplan check |
-| `make eco` | Sign-off's parasitics of the base's final database, the post-route ECO's repair on them (`6_eco_global.odb`), then its route with the DRT-1231 retry and the cleanup round, in the flow variant `eco`; `make signoff` judges that database (`VARIANT=base` the one before it) |
+| `make signoff` | The base and both revisions to GDS, each with the whole `signoff` run with `--record` (`signoff/mre.toml`, `mre_eco1.toml`, `mre_eco2.toml`), the clock report at both corners, the scan shift simulation, the floorplan check and the views; the reset simulation once. `make signoff-base`, `signoff-eco1`, `signoff-eco2` run one of them |
+| `make eco` | Both rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (`6_eco_global.odb`), then the route with the DRT-1231 retry and the cleanup round, in the flow variant `eco`; then the same on `eco`'s final database in the variant `eco_r2`, the database that `make signoff` judges (`VARIANT=eco` or `base` an earlier one) |
 | `make hit-path HIT_STAGE=... [HIT_SPEF=...]` | The translation hit path's setup slack per unit at SS at one stage |
 | `make grid-drop [ODB=...]` | The flow's own static drop analysis of a placed database at the workload's power, with the bump feed points |
 | `make views WORK=... VARIANT=...` | The hand-off views of a variant's final database |
-| `make rev-src REV=eco1` (or `eco2`), `make rev-synth`, `make eco1`, `make eco2` | The revisions' patched sources and their synthesis, and the revision ECOs on the routed database |
+| `make rev-src REV=eco1` (or `eco2`), `make rev-synth`, `make eco1`, `make eco2` | The revisions' patched sources and their synthesis, and the revision ECOs on the routed database; `make eco1-global` and `eco1-route` (and those of `eco2`) run the edit and the route apart, so that a stopped route resumes from the saved edit |
 | `python3 scripts/stage_times.py WORK` | Wall time and peak memory of each flow step from its log |
 | `python3 scripts/verdicts.py RUN REPORT...`, `python3 scripts/worst_paths.py FOLDER RUN` | The run records in `runs/`: each check's verdict from `report.json` files, and the worst path per mode and corner from a sign-off folder |
 | `make early`, `make check-floorplan`, `make clock-report` | The early sign-off, the floorplan and scan target check, and the clock report on the database that is there |
