@@ -12,7 +12,7 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 **The base revision is signed off: SIGNOFF PASS.** The whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (`build/mre4`, variant `eco_r2`) passes 28 checks, and 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)). The same checks in six groups side by side gave the figures of the table (`so-eco6`).
 The database comes from commit 0330b01's flow with round 2 of the ECO stage, which the commit that records this run adds to the Makefile. The run used `make`'s stages one at a time over two sessions, not one `make signoff` from a clean checkout.
 The own scan, reset and floorplan checks pass on that database. The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead after three trees; these stand as the project's own rows in [signoff/pending](signoff/pending).
-Revisions A and B are specified, reviewed and bench-tested patches with their ECO scripts; their routes run on this database, and neither is signed off yet.
+Revisions A and B are routed as ECOs on this database (`rev-1`, `rev-2`); their whole sign-off runs had passed 23 checks each, with none failed, when this commit was made, and neither is signed off yet.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Revisions A and B are specified, reviewed and bench-tested patches with their EC
 | Clock insertion at SS (plan) | at most 350 ps | 392.2 ps (`clk`), 403.1 ps (`lite_clk`) | `so-eco6` (clock report) |
 | SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps | `so-eco6` (clock report) |
 | `lite_clk` insertion against `clk` (plan) | within 30 ps | 40.6 ps at SS, 23.7 ps at FF | `so-eco6` (clock report) |
-| Translation hit path setup slack at SS (plan) | at least 80 ps | 341.1 ps `u_tu_src`, 165.7 ps `u_tu_dst` with sign-off's parasitics | `so-eco6` (`make hit-path`) |
+| Translation hit path setup slack at SS (plan) | at least 80 ps | base, without the epoch compare: 341.1 ps `u_tu_src`, 165.7 ps `u_tu_dst`; revision A, with it: 314.3 and 142.6 ps; sign-off's parasitics | `so-eco6`, `so-rev1` (`make hit-path`) |
 | Run time, synthesis to the signed-off database | about 6 h | 3 h 7 min to `route-6`; the post-route ECO's round 1 about 2 h (repair 8 min, route 52 min with one stop on DRT-1231, cleanup round 47 min, report and GDS 12 min) and round 2 54 min (repair 7 min, route 39 min, report and GDS 8 min): 6 h in all; sign-off 32 min in six groups side by side | `route-6`, `eco-5`, `eco-6`, `so-eco6` |
 
 The table's figures come from `build/mre4` (synthesis of f2b43bd): `place-6`, `cts-6` and `grt-6` with 8 threads and `route-6` with 10 at commit 898e976, round 1 of the post-route ECO `eco-5` (8 threads) at commit 658813d, and round 2 `eco-6` (8 threads) with its sign-off `so-eco6` at the commit that adds round 2 to the Makefile. The throughput with slow payload reads comes from `bench-m3` (6e46886).
@@ -89,14 +89,15 @@ Closed:
 - Translation hit path: `make hit-path` reports its slack per unit; at least 127.4 ps at every stage measured, 253.2 ps with sign-off's parasitics on `route-5`.
 - Hand-off views by `make views` (database, GDS, netlists, abstract LEF, SPEF and Liberty per corner in separate sessions, SDC per mode), checked on `route-5` (`views-route5`); [doc/integration.rst](doc/integration.rst).
 - Late changes specified for revision A (translation epoch) and revision B (ROB-full flag) in [doc/spec.rst](doc/spec.rst) and [doc/interface.rst](doc/interface.rst), reviewed by a reader with no part in them: one serious and three minor faults (E1 to E4 in [doc/design_review.rst](doc/design_review.rst)), each fixed with its covering run. The RTL and bench changes are patches (`eco/epoch.patch`, `eco/rob_full.patch`) that `make rev-src` applies to a copy; both copies pass design, bench (12 of 12), coverage and mutants (30 of 30) in their own configurations `signoff/mre_eco1.toml` and `signoff/mre_eco2.toml`.
-- Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`): on `route-5`'s database revision A adds 116 cells (82 spare gates and 8 spare flops used) and revision B 8, none moved; new flops join existing chains; `frozen` passes on the trial database and the scan shift simulation passes.
+- Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`). On the signed-off base revision A adds 205 cells and moves 7 (goal: at most 300), and its route needs no cleanup round; the flow's extraction reads +1.8 ps of setup and +0.3 ps of hold (`rev-1`). Revision B adds 7 cells on revision A and moves none (`rev-2`). New flops join existing chains; the scan shift simulation passes on revision A (16 chains, 29,070 flops).
 
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open:
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- Revision A and B: routed databases, `equiv` and `rtl` against the resynthesised patched RTL, sign-off. The revision scripts now repair timing after the edit, on placement parasitics, since global-route parasitics stopped repair with RSZ-0074 on an edited net (`rev-trial-2`, `rev-trial-3`). On the ECO database revision A reads -186.9 ps of setup on 844 endpoints before repair (the epoch register through the walk-cache compare into `slot_table`) and +30.1 ps after it, with hold +5.0 ps; it adds 209 cells and moves 8 (goal: at most 300) (`rev-trial-4`). Its route has not run; global route's estimate of the same edit read +48.7 ps, so the route decides which estimate holds. The patched sources and their synthesis are built (`make rev-src`, `make rev-synth`: 136,790 and 136,752 cells).
-- Hand-off views of the signed-off base and of both revisions; release 1.0.
+- Revisions A and B: both are routed on the signed-off base (`rev-1`, `rev-2`) and their whole sign-off runs (`so-rev1`, `so-rev2`) are recorded in [runs/runs.rst](runs/runs.rst); neither is signed off at this commit. In both, 23 checks had passed when this commit was made, none had failed, and routing, clocks, sdc, constrained, exceptions and goals were still running: setup +1.8 ps at SS and hold +4.0 ps at FF with sign-off's parasitics, `rtl` and `equiv` against the patched RTL and its synthesis, `frozen` against the base, DRC, LVS, IR drop and gatesim all pass. The first attempt of both runs stopped when the disk filled.
+- Hand-off views of both revisions (`make views VARIANT=eco1`, `eco2`): not built yet. The base's views pass their checks (`views-eco6`).
+- `signoff run --release` on each configuration, one `make signoff` from a clean checkout, and the tag v1.0: not run.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
 Known weaknesses:
@@ -111,6 +112,8 @@ Known weaknesses:
 - DRT-1231 stopped the ECO route on an unchanged flop's SE pin twice in `eco-4` and once in `eco-5`; the cause inside the router's pin access is not known. The retry moves the named cell by one site.
 - In `eco-5` the cleanup round ran from the database that the first route wrote, in a session of its own, so that the 40-minute first route was not repeated; `make eco` runs both in one step. The eco stage's stamp was rewritten when `route_retry.tcl` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
 - `eco-6` read the parasitics that `so-eco5`'s parasitics check wrote for the same database, linked into the folder where `make eco` writes them; `make` was told (`-o`) not to rebuild round 1.
+- A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB. The first sign-off of both revisions filled the disk and stopped with errors in `rtl` and `gatesim`; old run folders were removed by hand and both ran again.
+- The whole sign-off, the post-route ECO and the revisions ran as `make` stages and `signoff run` commands over two sessions, not as one `make signoff` from a clean checkout.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
 - A setup-only repair of the `grt-5` database inside an incremental global route stopped with GRT-0228 (edge usage 65,535 against 3,300) after 115 passes at -57.5 ps; the OpenROAD issue "grt: routing congestion with 3D edge usage underflow" (#10254) describes such an underflow. That trial is not part of the flow.
