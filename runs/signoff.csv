@@ -34,3 +34,21 @@ mre-eco1,setup_slack_ns,0.001827
 mre-eco1,synth_cells,136772
 mre-eco1,timed_endpoints,127276
 mre-eco1,wire_length_um,1.28157e+06
+mre-eco2,bench_latency_cycles,9
+mre-eco2,bench_payload_gbps,440.42
+mre-eco2,bench_staging_clashes,173
+mre-eco2,bench_w_beats_per_message,4.5
+mre-eco2,bench_worst_latency_cycles,43
+mre-eco2,cell_area_um2,23031.7
+mre-eco2,core_area_um2,71522.1
+mre-eco2,die_area_um2,74519.8
+mre-eco2,eco_cells_changed,7
+mre-eco2,excepted_endpoints,0
+mre-eco2,exceptions,2
+mre-eco2,hold_slack_ns,0.004029
+mre-eco2,period_ns,1
+mre-eco2,power_mw,152.618
+mre-eco2,setup_slack_ns,0.001827
+mre-eco2,synth_cells,136734
+mre-eco2,timed_endpoints,127296
+mre-eco2,wire_length_um,1.28308e+06

@@ -12,7 +12,7 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 **The base revision is signed off: SIGNOFF PASS.** The whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (`build/mre4`, variant `eco_r2`) passes 28 checks, and 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)). The same checks in six groups side by side gave the figures of the table (`so-eco6`).
 The database comes from commit 0330b01's flow with round 2 of the ECO stage, which the commit that records this run adds to the Makefile. The run used `make`'s stages one at a time over two sessions, not one `make signoff` from a clean checkout.
 The own scan, reset and floorplan checks pass on that database. The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead after three trees; these stand as the project's own rows in [signoff/pending](signoff/pending).
-**Revision A is signed off: SIGNOFF PASS** for `signoff/mre_eco1.toml` on its ECO database (`rev-1`, run `so-rev1`, 29 passed, 5 N/A, [runs/so-rev1/verdicts.txt](runs/so-rev1/verdicts.txt)): 205 cells added and 7 moved (goal 300), setup +1.8 ps at SS, hold +4.0 ps at FF, `frozen`, `rtl` and `equiv` pass against the base and the patched RTL. Revision B is routed (`rev-2`); its sign-off had not finished at this commit.
+**Revision A is signed off: SIGNOFF PASS** for `signoff/mre_eco1.toml` on its ECO database (`rev-1`, run `so-rev1`, 29 passed, 5 N/A, [runs/so-rev1/verdicts.txt](runs/so-rev1/verdicts.txt)): 205 cells added and 7 moved (goal 300), setup +1.8 ps at SS, hold +4.0 ps at FF, `frozen`, `rtl` and `equiv` pass against the base and the patched RTL. **Revision B is signed off: SIGNOFF PASS** for `signoff/mre_eco2.toml` on its ECO database (`rev-2`, run `so-rev2`, 29 passed, 5 N/A, [runs/so-rev2/verdicts.txt](runs/so-rev2/verdicts.txt)): 7 cells added on revision A, none moved. The first attempt of both revision runs stopped when the disk filled and was run again.
 
 ## Targets and results
 
@@ -89,14 +89,13 @@ Closed:
 - Translation hit path: `make hit-path` reports its slack per unit; at least 127.4 ps at every stage measured, 253.2 ps with sign-off's parasitics on `route-5`.
 - Hand-off views by `make views` (database, GDS, netlists, abstract LEF, SPEF and Liberty per corner in separate sessions, SDC per mode), checked on `route-5` (`views-route5`); [doc/integration.rst](doc/integration.rst).
 - Late changes specified for revision A (translation epoch) and revision B (ROB-full flag) in [doc/spec.rst](doc/spec.rst) and [doc/interface.rst](doc/interface.rst), reviewed by a reader with no part in them: one serious and three minor faults (E1 to E4 in [doc/design_review.rst](doc/design_review.rst)), each fixed with its covering run. The RTL and bench changes are patches (`eco/epoch.patch`, `eco/rob_full.patch`) that `make rev-src` applies to a copy; both copies pass design, bench (12 of 12), coverage and mutants (30 of 30) in their own configurations `signoff/mre_eco1.toml` and `signoff/mre_eco2.toml`.
-- Revision A signed off (`so-rev1`, SIGNOFF PASS); the translation hit path keeps 314.3 and 142.6 ps with the epoch compare.
+- Revisions A and B signed off (`so-rev1`, `so-rev2`, SIGNOFF PASS each); the translation hit path of revision A keeps 314.3 and 142.6 ps with the epoch compare.
 - Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`). On the signed-off base revision A adds 205 cells and moves 7 (goal: at most 300), and its route needs no cleanup round; the flow's extraction reads +1.8 ps of setup and +0.3 ps of hold (`rev-1`). Revision B adds 7 cells on revision A and moves none (`rev-2`). New flops join existing chains; the scan shift simulation passes on revision A (16 chains, 29,070 flops).
 
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open:
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- Revision B: routed on revision A (`rev-2`); its whole sign-off run (`so-rev2`) had passed 27 checks, none failed, with routing, goals and the record still running when this commit was made, so it is not signed off at this commit. The first attempt of both revision runs stopped when the disk filled.
 - Hand-off views of both revisions (`make views VARIANT=eco1`, `eco2`): not built yet. The base's views pass their checks (`views-eco6`).
 - `signoff run --release` on each configuration, one `make signoff` from a clean checkout, and the tag v1.0: not run.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
