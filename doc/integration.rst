@@ -256,8 +256,8 @@ Three revisions of the block are to be delivered, each with its own views.
 * Revision A adds the translation epoch: fills store a 4-bit epoch in the spare tag bits, and a hit also needs the epoch to match.
 * Revision B is revision A with a sticky ROB-full flag and its interrupt enable.
 
-Both revisions are being built as ECOs on the ``eco-6`` database.
-Revision A is the flow variant ``eco1`` (``make eco1``), and revision B edits revision A's database in the variant ``eco2`` (``make eco2``).
+Both revisions are ECOs on the ``eco-6`` database.
+Revision A is the flow variant ``eco1`` (``make eco1``, run ``rev-1``), and revision B edits revision A's database in the variant ``eco2`` (``make eco2``, run ``rev-2``).
 Each has its own sign-off configuration (``signoff/mre_eco1.toml``, ``signoff/mre_eco2.toml``).
 Each change is a script on the routed database with at most 300 cells added or moved, and the floorplan, pins, pin order, grid and clock tree stay as they are.
 
@@ -298,8 +298,48 @@ With no message and no walk in the engine, an invalidate that only advances the 
 The new ``clk`` flops take spare flops on existing ``clk`` leaves and join the shortest ``clk`` chains, and the new ``lite_clk`` flops join chain 15.
 The chain lengths, the scan flop count and the spare flop count therefore differ from the base, and the test patterns of each revision must be made from its own netlist.
 
-The databases and views of revisions A and B are not yet part of this note.
-No figure of this note describes them.
+Revision A has 29,070 scan flops and revision B 29,075 (scan shift simulation of ``so-rev1`` and ``so-rev2``).
+
+Each revision's views were made and checked as the base's: run ``views-rev1`` from the final database of ``rev-1`` and ``views-rev2`` from that of ``rev-2`` (``make views WORK=build/mre4 VARIANT=eco1``, ``eco2``).
+Every check of ``scripts/check_views.py`` passes on both.
+The abstract of each revision is byte for byte the base's.
+The table gives the figures that differ most; every other figure of this note is within 1 ps or 1% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``so-eco6``, ``views-eco6``)
+     - Revision A (``so-rev1``, ``views-rev1``)
+     - Revision B (``so-rev2``, ``views-rev2``)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup slack at SS, hold slack at FF
+     - +2.5 ps, +4.2 ps
+     - +1.8 ps, +4.0 ps
+     - +1.8 ps, +4.0 ps
+   * - Cells added or moved by the ECO
+     -
+     - 212
+     - 7
+   * - Power on the workload at TT
+     - 152.6 mW
+     - 152.6 mW
+     - 152.6 mW
+   * - Scan flops
+     - 29,062
+     - 29,070
+     - 29,075
+   * - ``clk`` and ``lite_clk`` mean arrival in the SS model
+     - 297.0 ps, 359.8 ps
+     - 297.0 ps, 360.0 ps
+     - 297.0 ps, 360.1 ps
+   * - Worst ``axr_*`` setup arc in the SS model
+     - -18.0 ps at ``axr_arready``
+     - +12.8 ps at ``axr_rdata[300]``
+     - +12.7 ps at ``axr_rdata[300]``
 
 How the views are made
 ----------------------

@@ -9,41 +9,57 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 Placed layout of run `place-6` in `build/mre4`, each cell in the colour of its unit, macros as frames (drawn by `make picture`).
 The logic sits in the belt between the two macro bands; the north-band channels between the TLB tag and data macros stay nearly empty, so the compare logic is not where the plan puts it.
 
-**The base revision is signed off: SIGNOFF PASS.** The whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (`build/mre4`, variant `eco_r2`) passes 28 checks, and 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)). The same checks in six groups side by side gave the figures of the table (`so-eco6`).
-The database comes from commit 0330b01's flow with round 2 of the ECO stage, which the commit that records this run adds to the Makefile. The run used `make`'s stages one at a time over two sessions, not one `make signoff` from a clean checkout.
-The own scan, reset and floorplan checks pass on that database. The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead after three trees; these stand as the project's own rows in [signoff/pending](signoff/pending).
-**Revision A is signed off: SIGNOFF PASS** for `signoff/mre_eco1.toml` on its ECO database (`rev-1`, run `so-rev1`, 29 passed, 5 N/A, [runs/so-rev1/verdicts.txt](runs/so-rev1/verdicts.txt)): 205 cells added and 7 moved (goal 300), setup +1.8 ps at SS, hold +4.0 ps at FF, `frozen`, `rtl` and `equiv` pass against the base and the patched RTL. **Revision B is signed off: SIGNOFF PASS** for `signoff/mre_eco2.toml` on its ECO database (`rev-2`, run `so-rev2`, 29 passed, 5 N/A, [runs/so-rev2/verdicts.txt](runs/so-rev2/verdicts.txt)): 7 cells added on revision A, none moved. The first attempt of both revision runs stopped when the disk filled and was run again.
+## Status
+
+The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4`:
+- Base: the whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (variant `eco_r2`): 28 checks pass, 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)).
+- Revision A (translation epoch, variant `eco1`, ECO run `rev-1`): 29 pass, 5 do not apply (`so-rev1`). With the release bars, `signoff run signoff/mre_eco1.toml --release`: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco1`, 1 h 9 min, [runs/rel-eco1/verdicts.txt](runs/rel-eco1/verdicts.txt)).
+- Revision B (ROB-full flag on revision A, variant `eco2`, ECO run `rev-2`): 29 pass, 5 do not apply (`so-rev2`). With the release bars: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco2`, 1 h 11 min, [runs/rel-eco2/verdicts.txt](runs/rel-eco2/verdicts.txt)).
+- Hand-off views of all three databases pass their checks (`views-eco6`, `views-rev1`, `views-rev2`; [doc/integration.rst](doc/integration.rst)).
+
+Release 1.0 is not made, and no commit is tagged v1.0. Open:
+- One `make signoff` from a clean checkout. The databases above come from `make` stages and `signoff run` commands at their recorded commits over two sessions. Run `clean-1`, `make signoff` in a fresh clone of 00a2cd5 with an empty build folder, is in progress; [runs/runs.rst](runs/runs.rst) gives the stage it reached.
+- `signoff run signoff/mre.toml --release` on the base: not run. A detailed route needs the whole machine, and the clean run's routes left no window for it.
+- The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead on all three databases, after three trees. These are the plan's figures, judged by the project's clock report; they stand as the project's own rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Clock | 1.0 GHz at SS | 1.0 GHz in every run | all |
-| Setup, 5% OCV, extracted | no violation | func: +2.5 ps at SS, +147.8 ps at TT, +208.2 ps at FF; shift: +5.54 ns at SS | `so-eco6` |
-| Hold, extracted | no violation | +23.5 ps at SS, +13.3 ps at TT, +4.2 ps at FF, both modes | `so-eco6` |
-| Global-route overflow | none | 0, 23.4% of the tracks | `grt-6` |
-| Router violations, DRC, LVS | none | 0, 0, clean | `eco-6`, `so-eco6` |
-| Wire length | | 1,275,422 um, 1,708,869 vias | `eco-6` |
-| Power on the workload | | 152.6 mW at TT | `so-eco6` |
-| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` check PASS | `so-eco6` |
-| SLVT share | at most 32% of cells | 11.2% of 152,011 cells in the final database | `so-eco6` (floorplan check) |
-| Static IR drop | at most 3% per rail | 1.17% on VDD (8.18 mV), 1.06% on VSS (7.45 mV), with the bump feed points | `so-eco6` |
-| Electrical slew | at most 320 ps | 0 pins over; worst 255.6 ps at SS | `so-eco6` |
-| Clock-pin slew at TT | at most 60 ps | 57.3 ps, 0 of 29,222 pins over | `so-eco6` |
-| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s in sign-off's bench run; 442.65 and 444.06 Gb/s with 240-cycle payload reads | `so-eco6`, `bench-m3` |
-| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | `so-eco6` |
-| Size | about 50,000 cells | 136,326 cells in `build/mre4`'s synthesis; 125,296 without buffers and ties at the freeze | `so-eco6`, `synth-3` |
-| Utilization at floorplan | 46% | 46.0% at synthesis, 53.2% routed after the ECO | `synth-3`, `so-eco6` (floorplan check) |
-| Clock skew among flops (plan) | at most 40 ps | 71.9 ps at SS, 63.5 ps at FF (extracted) | `so-eco6` (clock report) |
-| Clock insertion at SS (plan) | at most 350 ps | 392.2 ps (`clk`), 403.1 ps (`lite_clk`) | `so-eco6` (clock report) |
-| SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps | `so-eco6` (clock report) |
-| `lite_clk` insertion against `clk` (plan) | within 30 ps | 40.6 ps at SS, 23.7 ps at FF | `so-eco6` (clock report) |
-| Translation hit path setup slack at SS (plan) | at least 80 ps | base, without the epoch compare: 341.1 ps `u_tu_src`, 165.7 ps `u_tu_dst`; revision A, with it: 314.3 and 142.6 ps; sign-off's parasitics | `so-eco6`, `so-rev1` (`make hit-path`) |
-| Run time, synthesis to the signed-off database | about 6 h | 3 h 7 min to `route-6`; the post-route ECO's round 1 about 2 h (repair 8 min, route 52 min with one stop on DRT-1231, cleanup round 47 min, report and GDS 12 min) and round 2 54 min (repair 7 min, route 39 min, report and GDS 8 min): 6 h in all; sign-off 32 min in six groups side by side | `route-6`, `eco-5`, `eco-6`, `so-eco6` |
+Each figure comes from sign-off's parasitics of the final database of its column's run: the base from `so-eco6` (commit a9bb893), revision A from `so-rev1` and `rel-eco1`, revision B from `so-rev2` and `rel-eco2` (the `so-rev` runs at a9bb893, the `rel` runs at 00a2cd5). The `rel` runs repeat the `so-rev` figures to the last digit.
 
-The table's figures come from `build/mre4` (synthesis of f2b43bd): `place-6`, `cts-6` and `grt-6` with 8 threads and `route-6` with 10 at commit 898e976, round 1 of the post-route ECO `eco-5` (8 threads) at commit 658813d, and round 2 `eco-6` (8 threads) with its sign-off `so-eco6` at the commit that adds round 2 to the Makefile. The throughput with slow payload reads comes from `bench-m3` (6e46886).
-The earlier passes (`route-3`/`so-route3` in `build/mre2`, `route-5`/`so-route5` in `build/mre3`) and the rtl check's cause (`rtl-cts3`, `so-rtl4`) are recorded in [runs/runs.rst](runs/runs.rst).
-[runs/runs.rst](runs/runs.rst) lists every run.
+| Target | Limit | Base | Revision A | Revision B |
+|---|---|---|---|---|
+| Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz |
+| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.5 / +147.8 / +208.2 ps | +1.8 / +147.8 / +208.2 ps | +1.8 / +147.4 / +208.3 ps |
+| Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns |
+| Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Wire length, vias | | 1,275,422 um, 1,708,869 | 1,281,571 um, 1,713,104 | 1,283,085 um, 1,714,150 |
+| Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 |
+| Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW |
+| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC |
+| SLVT share of cells (floorplan check) | at most 32% | 11.2% of 152,011 | 11.3% of 152,208 | 11.3% of 152,212 |
+| Utilization (floorplan check) | 46% at floorplan | 46.0% at floorplan (`synth-3`), 53.2% routed | 53.2% routed | 53.2% routed |
+| Static IR drop, VDD / VSS | at most 3% per rail | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% |
+| Electrical slew | at most 320 ps | 0 pins over, worst 255.6 ps | the same | the same |
+| Clock-pin slew at TT | at most 60 ps | 57.3 ps | 57.3 ps | 57.3 ps |
+| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s |
+| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| Synthesised cells | about 50,000 | 136,326 | 136,772 | 136,734 |
+| Scan shift simulation, 16 chains | every chain shifts | pass, 29,062 flops | pass, 29,070 | pass, 29,075 |
+| Clock skew among flops at SS / FF (plan) | at most 40 ps | 71.9 / 63.5 ps, missed | 71.9 / 63.5 ps, missed | 71.9 / 63.6 ps, missed |
+| Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.3 ps, missed |
+| SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps, missed | 46.3 to 75.1 ps, missed | 46.2 to 75.1 ps, missed |
+| `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.8 / 23.8 ps | 40.8 / 23.8 ps |
+| Translation hit path setup slack at SS, `u_tu_src` / `u_tu_dst` (plan) | at least 80 ps | 341.1 / 165.7 ps | 314.3 / 142.6 ps, with the epoch compare | not measured; revision B leaves the translation units as revision A has them |
+
+Other figures of the base:
+- Global-route overflow: 0, 23.4% of the tracks (`grt-6`).
+- Throughput with 240-cycle payload reads: 442.65 and 444.06 Gb/s (`bench-m3`, 6e46886).
+- Run time from synthesis to the signed-off database: 3 h 7 min to `route-6`, about 2 h for round 1 of the post-route ECO (`eco-5`) and 54 min for round 2 (`eco-6`): 6 h in all; sign-off 46 min.
+
+The base's database is `route-6` (synthesis of f2b43bd; `place-6`, `cts-6`, `grt-6` with 8 threads and `route-6` with 10 at commit 898e976), then round 1 of the post-route ECO `eco-5` (8 threads, 658813d) and round 2 `eco-6` (8 threads, a9bb893).
+The revisions are ECOs on it: `rev-1` and `rev-2` (8 threads, a9bb893).
+The earlier passes (`route-3`/`so-route3` in `build/mre2`, `route-5`/`so-route5` in `build/mre3`) and the rtl check's cause (`rtl-cts3`, `so-rtl4`) are recorded in [runs/runs.rst](runs/runs.rst), which lists every run.
 
 ## RTL freeze
 
@@ -71,7 +87,7 @@ Closed:
 - Own checks, each seen to fail on a bad input: the floorplan check, the clock report (on `cts-1`), the scan shift simulation (`make scan-sim`: all 16 chains shift on the frozen RTL's clock-tree database, `cts-2`) and the four-state reset simulation (`make reset-sim`).
 - `signoff run --only lock,design,size` passes on the frozen RTL's netlist (`so-size-m2`).
 - Detailed routing, fill, final database and GDS: 0 router violations after 8 iterations (`route-5`) and after 6 (`route-6`). [doc/layout_routed.png](doc/layout_routed.png) draws the signal wires of the signed-off database (`eco-6`) over the macro outlines.
-- A verdict for every `signoff` check on the new pass's post-route ECO database (`so-eco5`), recorded in [runs/signoff.csv](runs/signoff.csv): all pass but slack (setup at SS), which has the one row of [signoff/pending](signoff/pending). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults. The six other rows of `so-route5` (hold, clock-pin slew, slew, IR drop, rtl registers and macros) had nothing under them and are removed ([runs/so-eco5/](runs/so-eco5/)).
+- A verdict for every `signoff` check on the new pass's post-route ECO database (`so-eco5`), recorded in [runs/signoff.csv](runs/signoff.csv): all pass but slack (setup at SS), which then had the one `signoff` row of [signoff/pending](signoff/pending); that row left the list when `so-eco6` met setup. Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults. The six other rows of `so-route5` (hold, clock-pin slew, slew, IR drop, rtl registers and macros) had nothing under them and are removed ([runs/so-eco5/](runs/so-eco5/)).
 - Setup at SS: +2.5 ps with sign-off's parasitics after round 2 of the post-route ECO (`so-eco6`); -43.5 ps after round 1 (`so-eco5`), -64.8 ps in `so-route5`. Round 2 changed 33 cells and 84 nets, and its route needed no cleanup round (`eco-6`).
 - Hold at FF: +4.2 ps with sign-off's parasitics after the post-route ECO (`so-eco6`; -13.2 ps before it, -5.1 ps in `so-route5`).
 - Slew: 0 pins over 320 ps at every corner, worst 255.6 ps (75 to 134 pins over in `so-route5`); clock-pin slew 57.3 ps at TT (80.8 ps).
@@ -89,15 +105,17 @@ Closed:
 - Translation hit path: `make hit-path` reports its slack per unit; at least 127.4 ps at every stage measured, 253.2 ps with sign-off's parasitics on `route-5`.
 - Hand-off views by `make views` (database, GDS, netlists, abstract LEF, SPEF and Liberty per corner in separate sessions, SDC per mode), checked on `route-5` (`views-route5`); [doc/integration.rst](doc/integration.rst).
 - Late changes specified for revision A (translation epoch) and revision B (ROB-full flag) in [doc/spec.rst](doc/spec.rst) and [doc/interface.rst](doc/interface.rst), reviewed by a reader with no part in them: one serious and three minor faults (E1 to E4 in [doc/design_review.rst](doc/design_review.rst)), each fixed with its covering run. The RTL and bench changes are patches (`eco/epoch.patch`, `eco/rob_full.patch`) that `make rev-src` applies to a copy; both copies pass design, bench (12 of 12), coverage and mutants (30 of 30) in their own configurations `signoff/mre_eco1.toml` and `signoff/mre_eco2.toml`.
-- Revisions A and B signed off (`so-rev1`, `so-rev2`, SIGNOFF PASS each); the translation hit path of revision A keeps 314.3 and 142.6 ps with the epoch compare.
+- Revisions A and B signed off (`so-rev1`, `so-rev2`, SIGNOFF PASS each) and pass the release bars (`rel-eco1`, `rel-eco2`, SIGNOFF PASS with `--release`); the translation hit path of revision A keeps 314.3 and 142.6 ps with the epoch compare.
+- Hand-off views of both revisions pass every check of the views (`views-rev1`, `views-rev2`); their abstract is byte for byte the base's ([doc/integration.rst](doc/integration.rst), Revisions).
 - Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`). On the signed-off base revision A adds 205 cells and moves 7 (goal: at most 300), and its route needs no cleanup round; the flow's extraction reads +1.8 ps of setup and +0.3 ps of hold (`rev-1`). Revision B adds 7 cells on revision A and moves none (`rev-2`). New flops join existing chains; the scan shift simulation passes on revision A (16 chains, 29,070 flops).
 
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open:
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- Hand-off views of both revisions (`make views VARIANT=eco1`, `eco2`): not built yet. The base's views pass their checks (`views-eco6`).
-- `signoff run --release` on each configuration, one `make signoff` from a clean checkout, and the tag v1.0: not run.
+- One `make signoff` from a clean checkout: run `clean-1` in progress (see Status).
+- `signoff run --release` on the base configuration: not run. Revisions A and B pass it (`rel-eco1`, `rel-eco2`).
+- Release 1.0 and its tag v1.0: not made.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
 Known weaknesses:
@@ -105,15 +123,17 @@ Known weaknesses:
 - The bench counts staging clashes at the ports as W gaps, a lower bound: 173 of the 177 clashes in `slow_payload` that a scratch probe counts.
 - `axr_rready` now falls under W back-pressure, which the first plan ruled out; the interface specification states when.
 - Under AR back-pressure the bench checks the order of payload reads only. Descriptor, table and grant reads are checked by their outcome.
+- The margins are thin on all three databases: setup +1.8 to +2.5 ps at SS and hold +4.0 to +4.2 ps at FF. A later edit of the routed database must close them again.
 - The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
 - Detailed routing of 180,732 instances needs 48.9 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 2 h 31 min (`route-5`). With 10 threads the new pass's route held 47 GB by 20% of its first iteration (`route-6`), and the ECO's route 47.8 GB with 8 (`eco-5`): the memory follows the design more than the thread count. Nothing else can run beside a route.
-- The router visits the whole die in every ECO route: its first pass takes about 23 min however few nets changed (`eco-5`).
+- The router visits the whole die in every ECO route: its first pass takes 23 to 28 min however few nets changed (`eco-5`, `rev-1`, `rev-2`).
 - The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after). Round 2 repairs what it costs; `eco-6` needed no cleanup.
 - DRT-1231 stopped the ECO route on an unchanged flop's SE pin twice in `eco-4` and once in `eco-5`; the cause inside the router's pin access is not known. The retry moves the named cell by one site.
 - In `eco-5` the cleanup round ran from the database that the first route wrote, in a session of its own, so that the 40-minute first route was not repeated; `make eco` runs both in one step. The eco stage's stamp was rewritten when `route_retry.tcl` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
 - `eco-6` read the parasitics that `so-eco5`'s parasitics check wrote for the same database, linked into the folder where `make eco` writes them; `make` was told (`-o`) not to rebuild round 1.
 - A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB. The first sign-off of both revisions filled the disk and stopped with errors in `rtl` and `gatesim`; old run folders were removed by hand and both ran again.
 - The whole sign-off, the post-route ECO and the revisions ran as `make` stages and `signoff run` commands over two sessions, not as one `make signoff` from a clean checkout.
+- `rtl` compares the netlist with the RTL by proof for all but 136 of about 90,300 compare points; those 136 (`dst_req`, `dst_res` bits among them) rest on 20,000 random cycles, on all three databases. `rtl` and `equiv` compare with `scan_en` at 0 and leave the 16 `scan_out` ports out; the scan shift simulation covers the chains.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
 - A setup-only repair of the `grt-5` database inside an incremental global route stopped with GRT-0228 (edge usage 65,535 against 3,300) after 115 passes at -57.5 ps; the OpenROAD issue "grt: routing congestion with 3D edge usage underflow" (#10254) describes such an underflow. That trial is not part of the flow.
