@@ -12,19 +12,18 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 ## Status
 
 The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4`:
-- Base: the whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (variant `eco_r2`): 28 checks pass, 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)).
+- Base: the whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (variant `eco_r2`): 28 checks pass, 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)). With the release bars, `signoff run signoff/mre.toml --release`: SIGNOFF PASS, 29 pass, 5 do not apply (`rel-base`, 53 min, [runs/rel-base/verdicts.txt](runs/rel-base/verdicts.txt)).
 - Revision A (translation epoch, variant `eco1`, ECO run `rev-1`): 29 pass, 5 do not apply (`so-rev1`). With the release bars, `signoff run signoff/mre_eco1.toml --release`: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco1`, 1 h 9 min, [runs/rel-eco1/verdicts.txt](runs/rel-eco1/verdicts.txt)).
 - Revision B (ROB-full flag on revision A, variant `eco2`, ECO run `rev-2`): 29 pass, 5 do not apply (`so-rev2`). With the release bars: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco2`, 1 h 11 min, [runs/rel-eco2/verdicts.txt](runs/rel-eco2/verdicts.txt)).
 - Hand-off views of all three databases pass their checks (`views-eco6`, `views-rev1`, `views-rev2`; [doc/integration.rst](doc/integration.rst)).
 
 Release 1.0 is not made, and no commit is tagged v1.0. Open:
 - One `make signoff` from a clean checkout. The databases above come from `make` stages and `signoff run` commands at their recorded commits over two sessions. Run `clean-1`, `make signoff` in a fresh clone of 00a2cd5 with an empty build folder, is in progress; [runs/runs.rst](runs/runs.rst) gives the stage it reached.
-- `signoff run signoff/mre.toml --release` on the base: not run. A detailed route needs the whole machine, and the clean run's routes left no window for it.
 - The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead on all three databases, after three trees. These are the plan's figures, judged by the project's clock report; they stand as the project's own rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run: the base from `so-eco6` (commit a9bb893), revision A from `so-rev1` and `rel-eco1`, revision B from `so-rev2` and `rel-eco2` (the `so-rev` runs at a9bb893, the `rel` runs at 00a2cd5). The `rel` runs repeat the `so-rev` figures to the last digit.
+Each figure comes from sign-off's parasitics of the final database of its column's run: the base from `so-eco6` (commit a9bb893), revision A from `so-rev1` and `rel-eco1`, revision B from `so-rev2` and `rel-eco2` (the `so-rev` runs at a9bb893). The release runs (`rel-base`, `rel-eco1`, `rel-eco2`, at 00a2cd5) repeat the figures of `so-eco6`, `so-rev1` and `so-rev2` to the last digit.
 
 | Target | Limit | Base | Revision A | Revision B |
 |---|---|---|---|---|
@@ -109,12 +108,13 @@ Closed:
 - Hand-off views of both revisions pass every check of the views (`views-rev1`, `views-rev2`); their abstract is byte for byte the base's ([doc/integration.rst](doc/integration.rst), Revisions).
 - Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`). On the signed-off base revision A adds 205 cells and moves 7 (goal: at most 300), and its route needs no cleanup round; the flow's extraction reads +1.8 ps of setup and +0.3 ps of hold (`rev-1`). Revision B adds 7 cells on revision A and moves none (`rev-2`). New flops join existing chains; the scan shift simulation passes on revision A (16 chains, 29,070 flops).
 
+- `signoff run --release` gives SIGNOFF PASS on all three configurations (`rel-base`, `rel-eco1`, `rel-eco2`).
+
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open:
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
 - One `make signoff` from a clean checkout: run `clean-1` in progress (see Status).
-- `signoff run --release` on the base configuration: not run. Revisions A and B pass it (`rel-eco1`, `rel-eco2`).
 - Release 1.0 and its tag v1.0: not made.
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
