@@ -123,6 +123,8 @@ ECO_SPEF_DIR    := $(WORK)/signoff_spef/parasitics
 ECO_R2_RESULTS  := $(WORK)/results/asap7/mre/eco_r2
 ECO_R2_GDS      := $(ECO_R2_RESULTS)/6_final.gds
 ECO_R2_SPEF_DIR := $(WORK)/signoff_spef_eco/parasitics
+# The scripts of every ECO route, the base's rounds and the revisions alike.
+ECO_ROUTE_SCRIPTS := eco/eco_detail_route.tcl eco/eco_cleanup_route.tcl eco/eco_fill.tcl flow/scripts/route_retry.tcl
 
 # $(call eco_spef,VARIANT,OUT): sign-off's SS, TT and FF parasitics of VARIANT's final database.
 define eco_spef
@@ -145,14 +147,14 @@ $(ECO_SPEF_DIR)/SS.spef: $(FINAL_GDS)
 	$(call eco_spef,base,$(WORK)/signoff_spef)
 $(ECO_RESULTS)/6_eco_global.odb: $(FINAL_GDS) $(ECO_SPEF_DIR)/SS.spef $(STAMPS)/eco
 	$(call eco_repair,eco,$(RESULTS),$(ECO_SPEF_DIR))
-$(ECO_GDS): $(ECO_RESULTS)/6_eco_global.odb eco/eco_detail_route.tcl flow/scripts/route_retry.tcl
+$(ECO_GDS): $(ECO_RESULTS)/6_eco_global.odb $(ECO_ROUTE_SCRIPTS)
 	$(call eco_route,eco)
 
 $(ECO_R2_SPEF_DIR)/SS.spef: $(ECO_GDS)
 	$(call eco_spef,eco,$(WORK)/signoff_spef_eco)
 $(ECO_R2_RESULTS)/6_eco_global.odb: $(ECO_GDS) $(ECO_R2_SPEF_DIR)/SS.spef $(STAMPS)/eco
 	$(call eco_repair,eco_r2,$(ECO_RESULTS),$(ECO_R2_SPEF_DIR))
-$(ECO_R2_GDS): $(ECO_R2_RESULTS)/6_eco_global.odb eco/eco_detail_route.tcl flow/scripts/route_retry.tcl
+$(ECO_R2_GDS): $(ECO_R2_RESULTS)/6_eco_global.odb $(ECO_ROUTE_SCRIPTS)
 	$(call eco_route,eco_r2)
 
 # CHECKS
@@ -424,7 +426,7 @@ ECO1_START ?= $(ECO_R2_RESULTS)/6_final.odb
 ECO2_START ?= $(WORK)/results/asap7/mre/eco1/6_final.odb
 ECO1_GDS   := $(WORK)/results/asap7/mre/eco1/6_final.gds
 ECO2_GDS   := $(WORK)/results/asap7/mre/eco2/6_final.gds
-ECO_SCRIPTS := eco/eco_edit.tcl eco/eco_detail_route.tcl flow/scripts/route_retry.tcl
+ECO_SCRIPTS := eco/eco_edit.tcl $(ECO_ROUTE_SCRIPTS)
 
 # $(call eco_global,REV,START)
 define eco_global
@@ -438,9 +440,17 @@ define eco_global
 	@grep -E '^$(1): (cells|spares|nets)' $(WORK)/logs/asap7/mre/$(1)/6_0_$(1)_global.log
 endef
 
-# $(call eco_route,REV)
+# $(call eco_route,REV): the first route, at most two cleanup rounds and the fill, each in an
+# OpenROAD session of its own (flow/scripts/route_retry.tcl says why), then the final report and GDS.
 define eco_route
+	rm -f $(WORK)/results/asap7/mre/$(1)/6_eco_routed.odb $(WORK)/results/asap7/mre/$(1)/6_1_fill.odb
 	$(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/eco_detail_route.tcl) RUN_LOG_NAME_STEM=6_0_$(1)_route \
+	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts)
+	for round in 1 2; do \
+	  $(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/eco_cleanup_route.tcl) RUN_LOG_NAME_STEM=6_0_$(1)_cleanup_$$round \
+	    MRE_FLOW_SCRIPTS=$(abspath flow/scripts) || exit 1; \
+	done
+	$(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/eco_fill.tcl) RUN_LOG_NAME_STEM=6_0_$(1)_fill \
 	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts)
 	@test -f $(WORK)/results/asap7/mre/$(1)/6_1_fill.odb || { echo "$(1): no 6_1_fill.odb"; exit 1; }
 	$(ORFS_ROUTE) FLOW_VARIANT=$(1) do-6_report do-gds

@@ -72,34 +72,42 @@ proc route_retry_shift {block inst} {
 # The database keeps the brackets of an index that is part of a name escaped.
 proc route_retry_escaped {name} { string map [list "\[" "\\\[" "\]" "\\\]"] $name }
 
-# Detailed route of an edited routed database until it is clean. In eco-5 the router ended with
-# 2,200 violations after 64 passes, stuck from its first pass on: shorts and spacing between
-# rerouted nets and unchanged wires, which its later passes left alone. Every signal net in a
-# violation then loses its wires and the route runs again, at most twice.
-proc detailed_route_clean {drc_report} {
+# Cleanup round of an ECO route. In eco-5 the router ended with 2,200 violations after 64
+# passes, stuck from its first pass on: shorts and spacing between rerouted nets and unchanged
+# wires, which its later passes left alone. Every signal net in a violation then loses its wires
+# and the route runs again. The round must run in an OpenROAD session of its own, on the database
+# that the previous route wrote: eco-5's round, run so, reached 0 violations in 4 passes, while
+# clean-1's, run in the first route's session, came back to the same 2,200 violations on the
+# same 1,319 nets. Returns the number of nets freed, 0 when the report holds no violation.
+proc detailed_route_cleanup_round {drc_report} {
   set block [ord::get_db_block]
-  detailed_route_with_retry $drc_report
-  for {set round 1} {1} {incr round} {
-    set nets [route_violation_nets $block $drc_report]
-    if {[dict size $nets] == 0} return
-    if {$round > 2} { error "route_retry.tcl: violations remain on [dict size $nets] nets after $round routes ($drc_report)" }
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "route_retry.tcl: cleanup round $round: [dict size $nets] nets in violations lose their wires"
-    detailed_route_with_retry $drc_report
+  set nets [route_violation_nets $block $drc_report]
+  if {[dict size $nets] == 0} { return 0 }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  puts "route_retry.tcl: cleanup round: [dict size $nets] nets in violations lose their wires"
+  detailed_route_with_retry $drc_report
+  return [dict size $nets]
 }
 
-# The signal nets that the router's violation report names.
-proc route_violation_nets {block drc_report} {
+# The number of violations in the router's report; a missing report is an error.
+proc route_violation_count {drc_report} {
   if {![file exists $drc_report]} { error "route_retry.tcl: no violation report $drc_report" }
   set file [open $drc_report]
   set text [read $file]
   close $file
+  return [regexp -all {violation type:} $text]
+}
+
+# The signal nets that the router's violation report names.
+proc route_violation_nets {block drc_report} {
+  set violations [route_violation_count $drc_report]
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
   set nets [dict create]
-  set violations [regexp -all {violation type:} $text]
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     # Port nets keep their brackets plain, other nets escape them.
     set plain [string map [list "\\" ""] $name]

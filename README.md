@@ -19,7 +19,7 @@ The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4
 
 Release 1.0 is made from these three databases, and the commit that says so here is tagged v1.0.
 The design is not signed off as this project defines it, because two items are open:
-- One `make signoff` from a clean checkout has not finished. The databases above come from `make` stages and `signoff run` commands at their recorded commits over two sessions. Run `clean-1`, `make signoff` in a fresh clone of 00a2cd5 with an empty build folder, reproduced `route-6`'s final database byte for byte. Round 1 of its post-route ECO repeats `eco-5` up to the end of the first route (2,200 violations on 1,319 nets); its cleanup round, which `make eco` runs in the same OpenROAD session, returned to the same 2,200 violations, where `eco-5`'s cleanup in a session of its own reached 0. Until the cleanup runs in a session of its own, `make signoff` from a clean checkout does not rebuild the signed-off base ([runs/runs.rst](runs/runs.rst), `clean-1`).
+- One `make signoff` from a clean checkout has not finished. The databases above come from `make` stages and `signoff run` commands at their recorded commits over two sessions. Run `clean-1`, `make signoff` in a fresh clone of 00a2cd5 with an empty build folder, reproduced `route-6`'s final database byte for byte. Round 1 of its post-route ECO repeats `eco-5` up to the end of the first route (2,200 violations on 1,319 nets); its cleanup round, which `make eco` then ran in the same OpenROAD session, returned to the same 2,200 violations, where `eco-5`'s cleanup in a session of its own reached 0. `make eco` now runs each cleanup round in a session of its own; continued so (`clean-1b`), the cleanup reached 0 violations in five passes as `eco-5` did. Round 2, the base's sign-off and both revisions of the clean run have not run ([runs/runs.rst](runs/runs.rst), `clean-1`).
 - The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead on all three databases, after three trees. These are the plan's figures, judged by the project's clock report; they stand as the project's own rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -115,7 +115,7 @@ Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/
 
 Still open:
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- One `make signoff` from a clean checkout: run `clean-1` reproduces the flow byte for byte to `route-6`, and its ECO cleanup round does not converge in one session (see Status).
+- One `make signoff` from a clean checkout: run `clean-1` reproduces the flow byte for byte to `route-6` and round 1's first ECO route; with the cleanup round in a session of its own (`clean-1b`) round 1 routes clean. The rest has not run (see Status).
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
 Known weaknesses:
@@ -129,7 +129,8 @@ Known weaknesses:
 - The router visits the whole die in every ECO route: its first pass takes 23 to 28 min however few nets changed (`eco-5`, `rev-1`, `rev-2`).
 - The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after). Round 2 repairs what it costs; `eco-6` needed no cleanup.
 - DRT-1231 stopped the ECO route on an unchanged flop's SE pin twice in `eco-4` and once in `eco-5`; the cause inside the router's pin access is not known. The retry moves the named cell by one site.
-- In `eco-5` the cleanup round ran from the database that the first route wrote, in a session of its own, so that the 40-minute first route was not repeated; `make eco` runs both in one session, and there the cleanup round does not converge (`clean-1`). The eco stage's stamp was rewritten when `route_retry.tcl` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
+- In `eco-5` the cleanup round ran from the database that the first route wrote, in a session of its own, so that the 40-minute first route was not repeated; in the first route's session the cleanup round does not converge (`clean-1`), so `make eco` runs each cleanup round in a session of its own (`clean-1b`). The eco stage's stamp was rewritten when `route_retry.tcl` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
+- The signed-off databases in `build/mre4` were routed before each cleanup round had its own session: `eco-6`, `rev-1` and `rev-2` needed no cleanup, and `eco-5`'s ran by hand in a session of its own. Since the change, `make` sees newer route scripts and routes those variants again when asked for them.
 - `eco-6` read the parasitics that `so-eco5`'s parasitics check wrote for the same database, linked into the folder where `make eco` writes them; `make` was told (`-o`) not to rebuild round 1.
 - A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB. The first sign-off of both revisions filled the disk and stopped with errors in `rtl` and `gatesim`; old run folders were removed by hand and both ran again.
 - The whole sign-off, the post-route ECO and the revisions ran as `make` stages and `signoff run` commands over two sessions, not as one `make signoff` from a clean checkout.
@@ -158,7 +159,7 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | The flow stages; each reruns only when the content of its inputs changes |
 | `make signoff` | The base and both revisions to GDS, each with the whole `signoff` run with `--record` (`signoff/mre.toml`, `mre_eco1.toml`, `mre_eco2.toml`), the clock report at both corners, the scan shift simulation, the floorplan check and the views; the reset simulation once. `make signoff-base`, `signoff-eco1`, `signoff-eco2` run one of them |
 | `signoff run signoff/mre.toml --release` (and `mre_eco1.toml`, `mre_eco2.toml`), with `-D work=...` | The release bars on a configuration's final database; nothing may be open |
-| `make eco` | Both rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (`6_eco_global.odb`), then the route with the DRT-1231 retry and the cleanup round, in the flow variant `eco`; then the same on `eco`'s final database in the variant `eco_r2`, the database that `make signoff` judges (`VARIANT=eco` or `base` an earlier one) |
+| `make eco` | Both rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (`6_eco_global.odb`), then the first route with the DRT-1231 retry (`6_eco_routed.odb`), at most two cleanup rounds and the fill, each in an OpenROAD session of its own, in the flow variant `eco`; then the same on `eco`'s final database in the variant `eco_r2`, the database that `make signoff` judges (`VARIANT=eco` or `base` an earlier one) |
 | `make hit-path HIT_STAGE=... [HIT_SPEF=...]` | The translation hit path's setup slack per unit at SS at one stage |
 | `make grid-drop [ODB=...]` | The flow's own static drop analysis of a placed database at the workload's power, with the bump feed points |
 | `make views WORK=... VARIANT=...` | The hand-off views of a variant's final database |
