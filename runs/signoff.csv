@@ -12,7 +12,7 @@ mre,exceptions,2
 mre,hold_slack_ns,0.004163
 mre,period_ns,1
 mre,power_mw,152.585
-mre,setup_slack_ns,0.002509
+mre,setup_slack_ns,0.00281
 mre,synth_cells,136326
 mre,timed_endpoints,127196
 mre,wire_length_um,1.27542e+06

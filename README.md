@@ -11,29 +11,34 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 
 ## Status
 
-The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4`:
+`make signoff` from a clean checkout gives SIGNOFF PASS for the base (run `clean-1`, continued as `clean-1b` and `clean-1c` in the same clone at 9f02186):
+- `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO: 28 checks pass, 6 do not apply; setup +2.8 ps at SS, hold +4.2 ps at FF ([runs/clean-1/verdicts_base.txt](runs/clean-1/verdicts_base.txt), [runs/clean-1/signoff_base.txt](runs/clean-1/signoff_base.txt)).
+- On the same database the reset simulation, the scan shift simulation, the floorplan check and the views pass; the clock report misses the plan's figures, as below ([runs/clean-1/own_checks_base.txt](runs/clean-1/own_checks_base.txt)).
+- Synthesis, placement, clock tree, route and the final database before the post-route ECO are byte for byte those of `build/mre4`. The ECO's two rounds differ from `eco-5` and `eco-6` by a few cells, and give +2.8 ps of setup at SS where `eco-6` gave +2.5 ps.
+
+The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4`, made by `make` stages and `signoff run` commands over two sessions:
 - Base: the whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (variant `eco_r2`): 28 checks pass, 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)). With the release bars, `signoff run signoff/mre.toml --release`: SIGNOFF PASS, 29 pass, 5 do not apply (`rel-base`, 53 min, [runs/rel-base/verdicts.txt](runs/rel-base/verdicts.txt)).
 - Revision A (translation epoch, variant `eco1`, ECO run `rev-1`): 29 pass, 5 do not apply (`so-rev1`). With the release bars, `signoff run signoff/mre_eco1.toml --release`: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco1`, 1 h 9 min, [runs/rel-eco1/verdicts.txt](runs/rel-eco1/verdicts.txt)).
 - Revision B (ROB-full flag on revision A, variant `eco2`, ECO run `rev-2`): 29 pass, 5 do not apply (`so-rev2`). With the release bars: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco2`, 1 h 11 min, [runs/rel-eco2/verdicts.txt](runs/rel-eco2/verdicts.txt)).
 - Hand-off views of all three databases pass their checks (`views-eco6`, `views-rev1`, `views-rev2`; [doc/integration.rst](doc/integration.rst)).
 
 Release 1.0 is made from these three databases, and the commit that says so here is tagged v1.0.
-The design is not signed off as this project defines it, because two items are open:
-- One `make signoff` from a clean checkout has not finished. The databases above come from `make` stages and `signoff run` commands at their recorded commits over two sessions. Run `clean-1`, `make signoff` in a fresh clone of 00a2cd5 with an empty build folder, reproduced `route-6`'s final database byte for byte. Round 1 of its post-route ECO repeats `eco-5` up to the end of the first route (2,200 violations on 1,319 nets); its cleanup round, which `make eco` then ran in the same OpenROAD session, returned to the same 2,200 violations, where `eco-5`'s cleanup in a session of its own reached 0. `make eco` now runs each cleanup round in a session of its own; continued so (`clean-1b`), the cleanup reached 0 violations in five passes as `eco-5` did. Round 2, the base's sign-off and both revisions of the clean run have not run ([runs/runs.rst](runs/runs.rst), `clean-1`).
+Open:
+- The clean run's revisions: `make signoff` builds revision A and then revision B from the clean base; at this commit it runs revision A. Revisions A and B are signed off only on the `build/mre4` databases, whose base is `eco-6`'s ([runs/runs.rst](runs/runs.rst), `clean-1`).
 - The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead on all three databases, after three trees. These are the plan's figures, judged by the project's clock report; they stand as the project's own rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run: the base from `so-eco6` (commit a9bb893), revision A from `so-rev1` and `rel-eco1`, revision B from `so-rev2` and `rel-eco2` (the `so-rev` runs at a9bb893). The release runs (`rel-base`, `rel-eco1`, `rel-eco2`, at 00a2cd5) repeat the figures of `so-eco6`, `so-rev1` and `so-rev2` to the last digit.
+Each figure comes from sign-off's parasitics of the final database of its column's run: the base from `make signoff` on a clean checkout (`clean-1c`, commit 9f02186), revision A from `so-rev1` and `rel-eco1`, revision B from `so-rev2` and `rel-eco2` (the `so-rev` runs at a9bb893). The revisions in `build/mre4` edit `eco-6`'s base, signed off in `so-eco6` (a9bb893) with +2.5 ps of setup at SS, 1,275,422 um of wire and 1,708,869 vias, and every other base figure below. The release runs (`rel-base`, `rel-eco1`, `rel-eco2`, at 00a2cd5) repeat the figures of `so-eco6`, `so-rev1` and `so-rev2` to the last digit.
 
 | Target | Limit | Base | Revision A | Revision B |
 |---|---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz |
-| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.5 / +147.8 / +208.2 ps | +1.8 / +147.8 / +208.2 ps | +1.8 / +147.4 / +208.3 ps |
+| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +1.8 / +147.8 / +208.2 ps | +1.8 / +147.4 / +208.3 ps |
 | Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns |
 | Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Wire length, vias | | 1,275,422 um, 1,708,869 | 1,281,571 um, 1,713,104 | 1,283,085 um, 1,714,150 |
+| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,571 um, 1,713,104 | 1,283,085 um, 1,714,150 |
 | Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 |
 | Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC |
@@ -56,6 +61,7 @@ Other figures of the base:
 - Global-route overflow: 0, 23.4% of the tracks (`grt-6`).
 - Throughput with 240-cycle payload reads: 442.65 and 444.06 Gb/s (`bench-m3`, 6e46886).
 - Run time from synthesis to the signed-off database: 3 h 7 min to `route-6`, about 2 h for round 1 of the post-route ECO (`eco-5`) and 54 min for round 2 (`eco-6`): 6 h in all; sign-off 46 min.
+- Run time of the base in `make signoff` from a clean checkout, 8 threads (`clean-1` to `clean-1c`): 3 h 10 min from synthesis to the final GDS without a 20 min hold, about 1 h 55 min for round 1 (sign-off parasitics 5 min, repair 4 min, first route 53 min, cleanup round 40 min, report and GDS 10 min), 1 h 0 min for round 2, 45 min for sign-off and 40 min for the own checks and views: about 7 h 30 min. The route of round 1 and the stages after it ran at 9f02186, the stages before at 00a2cd5, whose inputs to them are the same.
 
 The base's database is `route-6` (synthesis of f2b43bd; `place-6`, `cts-6`, `grt-6` with 8 threads and `route-6` with 10 at commit 898e976), then round 1 of the post-route ECO `eco-5` (8 threads, 658813d) and round 2 `eco-6` (8 threads, a9bb893).
 The revisions are ECOs on it: `rev-1` and `rev-2` (8 threads, a9bb893).
@@ -110,12 +116,13 @@ Closed:
 - Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`). On the signed-off base revision A adds 205 cells and moves 7 (goal: at most 300), and its route needs no cleanup round; the flow's extraction reads +1.8 ps of setup and +0.3 ps of hold (`rev-1`). Revision B adds 7 cells on revision A and moves none (`rev-2`). New flops join existing chains; the scan shift simulation passes on revision A (16 chains, 29,070 flops).
 
 - `signoff run --release` gives SIGNOFF PASS on all three configurations (`rel-base`, `rel-eco1`, `rel-eco2`); release 1.0 is tagged v1.0.
+- `make signoff` from a clean checkout signs off the base: SIGNOFF PASS with setup +2.8 ps at SS and hold +4.2 ps at FF, and the reset simulation, scan shift simulation, floorplan check and views pass on that database (`clean-1c`, 9f02186).
 
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open:
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- One `make signoff` from a clean checkout: run `clean-1` reproduces the flow byte for byte to `route-6` and round 1's first ECO route; with the cleanup round in a session of its own (`clean-1b`) round 1 routes clean. The rest has not run (see Status).
+- The revisions in the clean run of `make signoff` (see Status).
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
 Known weaknesses:
@@ -123,7 +130,7 @@ Known weaknesses:
 - The bench counts staging clashes at the ports as W gaps, a lower bound: 173 of the 177 clashes in `slow_payload` that a scratch probe counts.
 - `axr_rready` now falls under W back-pressure, which the first plan ruled out; the interface specification states when.
 - Under AR back-pressure the bench checks the order of payload reads only. Descriptor, table and grant reads are checked by their outcome.
-- The margins are thin on all three databases: setup +1.8 to +2.5 ps at SS and hold +4.0 to +4.2 ps at FF. A later edit of the routed database must close them again.
+- The margins are thin on every signed-off database: setup +1.8 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF. A later edit of the routed database must close them again.
 - The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
 - Detailed routing of 180,732 instances needs 48.9 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 2 h 31 min (`route-5`). With 10 threads the new pass's route held 47 GB by 20% of its first iteration (`route-6`), and the ECO's route 47.8 GB with 8 (`eco-5`): the memory follows the design more than the thread count. Nothing else can run beside a route.
 - The router visits the whole die in every ECO route: its first pass takes 23 to 28 min however few nets changed (`eco-5`, `rev-1`, `rev-2`).
@@ -133,7 +140,7 @@ Known weaknesses:
 - The signed-off databases in `build/mre4` were routed before each cleanup round had its own session: `eco-6`, `rev-1` and `rev-2` needed no cleanup, and `eco-5`'s ran by hand in a session of its own. Since the change, `make` sees newer route scripts and routes those variants again when asked for them.
 - `eco-6` read the parasitics that `so-eco5`'s parasitics check wrote for the same database, linked into the folder where `make eco` writes them; `make` was told (`-o`) not to rebuild round 1.
 - A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB. The first sign-off of both revisions filled the disk and stopped with errors in `rtl` and `gatesim`; old run folders were removed by hand and both ran again.
-- The whole sign-off, the post-route ECO and the revisions ran as `make` stages and `signoff run` commands over two sessions, not as one `make signoff` from a clean checkout.
+- The databases in `build/mre4` and their sign-off ran as `make` stages and `signoff run` commands over two sessions. The clean run of `make signoff` ran over three sessions from saved stages (`clean-1`, `clean-1b`, `clean-1c`): a session ends before the run does.
 - `rtl` compares the netlist with the RTL by proof for all but 136 of about 90,300 compare points; those 136 (`dst_req`, `dst_res` bits among them) rest on 20,000 random cycles, on all three databases. `rtl` and `equiv` compare with `scan_en` at 0 and leave the 16 `scan_out` ports out; the scan shift simulation covers the chains.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
