@@ -21,16 +21,16 @@ mre-eco1,bench_payload_gbps,440.42
 mre-eco1,bench_staging_clashes,173
 mre-eco1,bench_w_beats_per_message,4.5
 mre-eco1,bench_worst_latency_cycles,43
-mre-eco1,cell_area_um2,23030.8
+mre-eco1,cell_area_um2,23030.7
 mre-eco1,core_area_um2,71522.1
 mre-eco1,die_area_um2,74519.8
 mre-eco1,eco_cells_changed,212
 mre-eco1,excepted_endpoints,0
 mre-eco1,exceptions,2
-mre-eco1,hold_slack_ns,0.004017
+mre-eco1,hold_slack_ns,0.004045
 mre-eco1,period_ns,1
 mre-eco1,power_mw,152.614
-mre-eco1,setup_slack_ns,0.001827
+mre-eco1,setup_slack_ns,0.002565
 mre-eco1,synth_cells,136772
 mre-eco1,timed_endpoints,127276
 mre-eco1,wire_length_um,1.28157e+06

@@ -11,9 +11,10 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 
 ## Status
 
-`make signoff` from a clean checkout gives SIGNOFF PASS for the base (run `clean-1`, continued as `clean-1b` and `clean-1c` in the same clone at 9f02186):
+`make signoff` from a clean checkout gives SIGNOFF PASS for the base and revision A (run `clean-1`, continued as `clean-1b` and `clean-1c` in the same clone at 9f02186):
 - `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO: 28 checks pass, 6 do not apply; setup +2.8 ps at SS, hold +4.2 ps at FF ([runs/clean-1/verdicts_base.txt](runs/clean-1/verdicts_base.txt), [runs/clean-1/signoff_base.txt](runs/clean-1/signoff_base.txt)).
 - On the same database the reset simulation, the scan shift simulation, the floorplan check and the views pass; the clock report misses the plan's figures, as below ([runs/clean-1/own_checks_base.txt](runs/clean-1/own_checks_base.txt)).
+- Revision A: `signoff run signoff/mre_eco1.toml --record` on its ECO of that base: 29 checks pass, 5 do not apply; setup +2.6 ps at SS, hold +4.0 ps at FF, 212 cells added or moved; the own checks and views as on the base ([runs/clean-1/verdicts_eco1.txt](runs/clean-1/verdicts_eco1.txt), [runs/clean-1/own_checks_eco1.txt](runs/clean-1/own_checks_eco1.txt)).
 - Synthesis, placement, clock tree, route and the final database before the post-route ECO are byte for byte those of `build/mre4`. The ECO's two rounds differ from `eco-5` and `eco-6` by a few cells, and give +2.8 ps of setup at SS where `eco-6` gave +2.5 ps.
 
 The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4`, made by `make` stages and `signoff run` commands over two sessions:
@@ -23,22 +24,23 @@ The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4
 - Hand-off views of all three databases pass their checks (`views-eco6`, `views-rev1`, `views-rev2`; [doc/integration.rst](doc/integration.rst)).
 
 Release 1.0 is made from these three databases, and the commit that says so here is tagged v1.0.
+
 Open:
-- The clean run's revisions: `make signoff` builds revision A and then revision B from the clean base; at this commit it runs revision A. Revisions A and B are signed off only on the `build/mre4` databases, whose base is `eco-6`'s ([runs/runs.rst](runs/runs.rst), `clean-1`).
+- Revision B in the clean run: `make signoff` started it at 04:32 UTC. It was in its ECO route at this commit, and the session ends before its sign-off; its finished stages stay in the clean run's build folder. Revision B is signed off only on the `build/mre4` database, an ECO of that folder's revision A ([runs/runs.rst](runs/runs.rst), `clean-1`).
 - The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead on all three databases, after three trees. These are the plan's figures, judged by the project's clock report; they stand as the project's own rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run: the base from `make signoff` on a clean checkout (`clean-1c`, commit 9f02186), revision A from `so-rev1` and `rel-eco1`, revision B from `so-rev2` and `rel-eco2` (the `so-rev` runs at a9bb893). The revisions in `build/mre4` edit `eco-6`'s base, signed off in `so-eco6` (a9bb893) with +2.5 ps of setup at SS, 1,275,422 um of wire and 1,708,869 vias, and every other base figure below. The release runs (`rel-base`, `rel-eco1`, `rel-eco2`, at 00a2cd5) repeat the figures of `so-eco6`, `so-rev1` and `so-rev2` to the last digit.
+Each figure comes from sign-off's parasitics of the final database of its column's run: the base and revision A from `make signoff` on a clean checkout (`clean-1c`, commit 9f02186), revision B from `so-rev2` and `rel-eco2` (a9bb893 and 00a2cd5) in `build/mre4`. Revision B there edits `build/mre4`'s revision A (`rev-1`, `so-rev1`: setup +1.8 / +147.8 / +208.2 ps, hold +4.0 ps at FF, 1,281,571 um of wire, 1,713,104 vias, `lite_clk` 40.8 ps behind `clk`), whose base is `eco-6` (`so-eco6`: setup +2.5 ps at SS, 1,275,422 um of wire, 1,708,869 vias); every other figure of those two equals its column below. The release runs (`rel-base`, `rel-eco1`, `rel-eco2`, at 00a2cd5) repeat the figures of `so-eco6`, `so-rev1` and `so-rev2` to the last digit.
 
 | Target | Limit | Base | Revision A | Revision B |
 |---|---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz |
-| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +1.8 / +147.8 / +208.2 ps | +1.8 / +147.4 / +208.3 ps |
+| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +1.8 / +147.4 / +208.3 ps |
 | Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns |
 | Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,571 um, 1,713,104 | 1,283,085 um, 1,714,150 |
+| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,085 um, 1,714,150 |
 | Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 |
 | Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC |
@@ -54,7 +56,7 @@ Each figure comes from sign-off's parasitics of the final database of its column
 | Clock skew among flops at SS / FF (plan) | at most 40 ps | 71.9 / 63.5 ps, missed | 71.9 / 63.5 ps, missed | 71.9 / 63.6 ps, missed |
 | Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.3 ps, missed |
 | SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps, missed | 46.3 to 75.1 ps, missed | 46.2 to 75.1 ps, missed |
-| `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.8 / 23.8 ps | 40.8 / 23.8 ps |
+| `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.7 / 23.8 ps | 40.8 / 23.8 ps |
 | Translation hit path setup slack at SS, `u_tu_src` / `u_tu_dst` (plan) | at least 80 ps | 341.1 / 165.7 ps | 314.3 / 142.6 ps, with the epoch compare | not measured; revision B leaves the translation units as revision A has them |
 
 Other figures of the base:
@@ -116,13 +118,13 @@ Closed:
 - Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`). On the signed-off base revision A adds 205 cells and moves 7 (goal: at most 300), and its route needs no cleanup round; the flow's extraction reads +1.8 ps of setup and +0.3 ps of hold (`rev-1`). Revision B adds 7 cells on revision A and moves none (`rev-2`). New flops join existing chains; the scan shift simulation passes on revision A (16 chains, 29,070 flops).
 
 - `signoff run --release` gives SIGNOFF PASS on all three configurations (`rel-base`, `rel-eco1`, `rel-eco2`); release 1.0 is tagged v1.0.
-- `make signoff` from a clean checkout signs off the base: SIGNOFF PASS with setup +2.8 ps at SS and hold +4.2 ps at FF, and the reset simulation, scan shift simulation, floorplan check and views pass on that database (`clean-1c`, 9f02186).
+- `make signoff` from a clean checkout signs off the base: SIGNOFF PASS with setup +2.8 ps at SS and hold +4.2 ps at FF, and the reset simulation, scan shift simulation, floorplan check and views pass on that database (`clean-1c`, 9f02186). Revision A passes in the same run (setup +2.6 ps, hold +4.0 ps).
 
 Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
 
 Still open:
 - Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- The revisions in the clean run of `make signoff` (see Status).
+- Revision B in the clean run of `make signoff` (see Status).
 - Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
 
 Known weaknesses:
