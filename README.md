@@ -26,7 +26,8 @@ The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4
 Release 1.0 is made from these three databases, and the commit that says so here is tagged v1.0.
 
 Open:
-- Revision B in the clean run: `make signoff` started it at 04:32 UTC. It was in its ECO route at this commit, and the session ends before its sign-off; its finished stages stay in the clean run's build folder. Revision B is signed off only on the `build/mre4` database, an ECO of that folder's revision A ([runs/runs.rst](runs/runs.rst), `clean-1`).
+- Revision B in the clean run: `make signoff` started it at 04:32 UTC; its edit equals `rev-2`'s (7 cells added, none moved, 103 nets). Its ECO route started at 04:42 and the session ends in it, before its sign-off; `make eco2-route` resumes from the saved edit. Revision B is signed off only on the `build/mre4` database, an ECO of that folder's revision A ([runs/runs.rst](runs/runs.rst), `clean-1`).
+- `signoff run --release` has not run on the clean run's databases; release 1.0 stays on those of `build/mre4`.
 - The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead on all three databases, after three trees. These are the plan's figures, judged by the project's clock report; they stand as the project's own rows in [signoff/pending](signoff/pending).
 
 ## Targets and results
