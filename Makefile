@@ -388,7 +388,7 @@ views:
 REV ?= eco1
 REV_PATCHES_eco1 := eco/epoch.patch
 REV_PATCHES_eco2 := eco/epoch.patch eco/rob_full.patch
-REV_PATCHES_eco3 := eco/epoch.patch eco/rob_full.patch eco/inv_done.patch
+REV_PATCHES_eco3 := eco/epoch.patch eco/rob_full.patch eco/inv_done.patch eco/inv_done_model.patch
 REV_SRC := build/$(REV)/src
 
 rev-src:
