@@ -7,6 +7,7 @@ A finding stays open until its run passes.
 The status column names the run that closed it. Runs are listed in the run table.
 Rows R1 to R6 come from a second review, which read the plan against the requirements.
 Rows E1 to E4 come from a review of the plan for the two late changes, revisions A and B.
+Row E5 compares what software can read in the base and both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,9 @@ Rows E1 to E4 come from a review of the plan for the two late changes, revisions
      - ``nt_irq`` changes at the first ``clk`` edge after the ``lite_clk`` edge at which the write's ``csr_bvalid`` rises. A set by the ROB reaches it at most 4 ``clk`` edges after full rises.
      - Bench run ``rob_full`` of revision B: ``nt_irq`` is compared 10 cycles after each write
      - Closed in the interface. The bench does not check the exact edge
+   * - E5
+     - Base, revision A and revision B. ID reads 0x4D524501 in all three, so software cannot tell them apart by ID ('Montserrat-MRE interface', Registers and Revisions). Revision B shows in IRQ_ENABLE: bit 1 (rob_full) reads back 1 after a write of 1 ('Montserrat-MRE interface', Revision B). In the base and revision A bits [31:1] are reserved and read 0 ('Montserrat-MRE interface', Registers). Revision A shows only in how long SRC_INV and DST_INV read busy. With no message and no walk in the engine, an invalidate that only advances the epoch reads busy 0 within 200 ``clk`` cycles, and the 16th stays busy about 256 cycles longer for its sweep ('Montserrat-MRE interface', Revision A), as every invalidate of the base does ('Montserrat-MRE specification', Invalidates). A busy time depends on traffic and polling, and measuring it costs an invalidate, so software cannot use it as an ID.
+     - Low
+     - Revision C gives the version field of ID a value of its own. The interface names ID's fields only as engine identifier and version, so revision C also gives the version field's bits.
+     - Bench run ``csr`` of each configuration: ID reads 0x4D524501, and IRQ_ENABLE reads 0x1 after a write of 0xFFFFFFFF in the base and revision A, 0x3 in revision B
+     - Open. Listed in this release, not fixed
