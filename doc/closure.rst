@@ -195,7 +195,7 @@ Six trees were built. The clock report on each reads:
    * - ``cts-6``
      - 78.1 ps
      - 431.8 ps
-     - Gates of 20 registers within 40 um, ``lite_clk`` balanced, scan chains keep a gate's registers together
+     - Gates of 20 registers within 40 um (305 became 2,552), ``lite_clk`` balanced, scan chains keep a gate's registers together
 
 These are placement estimates.
 With extracted parasitics the signed-off databases read 71.9 ps of skew and 392.2 ps of insertion (``so-eco6``, ``clean-1c``).
@@ -343,6 +343,7 @@ The count that the fill's guard reads gives 2,200 on ``clean-1``'s report, 0 on 
 A cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed, which is why round 2 exists.
 ``eco-6``, ``rev-1`` and ``rev-2`` needed no cleanup round.
 They were routed before the change, so ``make`` sees newer route scripts and routes those variants of ``build/mre4`` again when asked for them.
+The eco stage's stamp was rewritten when ``route_retry.tcl`` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
 
 Before and after
 ----------------
