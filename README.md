@@ -9,39 +9,40 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 Placed layout of run `place-6` in `build/mre4`, each cell in the colour of its unit, macros as frames (drawn by `make picture`).
 The logic sits in the belt between the two macro bands; the north-band channels between the TLB tag and data macros stay nearly empty, so the compare logic is not where the plan puts it.
 
-## Status
+## Signed off
 
-`make signoff` from a clean checkout gives SIGNOFF PASS for the base and revision A (run `clean-1`, continued as `clean-1b` and `clean-1c` in the same clone at 9f02186):
-- `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO: 28 checks pass, 6 do not apply; setup +2.8 ps at SS, hold +4.2 ps at FF ([runs/clean-1/verdicts_base.txt](runs/clean-1/verdicts_base.txt), [runs/clean-1/signoff_base.txt](runs/clean-1/signoff_base.txt)).
-- On the same database the reset simulation, the scan shift simulation, the floorplan check and the views pass; the clock report misses the plan's figures, as below ([runs/clean-1/own_checks_base.txt](runs/clean-1/own_checks_base.txt)).
-- Revision A: `signoff run signoff/mre_eco1.toml --record` on its ECO of that base: 29 checks pass, 5 do not apply; setup +2.6 ps at SS, hold +4.0 ps at FF, 212 cells added or moved; the own checks and views as on the base ([runs/clean-1/verdicts_eco1.txt](runs/clean-1/verdicts_eco1.txt), [runs/clean-1/own_checks_eco1.txt](runs/clean-1/own_checks_eco1.txt)).
-- Synthesis, placement, clock tree, route and the final database before the post-route ECO are byte for byte those of `build/mre4`. The ECO's two rounds differ from `eco-5` and `eco-6` by a few cells, and give +2.8 ps of setup at SS where `eco-6` gave +2.5 ps.
+`make signoff` from a clean checkout signs off the base and revision A.
+The run is `clean-1`, continued as `clean-1b` and `clean-1c` in the same clone at commit 9f02186, because a session ended before the run did.
 
-The base and both revisions reach SIGNOFF PASS on their databases in `build/mre4`, made by `make` stages and `signoff run` commands over two sessions:
-- Base: the whole `signoff run signoff/mre.toml --record` on the database of round 2 of the post-route ECO (variant `eco_r2`): 28 checks pass, 6 do not apply (run `so-eco6-whole`, 46 min, [runs/so-eco6/verdicts_whole.txt](runs/so-eco6/verdicts_whole.txt)). With the release bars, `signoff run signoff/mre.toml --release`: SIGNOFF PASS, 29 pass, 5 do not apply (`rel-base`, 53 min, [runs/rel-base/verdicts.txt](runs/rel-base/verdicts.txt)).
-- Revision A (translation epoch, variant `eco1`, ECO run `rev-1`): 29 pass, 5 do not apply (`so-rev1`). With the release bars, `signoff run signoff/mre_eco1.toml --release`: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco1`, 1 h 9 min, [runs/rel-eco1/verdicts.txt](runs/rel-eco1/verdicts.txt)).
-- Revision B (ROB-full flag on revision A, variant `eco2`, ECO run `rev-2`): 29 pass, 5 do not apply (`so-rev2`). With the release bars: SIGNOFF PASS, 30 pass, 4 do not apply (`rel-eco2`, 1 h 11 min, [runs/rel-eco2/verdicts.txt](runs/rel-eco2/verdicts.txt)).
-- Hand-off views of all three databases pass their checks (`views-eco6`, `views-rev1`, `views-rev2`; [doc/integration.rst](doc/integration.rst)).
+| Configuration | Database | `signoff run --record` | Setup at SS, hold at FF | Own checks | Records |
+|---|---|---|---|---|---|
+| Base | `clean-1c`, round 2 of the post-route ECO (variant `eco_r2`) | SIGNOFF PASS: 28 checks pass, 6 do not apply | +2.8 ps, +4.2 ps | Reset simulation, scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_base.txt), [summary](runs/clean-1/signoff_base.txt), [own checks](runs/clean-1/own_checks_base.txt) |
+| Revision A | `clean-1c`, ECO on that base (variant `eco1`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_eco1.txt), [own checks](runs/clean-1/own_checks_eco1.txt) |
+| Revision B | revision B: clean run in progress | | | | |
 
-Release 1.0 is made from these three databases, and the commit that says so here is tagged v1.0.
+On both databases the clock report misses the plan's figures (see Open).
+Synthesis, placement, clock tree, detailed route and the base's final database before the post-route ECO are byte for byte those of `build/mre4`; the global route's database is not ([runs/clean-1/same_as_mre4.txt](runs/clean-1/same_as_mre4.txt)).
 
-Open:
-- Revision B in the clean run: `make signoff` started it at 04:32 UTC; its edit equals `rev-2`'s (7 cells added, none moved, 103 nets). Its ECO route started at 04:42 and the session ends in it, before its sign-off; `make eco2-route` resumes from the saved edit. Revision B is signed off only on the `build/mre4` database, an ECO of that folder's revision A ([runs/runs.rst](runs/runs.rst), `clean-1`).
-- `signoff run --release` has not run on the clean run's databases; release 1.0 stays on those of `build/mre4`.
-- The clock report misses the plan's skew, insertion, `lite_clk` match and SRAM clock lead on all three databases, after three trees. These are the plan's figures, judged by the project's clock report; they stand as the project's own rows in [signoff/pending](signoff/pending).
+Releases:
+- Release 1.0 (tag v1.0) is made from the databases in `build/mre4`: the base `eco-6`, revision A `rev-1` and revision B `rev-2`. Each gives SIGNOFF PASS with `--release` (`rel-base`: 29 pass, 5 do not apply; `rel-eco1` and `rel-eco2`: 30 pass, 4 do not apply), and its views pass every check (`views-eco6`, `views-rev1`, `views-rev2`).
+- Release 1.0.1 will be made from the clean run's databases. It has the RTL, patches and scripts of 1.0 but for the ECO route's cleanup sessions (9f02186: each cleanup round, and the fill, in an OpenROAD session of its own), and every figure comes from one clean `make signoff`.
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run: the base and revision A from `make signoff` on a clean checkout (`clean-1c`, commit 9f02186), revision B from `so-rev2` and `rel-eco2` (a9bb893 and 00a2cd5) in `build/mre4`. Revision B there edits `build/mre4`'s revision A (`rev-1`, `so-rev1`: setup +1.8 / +147.8 / +208.2 ps, hold +4.0 ps at FF, 1,281,571 um of wire, 1,713,104 vias, `lite_clk` 40.8 ps behind `clk`), whose base is `eco-6` (`so-eco6`: setup +2.5 ps at SS, 1,275,422 um of wire, 1,708,869 vias); every other figure of those two equals its column below. The release runs (`rel-base`, `rel-eco1`, `rel-eco2`, at 00a2cd5) repeat the figures of `so-eco6`, `so-rev1` and `so-rev2` to the last digit.
+Each figure comes from sign-off's parasitics of the final database of its column's run.
+The base and revision A come from `clean-1c` (commit 9f02186).
+Revision B's column holds the figures of `so-rev2` and `rel-eco2` in `build/mre4` (a9bb893 and 00a2cd5) until its clean run ends.
+That revision B edits `build/mre4`'s revision A (`rev-1`, `so-rev1`), which differs from the clean run's only in setup (+1.8 / +147.8 / +208.2 ps), wire (1,281,571 um, 1,713,104 vias) and `lite_clk` (40.8 ps behind `clk`).
+Its base `eco-6` (`so-eco6`) differs from the clean base only in setup at SS (+2.5 ps) and wire (1,275,422 um, 1,708,869 vias).
 
-| Target | Limit | Base | Revision A | Revision B |
+| Target | Limit | Base | Revision A | Revision B (`so-rev2`, `rel-eco2`) |
 |---|---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz |
 | Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +1.8 / +147.4 / +208.3 ps |
 | Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns |
 | Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,085 um, 1,714,150 |
+| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,150 |
 | Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 |
 | Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC |
@@ -60,108 +61,52 @@ Each figure comes from sign-off's parasitics of the final database of its column
 | `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.7 / 23.8 ps | 40.8 / 23.8 ps |
 | Translation hit path setup slack at SS, `u_tu_src` / `u_tu_dst` (plan) | at least 80 ps | 341.1 / 165.7 ps | 314.3 / 142.6 ps, with the epoch compare | not measured; revision B leaves the translation units as revision A has them |
 
-Other figures of the base:
-- Global-route overflow: 0, 23.4% of the tracks (`grt-6`).
-- Throughput with 240-cycle payload reads: 442.65 and 444.06 Gb/s (`bench-m3`, 6e46886).
-- Run time from synthesis to the signed-off database: 3 h 7 min to `route-6`, about 2 h for round 1 of the post-route ECO (`eco-5`) and 54 min for round 2 (`eco-6`): 6 h in all; sign-off 46 min.
-- Run time of the base in `make signoff` from a clean checkout, 8 threads (`clean-1` to `clean-1c`): 3 h 10 min from synthesis to the final GDS without a 20 min hold, about 1 h 55 min for round 1 (sign-off parasitics 5 min, repair 4 min, first route 53 min, cleanup round 40 min, report and GDS 10 min), 1 h 0 min for round 2, 45 min for sign-off and 40 min for the own checks and views: about 7 h 30 min. The route of round 1 and the stages after it ran at 9f02186, the stages before at 00a2cd5, whose inputs to them are the same.
+## Open
 
-The base's database is `route-6` (synthesis of f2b43bd; `place-6`, `cts-6`, `grt-6` with 8 threads and `route-6` with 10 at commit 898e976), then round 1 of the post-route ECO `eco-5` (8 threads, 658813d) and round 2 `eco-6` (8 threads, a9bb893).
-The revisions are ECOs on it: `rev-1` and `rev-2` (8 threads, a9bb893).
-The earlier passes (`route-3`/`so-route3` in `build/mre2`, `route-5`/`so-route5` in `build/mre3`) and the rtl check's cause (`rtl-cts3`, `so-rtl4`) are recorded in [runs/runs.rst](runs/runs.rst), which lists every run.
+The clock report misses four of the plan's figures on every signed-off database.
+They are not `signoff` limits, and they stand as the project's own rows in [signoff/pending](signoff/pending), which the release bars do not count as open.
 
-## RTL freeze
+| Row | Plan | Signed-off databases (`so-eco6`, `clean-1c`) | Best seen | Limited by |
+|---|---|---|---|---|
+| `own:clock-report:skew` | at most 40 ps | 71.9 ps at SS, 63.5 ps at FF | 41.1 ps at SS at the tree stage, with stacked balancing buffers and 523.6 ps of insertion (`cts-4`); 65.1 ps extracted (`route-5`) | The tree builder's 8 to 9 levels and its legalized leaves under the staging macros (`cts-6`) |
+| `own:clock-report:insertion` | at most 350 ps | `clk` 392.2 ps, `lite_clk` 403.1 ps at SS | 424.3 ps at the tree stage (`cts-5`) | About 300 ps lies in the tree builder's levels before a clock gate (`cts-6`) |
+| `own:clock-report:lite_clk` | within 30 ps of `clk` | 40.6 ps behind at SS, 23.7 ps at FF | 18.1 ps at SS extracted (`route-5`) | Its root delay buffers match the means at the tree stage, and routing slows the small `lite_clk` tree more than `clk`'s (`route-6`) |
+| `own:clock-report:macro-lead` | about 50 ps, window 70 ps | 46.2 to 75.0 ps at SS | 35.4 to 71.1 ps extracted (`route-5`) | A tree-stage match that the extracted wires move; the post-route ECO does not change the tree (`route-6`) |
 
-The RTL is frozen at commit 1a476dd.
-Its outline: die 343.710 x 216.810 um (74,520 um2), core 338.310 x 211.410 um, 1.6 : 1, long side east-west.
-Its netlist: 136,481 cells, of them 11,185 buffers and ties, 29,105 flops and 305 clock gates (run `synth-3`).
-Later RTL changes need a reason from a report, a review or a failing test, written in the commit message.
-Since the freeze:
-- b0027a7 registers `rst_n` at its pin, after `grt-1` missed setup by 41.2 ps from `rst_n` to the reset flops; the plan registers every port next to its pin. Reset now acts one `clk` cycle later ([doc/interface.rst](doc/interface.rst)). Routed and signed off, with misses, in `build/mre3` (`route-5`, `so-route5`).
+An own trunk is the next attempt at the tree.
 
-Synthesis changed once since the freeze, with the RTL unchanged: f2b43bd maps register arrays word by word, so that every flop keeps its RTL name (136,344 cells, run `synth-4`).
+The clean run has two items left:
+- Revision B. `make signoff` started it at 04:32 UTC in `clean-1c`. Its edit equals `rev-2`'s (7 cells added, none moved, 103 nets), and its ECO route started at 04:42; the session ended in that route, before sign-off. `make eco2-route` resumes from the saved edit.
+- `signoff run --release` on the clean run's three databases, for release 1.0.1.
 
-## What is closed and what is open
+Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's about 50,000, and 125,296 without buffers and ties (`synth-3`).
+`ROB_DEPTH` is 32, the lowest allowed; [doc/closure.rst](doc/closure.rst) gives where the cells go.
 
-Closed:
-- RTL of every unit at full size, with all 18 macros ([doc/spec.rst](doc/spec.rst)).
-- Port-level specification ([doc/interface.rst](doc/interface.rst)), design review table with both reviews ([doc/design_review.rst](doc/design_review.rst)), verification plan ([doc/verification.rst](doc/verification.rst)).
-- Second review's cases R1 to R6: R2, R4, R5 and R6 fixed in the RTL; R1 and R3 were already handled; each has its bench run.
-- Self-checking bench: twelve runs pass; coverage 99.75% of lines and 99.37% of branches; mutants 30 of 30 and 20 of 20 caught (runs `bench-m3`, `mut-m3`).
-- Murphi models of the ROB pair write and the ring ordering rules (`make model`).
-- Bench checks for AR back-pressure, staging clashes and the ROB pair write, each seen to fail on a bad input ([doc/verification.rst](doc/verification.rst)); all twelve runs pass (`so_bench`). The AR part of `backpressure` gives 437.17 Gb/s at 50% AR ready and 280.95 Gb/s at 20%, and covers the AR skid register. `slow_payload` counts 173 staging clashes and needs 50. `rob_full` fails with the first plan's whole-word ROB write. With them, coverage is 99.87% of lines and 99.75% of branches, and mutants 30 of 30 and 20 of 20 are caught (`so_cov`).
-- Constraints for `func` and `shift`; `signoff run --early` passes lock, placement, sdc, constrained and exceptions on the frozen RTL's placed database (`early-m2`).
-- Floorplan, pins, macros, power grid, scan replacement and 16 chains, placement; `make check-floorplan` passes on the frozen RTL (`place-4`).
-- Clock tree with the SRAM clocks on their own buffers, leaf balancing and the `lite_clk` match; the clock report (`make clock-report`) gives skew, insertion, SRAM lead and the `lite_clk` match per corner.
-- Own checks, each seen to fail on a bad input: the floorplan check, the clock report (on `cts-1`), the scan shift simulation (`make scan-sim`: all 16 chains shift on the frozen RTL's clock-tree database, `cts-2`) and the four-state reset simulation (`make reset-sim`).
-- `signoff run --only lock,design,size` passes on the frozen RTL's netlist (`so-size-m2`).
-- Detailed routing, fill, final database and GDS: 0 router violations after 8 iterations (`route-5`) and after 6 (`route-6`). [doc/layout_routed.png](doc/layout_routed.png) draws the signal wires of the signed-off database (`eco-6`) over the macro outlines.
-- A verdict for every `signoff` check on the new pass's post-route ECO database (`so-eco5`), recorded in [runs/signoff.csv](runs/signoff.csv): all pass but slack (setup at SS), which then had the one `signoff` row of [signoff/pending](signoff/pending); that row left the list when `so-eco6` met setup. Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults. The six other rows of `so-route5` (hold, clock-pin slew, slew, IR drop, rtl registers and macros) had nothing under them and are removed ([runs/so-eco5/](runs/so-eco5/)).
-- Setup at SS: +2.5 ps with sign-off's parasitics after round 2 of the post-route ECO (`so-eco6`); -43.5 ps after round 1 (`so-eco5`), -64.8 ps in `so-route5`. Round 2 changed 33 cells and 84 nets, and its route needed no cleanup round (`eco-6`).
-- Hold at FF: +4.2 ps with sign-off's parasitics after the post-route ECO (`so-eco6`; -13.2 ps before it, -5.1 ps in `so-route5`).
-- Slew: 0 pins over 320 ps at every corner, worst 255.6 ps (75 to 134 pins over in `so-route5`); clock-pin slew 57.3 ps at TT (80.8 ps).
-- Static IR drop with the bump-fed grid: 1.17% on VDD and 1.06% on VSS in `ir` (4.33% and 4.56% in `so-route5`), as the flow's own analysis of the placed database predicted (1.16% and 1.05%, `place-6`).
-- `rtl` passes on the netlist of the word-by-word array synthesis (f2b43bd); `equiv` passes.
-- Post-route ECO stage (`make eco`) in two rounds, each a repair on sign-off's parasitics of its start database, the route in a session of its own, a retry that moves a cell whose pin the router finds no access to (DRT-1231), and a cleanup round that frees the nets of any remaining violations and routes again; 0 router violations on `eco-5` and `eco-6`.
-- On the round-2 ECO database the scan shift simulation (16 chains, 29,062 flops), the reset simulation and the floorplan check (53.2%, SLVT 11.2%) pass, and the hit path keeps 341.1 and 165.7 ps with sign-off's parasitics (`so-eco6`).
-- Spare cells as the plan places them: 40 clusters beside the TLB compare logic of both translation units, the ROB control and the CSR block, with 840 gates, 160 scan flops and 40 ties in all (`flow/scripts/spare_cells.tcl`). The gates are dont_touch with their inputs tied low; the flops sit on `clk` leaves. `structure` passes with them and needs no `[[allow]]` entry, so none is listed (`so-route5`).
-- Power grid: every supply pin on its net, VDD and VSS each in one piece, no DRC marker (`so-route5`).
-- On the routed database the scan shift simulation passes (16 chains, 29,106 flops) and the floorplan check passes (55.9% utilization, SLVT 12.0%) (`route-5`).
-- On the new pass's final database the scan shift simulation passes (16 chains, 29,062 flops) and the floorplan check passes (53.2% utilization, SLVT 11.1%) (`route-6`).
-- Clock tree from the floorplan (`cts-6`): the 305 synthesis gates cloned into 2,552 gates beside their registers, a register tree on `clk` and `lite_clk` only, one balancing buffer per early group and never one behind another, SRAM clock buffers BUFx6f. Hold at the tree stage fell from 19,642 endpoints and 20,249 buffers (`cts-4`) to 3,438 and 5,018; scan chains keep a gate's registers together.
-- Global route with a setup step after hold repair (`grt-6`): 314 hold buffers in 21 min (11,564 in 2 h 29 min in `grt-5`), setup -0.7 ps after legalization (-73.1 ps in `grt-5`).
-- Power grid derived from the power density and a bump pattern: 16 um pads on a 43.2 um pitch per rail over the whole block, six feed points each; M9 straps at 5.4 um and M8 pairs at 10.8 um per rail; M5 straps over every macro ([doc/spec.rst](doc/spec.rst), `grid-1`). The flow's own drop analysis (`make grid-drop`) reads 1.16% and 1.05% on the new pass's placed database (`place-6`).
-- Translation hit path: `make hit-path` reports its slack per unit; at least 127.4 ps at every stage measured, 253.2 ps with sign-off's parasitics on `route-5`.
-- Hand-off views by `make views` (database, GDS, netlists, abstract LEF, SPEF and Liberty per corner in separate sessions, SDC per mode), checked on `route-5` (`views-route5`); [doc/integration.rst](doc/integration.rst).
-- Late changes specified for revision A (translation epoch) and revision B (ROB-full flag) in [doc/spec.rst](doc/spec.rst) and [doc/interface.rst](doc/interface.rst), reviewed by a reader with no part in them: one serious and three minor faults (E1 to E4 in [doc/design_review.rst](doc/design_review.rst)), each fixed with its covering run. The RTL and bench changes are patches (`eco/epoch.patch`, `eco/rob_full.patch`) that `make rev-src` applies to a copy; both copies pass design, bench (12 of 12), coverage and mutants (30 of 30) in their own configurations `signoff/mre_eco1.toml` and `signoff/mre_eco2.toml`.
-- Revisions A and B signed off (`so-rev1`, `so-rev2`, SIGNOFF PASS each) and pass the release bars (`rel-eco1`, `rel-eco2`, SIGNOFF PASS with `--release`); the translation hit path of revision A keeps 314.3 and 142.6 ps with the epoch compare.
-- Hand-off views of both revisions pass every check of the views (`views-rev1`, `views-rev2`); their abstract is byte for byte the base's ([doc/integration.rst](doc/integration.rst), Revisions).
-- Revision ECO scripts on the routed database (`eco/eco1.tcl`, `eco/eco2.tcl`, `make eco1`, `make eco2`). On the signed-off base revision A adds 205 cells and moves 7 (goal: at most 300), and its route needs no cleanup round; the flow's extraction reads +1.8 ps of setup and +0.3 ps of hold (`rev-1`). Revision B adds 7 cells on revision A and moves none (`rev-2`). New flops join existing chains; the scan shift simulation passes on revision A (16 chains, 29,070 flops).
+## Known weaknesses
 
-- `signoff run --release` gives SIGNOFF PASS on all three configurations (`rel-base`, `rel-eco1`, `rel-eco2`); release 1.0 is tagged v1.0.
-- `make signoff` from a clean checkout signs off the base: SIGNOFF PASS with setup +2.8 ps at SS and hold +4.2 ps at FF, and the reset simulation, scan shift simulation, floorplan check and views pass on that database (`clean-1c`, 9f02186). Revision A passes in the same run (setup +2.6 ps, hold +4.0 ps).
-
-Excerpts: [runs/place-2/](runs/place-2/), [runs/place-4/](runs/place-4/), [runs/cts-1/](runs/cts-1/) to [runs/cts-6/](runs/cts-6/), [runs/grt-1/](runs/grt-1/) to [runs/grt-6/](runs/grt-6/), [runs/route-3/](runs/route-3/), [runs/route-5/](runs/route-5/), [runs/route-6/](runs/route-6/), [runs/eco-5/](runs/eco-5/), [runs/so-eco5/](runs/so-eco5/) (verdicts, worst paths per mode and corner, clock report, scan simulation, drop map, router progress).
-
-Still open:
-- Clock skew and insertion against the plan's 40 ps and 350 ps, after three trees (`cts-4`: 41.1 ps, 523.6 ps with stacked buffers; `cts-5`: 71.7 ps, 424.3 ps; `cts-6`: 78.1 ps, 431.8 ps). On the signed-off database: 71.9 ps and 392.2 ps at SS; `lite_clk` lags `clk` by 40.6 ps (window 30 ps) and one SRAM clock leads by 75.0 ps (window 70 ps) (`so-eco6`). The tree builder's 8 to 9 levels take about 300 ps at SS before a gate, and its legalized leaves under the staging macros arrive late. These are the plan's figures, judged by the clock report, not `signoff` limits; an own trunk would be the next attempt.
-- Revision B in the clean run of `make signoff` (see Status).
-- Cell count: 125,296 cells without buffers and ties against the planned 50,000 (see below).
-
-Known weaknesses:
+- ID reads 0x4D524501 in the base and both revisions, so software cannot tell them apart by ID. Only revision B shows, in IRQ_ENABLE bit 1, and revision C is to give the version field a value of its own (design review E5).
 - The bench catches the old whole-word ROB write (design review O1) only in the stale-pair phase of `rob_full`, which meets the critical cycle at 2 of its 14 offsets on this RTL. A timing change can move that cycle out of the sweep ([doc/verification.rst](doc/verification.rst)).
 - The bench counts staging clashes at the ports as W gaps, a lower bound: 173 of the 177 clashes in `slow_payload` that a scratch probe counts.
-- `axr_rready` now falls under W back-pressure, which the first plan ruled out; the interface specification states when.
+- `axr_rready` falls under W back-pressure, which the first plan ruled out; the interface specification states when.
 - Under AR back-pressure the bench checks the order of payload reads only. Descriptor, table and grant reads are checked by their outcome.
-- The margins are thin on every signed-off database: setup +1.8 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF. A later edit of the routed database must close them again.
-- The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
-- Detailed routing of 180,732 instances needs 48.9 GB at its peak with 12 threads, more than the machine's 48 GB without swap, and 2 h 31 min (`route-5`). With 10 threads the new pass's route held 47 GB by 20% of its first iteration (`route-6`), and the ECO's route 47.8 GB with 8 (`eco-5`): the memory follows the design more than the thread count. Nothing else can run beside a route.
-- The router visits the whole die in every ECO route: its first pass takes 23 to 28 min however few nets changed (`eco-5`, `rev-1`, `rev-2`).
-- The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after). Round 2 repairs what it costs; `eco-6` needed no cleanup.
-- DRT-1231 stopped the ECO route on an unchanged flop's SE pin twice in `eco-4` and once in `eco-5`; the cause inside the router's pin access is not known. The retry moves the named cell by one site.
-- In `eco-5` the cleanup round ran from the database that the first route wrote, in a session of its own, so that the 40-minute first route was not repeated; in the first route's session the cleanup round does not converge (`clean-1`), so `make eco` runs each cleanup round in a session of its own (`clean-1b`). The eco stage's stamp was rewritten when `route_retry.tcl` moved from the repair's inputs to the route's, with the repair's own inputs unchanged.
-- The signed-off databases in `build/mre4` were routed before each cleanup round had its own session: `eco-6`, `rev-1` and `rev-2` needed no cleanup, and `eco-5`'s ran by hand in a session of its own. Since the change, `make` sees newer route scripts and routes those variants again when asked for them.
-- `eco-6` read the parasitics that `so-eco5`'s parasitics check wrote for the same database, linked into the folder where `make eco` writes them; `make` was told (`-o`) not to rebuild round 1.
-- A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB. The first sign-off of both revisions filled the disk and stopped with errors in `rtl` and `gatesim`; old run folders were removed by hand and both ran again.
-- The databases in `build/mre4` and their sign-off ran as `make` stages and `signoff run` commands over two sessions. The clean run of `make signoff` ran over three sessions from saved stages (`clean-1`, `clean-1b`, `clean-1c`): a session ends before the run does.
-- `rtl` compares the netlist with the RTL by proof for all but 136 of about 90,300 compare points; those 136 (`dst_req`, `dst_res` bits among them) rest on 20,000 random cycles, on all three databases. `rtl` and `equiv` compare with `scan_en` at 0 and leave the 16 `scan_out` ports out; the scan shift simulation covers the chains.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
-- pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing.
-- A setup-only repair of the `grt-5` database inside an incremental global route stopped with GRT-0228 (edge usage 65,535 against 3,300) after 115 passes at -57.5 ps; the OpenROAD issue "grt: routing congestion with 3D edge usage underflow" (#10254) describes such an underflow. That trial is not part of the flow.
-
-## Size and `ROB_DEPTH`
-
-`ROB_DEPTH` 32, the lowest allowed, comes nearest the planned 50,000 cells.
-At 32 the RTL before the second review gave 94,529 logic cells (run `synth-2`); at 64 it gave 102,841 (`synth-1`).
-The second review's payload cases added 256 read credits, 64 burst records and a completion queue of 112 entries, about 26,000 cells (R5).
-The plan underestimated the translation units (about 14,400 cells each against 5,500), the ring front end's four descriptor fetch slots (about 15,000 against 5,000) and the completion queue.
-The miss cover at depth 32 is 128 cycles.
+- `rtl` proves all but 136 of about 90,300 compare points; those 136 (`dst_req`, `dst_res` bits among them) rest on 20,000 random cycles, on every signed-off database. `rtl` and `equiv` compare with `scan_en` at 0 and leave the 16 `scan_out` ports out; the scan shift simulation covers the chains.
+- The margins are thin on every signed-off database: setup +1.8 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF. A later edit of the routed database must close them again.
+- A detailed route needs the whole machine (see Building). The router visits the whole die in every ECO route, and its first pass takes 27 to 28 min however few nets changed (`rev-1`, `rev-2`).
+- The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after). Round 2 of the post-route ECO repairs what it costs.
+- A second `detailed_route` in one OpenROAD session does not converge (`clean-1`: 2,200 violations again), so `make eco` runs each cleanup round in a session of its own (`clean-1b`).
+- DRT-1231 stops the ECO route on the SE pin of an unchanged flop (`eco-4`, `eco-5`, `clean-1`, `clean-1b`). The cause inside the router's pin access is not known; the retry moves the named cell by one site.
+- The clean run's global-route database differs from `grt-6`'s by one record entry (114 against 115) with the same log, and the cause was not found. Every later database of the base before the post-route ECO is byte for byte the same.
+- The databases of release 1.0 in `build/mre4` were routed before each cleanup round had its own session. `make` sees newer route scripts and routes those variants again when asked for them.
+- No `make signoff` has run from start to end in one session. `build/mre4` was made by `make` stages and `signoff run` commands over two sessions, and the clean run over three sessions from saved stages.
+- The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
+- pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing (`so-route3`).
 
 ## Building
 
 Tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts with the asap7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, Python 3, and Rumur for `make model`.
-`build/` holds every result; it may be a link to a cache folder.
-Run every stage of one build folder with the same `NUM_CORES`.
+`build/` holds every result and is not committed; it may be a link to a cache folder.
+Run every stage of one build folder with the same `NUM_CORES` (8 by default).
 
 | Command | What it does |
 |---|---|
@@ -184,7 +129,29 @@ Run every stage of one build folder with the same `NUM_CORES`.
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
-CI runs `.ci/run`, which calls `make test`. From a fresh clone of 8fa5bc7 with an empty HOME it passed in 21 minutes 32 seconds (run `ci-3`). From a fresh clone of 095f4b4, with the array-mapping synthesis, it passed in 23 minutes 58 seconds (run `ci-4`). From a fresh clone of 1b13fd9 with an empty HOME it passed in 27 minutes 12 seconds (run `ci-5`).
+Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `clean-1c`, records in [runs/clean-1/](runs/clean-1/)):
+
+| Part | Wall time | Peak memory |
+|---|---|---|
+| Base, synthesis to final GDS | 3 h 10 min without a 20 min hold, of which the detailed route 1 h 16 min | 46.6 GB in the detailed route |
+| Base, round 1 of the post-route ECO | about 1 h 55 min: sign-off parasitics 5 min, repair 4 min, first route 53 min, cleanup round 40 min, report and GDS 10 min | 47.8 GB in the cleanup round |
+| Base, round 2 | 1 h 0 min, of which the route 37 min 35 s | 47.8 GB |
+| Base, sign-off | 45 min | 17.0 GB in `so-eco6-whole` |
+| Base, reset simulation, own checks and views | 37 min | |
+| Base in all | about 7 h 30 min | |
+| Revision A, sources, synthesis, edit and repair | 10 min | |
+| Revision A, ECO route, report and GDS | 59 min, of which the route 47 min | 47.7 GB |
+| Revision A, sign-off | 58 min | 17.9 GB in `so-rev1` |
+| Revision A, own checks and views | 30 min | |
+| Revision B | not yet measured in the clean run; in `build/mre4` its ECO route step took 1 h 0 min (`rev-2`) and its sign-off 1 h 8 min (`so-rev2`) | 48.9 GB with swap in the route step |
+
+The machine has 48 GB, and a detailed route takes all of it.
+The routes peaked at 46.6 GB with 8 threads (`clean-1`), 47.8 GB with 10 (`route-6`) and 48.9 GB with 12 (`route-5`), and the ECO route at 47.8 GB with 8 (`eco-5`), so the memory follows the design more than the thread count.
+Nothing else can run beside a route.
+A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB; the first sign-off of both revisions filled the disk (`so-rev1`, `so-rev2`).
+
+CI runs `.ci/run`, which checks the tools, gives them a writable HOME and calls `make test`.
+Its last measured run passed in 27 minutes 12 seconds from a fresh clone of 1b13fd9 with an empty HOME (`ci-5`); before it, 23 minutes 58 seconds at 095f4b4 (`ci-4`) and 21 minutes 32 seconds at 8fa5bc7 (`ci-3`).
 
 ## Layout of the repository
 
@@ -194,5 +161,11 @@ CI runs `.ci/run`, which calls `make test`. From a fresh clone of 8fa5bc7 with a
 - `tests/cases/`: generated bench cases.
 - `flow/`: constraints by mode, the ORFS configuration (`config.mk` to placement, `config_route.mk` from the tree on) and the hook scripts.
 - `scripts/`: the project's own checks, the feed points and the layout picture.
-- `signoff/`: the locked limits and the sign-off configuration.
+- `eco/`: the revisions' RTL patches and their ECO scripts, and the ECO route's session scripts.
+- `signoff/`: the locked limits, the sign-off configurations and the project's own pending rows.
 - `doc/`, `runs/`: documents and run records.
+
+## History
+
+The closure record, [doc/closure.rst](doc/closure.rst), gives the earlier passes, the databases of `build/mre4`, the closure by class with its before-and-after figures, the clean run, the RTL freeze and the size.
+[runs/runs.rst](runs/runs.rst) lists the runs with their commits, and `runs/NAME/` holds each run's excerpts.
