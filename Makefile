@@ -271,10 +271,10 @@ model:
 # floorplan check.
 VARIANT ?= eco_r2
 SIGNOFF_RESULTS := $(WORK)/results/asap7/mre/$(VARIANT)
-.PHONY: signoff-base signoff-eco1 signoff-eco2
+.PHONY: signoff-base signoff-eco1 signoff-eco2 signoff-eco3
 signoff:
 	@status=0; \
-	for target in signoff-base signoff-eco1 signoff-eco2; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in signoff-base signoff-eco1 signoff-eco2 signoff-eco3; do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
 # $(call own_checks,VARIANT): the project's own checks on VARIANT's final database.
@@ -292,7 +292,7 @@ signoff-base: $(if $(filter eco_r2,$(VARIANT)),eco,$(if $(filter eco,$(VARIANT))
 	$(call own_checks,$(VARIANT)); \
 	exit $$status
 
-signoff-eco1 signoff-eco2: signoff-%:
+signoff-eco1 signoff-eco2 signoff-eco3: signoff-%:
 	$(MAKE) --no-print-directory rev-src REV=$*
 	$(MAKE) --no-print-directory rev-synth REV=$*
 	$(MAKE) --no-print-directory $*
@@ -410,6 +410,7 @@ rev-src:
 # layout of a revision comes from the ECO script on the routed database.
 .PHONY: rev-synth
 REV_RESULTS = $(WORK)/results/asap7/mre/$(REV)
+REV_RESULTS_eco3 := $(WORK)/results/asap7/mre/eco3
 
 rev-synth:
 	@test -d $(REV_SRC)/rtl || { echo "rev-synth: no $(REV_SRC)/rtl; run make rev-src REV=$(REV)"; exit 1; }
@@ -479,3 +480,45 @@ eco2: $(ECO2_GDS)
 $(ECO2_GDS): $(ECO1_GDS) eco/eco2.tcl $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco2-global
 	$(MAKE) --no-print-directory eco2-route
+
+# REVISION C, METAL ONLY
+# eco3-global rewires spare cells of revision B's final database (eco/eco3.tcl), judged on
+# sign-off's parasitics of that database, which eco3-spef extracts first. eco3-route routes in
+# detail without moving a cell (eco/eco_metal_route.tcl) and keeps the fill as it stands; the
+# final report and GDS then come from the stock steps.
+ECO3_START    ?= $(ECO2_GDS:.gds=.odb)
+ECO3_GDS      := $(WORK)/results/asap7/mre/eco3/6_final.gds
+ECO3_SPEF_DIR := $(WORK)/signoff_spef_eco2/parasitics
+METAL_ROUTE    = $(ORFS_ROUTE) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath eco/eco_metal_route.tcl) MRE_FLOW_SCRIPTS=$(abspath flow/scripts)
+.PHONY: eco3-spef eco3-global eco3-route eco3
+
+eco3-spef:
+	@test -f $(ECO3_START) || { echo "eco3-spef: no $(ECO3_START)"; exit 1; }
+	signoff run signoff/mre_eco2.toml -D work=$(WORK) --only parasitics --out $(WORK)/signoff_spef_eco2
+	@for corner in SS FF; do test -s $(ECO3_SPEF_DIR)/$$corner.spef || { echo "eco3-spef: no $$corner.spef"; exit 1; }; done
+
+eco3-global:
+	@test -f $(REV_RESULTS_eco3)/1_2_yosys.v || { echo "eco3-global: no resynthesised netlist; run make rev-synth REV=eco3"; exit 1; }
+	@test -s $(ECO3_SPEF_DIR)/SS.spef || { echo "eco3-global: no sign-off parasitics of revision B; run make eco3-spef"; exit 1; }
+	@test -f $(ECO3_START) || { echo "eco3-global: no $(ECO3_START)"; exit 1; }
+	cp $(ECO3_START) $(REV_RESULTS_eco3)/6_eco_in.odb
+	for name in 6_eco_in 6_1_fill 6_final; do cp $(basename $(ECO3_START)).sdc $(REV_RESULTS_eco3)/$$name.sdc; done
+	$(ORFS_ROUTE) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath eco/eco3.tcl) RUN_LOG_NAME_STEM=6_0_eco3_global \
+	  MRE_ECO_SCRIPTS=$(abspath eco) MRE_ECO_SPEF_DIR=$(abspath $(ECO3_SPEF_DIR))
+	@test -f $(REV_RESULTS_eco3)/6_eco_global.odb || { echo "eco3-global: no 6_eco_global.odb"; exit 1; }
+	@grep -E '^eco3: (cells|spares|nets|endpoint|spare )' $(WORK)/logs/asap7/mre/eco3/6_0_eco3_global.log
+
+eco3-route:
+	@test -f $(REV_RESULTS_eco3)/6_eco_global.odb || { echo "eco3-route: no 6_eco_global.odb; run make eco3-global"; exit 1; }
+	rm -f $(REV_RESULTS_eco3)/6_eco_routed.odb $(REV_RESULTS_eco3)/6_1_fill.odb
+	$(METAL_ROUTE) RUN_LOG_NAME_STEM=6_0_eco3_route MRE_METAL_STEP=route
+	for round in 1 2; do $(METAL_ROUTE) RUN_LOG_NAME_STEM=6_0_eco3_cleanup_$$round MRE_METAL_STEP=cleanup || exit 1; done
+	$(METAL_ROUTE) RUN_LOG_NAME_STEM=6_0_eco3_close MRE_METAL_STEP=close
+	@test -f $(REV_RESULTS_eco3)/6_1_fill.odb || { echo "eco3: no 6_1_fill.odb"; exit 1; }
+	$(ORFS_ROUTE) FLOW_VARIANT=eco3 do-6_report do-gds
+
+eco3: $(ECO3_GDS)
+$(ECO3_GDS): $(ECO2_GDS) eco/eco3.tcl eco/eco_metal.tcl eco/eco_metal_route.tcl $(ECO_SCRIPTS)
+	$(MAKE) --no-print-directory eco3-spef
+	$(MAKE) --no-print-directory eco3-global
+	$(MAKE) --no-print-directory eco3-route

@@ -1,0 +1,199 @@
+# Procs of a metal-only revision, sourced after eco_edit.tcl. Every gate and register of the
+# change is a spare cell that already stands in the routed database, and no cell is added,
+# removed, moved or resized. A used spare keeps its master and place; a spare flop takes its
+# register's synthesis name, as in the earlier revisions, so that equiv pairs it.
+
+# NAMES
+# A net of an earlier revision's edit, by the name that its script gave it.
+proc eco_named_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "$::eco_revision: no net $name in the start database" }
+  return $net
+}
+
+# The synthesis name of an RTL register in the resynthesised netlist, such as
+# u_csr.irq_inv_done_status$_SDFFE_PN0P_ for u_csr.irq_inv_done_status.
+proc eco_synthesis_name {netlist register_name} {
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  set pattern [string map [list . {\.}] $register_name]
+  set found [lsort -unique [regexp -all -inline "\\\\$pattern\\\$\[A-Za-z0-9_\]+" $text]]
+  if {[llength $found] != 1} { error "$::eco_revision: [llength $found] registers $register_name in $netlist" }
+  return [string range [lindex $found 0] 1 end]
+}
+
+# SPARE GATES
+# eco_gate's nearest unused spare of the master within the radius of its inputs' drivers; where
+# it would make a new cell instead, the change stops.
+set ::eco_spare_radius_um 60
+proc eco_spare_gate {name master_name args} {
+  set new_cells [llength $::eco_new_cells]
+  set net [eco_gate $name $master_name {*}$args]
+  if {[llength $::eco_new_cells] > $new_cells} {
+    error "$::eco_revision: no unused $master_name within $::eco_spare_radius_um um of the inputs of $name"
+  }
+  set inst [[$net getFirstOutput] getInst]
+  lappend ::eco_metal_map [list $name $master_name [$inst getName] [eco_location $inst]]
+  return $net
+}
+
+# SPARE FLOPS
+# The unused spare flop nearest to a point; spare flops sit on clk leaves.
+proc eco_spare_flop {register_name point} {
+  set inst [eco_flop $register_name clk $point]
+  lappend ::eco_metal_map [list $register_name SDFH [lindex [lindex $::eco_renamed end] 0] [eco_location $inst]]
+  return $inst
+}
+
+# SCAN
+# A used spare flop joins the clk chain (0 to 14) and the place in it that it lengthens least,
+# whatever the chain's length: a short detour keeps the shift path's skew small for hold. It
+# takes the later neighbour's SI and SE nets and feeds that neighbour from QN through a spare
+# buffer.
+proc eco_metal_scan_insert {flop} {
+  if {[llength $::eco_chains] == 0} { eco_scan_trace }
+  set point [eco_location $flop]
+  set best ""
+  for {set chain 0} {$chain < 15} {incr chain} {
+    set flops [lindex $::eco_chains $chain]
+    for {set index 1} {$index < [llength $flops]} {incr index} {
+      set before [eco_location [lindex $flops $index-1]]
+      set after [eco_location [lindex $flops $index]]
+      set detour [expr {[eco_distance $before $point] + [eco_distance $point $after] - [eco_distance $before $after]}]
+      if {$best eq "" || $detour < [lindex $best 2]} { set best [list $chain $index $detour] }
+    }
+  }
+  lassign $best chain index detour
+  set flops [lindex $::eco_chains $chain]
+  set later [lindex $flops $index]
+  foreach pin {SE SI} { eco_connect [$flop findITerm $pin] [eco_net $later $pin] }
+  # A spare buffer on the way out holds the shift path off the later flop's clock, whose leaf
+  # may arrive after the spare flop's.
+  set scan_out [eco_spare_gate "scan_out_[llength $::eco_metal_map]" BUFx4_ASAP7_75t_R A [eco_net $flop QN]]
+  eco_connect [$later findITerm SI] $scan_out
+  lset ::eco_chains $chain [linsert $flops $index $flop]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "$::eco_revision: %s joins scan chain %d before %s, %.1f um longer, %d flops" [$flop getName] $chain \
+    [$later getName] [expr {$detour / double($dbu)}] [llength [lindex $::eco_chains $chain]]]
+}
+
+# ESTIMATED WIRES
+# A rewired net with few loads gets a star of wires from its driver, 1.25 times the Manhattan
+# distance to each load, at the platform's average signal-layer resistance and capacitance: a pi
+# model at the driver and an Elmore delay per load. A rewired net with more loads (a reset or
+# scan enable tree that gained a pin) keeps sign-off's parasitics, which leave out the new
+# branch: a star over its whole spread would be far longer than its tree.
+set ::eco_wire_detour 1.25
+set ::eco_wire_kohm_per_um 0.0323151
+set ::eco_wire_ff_per_um 0.173323
+set ::eco_wire_star_loads 8
+proc eco_estimate_wires {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set longest 0
+  set estimated 0
+  dict for {name net} $::eco_touched_nets {
+    set driver [$net getFirstOutput]
+    set loads [eco_loads $net]
+    if {$driver eq "NULL" || [llength $loads] == 0 || [llength $loads] > $::eco_wire_star_loads} continue
+    set driver_point [eco_location_of_iterm $driver]
+    set driver_pin [eco_sta_pin $driver]
+    set lengths {}
+    set total_um 0.0
+    foreach iterm $loads {
+      set length_um [expr {$::eco_wire_detour * [eco_distance $driver_point [eco_location_of_iterm $iterm]] / double($dbu)}]
+      lappend lengths $length_um
+      set total_um [expr {$total_um + $length_um}]
+      set longest [expr {max($longest, $length_um)}]
+    }
+    set wire_ff [expr {$::eco_wire_ff_per_um * $total_um}]
+    set wire_kohm [expr {$::eco_wire_kohm_per_um * $total_um}]
+    sta::set_pi_model $driver_pin [expr {max($wire_ff / 6.0, 1e-6)}] [expr {max($wire_kohm * 12.0 / 25.0, 1e-6)}] [expr {max($wire_ff * 5.0 / 6.0, 1e-6)}]
+    foreach iterm $loads length_um $lengths {
+      set elmore_ps [expr {$::eco_wire_kohm_per_um * $length_um * $::eco_wire_ff_per_um * $length_um / 2.0}]
+      sta::set_elmore $driver_pin [eco_sta_pin $iterm] [expr {max($elmore_ps, 1e-6)}]
+    }
+    incr estimated
+  }
+  puts [format "$::eco_revision: estimated wires on $estimated of [dict size $::eco_touched_nets] rewired nets, longest load %.1f um" $longest]
+}
+
+# The timer's pin of a database pin; the stored name keeps an index's brackets escaped, as the
+# timer's patterns need.
+proc eco_sta_pin {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} { error "$::eco_revision: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  return $pin
+}
+
+proc eco_location_of_iterm {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# JUDGEMENT
+# The change is timed in sign-off's functional mode on sign-off's parasitics of the start
+# database, read after the edit, and on the estimate above for the rewired nets.
+proc eco_metal_judge {spef_dir endpoints} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(MRE_SDC_FILE)]
+  foreach {corner spef} [list slow $spef_dir/SS.spef fast $spef_dir/FF.spef] {
+    if {![file exists $spef]} { error "$::eco_revision: no sign-off parasitics $spef" }
+    read_spef -corner $corner $spef
+  }
+  # The wire models are set for the command's scene, one corner at a time.
+  foreach corner {slow fast} {
+    sta::set_cmd_scene [sta::find_scene $corner]
+    eco_estimate_wires
+  }
+  puts "$::eco_revision: timing on sign-off's parasitics and estimated rewired nets"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -format full_clock_expanded -fields {cap slew} -digits 1
+  report_checks -path_delay min -format full_clock_expanded -fields {cap slew} -digits 1
+  foreach endpoint $endpoints {
+    report_checks -path_delay max -to [get_pins $endpoint] -format summary -digits 1
+    report_checks -path_delay min -to [get_pins $endpoint] -format summary -digits 1
+  }
+}
+
+# FINISH
+# The rewired nets lose their wires and are routed globally; nothing is legalised and the fill
+# stays. Every start cell must still stand where it stood, with its master; a spare flop that
+# took a register's name counts as the same cell.
+proc eco_metal_finish {output_odb} {
+  set block [ord::get_db_block]
+  dict for {name net} $::eco_touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+
+  set renamed [dict create]
+  foreach pair $::eco_renamed { dict set renamed [lindex $pair 1] [lindex $pair 0] }
+  set changed 0
+  set count 0
+  foreach inst [$block getInsts] {
+    incr count
+    set name [$inst getName]
+    if {[dict exists $renamed $name]} { set name [dict get $renamed $name] }
+    if {![dict exists $::eco_before $name]
+        || [dict get $::eco_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      puts "$::eco_revision: cell [$inst getName] is new, moved or resized"
+      incr changed
+    }
+  }
+  if {$count != [dict size $::eco_before]} { error "$::eco_revision: $count cells, [dict size $::eco_before] before the change" }
+  if {$changed > 0} { error "$::eco_revision: $changed cells added, moved or resized in a metal-only change" }
+
+  set spare_flops 0
+  foreach inst $::eco_used_spares { incr spare_flops [[$inst getMaster] isSequential] }
+  puts "$::eco_revision: cells added 0, moved 0, resized 0"
+  puts "$::eco_revision: spares used [llength $::eco_used_spares] ([expr {[llength $::eco_used_spares] - $spare_flops}] gates, $spare_flops flops)"
+  puts "$::eco_revision: nets rerouted [dict size $::eco_touched_nets]"
+  foreach entry $::eco_metal_map {
+    lassign $entry function master spare point
+    puts "$::eco_revision: spare $spare ($master) at [eco_microns $point] serves $function"
+  }
+  orfs_write_db $output_odb
+}
