@@ -459,7 +459,7 @@ Writes honour ``csr_wstrb`` on read-write fields.
      - ID
      - RO
      - 0x4D524501
-     - Engine identifier and version
+     - Engine identifier and version. Revision C reads 0x4D524503, see `Revision C: invalidate-done interrupt`_.
    * - 0x004
      - CTRL
      - RW
@@ -551,9 +551,9 @@ A grant invalidate with [16] set clears every cached grant; otherwise it clears 
 Revisions
 ---------
 
-Two late changes follow netlist freeze.
-Revision A adds the translation epoch, and revision B is revision A with the ROB-full flag.
-Everything above describes the frozen design and holds for both revisions, except where this section says otherwise.
+Three late changes follow netlist freeze.
+Revision A adds the translation epoch, revision B is revision A with the ROB-full flag, and revision C is revision B with the invalidate-done interrupt.
+Everything above describes the frozen design and holds for every revision, except where this section says otherwise.
 
 Revision A: translation epoch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -639,3 +639,190 @@ A write to IRQ_STATUS or IRQ_ENABLE that changes ``nt_irq`` takes effect at the 
 When the reorder buffer sets the flag while its enable is 1, ``nt_irq`` rises at most 4 ``clk`` edges after the edge at which the reorder buffer becomes full.
 One edge is taken by the stretcher, up to two more pass before a ``lite_clk`` edge samples it, and one is taken by the ``nt_irq`` register.
 Reset clears both bits.
+
+Revision C: invalidate-done interrupt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision C adds an interrupt that is raised when an invalidate ends, so that software need not poll busy.
+It also gives the engine an ID that no earlier revision reads.
+Everything else is as in revision B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D524503
+     - Engine identifier and version
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] error, as before. [1] rob_full, as in revision B. [2] inv_done: the busy bit of SRC_INV, DST_INV or GNT_INV has fallen since the bit was last cleared. [31:3] reserved, read 0.
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] error. [1] rob_full. [2] inv_done. [31:3] reserved, read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+   * - Base
+     - 0x4D524501
+   * - Revision A
+     - 0x4D524501
+   * - Revision B
+     - 0x4D524501
+   * - Revision C
+     - 0x4D524503
+
+The base and revisions A and B read the same ID, so software cannot tell them apart by it.
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+IRQ_STATUS.inv_done is set in the ``clk`` cycle in which the busy bit of SRC_INV, DST_INV or GNT_INV falls.
+Every fall sets it, whether the invalidate advanced an epoch or cleared a cache.
+A write that STATUS.init_busy keeps from starting an invalidate sets it too, see `Edge cases`_.
+The three registers share the one bit, so software reads their busy bits to learn which invalidate has ended.
+STATUS.init_busy is not an invalidate register, and its fall after reset does not set the bit.
+
+A write to IRQ_STATUS with ``csr_wstrb[0]`` set and bit 2 set clears the bit.
+A write with bit 2 clear, or with ``csr_wstrb[0]`` clear, leaves it.
+Each bit of IRQ_STATUS is cleared on its own.
+IRQ_ENABLE.inv_done is written by a write to IRQ_ENABLE with ``csr_wstrb[0]`` set.
+
+``nt_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` over the three bits.
+Reset clears IRQ_STATUS.inv_done and IRQ_ENABLE.inv_done.
+
+A driver that takes the interrupt clears bit 2 and then reads the busy bits.
+An invalidate that ended before the clear took effect then reads busy 0, and one that ends later sets the bit again.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Bit 2 of both registers is held on ``clk``, while bits 0 and 1 are held on ``lite_clk``.
+Bit 2 therefore takes a write one ``clk`` cycle earlier than bits 0 and 1 do.
+The rules below count ``clk`` edges.
+For a write, edge B is the ``lite_clk`` edge at which its ``csr_bvalid`` rises, and edge B-1 is the ``clk`` edge one cycle before it.
+For a read, edge R is the ``lite_clk`` edge at which its ``csr_rvalid`` rises.
+A busy bit falls at ``clk`` edge F when it is 1 before F and 0 after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - Busy of SRC_INV, DST_INV or GNT_INV falls at edge F
+     - IRQ_STATUS.inv_done is 1 from edge F
+   * - Write to IRQ_STATUS with ``csr_wstrb[0]`` and bit 2 set
+     - IRQ_STATUS.inv_done is 0 from edge B-1, unless a busy bit falls at edge B-1
+   * - Write to IRQ_ENABLE with ``csr_wstrb[0]`` set
+     - IRQ_ENABLE.inv_done takes bit 2 at edge B-1
+   * - Write to IRQ_STATUS or IRQ_ENABLE, bits 0 and 1
+     - The bits take the write at edge B, as in revision B
+   * - Read of any register
+     - Returns every bit as it stands after ``clk`` edge R-1
+   * - ``nt_irq``
+     - At every ``clk`` edge it takes ``|(IRQ_STATUS & IRQ_ENABLE)`` as it stood after the edge before
+
+From these rules:
+
+* When a busy bit falls at edge F while IRQ_ENABLE.inv_done is 1, ``nt_irq`` rises at edge F+1.
+* A write that sets IRQ_ENABLE.inv_done while the flag is set raises ``nt_irq`` at edge B.
+  A write to bit 0 or 1 raises it at edge B+1, as in revision B.
+* A clearing write lowers ``nt_irq`` at edge B, when no other enabled bit is set and no busy bit falls at edge B-1 or B.
+* Busy and the flag are read alike. A read returns busy 0 only when the fall came at edge R-1 or earlier, and the flag was set at that fall.
+  A read of IRQ_STATUS that follows a read of busy 0 therefore finds the flag set, unless a clearing write took effect after the fall.
+* A read whose edge R is a write's edge B returns bit 2 as the write left it and bits 0 and 1 as they were before the write.
+* One write to IRQ_ENABLE that clears bit 2 and sets bit 0 or 1, while both flags are set and no other enabled bit is, leaves ``nt_irq`` 0 for one ``clk`` cycle, from edge B to edge B+1.
+
+The register block takes one write at a time and answers it before it takes the next, so the edges B of two writes are at least 6 ``clk`` edges apart.
+
+On an idle engine the fall comes a fixed number of edges after the invalidate write.
+Idle means that every allocated message has its payload B response or has completed with an error, that no lookup, walk or grant fetch is in flight, and that no message is allocated until busy falls.
+Edge B is the invalidate write's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Busy rises at
+     - Busy falls at
+   * - SRC_INV or DST_INV that advances the epoch
+     - B+1
+     - B+4
+   * - The 16th SRC_INV or DST_INV, which flushes
+     - B+1
+     - B+260
+   * - GNT_INV of one reference
+     - B+1
+     - B+5
+   * - GNT_INV of all
+     - B+1
+     - B+260
+   * - SRC_INV or DST_INV while STATUS.init_busy reads 1
+     - B+1
+     - B+3
+
+Busy is 1 without a break from its rise to its fall, through the drain and any sweep.
+A message allocated before the end of the drain or sweep holds the fall back until it has its payload B response or has completed with an error, so on a busy engine the fall can come at any edge.
+
+Edge cases
+~~~~~~~~~~
+
+Busy falls in the ``lite_clk`` cycle of a clearing write.
+  The clear takes effect at edge B-1, and a set wins over a clear at the same edge.
+  A fall at edge B-1 or at edge B leaves IRQ_STATUS.inv_done set after the write.
+  A fall at edge B-2 or earlier is cleared by the write.
+  Example: GNT_INV of one reference on an idle engine, with edge B0, and a clearing write with edge B0+6.
+  Busy falls at B0+5, one edge before the clearing write's edge, and the flag reads 1 after the write.
+  After the 16th SRC_INV, a clearing write with edge B0+260 leaves the flag set, and one with edge B0+262 clears it.
+  With IRQ_ENABLE.inv_done set, the latter makes ``nt_irq`` 1 for the one ``clk`` cycle from edge B0+261 to B0+262.
+
+Invalidates of two kinds end in the same ``clk`` cycle.
+  The flag is set once.
+  One clearing write after both falls clears it, and it stays 0 until the next fall.
+  Two invalidates that start while messages wait for their payload B responses, with no message allocated after the first of them starts, end together.
+  Both wait for the last of those messages, and both busy bits fall at the same edge.
+
+One invalidate ends as another starts.
+  The fall sets the flag, and the other register reads busy 1 from its own rise, whatever the flag does.
+  The registers are independent, so a start neither sets nor clears the flag.
+
+A write to an invalidate register that reads busy.
+  The write starts an invalidate only if that register's busy is 0 after edge B-1, which is the value that a read with edge R = B returns.
+  Otherwise the write is ignored: it gets an OKAY response and starts nothing, and a write to SRC_INV or DST_INV is not counted towards the 16th invalidate.
+  It causes no second rise and no second fall, so it sets no second flag.
+  A write whose edge B equals the fall's edge F is ignored, because busy is 1 after edge B-1.
+  A write whose edge B is F+1 or later starts a new invalidate, and busy rises again at B+1.
+  Example: two writes of GNT_INV for one reference on an idle engine, with edges B0 and B0+6.
+  The first falls at B0+5, so the second starts a new invalidate, and busy falls twice.
+  After a GNT_INV of all with edge B0, a second GNT_INV with edge B0+260 is ignored, and busy falls once, at B0+260.
+
+The 16th SRC_INV or DST_INV of a guest.
+  Busy stays 1 through the drain and the sweep of all 256 sets, about 256 ``clk`` cycles longer than an advance.
+  The flag is set once, when busy falls at the end of the sweep, and not at the end of the drain.
+
+A write to SRC_INV or DST_INV while STATUS.init_busy reads 1.
+  The write starts no invalidate and does not count, as in revision A.
+  Busy is still 1 for two ``clk`` cycles, after edges B+1 and B+2, and its fall at edge B+3 sets the flag.
+  Only a read with edge R = B+2 returns busy 1.
+
+Reset during an invalidate.
+  Reset clears the busy bits, IRQ_STATUS.inv_done and IRQ_ENABLE.inv_done.
+  The fall of busy by reset does not set the flag.
+  After reset both bits read 0, and the flag stays 0 until a write after reset starts an invalidate whose busy falls.
+
+The enable is set while the flag is set.
+  ``nt_irq`` rises at edge B of the write to IRQ_ENABLE.
+  Clearing the enable lowers it at edge B, and clearing the flag lowers it at edge B, as long as no other enabled bit is set.

@@ -532,6 +532,10 @@ Revision B is revision A with the ROB-full flag.
 Their RTL and bench changes are patches in ``eco/`` (``epoch.patch``, then ``rob_full.patch``), and ``make rev-src REV=eco1`` or ``REV=eco2`` builds the patched sources in ``build/eco1/src`` or ``build/eco2/src``.
 The frozen sources stay as they are, so that make rebuilds the frozen database.
 
+Revision C is revision B with an invalidate-done interrupt and its own ID.
+The layout did not plan for it, so it is made in metal only from the spare cells that revision B's database holds.
+Its RTL patch is ``inv_done.patch`` and its model and bench patch ``inv_done_model.patch``, applied after the other two by ``make rev-src REV=eco3`` into ``build/eco3/src``.
+
 Revision A: translation epoch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -666,6 +670,134 @@ Twelve more rounds of 52 messages fill the ROB, and the clearing write follows t
 Messages left waiting fill the ROB again for a cycle or more after the release, so the clearing ``lite_clk`` edge moves across the last full cycle.
 Up to a lead of 30 cycles the flag must stay set, and at leads 29 and 30 the clearing edge is the last one that sees full.
 A flag that lets the clear win reads 0 at those two leads.
+
+Revision C: invalidate-done interrupt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision C adds IRQ_STATUS.inv_done (bit 2) and its enable IRQ_ENABLE.inv_done (bit 2), and changes the ID to 0x4D524503.
+The flag tells software that an invalidate has ended, so that it need not poll busy.
+Everything else is as in revision B, and the interface gives the rules at the ports.
+
+The change is made in metal only.
+Spare gates and spare flops that sit in revision B's routed database take the new logic, and only wires and vias change.
+No cell is added or moved.
+Every spare flop is a scan flop whose clock pin sits on a ``clk`` leaf, and there is no spare flop on ``lite_clk``.
+The flag and its enable are therefore ``clk`` registers, although they sit beside the ``lite_clk`` registers of the register block.
+The RTL describes exactly the registers that the metal change builds, so that sign-off pairs them with the netlist's.
+
+New registers, all on ``clk`` in ``mre_csr`` (in ``mre_csr.sv`` itself, so that their names stay flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Next state
+   * - ``irq_inv_done_status``
+     - 0
+     - 1 when a busy bit falls; else 0 on a clearing write in its first ``clk`` cycle; else held
+   * - ``irq_inv_done_enable``
+     - 0
+     - ``write_data[2]`` on a write to IRQ_ENABLE with ``write_strb[0]`` set; else held
+   * - ``write_seen``
+     - none
+     - ``write_valid``
+
+A clearing write is a write to IRQ_STATUS with ``write_strb[0]`` and ``write_data[2]`` set.
+
+The flag follows the held busy of each ``mre_csr_drain``, which is the bit that SRC_INV, DST_INV and GNT_INV read.
+``mre_csr_drain`` now brings out ``busy_next``, the D input of ``busy`` with its reset included.
+A fall is ``busy & ~busy_next``, and the OR of the three falls sets the flag at the same edge at which busy falls.
+A read takes busy and the flag through the same read multiplexer into the same ``csr_rdata`` register, and both are ``clk`` registers that change at that edge.
+So no read finds busy 0 while the flag is still 0, unless software has cleared the flag since the fall.
+Reset forces ``busy_next`` to 0, so a reset during an invalidate also makes a fall, but the flag's own reset wins at that edge.
+
+``nt_irq`` becomes ``irq_error_status & irq_error_enable | irq_rob_full_status & irq_rob_full_enable | irq_inv_done_status & irq_inv_done_enable``, still registered on ``clk``.
+
+How the ``clk`` registers meet the ``lite_clk`` registers
+  ``write_valid`` is ``aw_held & w_held``, two ``lite_clk`` registers of ``mre_csr_axil``.
+  It lasts exactly one ``lite_clk`` cycle, which is two ``clk`` cycles, because both held bits are ANDed with ``~write_valid`` for the next cycle.
+  Two writes are never in consecutive ``lite_clk`` cycles.
+  ``csr_awready`` and ``csr_wready`` are registered from ``~bvalid_next``, which is 1 in a write's cycle, so no address or data is taken at the end of the cycle after a write.
+  A new write therefore starts three ``lite_clk`` cycles after the last at the earliest, and only once the last one's B handshake is done.
+  ``write_seen`` is ``write_valid`` one ``clk`` cycle later.
+  In the first ``clk`` cycle of a write it holds the last ``clk`` cycle of the previous ``lite_clk`` cycle, in which there was no write, so it is 0, and in the second cycle it is 1.
+  It needs no reset, because ``write_valid`` is 0 from the first ``lite_clk`` edge of a reset.
+
+  The clear acts in the first ``clk`` cycle of the write only.
+  A fall in the first cycle meets the clear at the same edge, and the set wins.
+  A fall in the second cycle comes one edge after the clear and sets the flag again.
+  A clear in both cycles would lose a fall of the first cycle: set at the middle edge of the write, it would be cleared at the last.
+  The enable loads ``write_data[2]`` in both cycles, which load the same value.
+
+  The flag and the enable therefore take a write at the ``clk`` edge in the middle of the write's ``lite_clk`` cycle, and ``nt_irq`` follows one ``clk`` edge later, at the ``lite_clk`` edge at which ``csr_bvalid`` rises.
+  Bits 0 and 1 are taken by ``lite_clk`` registers at that ``lite_clk`` edge, and ``nt_irq`` follows at the next ``clk`` edge.
+  Bit 2 thus acts one ``clk`` cycle, half a ``lite_clk`` cycle, ahead of bits 0 and 1.
+
+  IRQ_STATUS[2] and IRQ_ENABLE[2] join the read multiplexer of ``mre_csr_regs``, which also brings out its decodes ``write_irq_status`` and ``write_irq_enable`` for the new registers.
+  ``csr_rdata`` samples bit 2 at the end of the read's ``lite_clk`` cycle, so a read returns the flag and the enable as they are after the ``clk`` edge before that.
+
+  The paths between the new ``clk`` registers and the ``lite_clk`` registers are ordinary single-cycle paths of ``clk``, timed as they are, by the plan's rule for paths between the register block and the core.
+  Both clocks come from one source and every ``lite_clk`` edge is a ``clk`` edge, so such a path is captured one ``clk`` cycle after its launch, with the SDC's 60 ps of setup uncertainty between the clocks.
+  There is no multicycle path and no synchroniser, and none is needed.
+  The paths are:
+
+  * ``write_valid``, ``write_addr``, ``write_data[2]`` and ``write_strb[0]`` (``lite_clk``) to ``irq_inv_done_status``, ``irq_inv_done_enable`` and ``write_seen`` (``clk``).
+  * ``irq_inv_done_status`` and ``irq_inv_done_enable`` (``clk``) to ``csr_rdata[2]`` (``lite_clk``).
+  * ``busy`` and ``busy_next`` of the three drains to ``irq_inv_done_status``, and the flag and the enable to ``nt_irq``, all within ``clk``.
+
+  Hold on the ``clk`` to ``lite_clk`` paths needs care.
+  The ``lite_clk`` tree arrives 23.8 ps after ``clk`` at FF (``so-rev2``), and the metal change cannot add a hold buffer.
+  Its only delay cells are the spare ``BUFx4``, so the layout run must show these paths' hold at FF.
+
+The ID constant becomes 32'h4D52_4503, so bit 1 of a read of word 0x000 changes from 0 to 1.
+The base and revisions A and B all read 0x4D524501.
+
+The RTL patch changes three files of revision B:
+
+* ``mre_csr.sv``: the three registers, the falls, the first-cycle clear and the new ``nt_irq``.
+* ``mre_csr_drain.sv``: ``busy_next`` as an output, with ``busy`` registered from it.
+* ``mre_csr_regs.sv``: the ID, bit 2 of the two read words, and the write decodes as outputs.
+
+Spare cells
+  Each of the ten spare clusters of the CSR region holds 3 ``INVx2``, 3 ``NAND2x1``, 3 ``NOR2x1``, 2 each of ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1`` and ``BUFx4``, and 4 ``SDFHx1`` scan flops.
+  The metal change reuses revision B's decodes of the IRQ_STATUS and IRQ_ENABLE words, for writes and for reads, and its ``write_valid`` gate.
+  The fall needs the inverted output of each busy flop and the net on its D pin.
+  We expect the change to need 3 spare flops and about 22 spare gates; the layout script chooses the cells:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Function
+       - Gates
+     * - Falls of the three busy bits
+       - 3 ``NOR2``
+     * - OR of the falls
+       - 1 ``OR2``, 1 ``NOR2``
+     * - First-cycle clear
+       - 1 ``NOR2``, 1 ``AND2``
+     * - Flag next state with reset
+       - 1 ``OR2``, 1 ``AND2``, 1 ``NOR2``
+     * - Enable next state with reset
+       - 1 ``AOI22``, 1 ``AND2``
+     * - ``nt_irq``
+       - 2 ``OR2``, 1 ``NOR2``
+     * - Read of bit 2
+       - 1 ``AOI22``, 1 ``AND2``, 1 ``OR2``
+     * - ID bit 1, on a read of word 0x000
+       - 1 ``NAND2``, 1 ``NOR2``, 1 ``AND2``, 1 ``OR2``
+     * - Total
+       - 8 ``NOR2``, 6 ``OR2``, 5 ``AND2``, 2 ``AOI22``, 1 ``NAND2``
+
+  An ``INV`` may be needed where a net exists only in the wrong polarity, and the layout script may pick a different mix.
+  No ``XOR2``, ``OAI22`` or ``BUF`` is expected, unless a ``BUF`` is needed for hold.
+
+  The new flops join existing ``clk`` leaves where they stand, and the scan chains of ``clk``.
+
+  If a type runs short within the edit script's reach of its inputs, revision C cannot be made in metal, because no cell may be added.
+  The next derivative's spare plan then needs more of that type in the CSR clusters.
+  It should also hold spare flops on ``lite_clk``, so that a register change can stay on the register block's own clock.
+  The layout run of revision C gives the spares that it used and those that are left.
 
 Protocol models
 ---------------
