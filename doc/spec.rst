@@ -693,15 +693,22 @@ New registers, all on ``clk`` in ``mre_csr`` (in ``mre_csr.sv`` itself, so that 
    * - Register
      - Reset
      - Next state
+     - Synthesis name
    * - ``irq_inv_done_status``
      - 0
      - 1 when a busy bit falls; else 0 on a clearing write in its first ``clk`` cycle; else held
+     - ``u_csr.irq_inv_done_status$_SDFFE_PN0P_``
    * - ``irq_inv_done_enable``
      - 0
      - ``write_data[2]`` on a write to IRQ_ENABLE with ``write_strb[0]`` set; else held
+     - ``u_csr.irq_inv_done_enable$_SDFFE_PN0P_``
    * - ``write_seen``
      - none
      - ``write_valid``
+     - ``u_csr.write_seen$_DFF_P_``
+
+The synthesis names are those of ``make rev-synth REV=eco3``, and the metal change gives them to the spare flops that it uses.
+Every other flop keeps the name that it has in revision B's synthesis.
 
 A clearing write is a write to IRQ_STATUS with ``write_strb[0]`` and ``write_data[2]`` set.
 
@@ -753,10 +760,15 @@ How the ``clk`` registers meet the ``lite_clk`` registers
 The ID constant becomes 32'h4D52_4503, so bit 1 of a read of word 0x000 changes from 0 to 1.
 The base and revisions A and B all read 0x4D524501.
 
+In Yosys' generic gates ``mre_csr`` grows from 1,646 to 1,669 cells (``eco/unit_cells.sh``), of which 3 checks and 3 flops belong to the assertions, which the flow's synthesis drops.
+The flow's synthesis of revision C has 136,522 cells.
+
 The RTL patch changes three files of revision B:
 
 * ``mre_csr.sv``: the three registers, the falls, the first-cycle clear and the new ``nt_irq``.
-* ``mre_csr_drain.sv``: ``busy_next`` as an output, with ``busy`` registered from it.
+* ``mre_csr_drain.sv``: ``busy_next`` as an output, and an assertion that it equals the D input of ``busy``.
+  ``busy_next`` is written as gates apart from the register's own priority chain.
+  Taken from that chain, the D net would gain a second load, synthesis would no longer fold the reset and the hold into ``busy``, and the flop would lose its revision B name (``u_csr.src_inv_held_busy$_SDFFE_PN0P_`` would become ``$_DFF_P_``).
 * ``mre_csr_regs.sv``: the ID, bit 2 of the two read words, and the write decodes as outputs.
 
 Spare cells

@@ -142,28 +142,16 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr_drain.sv b/rtl/mre_csr_drain.s
  );
  
    // UNIT PHASE
-@@ -36,14 +37,19 @@
-   end
- 
-   // BUSY
--  always_ff @(posedge clk) begin
-+  always_comb begin
-+    busy_next = busy;
-     if (!rst_n) begin
--      busy <= 1'b0;
-+      busy_next = 1'b0;
-     end else if (starting) begin
--      busy <= 1'b1;
-+      busy_next = 1'b1;
-     end else if (!unit_phase && !waiting) begin
--      busy <= 1'b0;
-+      busy_next = 1'b0;
+@@ -46,4 +47,11 @@
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    busy <= busy_next;
-+  end
++  // busy_next is written apart from the register, as gates rather than its priority chain. A D net
++  // with a second load keeps synthesis from folding the reset and the hold into busy, and the flop
++  // would then lose the name that it has in revision B's netlist.
++  assign busy_next = rst_n & (starting | (busy & (unit_phase | waiting)));
++
++  assert property (@(posedge clk) disable iff (!rst_n) busy == $past(busy_next));
 +
  endmodule
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr_regs.sv b/rtl/mre_csr_regs.sv
