@@ -78,7 +78,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
    );
  
    // PULSES INTO LITE_CLK
-@@ -253,12 +268,49 @@
+@@ -253,12 +268,52 @@
      .held(rob_full_held)
    );
  
@@ -86,20 +86,23 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
 +  // The flag and its enable are clk registers beside the lite_clk ones, so that a metal-only change
 +  // builds them from spare flops. Their paths to and from lite_clk are single-cycle paths of clk,
 +  // since both clocks come from one source.
-+  logic write_seen;      // no reset: write_valid is 0 throughout reset
++  logic write_seen;           // no reset: write_valid is 0 throughout reset
 +  logic inv_done_event;
++  logic inv_done_event_seen;  // no reset: only a write reads it
 +  logic inv_done_clear;
 +
 +  assign inv_done_event = (src_inv_held_busy & ~src_inv_busy_next)
 +                        | (dst_inv_held_busy & ~dst_inv_busy_next)
 +                        | (gnt_inv_held_busy & ~gnt_inv_busy_next);
 +
-+  // A write lasts two clk cycles. The clear acts in the first only, so that a fall of busy in
-+  // either cycle leaves the flag set.
-+  assign inv_done_clear = write_irq_status & write_strb[0] & write_data[2] & ~write_seen;
++  // A write lasts two clk cycles, and bit 2 takes it in the second, at the lite_clk edge where
++  // bits 0 and 1 take it. The clear skips a flag that a fall set at the edge before, so a fall in
++  // either cycle of the write leaves the flag set.
++  assign inv_done_clear = write_irq_status & write_strb[0] & write_data[2] & write_seen & ~inv_done_event_seen;
 +
 +  always_ff @(posedge clk) begin
 +    write_seen <= write_valid;
++    inv_done_event_seen <= inv_done_event;
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -112,7 +115,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
 +      end else if (inv_done_clear) begin
 +        irq_inv_done_status <= 1'b0;
 +      end
-+      if (write_irq_enable && write_strb[0]) begin
++      if (write_irq_enable && write_strb[0] && write_seen) begin
 +        irq_inv_done_enable <= write_data[2];
 +      end
 +    end
