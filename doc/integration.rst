@@ -300,10 +300,10 @@ The chain lengths, the scan flop count and the spare flop count therefore differ
 
 Revision A has 29,070 scan flops and revision B 29,075 (scan shift simulation of ``so-rev1`` and ``so-rev2``).
 
-Revision C is revision B with the invalidate-done interrupt and the ID 0x4D524503, which no other revision reads (Montserrat-MRE interface, Revision C: invalidate-done interrupt).
+Revision C is revision B with the invalidate-done interrupt and the ID 0x4D524503, whose version field (ID[7:0], 0x03) no other revision reads ('Montserrat-MRE interface', Revision C: invalidate-done interrupt).
 IRQ_STATUS and IRQ_ENABLE gain bit 2 (``inv_done``), and ``nt_irq`` covers all three bits.
-It is a metal-only change of revision B's final database in the flow variant ``eco3`` (``signoff/mre_eco3.toml``): spare gates and three spare flops on ``clk`` take the logic, and no cell is added or moved.
-The three flops join ``clk`` scan chains, so revision C's test patterns must also be made from its own netlist.
+It is a metal-only change of revision B's final database in the flow variant ``eco3`` (``signoff/mre_eco3.toml``): spare gates and four spare flops on ``clk`` take the logic, and no cell is added or moved.
+The four flops join ``clk`` scan chains, so revision C's test patterns must also be made from its own netlist.
 Its database, sign-off and views are not yet made.
 
 Each revision's views were made and checked as the base's: run ``views-rev1`` from the final database of ``rev-1`` and ``views-rev2`` from that of ``rev-2`` (``make views WORK=build/mre4 VARIANT=eco1``, ``eco2``).

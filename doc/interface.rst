@@ -459,7 +459,7 @@ Writes honour ``csr_wstrb`` on read-write fields.
      - ID
      - RO
      - 0x4D524501
-     - Engine identifier and version. Revision C reads 0x4D524503, see `Revision C: invalidate-done interrupt`_.
+     - [31:8] engine identifier, 0x4D5245. [7:0] version, 0x01. Revision C reads version 0x03, see `Revision C: invalidate-done interrupt`_.
    * - 0x004
      - CTRL
      - RW
@@ -584,7 +584,8 @@ An invalidate of SRC_INV or DST_INV advances the guest's epoch instead of cleari
 
 The count of 16 includes only writes that start an invalidate.
 A write while the same register reads busy is ignored, as before, and does not count.
-A write while STATUS.init_busy reads 1 does not start an invalidate and does not count.
+A write that the post-reset sweep keeps from starting an invalidate does not count.
+The edges at which that happens are given under revision C, in `Edge cases`_.
 A reset restarts the count.
 
 The unit stops new walks and waits for those in flight, as before.
@@ -593,8 +594,8 @@ The epoch advances when the last walk has ended, and a walk that starts later re
 Cached translations still hit until the advance, so a message doorbelled before busy falls may use the old or the new entry.
 The register reads busy until the advance, or for every 16th write until the caches are cleared, and until every message allocated before then has received its payload B response or has completed with an error.
 Once the register reads busy 0, the rule of `Invalidates`_ holds unchanged: no payload read or write that uses an entry from before the invalidate is still to come.
-The 16th write keeps the register busy about 256 ``clk`` cycles longer than the others.
-With no message and no walk in the engine, a write that only advances the epoch reads busy 0 within 200 ``clk`` cycles of its write response, and the 16th cannot, because its sweep alone takes 256.
+With no message and no walk in the engine, busy falls at the edges that the table of falls under `Revision C: invalidate-done interrupt`_ gives, for every revision from A on.
+The 16th write's sweep alone takes 256 ``clk`` cycles.
 
 Revision B: ROB-full flag
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -659,7 +660,7 @@ Everything else is as in revision B.
      - ID
      - RO
      - 0x4D524503
-     - Engine identifier and version
+     - [31:8] engine identifier, 0x4D5245. [7:0] version, 0x03.
    * - 0x010
      - IRQ_STATUS
      - RW1C
@@ -671,28 +672,38 @@ Everything else is as in revision B.
      - 0
      - [0] error. [1] rob_full. [2] inv_done. [31:3] reserved, read 0.
 
+The engine identifier is the same in every revision, and the version tells the revisions apart where it can:
+
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - ID
+     - Version, ID[7:0]
    * - Base
      - 0x4D524501
+     - 0x01
    * - Revision A
      - 0x4D524501
+     - 0x01
    * - Revision B
      - 0x4D524501
+     - 0x01
    * - Revision C
      - 0x4D524503
+     - 0x03
 
-The base and revisions A and B read the same ID, so software cannot tell them apart by it.
+No revision reads version 0x02.
+The base and revisions A and B read the same version, so software cannot tell them apart by ID.
+A higher version does not by itself imply the features of a lower one.
+Version 0x03 means revision C, and revision C contains the changes of revisions A and B.
 
 Normal operation
 ~~~~~~~~~~~~~~~~
 
-IRQ_STATUS.inv_done is set in the ``clk`` cycle in which the busy bit of SRC_INV, DST_INV or GNT_INV falls.
+IRQ_STATUS.inv_done is set at the ``clk`` edge at which the busy bit of SRC_INV, DST_INV or GNT_INV falls.
 Every fall sets it, whether the invalidate advanced an epoch or cleared a cache.
-A write that STATUS.init_busy keeps from starting an invalidate sets it too, see `Edge cases`_.
+A write to SRC_INV or DST_INV that the post-reset sweep keeps from starting an invalidate sets it too, see `Edge cases`_.
 The three registers share the one bit, so software reads their busy bits to learn which invalidate has ended.
 STATUS.init_busy is not an invalidate register, and its fall after reset does not set the bit.
 
@@ -704,14 +715,17 @@ IRQ_ENABLE.inv_done is written by a write to IRQ_ENABLE with ``csr_wstrb[0]`` se
 ``nt_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)`` over the three bits.
 Reset clears IRQ_STATUS.inv_done and IRQ_ENABLE.inv_done.
 
-A driver that takes the interrupt clears bit 2 and then reads the busy bits.
+A driver that takes the interrupt writes 1 to bit 2 of IRQ_STATUS, waits for that write's ``csr_bvalid``, and only then reads the busy bits.
 An invalidate that ended before the clear took effect then reads busy 0, and one that ends later sets the bit again.
+The register block serves reads and writes on separate channels, so a read issued before ``csr_bvalid`` can be served first, with R < B in the terms below.
+Such a read returns busy 1 for a fall at any edge from R to B-2, and the write then clears the flag of that fall.
+A driver that reads too early can therefore miss an invalidate that has ended.
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-Bit 2 of both registers is held on ``clk``, while bits 0 and 1 are held on ``lite_clk``.
-Bit 2 therefore takes a write one ``clk`` cycle earlier than bits 0 and 1 do.
+Every bit of IRQ_STATUS and IRQ_ENABLE takes a write at the ``lite_clk`` edge at which the write's ``csr_bvalid`` rises.
+Bit 2 of both registers is held on ``clk``, and it takes the write in the second ``clk`` cycle of the write's ``lite_clk`` cycle, at the same edge as bits 0 and 1.
 The rules below count ``clk`` edges.
 For a write, edge B is the ``lite_clk`` edge at which its ``csr_bvalid`` rises, and edge B-1 is the ``clk`` edge one cycle before it.
 For a read, edge R is the ``lite_clk`` edge at which its ``csr_rvalid`` rises.
@@ -725,11 +739,9 @@ A busy bit falls at ``clk`` edge F when it is 1 before F and 0 after it.
    * - Busy of SRC_INV, DST_INV or GNT_INV falls at edge F
      - IRQ_STATUS.inv_done is 1 from edge F
    * - Write to IRQ_STATUS with ``csr_wstrb[0]`` and bit 2 set
-     - IRQ_STATUS.inv_done is 0 from edge B-1, unless a busy bit falls at edge B-1
+     - IRQ_STATUS.inv_done is 0 from edge B, unless a busy bit falls at edge B-1 or B
    * - Write to IRQ_ENABLE with ``csr_wstrb[0]`` set
-     - IRQ_ENABLE.inv_done takes bit 2 at edge B-1
-   * - Write to IRQ_STATUS or IRQ_ENABLE, bits 0 and 1
-     - The bits take the write at edge B, as in revision B
+     - IRQ_ENABLE takes bits 0, 1 and 2 at edge B
    * - Read of any register
      - Returns every bit as it stands after ``clk`` edge R-1
    * - ``nt_irq``
@@ -738,19 +750,19 @@ A busy bit falls at ``clk`` edge F when it is 1 before F and 0 after it.
 From these rules:
 
 * When a busy bit falls at edge F while IRQ_ENABLE.inv_done is 1, ``nt_irq`` rises at edge F+1.
-* A write that sets IRQ_ENABLE.inv_done while the flag is set raises ``nt_irq`` at edge B.
-  A write to bit 0 or 1 raises it at edge B+1, as in revision B.
-* A clearing write lowers ``nt_irq`` at edge B, when no other enabled bit is set and no busy bit falls at edge B-1 or B.
+* A write to IRQ_STATUS or IRQ_ENABLE that changes ``|(IRQ_STATUS & IRQ_ENABLE)`` changes ``nt_irq`` at edge B+1, for all three bits, as in revision B.
+* A clearing write lowers ``nt_irq`` at edge B+1, when no other enabled bit is set and no busy bit falls at edge B-1 or B.
+* A read whose edge R is a write's edge B returns all three bits as they were before the write.
+* A write to IRQ_ENABLE that moves the enable from one set flag to another leaves ``nt_irq`` at 1 throughout.
 * Busy and the flag are read alike. A read returns busy 0 only when the fall came at edge R-1 or earlier, and the flag was set at that fall.
   A read of IRQ_STATUS that follows a read of busy 0 therefore finds the flag set, unless a clearing write took effect after the fall.
-* A read whose edge R is a write's edge B returns bit 2 as the write left it and bits 0 and 1 as they were before the write.
-* One write to IRQ_ENABLE that clears bit 2 and sets bit 0 or 1, while both flags are set and no other enabled bit is, leaves ``nt_irq`` 0 for one ``clk`` cycle, from edge B to edge B+1.
 
 The register block takes one write at a time and answers it before it takes the next, so the edges B of two writes are at least 6 ``clk`` edges apart.
 
 On an idle engine the fall comes a fixed number of edges after the invalidate write.
 Idle means that every allocated message has its payload B response or has completed with an error, that no lookup, walk or grant fetch is in flight, and that no message is allocated until busy falls.
 Edge B is the invalidate write's.
+This table is the one figure for these falls, and it holds in revisions A and B as well.
 
 .. list-table::
    :header-rows: 1
@@ -770,30 +782,42 @@ Edge B is the invalidate write's.
    * - GNT_INV of all
      - B+1
      - B+260
-   * - SRC_INV or DST_INV while STATUS.init_busy reads 1
-     - B+1
-     - B+3
 
 Busy is 1 without a break from its rise to its fall, through the drain and any sweep.
-A message allocated before the end of the drain or sweep holds the fall back until it has its payload B response or has completed with an error, so on a busy engine the fall can come at any edge.
+Writes during the post-reset sweep have falls of their own, given under `Edge cases`_.
+
+On a busy engine the fall waits for messages.
+Busy waits for every message allocated before the unit's drain or sweep ended, and the last of them to retire ends the wait.
+Edge X is the ``clk`` edge at which ``axw_bvalid`` and ``axw_bready`` are both 1 for the payload B response of that last message.
+Busy falls at edge X+3, or later if the unit's own drain and sweep end later, as they do at the table's edges when no walk or grant fetch is in flight.
+This holds when the completion write-backs of all older messages, TX and RX, have had their AW handshake at edge X or earlier.
+Otherwise the engine may first have to flush an older completion line, and the fall comes later by the cycles that this takes.
+It never comes before X+3.
+A message that completes with a payload read or payload write error still has its payload B response, and X is taken from it.
+A message that completes with an error before its payload write has no payload B response, and no port event fixes the fall that it ends.
+A check of the fall's edge must therefore end the wait on a message that writes its payload.
 
 Edge cases
 ~~~~~~~~~~
 
 Busy falls in the ``lite_clk`` cycle of a clearing write.
-  The clear takes effect at edge B-1, and a set wins over a clear at the same edge.
-  A fall at edge B-1 or at edge B leaves IRQ_STATUS.inv_done set after the write.
+  The clear takes effect at edge B, and a set wins over a clear at the same edge.
+  A fall at edge B-1 or at edge B leaves IRQ_STATUS.inv_done set after the write, as an event in the write's ``lite_clk`` cycle leaves bits 0 and 1 set.
   A fall at edge B-2 or earlier is cleared by the write.
   Example: GNT_INV of one reference on an idle engine, with edge B0, and a clearing write with edge B0+6.
-  Busy falls at B0+5, one edge before the clearing write's edge, and the flag reads 1 after the write.
-  After the 16th SRC_INV, a clearing write with edge B0+260 leaves the flag set, and one with edge B0+262 clears it.
-  With IRQ_ENABLE.inv_done set, the latter makes ``nt_irq`` 1 for the one ``clk`` cycle from edge B0+261 to B0+262.
+  Busy falls at B0+5, which is B-1, and the flag reads 1 after the write.
+  After an advance with edge B0, busy falls at B0+4, and a clearing write with edge B0+6 clears the flag.
+  After the 16th SRC_INV with edge B0, a clearing write with edge B0+260 leaves the flag set, and one with edge B0+262 clears it.
+  With IRQ_ENABLE.inv_done set, the latter makes ``nt_irq`` 1 from edge B0+261 to edge B0+263.
 
 Invalidates of two kinds end in the same ``clk`` cycle.
   The flag is set once.
   One clearing write after both falls clears it, and it stays 0 until the next fall.
-  Two invalidates that start while messages wait for their payload B responses, with no message allocated after the first of them starts, end together.
-  Both wait for the last of those messages, and both busy bits fall at the same edge.
+  Two invalidates of two kinds that start while messages wait for their payload B responses, with no message allocated after the first of them starts, wait for the same last message.
+  They end together only when that message's payload B response comes after both units have ended their drain and any sweep.
+  Otherwise each busy bit falls at its own edge and the flag is set twice.
+  Example: SRC_INV with edge B0 advances at once, and GNT_INV of all with edge B0+6 sweeps until B0+266.
+  When the last payload B response has X = B0+40, SRC_INV's busy falls at B0+43 and GNT_INV's at B0+266.
 
 One invalidate ends as another starts.
   The fall sets the flag, and the other register reads busy 1 from its own rise, whatever the flag does.
@@ -810,19 +834,28 @@ A write to an invalidate register that reads busy.
   After a GNT_INV of all with edge B0, a second GNT_INV with edge B0+260 is ignored, and busy falls once, at B0+260.
 
 The 16th SRC_INV or DST_INV of a guest.
-  Busy stays 1 through the drain and the sweep of all 256 sets, about 256 ``clk`` cycles longer than an advance.
+  Busy stays 1 through the drain and the sweep of all 256 sets, and falls at the edge that the table of falls gives.
   The flag is set once, when busy falls at the end of the sweep, and not at the end of the drain.
 
-A write to SRC_INV or DST_INV while STATUS.init_busy reads 1.
-  The write starts no invalidate and does not count, as in revision A.
-  Busy is still 1 for two ``clk`` cycles, after edges B+1 and B+2, and its fall at edge B+3 sets the flag.
-  Only a read with edge R = B+2 returns busy 1.
+A write to an invalidate register during the post-reset sweep.
+  The sweep ends at ``clk`` edge E = H+256, where H is the first ``clk`` edge that finds ``rst_n`` high.
+  A read of STATUS returns init_busy 1 when R is E or earlier, and 0 when R is E+1 or later.
+
+  * A write to SRC_INV or DST_INV with edge B is dropped when E is B+2 or later, which is when a read of STATUS with R = B+2 returns init_busy 1.
+    The write starts no invalidate and does not count, as in revision A.
+    Its busy is 1 after edges B+1 and B+2, and falls at edge B+3.
+  * When E is B or B+1, a read with R = B still returns init_busy 1, but the write starts an invalidate that advances the epoch, and busy falls at B+4.
+  * A write to GNT_INV during the sweep starts an invalidate that waits for the sweep's end.
+    Busy falls at the later of B+5 and E+3 for one reference, and at the later of B+260 and E+258 for all.
+
+  Each of these writes sets the flag when its busy falls.
 
 Reset during an invalidate.
   Reset clears the busy bits, IRQ_STATUS.inv_done and IRQ_ENABLE.inv_done.
   The fall of busy by reset does not set the flag.
-  After reset both bits read 0, and the flag stays 0 until a write after reset starts an invalidate whose busy falls.
+  After reset both bits read 0.
+  The flag is next set by the fall of a busy bit that a write after the reset raised, including the writes during the post-reset sweep.
 
 The enable is set while the flag is set.
-  ``nt_irq`` rises at edge B of the write to IRQ_ENABLE.
-  Clearing the enable lowers it at edge B, and clearing the flag lowers it at edge B, as long as no other enabled bit is set.
+  ``nt_irq`` rises at edge B+1 of the write to IRQ_ENABLE.
+  Clearing the enable or the flag lowers it at edge B+1, as long as no other enabled bit is set.

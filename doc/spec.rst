@@ -696,16 +696,20 @@ New registers, all on ``clk`` in ``mre_csr`` (in ``mre_csr.sv`` itself, so that 
      - Synthesis name
    * - ``irq_inv_done_status``
      - 0
-     - 1 when a busy bit falls; else 0 on a clearing write in its first ``clk`` cycle; else held
+     - 1 when a busy bit falls; else 0 on a clearing write in its second ``clk`` cycle, unless ``inv_done_event_seen`` is 1; else held
      - ``u_csr.irq_inv_done_status$_SDFFE_PN0P_``
    * - ``irq_inv_done_enable``
      - 0
-     - ``write_data[2]`` on a write to IRQ_ENABLE with ``write_strb[0]`` set; else held
+     - ``write_data[2]`` on a write to IRQ_ENABLE with ``write_strb[0]`` set, in its second ``clk`` cycle; else held
      - ``u_csr.irq_inv_done_enable$_SDFFE_PN0P_``
    * - ``write_seen``
      - none
      - ``write_valid``
      - ``u_csr.write_seen$_DFF_P_``
+   * - ``inv_done_event_seen``
+     - none
+     - ``inv_done_event``, the OR of the three falls
+     - ``u_csr.inv_done_event_seen$_DFF_P_``
 
 The synthesis names are those of ``make rev-synth REV=eco3``, and the metal change gives them to the spare flops that it uses.
 Every other flop keeps the name that it has in revision B's synthesis.
@@ -721,6 +725,15 @@ Reset forces ``busy_next`` to 0, so a reset during an invalidate also makes a fa
 
 ``nt_irq`` becomes ``irq_error_status & irq_error_enable | irq_rob_full_status & irq_rob_full_enable | irq_inv_done_status & irq_inv_done_enable``, still registered on ``clk``.
 
+The busy bit of an invalidate register falls when its unit has ended the drain and any sweep and ``waiting`` is 0, that is when ``retire_count`` has reached the snapshot of ``alloc_count``.
+``mre_wrm`` registers the B channel, so a payload B handshake at edge X gives ``pay_b_valid`` in the cycle after X.
+``mre_cpl`` retires the message in the cycle after that when it is at the head and both completion coalescers take its word at once, and ``retire_count`` counts it at edge X+2.
+``waiting`` is 0 in the next cycle, and busy falls at edge X+3.
+A coalescer that holds an older line which the word cannot join must first flush that line into the write-back register.
+The retirement then waits while that register or the notice queue is full, or while the other coalescer flushes.
+A coalescer is empty once its line has gone to the write-back register, which is before the line's AW at the port.
+So when the write-backs of all older messages have had their AW handshake by edge X, the message retires at once and busy falls at X+3, as the interface states.
+
 How the ``clk`` registers meet the ``lite_clk`` registers
   ``write_valid`` is ``aw_held & w_held``, two ``lite_clk`` registers of ``mre_csr_axil``.
   It lasts exactly one ``lite_clk`` cycle, which is two ``clk`` cycles, because both held bits are ANDed with ``~write_valid`` for the next cycle.
@@ -731,15 +744,13 @@ How the ``clk`` registers meet the ``lite_clk`` registers
   In the first ``clk`` cycle of a write it holds the last ``clk`` cycle of the previous ``lite_clk`` cycle, in which there was no write, so it is 0, and in the second cycle it is 1.
   It needs no reset, because ``write_valid`` is 0 from the first ``lite_clk`` edge of a reset.
 
-  The clear acts in the first ``clk`` cycle of the write only.
-  A fall in the first cycle meets the clear at the same edge, and the set wins.
-  A fall in the second cycle comes one edge after the clear and sets the flag again.
-  A clear in both cycles would lose a fall of the first cycle: set at the middle edge of the write, it would be cleared at the last.
-  The enable loads ``write_data[2]`` in both cycles, which load the same value.
-
-  The flag and the enable therefore take a write at the ``clk`` edge in the middle of the write's ``lite_clk`` cycle, and ``nt_irq`` follows one ``clk`` edge later, at the ``lite_clk`` edge at which ``csr_bvalid`` rises.
-  Bits 0 and 1 are taken by ``lite_clk`` registers at that ``lite_clk`` edge, and ``nt_irq`` follows at the next ``clk`` edge.
-  Bit 2 thus acts one ``clk`` cycle, half a ``lite_clk`` cycle, ahead of bits 0 and 1.
+  The flag and the enable take a write in its second ``clk`` cycle only, at the ``lite_clk`` edge at which ``csr_bvalid`` rises and bits 0 and 1 take it.
+  A read with the same edge then returns all three bits as they were, and ``nt_irq`` follows one ``clk`` edge later for every bit.
+  ``inv_done_event_seen`` holds the falls of the first cycle.
+  A fall in the first cycle sets the flag at the middle edge of the write, and ``inv_done_event_seen`` keeps the clear from undoing it at the last.
+  A fall in the second cycle meets the clear at the same edge, and the set wins.
+  A fall in either cycle therefore leaves the flag set, as an event in the write's ``lite_clk`` cycle leaves bits 0 and 1 set.
+  ``inv_done_event_seen`` needs no reset, because only a write reads it.
 
   IRQ_STATUS[2] and IRQ_ENABLE[2] join the read multiplexer of ``mre_csr_regs``, which also brings out its decodes ``write_irq_status`` and ``write_irq_enable`` for the new registers.
   ``csr_rdata`` samples bit 2 at the end of the read's ``lite_clk`` cycle, so a read returns the flag and the enable as they are after the ``clk`` edge before that.
@@ -749,33 +760,36 @@ How the ``clk`` registers meet the ``lite_clk`` registers
   There is no multicycle path and no synchroniser, and none is needed.
   The paths are:
 
-  * ``write_valid``, ``write_addr``, ``write_data[2]`` and ``write_strb[0]`` (``lite_clk``) to ``irq_inv_done_status``, ``irq_inv_done_enable`` and ``write_seen`` (``clk``).
-  * ``irq_inv_done_status`` and ``irq_inv_done_enable`` (``clk``) to ``csr_rdata[2]`` (``lite_clk``).
-  * ``busy`` and ``busy_next`` of the three drains to ``irq_inv_done_status``, and the flag and the enable to ``nt_irq``, all within ``clk``.
+  * ``lite_clk`` to ``clk``: ``write_valid``, ``write_addr``, ``write_data[2]`` and ``write_strb[0]`` to ``irq_inv_done_status``, ``irq_inv_done_enable`` and ``write_seen``.
+  * ``lite_clk`` to ``clk``: each invalidate command toggle of ``mre_csr_regs`` to ``irq_inv_done_status`` and ``inv_done_event_seen``. ``busy_next`` contains the command crossing's ``starting``, the XOR of the toggle with its ``clk`` copy.
+  * ``clk`` to ``lite_clk``: ``irq_inv_done_status`` and ``irq_inv_done_enable`` to ``csr_rdata[2]``.
+  * Within ``clk``: ``busy``, ``busy_next`` and ``inv_done_event_seen`` to ``irq_inv_done_status``, ``busy`` and ``busy_next`` to ``inv_done_event_seen``, ``write_seen`` to the flag and the enable, and the flag and the enable to ``nt_irq``.
 
-  Hold on the ``clk`` to ``lite_clk`` paths needs care.
-  The ``lite_clk`` tree arrives 23.8 ps after ``clk`` at FF (``so-rev2``), and the metal change cannot add a hold buffer.
-  Its only delay cells are the spare ``BUFx4``, so the layout run must show these paths' hold at FF.
+  The ``lite_clk`` tree arrives 40.8 ps after ``clk`` at SS and 23.8 ps after it at FF (``so-rev2``).
+  A ``lite_clk`` to ``clk`` path therefore loses that much of its setup time, and a ``clk`` to ``lite_clk`` path loses it from its hold time.
+  Revision B's database has +1.8 ps of setup slack at SS (``so-rev2``), the metal change cannot resize a cell, and its only delay cells are the spare ``BUFx4``.
+  The change also loads existing nets: the three busy D nets and the busy outputs, the command toggles, revision B's decodes of the IRQ_STATUS and IRQ_ENABLE words, ``write_valid``, ``write_data[2]``, ``write_strb[0]``, the D net of ``nt_irq`` and the read multiplexer of ``csr_rdata[2]``.
+  The layout run must show setup and hold at SS, TT and FF on every new net and on every net that gains a load.
 
 The ID constant becomes 32'h4D52_4503, so bit 1 of a read of word 0x000 changes from 0 to 1.
+ID[31:8] stays the engine identifier 0x4D5245, and ID[7:0] is the version, 0x03.
 The base and revisions A and B all read 0x4D524501.
 
-In Yosys' generic gates ``mre_csr`` grows from 1,646 to 1,669 cells (``eco/unit_cells.sh``), of which 3 checks and 3 flops belong to the assertions, which the flow's synthesis drops.
-The flow's synthesis of revision C has 136,522 cells.
+In Yosys' generic gates ``mre_csr`` grows from 1,646 to 1,665 cells (``eco/unit_cells.sh``), of which 3 checks and 3 flops belong to the assertions, which the flow's synthesis drops.
+The flow's synthesis of revision C has 136,404 cells and 29,079 flops, four more than revision B's.
 
 The RTL patch changes three files of revision B:
 
-* ``mre_csr.sv``: the three registers, the falls, the first-cycle clear and the new ``nt_irq``.
+* ``mre_csr.sv``: the four registers, the falls, the clear of the second cycle and the new ``nt_irq``.
 * ``mre_csr_drain.sv``: ``busy_next`` as an output, and an assertion that it equals the D input of ``busy``.
   ``busy_next`` is written as gates apart from the register's own priority chain.
   Taken from that chain, the D net would gain a second load, synthesis would no longer fold the reset and the hold into ``busy``, and the flop would lose its revision B name (``u_csr.src_inv_held_busy$_SDFFE_PN0P_`` would become ``$_DFF_P_``).
 * ``mre_csr_regs.sv``: the ID, bit 2 of the two read words, and the write decodes as outputs.
 
 Spare cells
-  Each of the ten spare clusters of the CSR region holds 3 ``INVx2``, 3 ``NAND2x1``, 3 ``NOR2x1``, 2 each of ``AOI22x1``, ``OAI22x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1`` and ``BUFx4``, and 4 ``SDFHx1`` scan flops.
   The metal change reuses revision B's decodes of the IRQ_STATUS and IRQ_ENABLE words, for writes and for reads, and its ``write_valid`` gate.
   The fall needs the inverted output of each busy flop and the net on its D pin.
-  We expect the change to need 3 spare flops and about 22 spare gates; the layout script chooses the cells:
+  We expect the change to need 4 spare flops and about 24 spare gates; the layout script chooses the cells:
 
   .. list-table::
      :header-rows: 1
@@ -786,12 +800,12 @@ Spare cells
        - 3 ``NOR2``
      * - OR of the falls
        - 1 ``OR2``, 1 ``NOR2``
-     * - First-cycle clear
-       - 1 ``NOR2``, 1 ``AND2``
+     * - Clear in the second cycle, unless a fall came in the first
+       - 1 ``NOR2``, 2 ``AND2``
      * - Flag next state with reset
        - 1 ``OR2``, 1 ``AND2``, 1 ``NOR2``
-     * - Enable next state with reset
-       - 1 ``AOI22``, 1 ``AND2``
+     * - Enable next state with reset, in the second cycle
+       - 1 ``AOI22``, 2 ``AND2``
      * - ``nt_irq``
        - 2 ``OR2``, 1 ``NOR2``
      * - Read of bit 2
@@ -799,17 +813,19 @@ Spare cells
      * - ID bit 1, on a read of word 0x000
        - 1 ``NAND2``, 1 ``NOR2``, 1 ``AND2``, 1 ``OR2``
      * - Total
-       - 8 ``NOR2``, 6 ``OR2``, 5 ``AND2``, 2 ``AOI22``, 1 ``NAND2``
+       - 8 ``NOR2``, 7 ``AND2``, 6 ``OR2``, 2 ``AOI22``, 1 ``NAND2``
 
   An ``INV`` may be needed where a net exists only in the wrong polarity, and the layout script may pick a different mix.
   No ``XOR2``, ``OAI22`` or ``BUF`` is expected, unless a ``BUF`` is needed for hold.
 
   The new flops join existing ``clk`` leaves where they stand, and the scan chains of ``clk``.
 
+  Revision B's edit used 45 spares, 42 gates and 3 flops (``rev-2``).
+  The clusters therefore no longer hold the mix with which they were placed, and only revision B's final database tells what is left.
+  The layout run's log gives the spares used and left, by type and cluster.
   If a type runs short within the edit script's reach of its inputs, revision C cannot be made in metal, because no cell may be added.
   The next derivative's spare plan then needs more of that type in the CSR clusters.
   It should also hold spare flops on ``lite_clk``, so that a register change can stay on the register block's own clock.
-  The layout run of revision C gives the spares that it used and those that are left.
 
 Protocol models
 ---------------
