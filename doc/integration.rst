@@ -302,7 +302,7 @@ Revision A has 29,070 scan flops and revision B 29,075 (scan shift simulation of
 
 Revision C is revision B with the invalidate-done interrupt and the ID 0x4D524503, whose version field (ID[7:0], 0x03) no other revision reads ('Montserrat-MRE interface', Revision C: invalidate-done interrupt).
 IRQ_STATUS and IRQ_ENABLE gain bit 2 (``inv_done``), and ``nt_irq`` covers all three bits.
-It is a metal-only change of revision B's final database in the flow variant ``eco3`` (``signoff/mre_eco3.toml``): spare gates and four spare flops on ``clk`` take the logic, and no cell is added or moved.
+It is a metal-only change of revision B's final database in the flow variant ``eco3`` (``signoff/mre_eco3.toml``): spare gates and five spare flops on ``clk`` take the logic, and no cell is added or moved.
 The four flops join ``clk`` scan chains, so revision C's test patterns must also be made from its own netlist.
 Its database, sign-off and views are not yet made.
 

@@ -696,7 +696,7 @@ New registers, all on ``clk`` in ``mre_csr`` (in ``mre_csr.sv`` itself, so that 
      - Synthesis name
    * - ``irq_inv_done_status``
      - 0
-     - 1 when a busy bit falls; else 0 on a clearing write in its second ``clk`` cycle, unless ``inv_done_event_seen`` is 1; else held
+     - 1 when a busy bit falls; else 0 when ``inv_done_clear_armed`` is 1 and ``inv_done_event_seen`` is 0; else held
      - ``u_csr.irq_inv_done_status$_SDFFE_PN0P_``
    * - ``irq_inv_done_enable``
      - 0
@@ -710,6 +710,10 @@ New registers, all on ``clk`` in ``mre_csr`` (in ``mre_csr.sv`` itself, so that 
      - none
      - ``inv_done_event``, the OR of the three falls
      - ``u_csr.inv_done_event_seen$_DFF_P_``
+   * - ``inv_done_clear_armed``
+     - none
+     - a clearing write in its first ``clk`` cycle (``write_seen`` 0)
+     - ``u_csr.inv_done_clear_armed$_DFF_P_``
 
 The synthesis names are those of ``make rev-synth REV=eco3``, and the metal change gives them to the spare flops that it uses.
 Every other flop keeps the name that it has in revision B's synthesis.
@@ -746,11 +750,13 @@ How the ``clk`` registers meet the ``lite_clk`` registers
 
   The flag and the enable take a write in its second ``clk`` cycle only, at the ``lite_clk`` edge at which ``csr_bvalid`` rises and bits 0 and 1 take it.
   A read with the same edge then returns all three bits as they were, and ``nt_irq`` follows one ``clk`` edge later for every bit.
+  ``inv_done_clear_armed`` holds the clearing write's decode of the first cycle for the second.
+  It keeps the ``lite_clk`` decode on a path to a register, apart from the late paths from the busy D nets to the flag.
   ``inv_done_event_seen`` holds the falls of the first cycle.
   A fall in the first cycle sets the flag at the middle edge of the write, and ``inv_done_event_seen`` keeps the clear from undoing it at the last.
   A fall in the second cycle meets the clear at the same edge, and the set wins.
   A fall in either cycle therefore leaves the flag set, as an event in the write's ``lite_clk`` cycle leaves bits 0 and 1 set.
-  ``inv_done_event_seen`` needs no reset, because only a write reads it.
+  ``inv_done_event_seen`` needs no reset, because only a write reads it, and ``inv_done_clear_armed`` none, because ``write_valid`` is 0 in reset.
 
   IRQ_STATUS[2] and IRQ_ENABLE[2] join the read multiplexer of ``mre_csr_regs``, which also brings out its decodes ``write_irq_status`` and ``write_irq_enable`` for the new registers.
   ``csr_rdata`` samples bit 2 at the end of the read's ``lite_clk`` cycle, so a read returns the flag and the enable as they are after the ``clk`` edge before that.
@@ -760,10 +766,10 @@ How the ``clk`` registers meet the ``lite_clk`` registers
   There is no multicycle path and no synchroniser, and none is needed.
   The paths are:
 
-  * ``lite_clk`` to ``clk``: ``write_valid``, ``write_addr``, ``write_data[2]`` and ``write_strb[0]`` to ``irq_inv_done_status``, ``irq_inv_done_enable`` and ``write_seen``.
+  * ``lite_clk`` to ``clk``: ``write_valid``, ``write_addr``, ``write_data[2]`` and ``write_strb[0]`` to ``inv_done_clear_armed``, ``irq_inv_done_enable`` and ``write_seen``.
   * ``lite_clk`` to ``clk``: each invalidate command toggle of ``mre_csr_regs`` to ``irq_inv_done_status`` and ``inv_done_event_seen``. ``busy_next`` contains the command crossing's ``starting``, the XOR of the toggle with its ``clk`` copy.
   * ``clk`` to ``lite_clk``: ``irq_inv_done_status`` and ``irq_inv_done_enable`` to ``csr_rdata[2]``.
-  * Within ``clk``: ``busy``, ``busy_next`` and ``inv_done_event_seen`` to ``irq_inv_done_status``, ``busy`` and ``busy_next`` to ``inv_done_event_seen``, ``write_seen`` to the flag and the enable, and the flag and the enable to ``nt_irq``.
+  * Within ``clk``: ``busy``, ``busy_next``, ``inv_done_clear_armed`` and ``inv_done_event_seen`` to ``irq_inv_done_status``, ``write_seen`` to ``inv_done_clear_armed``, ``busy`` and ``busy_next`` to ``inv_done_event_seen``, ``write_seen`` to the flag and the enable, and the flag and the enable to ``nt_irq``.
 
   The ``lite_clk`` tree arrives 40.8 ps after ``clk`` at SS and 23.8 ps after it at FF (``so-rev2``).
   A ``lite_clk`` to ``clk`` path therefore loses that much of its setup time, and a ``clk`` to ``lite_clk`` path loses it from its hold time.
@@ -776,11 +782,11 @@ ID[31:8] stays the engine identifier 0x4D5245, and ID[7:0] is the version, 0x03.
 The base and revisions A and B all read 0x4D524501.
 
 In Yosys' generic gates ``mre_csr`` grows from 1,646 to 1,665 cells (``eco/unit_cells.sh``), of which 3 checks and 3 flops belong to the assertions, which the flow's synthesis drops.
-The flow's synthesis of revision C has 136,404 cells and 29,079 flops, four more than revision B's.
+The flow's synthesis of revision C adds five flops to revision B's; the clean run's `rev-synth` gives its cell count.
 
 The RTL patch changes three files of revision B:
 
-* ``mre_csr.sv``: the four registers, the falls, the clear of the second cycle and the new ``nt_irq``.
+* ``mre_csr.sv``: the five registers, the falls, the clear of the second cycle and the new ``nt_irq``.
 * ``mre_csr_drain.sv``: ``busy_next`` as an output, and an assertion that it equals the D input of ``busy``.
   ``busy_next`` is written as gates apart from the register's own priority chain.
   Taken from that chain, the D net would gain a second load, synthesis would no longer fold the reset and the hold into ``busy``, and the flop would lose its revision B name (``u_csr.src_inv_held_busy$_SDFFE_PN0P_`` would become ``$_DFF_P_``).

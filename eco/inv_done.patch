@@ -78,7 +78,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
    );
  
    // PULSES INTO LITE_CLK
-@@ -253,12 +268,52 @@
+@@ -253,12 +268,55 @@
      .held(rob_full_held)
    );
  
@@ -89,6 +89,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
 +  logic write_seen;           // no reset: write_valid is 0 throughout reset
 +  logic inv_done_event;
 +  logic inv_done_event_seen;  // no reset: only a write reads it
++  logic inv_done_clear_armed; // no reset: write_valid is 0 throughout reset
 +  logic inv_done_clear;
 +
 +  assign inv_done_event = (src_inv_held_busy & ~src_inv_busy_next)
@@ -96,13 +97,15 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
 +                        | (gnt_inv_held_busy & ~gnt_inv_busy_next);
 +
 +  // A write lasts two clk cycles, and bit 2 takes it in the second, at the lite_clk edge where
-+  // bits 0 and 1 take it. The clear skips a flag that a fall set at the edge before, so a fall in
-+  // either cycle of the write leaves the flag set.
-+  assign inv_done_clear = write_irq_status & write_strb[0] & write_data[2] & write_seen & ~inv_done_event_seen;
++  // bits 0 and 1 take it. The clearing write is decoded in the first and armed for the second, so
++  // that the lite_clk decode reaches a register and not the late busy paths. The clear skips a flag
++  // that a fall set at the edge before, so a fall in either cycle of the write leaves the flag set.
++  assign inv_done_clear = inv_done_clear_armed & ~inv_done_event_seen;
 +
 +  always_ff @(posedge clk) begin
 +    write_seen <= write_valid;
 +    inv_done_event_seen <= inv_done_event;
++    inv_done_clear_armed <= write_irq_status & write_strb[0] & write_data[2] & ~write_seen;
 +  end
 +
 +  always_ff @(posedge clk) begin
