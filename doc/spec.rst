@@ -532,6 +532,10 @@ Revision B is revision A with the ROB-full flag.
 Their RTL and bench changes are patches in ``eco/`` (``epoch.patch``, then ``rob_full.patch``), and ``make rev-src REV=eco1`` or ``REV=eco2`` builds the patched sources in ``build/eco1/src`` or ``build/eco2/src``.
 The frozen sources stay as they are, so that make rebuilds the frozen database.
 
+Revision C is revision B with an invalidate-done interrupt and its own ID.
+The layout did not plan for it, so it is made in metal only from the spare cells that revision B's database holds.
+Its RTL patch is ``inv_done.patch`` and its model and bench patch ``inv_done_model.patch``, applied after the other two by ``make rev-src REV=eco3`` into ``build/eco3/src``.
+
 Revision A: translation epoch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -666,6 +670,168 @@ Twelve more rounds of 52 messages fill the ROB, and the clearing write follows t
 Messages left waiting fill the ROB again for a cycle or more after the release, so the clearing ``lite_clk`` edge moves across the last full cycle.
 Up to a lead of 30 cycles the flag must stay set, and at leads 29 and 30 the clearing edge is the last one that sees full.
 A flag that lets the clear win reads 0 at those two leads.
+
+Revision C: invalidate-done interrupt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision C adds IRQ_STATUS.inv_done (bit 2) and its enable IRQ_ENABLE.inv_done (bit 2), and changes the ID to 0x4D524503.
+The flag tells software that an invalidate has ended, so that it need not poll busy.
+Everything else is as in revision B, and the interface gives the rules at the ports.
+
+The change is made in metal only.
+Spare gates and spare flops that sit in revision B's routed database take the new logic, and only wires and vias change.
+No cell is added or moved.
+Every spare flop is a scan flop whose clock pin sits on a ``clk`` leaf, and there is no spare flop on ``lite_clk``.
+The flag and its enable are therefore ``clk`` registers, although they sit beside the ``lite_clk`` registers of the register block.
+The RTL describes exactly the registers that the metal change builds, so that sign-off pairs them with the netlist's.
+
+New registers, all on ``clk`` in ``mre_csr`` (in ``mre_csr.sv`` itself, so that their names stay flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Next state
+     - Synthesis name
+   * - ``irq_inv_done_status``
+     - 0
+     - 1 when a busy bit falls; else 0 when ``inv_done_clear_armed`` is 1 and ``inv_done_event_seen`` is 0; else held
+     - ``u_csr.irq_inv_done_status$_SDFFE_PN0P_``
+   * - ``irq_inv_done_enable``
+     - 0
+     - ``write_data[2]`` on a write to IRQ_ENABLE with ``write_strb[0]`` set, in its second ``clk`` cycle; else held
+     - ``u_csr.irq_inv_done_enable$_SDFFE_PN0P_``
+   * - ``write_seen``
+     - none
+     - ``write_valid``
+     - ``u_csr.write_seen$_DFF_P_``
+   * - ``inv_done_event_seen``
+     - none
+     - ``inv_done_event``, the OR of the three falls
+     - ``u_csr.inv_done_event_seen$_DFF_P_``
+   * - ``inv_done_clear_armed``
+     - none
+     - a clearing write in its first ``clk`` cycle (``write_seen`` 0)
+     - ``u_csr.inv_done_clear_armed$_DFF_P_``
+
+The synthesis names are those of ``make rev-synth REV=eco3``, and the metal change gives them to the spare flops that it uses.
+Every other flop keeps the name that it has in revision B's synthesis.
+
+A clearing write is a write to IRQ_STATUS with ``write_strb[0]`` and ``write_data[2]`` set.
+
+The flag follows the held busy of each ``mre_csr_drain``, which is the bit that SRC_INV, DST_INV and GNT_INV read.
+``mre_csr_drain`` now brings out ``busy_next``, the D input of ``busy`` with its reset included.
+A fall is ``busy & ~busy_next``, and the OR of the three falls sets the flag at the same edge at which busy falls.
+A read takes busy and the flag through the same read multiplexer into the same ``csr_rdata`` register, and both are ``clk`` registers that change at that edge.
+So no read finds busy 0 while the flag is still 0, unless software has cleared the flag since the fall.
+Reset forces ``busy_next`` to 0, so a reset during an invalidate also makes a fall, but the flag's own reset wins at that edge.
+
+``nt_irq`` becomes ``irq_error_status & irq_error_enable | irq_rob_full_status & irq_rob_full_enable | irq_inv_done_status & irq_inv_done_enable``, still registered on ``clk``.
+
+The busy bit of an invalidate register falls when its unit has ended the drain and any sweep and ``waiting`` is 0, that is when ``retire_count`` has reached the snapshot of ``alloc_count``.
+``mre_wrm`` registers the B channel, so a payload B handshake at edge X gives ``pay_b_valid`` in the cycle after X.
+``mre_cpl`` retires the message in the cycle after that when it is at the head and both completion coalescers take its word at once, and ``retire_count`` counts it at edge X+2.
+``waiting`` is 0 in the next cycle, and busy falls at edge X+3.
+A coalescer that holds an older line which the word cannot join must first flush that line into the write-back register.
+The retirement then waits while that register or the notice queue is full, or while the other coalescer flushes.
+A coalescer is empty once its line has gone to the write-back register, which is before the line's AW at the port.
+So when the write-backs of all older messages have had their AW handshake by edge X, the message retires at once and busy falls at X+3, as the interface states.
+
+How the ``clk`` registers meet the ``lite_clk`` registers
+  ``write_valid`` is ``aw_held & w_held``, two ``lite_clk`` registers of ``mre_csr_axil``.
+  It lasts exactly one ``lite_clk`` cycle, which is two ``clk`` cycles, because both held bits are ANDed with ``~write_valid`` for the next cycle.
+  Two writes are never in consecutive ``lite_clk`` cycles.
+  ``csr_awready`` and ``csr_wready`` are registered from ``~bvalid_next``, which is 1 in a write's cycle, so no address or data is taken at the end of the cycle after a write.
+  A new write therefore starts three ``lite_clk`` cycles after the last at the earliest, and only once the last one's B handshake is done.
+  ``write_seen`` is ``write_valid`` one ``clk`` cycle later.
+  In the first ``clk`` cycle of a write it holds the last ``clk`` cycle of the previous ``lite_clk`` cycle, in which there was no write, so it is 0, and in the second cycle it is 1.
+  It needs no reset, because ``write_valid`` is 0 from the first ``lite_clk`` edge of a reset.
+
+  The flag and the enable take a write in its second ``clk`` cycle only, at the ``lite_clk`` edge at which ``csr_bvalid`` rises and bits 0 and 1 take it.
+  A read with the same edge then returns all three bits as they were, and ``nt_irq`` follows one ``clk`` edge later for every bit.
+  ``inv_done_clear_armed`` holds the clearing write's decode of the first cycle for the second.
+  It keeps the ``lite_clk`` decode on a path to a register, apart from the late paths from the busy D nets to the flag.
+  ``inv_done_event_seen`` holds the falls of the first cycle.
+  A fall in the first cycle sets the flag at the middle edge of the write, and ``inv_done_event_seen`` keeps the clear from undoing it at the last.
+  A fall in the second cycle meets the clear at the same edge, and the set wins.
+  A fall in either cycle therefore leaves the flag set, as an event in the write's ``lite_clk`` cycle leaves bits 0 and 1 set.
+  ``inv_done_event_seen`` needs no reset, because only a write reads it, and ``inv_done_clear_armed`` none, because ``write_valid`` is 0 in reset.
+
+  IRQ_STATUS[2] and IRQ_ENABLE[2] join the read multiplexer of ``mre_csr_regs``, which also brings out its decodes ``write_irq_status`` and ``write_irq_enable`` for the new registers.
+  ``csr_rdata`` samples bit 2 at the end of the read's ``lite_clk`` cycle, so a read returns the flag and the enable as they are after the ``clk`` edge before that.
+
+  The paths between the new ``clk`` registers and the ``lite_clk`` registers are ordinary single-cycle paths of ``clk``, timed as they are, by the plan's rule for paths between the register block and the core.
+  Both clocks come from one source and every ``lite_clk`` edge is a ``clk`` edge, so such a path is captured one ``clk`` cycle after its launch, with the SDC's 60 ps of setup uncertainty between the clocks.
+  There is no multicycle path and no synchroniser, and none is needed.
+  The paths are:
+
+  * ``lite_clk`` to ``clk``: ``write_valid``, ``write_addr``, ``write_data[2]`` and ``write_strb[0]`` to ``inv_done_clear_armed``, ``irq_inv_done_enable`` and ``write_seen``.
+  * ``lite_clk`` to ``clk``: each invalidate command toggle of ``mre_csr_regs`` to ``irq_inv_done_status`` and ``inv_done_event_seen``. ``busy_next`` contains the command crossing's ``starting``, the XOR of the toggle with its ``clk`` copy.
+  * ``clk`` to ``lite_clk``: ``irq_inv_done_status`` and ``irq_inv_done_enable`` to ``csr_rdata[2]``.
+  * Within ``clk``: ``busy``, ``busy_next``, ``inv_done_clear_armed`` and ``inv_done_event_seen`` to ``irq_inv_done_status``, ``write_seen`` to ``inv_done_clear_armed``, ``busy`` and ``busy_next`` to ``inv_done_event_seen``, ``write_seen`` to the flag and the enable, and the flag and the enable to ``nt_irq``.
+
+  The ``lite_clk`` tree arrives 40.8 ps after ``clk`` at SS and 23.8 ps after it at FF (``so-rev2``).
+  A ``lite_clk`` to ``clk`` path therefore loses that much of its setup time, and a ``clk`` to ``lite_clk`` path loses it from its hold time.
+  Revision B's database has +1.8 ps of setup slack at SS (``so-rev2``), the metal change cannot resize a cell, and its only delay cells are the spare ``BUFx4``.
+  The change also loads existing nets: the three busy D nets and the busy outputs, the command toggles, revision B's decodes of the IRQ_STATUS and IRQ_ENABLE words, ``write_valid``, ``write_data[2]``, ``write_strb[0]``, the D net of ``nt_irq`` and the read multiplexer of ``csr_rdata[2]``.
+  The layout run must show setup and hold at SS, TT and FF on every new net and on every net that gains a load.
+
+The ID constant becomes 32'h4D52_4503, so bit 1 of a read of word 0x000 changes from 0 to 1.
+ID[31:8] stays the engine identifier 0x4D5245, and ID[7:0] is the version, 0x03.
+The base and revisions A and B all read 0x4D524501.
+
+In Yosys' generic gates ``mre_csr`` grows from 1,646 to 1,665 cells (``eco/unit_cells.sh``), of which 3 checks and 3 flops belong to the assertions, which the flow's synthesis drops.
+The flow's synthesis of revision C adds five flops to revision B's; the clean run's `rev-synth` gives its cell count.
+
+The RTL patch changes three files of revision B:
+
+* ``mre_csr.sv``: the five registers, the falls, the clear of the second cycle and the new ``nt_irq``.
+* ``mre_csr_drain.sv``: ``busy_next`` as an output, and an assertion that it equals the D input of ``busy``.
+  ``busy_next`` is written as gates apart from the register's own priority chain.
+  Taken from that chain, the D net would gain a second load, synthesis would no longer fold the reset and the hold into ``busy``, and the flop would lose its revision B name (``u_csr.src_inv_held_busy$_SDFFE_PN0P_`` would become ``$_DFF_P_``).
+* ``mre_csr_regs.sv``: the ID, bit 2 of the two read words, and the write decodes as outputs.
+
+Spare cells
+  The metal change reuses revision B's decodes of the IRQ_STATUS and IRQ_ENABLE words, for writes and for reads, and its ``write_valid`` gate.
+  The fall needs the inverted output of each busy flop and the net on its D pin.
+  We expect the change to need 4 spare flops and about 24 spare gates; the layout script chooses the cells:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Function
+       - Gates
+     * - Falls of the three busy bits
+       - 3 ``NOR2``
+     * - OR of the falls
+       - 1 ``OR2``, 1 ``NOR2``
+     * - Clear in the second cycle, unless a fall came in the first
+       - 1 ``NOR2``, 2 ``AND2``
+     * - Flag next state with reset
+       - 1 ``OR2``, 1 ``AND2``, 1 ``NOR2``
+     * - Enable next state with reset, in the second cycle
+       - 1 ``AOI22``, 2 ``AND2``
+     * - ``nt_irq``
+       - 2 ``OR2``, 1 ``NOR2``
+     * - Read of bit 2
+       - 1 ``AOI22``, 1 ``AND2``, 1 ``OR2``
+     * - ID bit 1, on a read of word 0x000
+       - 1 ``NAND2``, 1 ``NOR2``, 1 ``AND2``, 1 ``OR2``
+     * - Total
+       - 8 ``NOR2``, 7 ``AND2``, 6 ``OR2``, 2 ``AOI22``, 1 ``NAND2``
+
+  An ``INV`` may be needed where a net exists only in the wrong polarity, and the layout script may pick a different mix.
+  No ``XOR2``, ``OAI22`` or ``BUF`` is expected, unless a ``BUF`` is needed for hold.
+
+  The new flops join existing ``clk`` leaves where they stand, and the scan chains of ``clk``.
+
+  Revision B's edit used 45 spares, 42 gates and 3 flops (``rev-2``).
+  The clusters therefore no longer hold the mix with which they were placed, and only revision B's final database tells what is left.
+  The layout run's log gives the spares used and left, by type and cluster.
+  If a type runs short within the edit script's reach of its inputs, revision C cannot be made in metal, because no cell may be added.
+  The next derivative's spare plan then needs more of that type in the CSR clusters.
+  It should also hold spare flops on ``lite_clk``, so that a register change can stay on the register block's own clock.
 
 Protocol models
 ---------------
