@@ -115,19 +115,18 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
      case.program([plan["in_sweep_after_ring"]])
      case.doorbell(plan["in_sweep_after_ring"])
      case.wait_notify()
-@@ -2034,8 +2072,235 @@
+@@ -2034,8 +2072,234 @@
      case.csr_poll(m.CSR_SRC_INV, 1, 0)
  
  
 +# INVALIDATE DONE PHASES
 +# IRQ_STATUS.inv_done is set at the clk edge at which an invalidate's busy falls, and a clearing
 +# write clears it at its edge B-1 only, so a fall at B-1 or B leaves it set. On an idle engine
-+# the fall comes a fixed number of edges after the invalidate write's edge B, and the bench's
-+# back-to-back writes have edges B WRITE_SPACING apart, so the tries of phase K place each fall
-+# from the spec's figures: before the clearing write, at its B-1 and B, and after it. The bench
-+# logs nt_irq there and checks each change to the edge. Phase L ends two kinds with one payload
-+# B, phase M ends GNT_INV as SRC_INV starts and writes SRC_INV again while it is busy, and
-+# phase N makes the 16th SRC_INV, whose flag comes at the end of its sweep.
++# the fall comes a fixed number of edges after the invalidate write's edge B, and back-to-back
++# writes have edges B WRITE_SPACING apart, so phase K places each fall before the clearing
++# write, at its B-1 and B, and after it, with nt_irq logged to the edge. Phase L ends two kinds
++# with one payload B, phase M ends GNT_INV as SRC_INV starts and writes SRC_INV again while it
++# is busy, and phase N makes the 16th SRC_INV, whose flag comes at the end of its sweep.
 +
 +# Edges B of two CSR writes with no operation between them; a WAIT of an even count adds it.
 +WRITE_SPACING = 6
@@ -352,7 +351,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
      rng = case.rng
      producer = case.producer
      consumer = case.consumer
-@@ -2196,12 +2461,17 @@
+@@ -2196,12 +2460,17 @@
  
      # Phases I and J: the 16th invalidate's drain and sweep, and resets in an old-epoch hit and a sweep.
      wrap_script(case, wrap_plan)
@@ -371,15 +370,21 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
      rng = case.rng
      sources = SourcePool(case, 4)
      destinations = DestinationPool(case)
-@@ -2289,6 +2559,7 @@
+@@ -2289,14 +2558,41 @@
      case.csr_expect(m.CSR_IRQ_STATUS)
      case.csr_write(m.CSR_IRQ_STATUS, 0)
      case.csr_expect(m.CSR_IRQ_STATUS)
 +    csr_enable_edges(case)
      case.csr_write(m.CSR_IRQ_STATUS, 1)
      case.csr_expect(m.CSR_IRQ_STATUS)
++
++    # IRQ_STATUS.inv_done is cleared only by a write whose strobes select byte 0.
++    for strobes in (0xE, 0x1):
++        case.csr_write_strobes(m.CSR_IRQ_STATUS, m.IRQ_INV_DONE, strobes)
++        case.csr_expect(m.CSR_IRQ_STATUS)
      case.csr_write(m.CSR_CTRL, 0)
-@@ -2297,6 +2568,27 @@
+     case.csr_expect(m.CSR_CTRL)
+     case.end()
      return case
  
  
@@ -440,7 +445,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/mre_model.py b/model/mre_model.py
 +# invalidate write's B, and the flag is 1 from that edge. A clearing write clears the flag at
 +# its B-1, unless busy falls at that edge, and nt_irq follows the flag and the enable one edge
 +# later. Bits 0 and 1 take a write at B.
-+IDLE_FALL_EDGES = {"advance": 4, "flush": 260, "one_grant": 5, "all_grants": 260, "init_busy": 3}
++IDLE_FALL_EDGES = {"advance": 4, "flush": 260, "one_grant": 5, "all_grants": 260}
 +INV_DONE_WRITE_EDGE = -1
 +LITE_BITS_WRITE_EDGE = 0
 +NT_IRQ_LAG = 1
@@ -492,7 +497,25 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/mre_model.py b/model/mre_model.py
              return 0, RESP_OKAY
          if address == CSR_CTX_MASK:
              return self.ctx_mask, RESP_OKAY
-@@ -319,7 +355,7 @@
+@@ -309,9 +345,15 @@
+ 
+     def csr_write(self, address, value, strobes=0xF):
+         """Returns the write response. Invalidates end at once, since no table changes under them.
+-        Strobes keep the unselected bytes of a read-write register; on other registers they are not defined."""
++        Strobes keep the unselected bytes of a read-write register, and in IRQ_STATUS an unselected
++        byte clears nothing; on other registers they are not defined."""
+         value &= 0xFFFFFFFF
+-        if strobes != 0xF:
++        if strobes != 0xF and address == CSR_IRQ_STATUS:
++            # Write-one-to-clear: a byte that the strobes leave out clears nothing. Strobes are
++            # defined for bit 2 alone, so such a write must not try to clear bits 0 and 1.
++            assert not value & (IRQ_ERROR | IRQ_ROB_FULL), "strobes on IRQ_STATUS[1:0] are not defined"
++            value &= sum(0xFF << 8 * byte for byte in range(4) if strobes >> byte & 1)
++        elif strobes != 0xF:
+             read_write = address in (CSR_CTRL, CSR_IRQ_ENABLE, CSR_SRC_ROOT, CSR_DST_ROOT, CSR_GRANT_BASE,
+                                      CSR_CTX_MASK) or (CSR_CTX_DATA <= address < CSR_CTX_DATA + 32 and address % 4 == 0)
+             old_value, response = self.csr_read(address)
+@@ -319,7 +361,7 @@
              lanes = sum(0xFF << 8 * byte for byte in range(4) if strobes >> byte & 1)
              value = old_value & ~lanes | value & lanes
          if address in INVALIDATE_KINDS:
@@ -501,7 +524,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/mre_model.py b/model/mre_model.py
              response = RESP_OKAY
          elif address in (CSR_ID, CSR_STATUS):
              response = RESP_OKAY
-@@ -330,9 +366,11 @@
+@@ -330,9 +372,11 @@
              self.irq_status &= ~value & IRQ_ERROR
              if value & IRQ_ROB_FULL:
                  self.rob_full = 0 if self.rob_window < ROB_DEPTH else None
@@ -514,7 +537,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/mre_model.py b/model/mre_model.py
              response = RESP_OKAY
          elif address == CSR_SRC_ROOT:
              self.src_root = value
-@@ -358,18 +396,28 @@
+@@ -358,18 +402,28 @@
          return response
  
      def nt_irq(self):
@@ -549,7 +572,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/mre_model.py b/model/mre_model.py
  
      def rob_filled(self):
          """The case has filled the reorder buffer at this point of the script."""
-@@ -383,6 +431,66 @@
+@@ -383,6 +437,66 @@
          """Every message so far has completed."""
          self.rob_window = 0
  
@@ -637,7 +660,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/test_model.py b/model/test_model.py
  
      def test_masked_context_write_keeps_heads(self):
          memory, engine = build()
-@@ -235,6 +235,71 @@
+@@ -235,6 +235,97 @@
          engine.reset()
          self.assertEqual(engine.csr_read(m.CSR_IRQ_STATUS)[0], 0)
  
@@ -705,6 +728,32 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/test_model.py b/model/test_model.py
 +        engine.invalidate_ended(m.CSR_SRC_INV)
 +        engine.csr_write(m.CSR_IRQ_STATUS, m.IRQ_INV_DONE)
 +        self.assertEqual(engine.csr_read(m.CSR_IRQ_STATUS)[0], 0)
++
++    def test_inv_done_strobes_and_reset_sweep(self):
++        _, engine = one_message()
++        engine.csr_write(m.CSR_GNT_INV, m.GNT_INV_ALL)
++        engine.invalidate_ended(m.CSR_GNT_INV)
++        # Without byte 0 the write clears nothing.
++        engine.csr_write(m.CSR_IRQ_STATUS, m.IRQ_INV_DONE, strobes=0xE)
++        self.assertEqual(engine.csr_read(m.CSR_IRQ_STATUS)[0], m.IRQ_INV_DONE)
++        engine.csr_write(m.CSR_IRQ_STATUS, m.IRQ_INV_DONE, strobes=0x1)
++        self.assertEqual(engine.csr_read(m.CSR_IRQ_STATUS)[0], 0)
++        # In the sweep after reset SRC_INV starts nothing and does not count, but its busy falls.
++        engine.reset()
++        engine.init_sweep(True)
++        self.assertEqual(engine.csr_read(m.CSR_STATUS)[0], 1)
++        engine.csr_write(m.CSR_SRC_INV, 0)
++        self.assertEqual(engine.epoch["src"], 0)
++        engine.invalidate_ended(m.CSR_SRC_INV)
++        self.assertEqual(engine.csr_read(m.CSR_IRQ_STATUS)[0], m.IRQ_INV_DONE)
++
++    def test_clear_against_fall_edges(self):
++        # The interface's examples: a GNT_INV of one reference and a clearing write six edges
++        # later leave the flag set; after a flush, a clear at B0+260 leaves it and one at B0+262 clears it.
++        self.assertEqual(m.inv_done_after_clear(m.IDLE_FALL_EDGES["one_grant"], 6), 1)
++        self.assertEqual(m.inv_done_after_clear(m.IDLE_FALL_EDGES["advance"], 6), 0)
++        self.assertEqual(m.inv_done_after_clear(m.IDLE_FALL_EDGES["flush"], 260), 1)
++        self.assertEqual(m.inv_done_after_clear(m.IDLE_FALL_EDGES["flush"], 262), 0)
 +
  
  if __name__ == "__main__":
