@@ -115,7 +115,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
      case.program([plan["in_sweep_after_ring"]])
      case.doorbell(plan["in_sweep_after_ring"])
      case.wait_notify()
-@@ -2034,8 +2072,234 @@
+@@ -2034,8 +2072,238 @@
      case.csr_poll(m.CSR_SRC_INV, 1, 0)
  
  
@@ -274,12 +274,16 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +    inv_done_clear(case, logged=True)
 +    case.irq_log_stop()
 +
-+    # Phase L: SRC_INV and DST_INV both wait for one message's B and fall together.
++    # Phase L: SRC_INV and DST_INV both wait for one message's B and fall together. A second
++    # SRC_INV comes after the unit's own advance, while busy waits for the B alone, so only the
++    # register block can ignore it; phase N's advances show that it did not count.
 +    one_message(case, plan["pair"], START_B_CYCLES[0], 0)
 +    case.wait_notify()
 +    one_message(case, plan["pair"], START_B_CYCLES[0], 60)
 +    for register in (m.CSR_SRC_INV, m.CSR_DST_INV):
 +        case.csr_write(register, 0)
++    case.expect_busy(m.CSR_SRC_INV)
++    case.csr_write(m.CSR_SRC_INV, 0)
 +    for register in (m.CSR_SRC_INV, m.CSR_DST_INV):
 +        case.csr_poll(register, 1, 0)
 +    case.csr_expect(m.CSR_IRQ_STATUS)
@@ -351,7 +355,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
      rng = case.rng
      producer = case.producer
      consumer = case.consumer
-@@ -2196,12 +2460,17 @@
+@@ -2196,12 +2464,17 @@
  
      # Phases I and J: the 16th invalidate's drain and sweep, and resets in an old-epoch hit and a sweep.
      wrap_script(case, wrap_plan)
@@ -370,7 +374,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
      rng = case.rng
      sources = SourcePool(case, 4)
      destinations = DestinationPool(case)
-@@ -2289,14 +2558,41 @@
+@@ -2289,14 +2562,41 @@
      case.csr_expect(m.CSR_IRQ_STATUS)
      case.csr_write(m.CSR_IRQ_STATUS, 0)
      case.csr_expect(m.CSR_IRQ_STATUS)
