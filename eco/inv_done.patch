@@ -78,7 +78,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
    );
  
    // PULSES INTO LITE_CLK
-@@ -253,12 +268,49 @@
+@@ -253,12 +268,55 @@
      .held(rob_full_held)
    );
  
@@ -86,20 +86,26 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
 +  // The flag and its enable are clk registers beside the lite_clk ones, so that a metal-only change
 +  // builds them from spare flops. Their paths to and from lite_clk are single-cycle paths of clk,
 +  // since both clocks come from one source.
-+  logic write_seen;      // no reset: write_valid is 0 throughout reset
++  logic write_seen;           // no reset: write_valid is 0 throughout reset
 +  logic inv_done_event;
++  logic inv_done_event_seen;  // no reset: only a write reads it
++  logic inv_done_clear_armed; // no reset: write_valid is 0 throughout reset
 +  logic inv_done_clear;
 +
 +  assign inv_done_event = (src_inv_held_busy & ~src_inv_busy_next)
 +                        | (dst_inv_held_busy & ~dst_inv_busy_next)
 +                        | (gnt_inv_held_busy & ~gnt_inv_busy_next);
 +
-+  // A write lasts two clk cycles. The clear acts in the first only, so that a fall of busy in
-+  // either cycle leaves the flag set.
-+  assign inv_done_clear = write_irq_status & write_strb[0] & write_data[2] & ~write_seen;
++  // A write lasts two clk cycles, and bit 2 takes it in the second, at the lite_clk edge where
++  // bits 0 and 1 take it. The clearing write is decoded in the first and armed for the second, so
++  // that the lite_clk decode reaches a register and not the late busy paths. The clear skips a flag
++  // that a fall set at the edge before, so a fall in either cycle of the write leaves the flag set.
++  assign inv_done_clear = inv_done_clear_armed & ~inv_done_event_seen;
 +
 +  always_ff @(posedge clk) begin
 +    write_seen <= write_valid;
++    inv_done_event_seen <= inv_done_event;
++    inv_done_clear_armed <= write_irq_status & write_strb[0] & write_data[2] & ~write_seen;
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -112,7 +118,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr.sv b/rtl/mre_csr.sv
 +      end else if (inv_done_clear) begin
 +        irq_inv_done_status <= 1'b0;
 +      end
-+      if (write_irq_enable && write_strb[0]) begin
++      if (write_irq_enable && write_strb[0] && write_seen) begin
 +        irq_inv_done_enable <= write_data[2];
 +      end
 +    end
@@ -142,28 +148,16 @@ diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr_drain.sv b/rtl/mre_csr_drain.s
  );
  
    // UNIT PHASE
-@@ -36,14 +37,19 @@
-   end
- 
-   // BUSY
--  always_ff @(posedge clk) begin
-+  always_comb begin
-+    busy_next = busy;
-     if (!rst_n) begin
--      busy <= 1'b0;
-+      busy_next = 1'b0;
-     end else if (starting) begin
--      busy <= 1'b1;
-+      busy_next = 1'b1;
-     end else if (!unit_phase && !waiting) begin
--      busy <= 1'b0;
-+      busy_next = 1'b0;
+@@ -46,4 +47,11 @@
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    busy <= busy_next;
-+  end
++  // busy_next is written apart from the register, as gates rather than its priority chain. A D net
++  // with a second load keeps synthesis from folding the reset and the hold into busy, and the flop
++  // would then lose the name that it has in revision B's netlist.
++  assign busy_next = rst_n & (starting | (busy & (unit_phase | waiting)));
++
++  assert property (@(posedge clk) disable iff (!rst_n) busy == $past(busy_next));
 +
  endmodule
 diff -ruN -x __pycache__ -x '*.pyc' a/rtl/mre_csr_regs.sv b/rtl/mre_csr_regs.sv
