@@ -121,7 +121,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
  
 +# INVALIDATE DONE PHASES
 +# IRQ_STATUS.inv_done is set at the clk edge at which an invalidate's busy falls, and a clearing
-+# write clears it at its edge B-1 only, so a fall at B-1 or B leaves it set. On an idle engine
++# write clears it at its edge B unless busy falls at B-1 or B. On an idle engine
 +# the fall comes a fixed number of edges after the invalidate write's edge B, and back-to-back
 +# writes have edges B WRITE_SPACING apart, so phase K places each fall before the clearing
 +# write, at its B-1 and B, and after it, with nt_irq logged to the edge. Phase L ends two kinds
@@ -140,7 +140,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +    (m.CSR_DST_INV, 0, "advance", 0),           # at B-2: cleared
 +    (m.CSR_GNT_INV, m.GNT_INV_ALL, "all_grants", 252),  # at B+2, after the clear: set
 +    (m.CSR_GNT_INV, m.GNT_INV_ALL, "all_grants", 254),  # at B, one edge after the clear: set
-+    (m.CSR_GNT_INV, m.GNT_INV_ALL, "all_grants", 256),  # at B-2: cleared, nt_irq 1 for one cycle
++    (m.CSR_GNT_INV, m.GNT_INV_ALL, "all_grants", 256),  # at B-2: cleared, nt_irq 1 for two cycles
 +]
 +# Phase M: M1's B ends GNT_INV, and SRC_INV is written START_WRITE_WAIT cycles after M2's
 +# doorbell, while M2's producer walk of 100-cycle reads holds the SRC_INV drain open. The B
@@ -185,7 +185,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +def inv_done_clear(case, logged=False):
 +    case.csr_write(m.CSR_IRQ_STATUS, m.IRQ_INV_DONE)
 +    if logged:
-+        case.irq_edge(0, m.INV_DONE_WRITE_EDGE + m.NT_IRQ_LAG)
++        case.irq_edge(0, m.WRITE_EDGE + m.NT_IRQ_LAG)
 +    case.expect_irq()
 +    case.csr_expect(m.CSR_IRQ_STATUS)
 +
@@ -210,7 +210,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +def idle_race(case, register, data, fall_name, wait):
 +    """An invalidate on the idle engine, then a clearing write `wait` cycles after it. The
 +    enable is set and the flag clear, so nt_irq rises one edge after the fall and, where the
-+    clear wins, falls at the clearing write's edge B."""
++    clear wins, falls one edge after the clearing write's edge B."""
 +    fall = m.IDLE_FALL_EDGES[fall_name]
 +    clear_edge = WRITE_SPACING + wait
 +    level = m.inv_done_after_clear(fall, clear_edge)
@@ -220,7 +220,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +    case.csr_write(m.CSR_IRQ_STATUS, m.IRQ_INV_DONE)
 +    case.irq_edge(1, fall + m.NT_IRQ_LAG, 1)
 +    if not level:
-+        case.irq_edge(0, m.INV_DONE_WRITE_EDGE + m.NT_IRQ_LAG)
++        case.irq_edge(0, m.WRITE_EDGE + m.NT_IRQ_LAG)
 +    case.csr_poll(register, 1, 0)
 +    case.engine.inv_done_known(level)
 +    case.csr_expect(m.CSR_IRQ_STATUS)
@@ -244,7 +244,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +    case.irq_log_start()
 +    case.csr_expect(m.CSR_IRQ_STATUS)
 +    case.csr_write(m.CSR_IRQ_ENABLE, m.IRQ_INV_DONE)
-+    case.irq_edge(1, m.INV_DONE_WRITE_EDGE + m.NT_IRQ_LAG)
++    case.irq_edge(1, m.WRITE_EDGE + m.NT_IRQ_LAG)
 +    inv_done_clear(case, logged=True)
 +    for register, data, fall_name, wait in RACE_TRIES:
 +        idle_race(case, register, dummy_ref if data is None else data, fall_name, wait)
@@ -332,7 +332,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +    case.csr_expect(m.CSR_IRQ_STATUS)
 +    case.expect_irq()
 +
-+    # The next 16th, cleared two edges after its fall: nt_irq is 1 for one clk cycle.
++    # The next 16th, cleared two edges after its fall: nt_irq is 1 for two clk cycles.
 +    advance_src(case, m.EPOCHS - 1)
 +    inv_done_clear(case)
 +    case.irq_log_start()
@@ -341,7 +341,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
 +    case.wait(fall + 2 - WRITE_SPACING)
 +    case.csr_write(m.CSR_IRQ_STATUS, m.IRQ_INV_DONE)
 +    case.irq_edge(1, fall + m.NT_IRQ_LAG, 1)
-+    case.irq_edge(0, m.INV_DONE_WRITE_EDGE + m.NT_IRQ_LAG)
++    case.irq_edge(0, m.WRITE_EDGE + m.NT_IRQ_LAG)
 +    case.csr_poll(m.CSR_SRC_INV, 1, 0)
 +    case.engine.inv_done_known(m.inv_done_after_clear(fall, fall + 2))
 +    case.csr_expect(m.CSR_IRQ_STATUS)
@@ -370,11 +370,11 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
  
  def case_csr():
 -    case = Case("csr", 9, "register reset values and access types, SLVERR, indirect context access, masked write in traffic")
-+    case = Case("csr", 9, "register reset values and access types, SLVERR, indirect context access, masked write in traffic; interrupt enables of bits 0 and 2 at their own edges")
++    case = Case("csr", 9, "register reset values and access types, SLVERR, indirect context access, masked write in traffic; interrupt enables of bits 0 and 2 at their edges")
      rng = case.rng
      sources = SourcePool(case, 4)
      destinations = DestinationPool(case)
-@@ -2289,14 +2562,41 @@
+@@ -2289,14 +2562,37 @@
      case.csr_expect(m.CSR_IRQ_STATUS)
      case.csr_write(m.CSR_IRQ_STATUS, 0)
      case.csr_expect(m.CSR_IRQ_STATUS)
@@ -393,22 +393,18 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/gen_cases.py b/model/gen_cases.py
  
  
 +def csr_enable_edges(case):
-+    """With the error flag and IRQ_STATUS.inv_done both set, the enables change nt_irq at their
-+    own edges: bit 2 at the write's edge B, bit 0 one edge later. A write that moves the enable
-+    from bit 2 to bit 0 therefore leaves nt_irq 0 for one clk cycle."""
-+    inv_done_edge = m.INV_DONE_WRITE_EDGE + m.NT_IRQ_LAG
-+    error_edge = m.LITE_BITS_WRITE_EDGE + m.NT_IRQ_LAG
++    """With the error flag and IRQ_STATUS.inv_done both set, every enable bit takes a write at its
++    edge B, so a write that moves the enable from bit 2 to bit 0 leaves nt_irq at 1."""
++    write_edge = m.WRITE_EDGE + m.NT_IRQ_LAG
 +    case.invalidate(m.CSR_GNT_INV, m.GNT_INV_ALL)
 +    case.csr_expect(m.CSR_IRQ_STATUS)
 +    case.irq_log_start()
 +    case.csr_write(m.CSR_IRQ_ENABLE, m.IRQ_INV_DONE)
-+    case.irq_edge(1, inv_done_edge)
++    case.irq_edge(1, write_edge)
 +    case.csr_write(m.CSR_IRQ_ENABLE, m.IRQ_ERROR)
-+    case.irq_edge(0, inv_done_edge)
-+    case.irq_edge(1, error_edge)
 +    case.csr_write(m.CSR_IRQ_ENABLE, m.IRQ_INV_DONE)
 +    case.csr_write(m.CSR_IRQ_ENABLE, 0)
-+    case.irq_edge(0, inv_done_edge)
++    case.irq_edge(0, write_edge)
 +    case.expect_irq()
 +    case.irq_log_stop()
 +
@@ -445,19 +441,19 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/mre_model.py b/model/mre_model.py
 +INV_RACED = "raced"
 +
 +# Edges of IRQ_STATUS.inv_done and nt_irq in clk edges from a write's edge B, the lite_clk edge at
-+# which its csr_bvalid rises. On an idle engine busy falls a fixed number of edges after the
-+# invalidate write's B, and the flag is 1 from that edge. A clearing write clears the flag at
-+# its B-1, unless busy falls at that edge, and nt_irq follows the flag and the enable one edge
-+# later. Bits 0 and 1 take a write at B.
++# which its csr_bvalid rises. Every bit of IRQ_STATUS and IRQ_ENABLE takes a write at B, and
++# nt_irq follows the flags and the enables one edge later. A fall at B-1 or B survives a clearing
++# write. On an idle engine busy falls a fixed number of edges after the invalidate write's B,
++# and the flag is 1 from that edge.
 +IDLE_FALL_EDGES = {"advance": 4, "flush": 260, "one_grant": 5, "all_grants": 260}
-+INV_DONE_WRITE_EDGE = -1
-+LITE_BITS_WRITE_EDGE = 0
++WRITE_EDGE = 0
 +NT_IRQ_LAG = 1
++CLEAR_SURVIVING_FALL = -1
 +
 +
 +def inv_done_after_clear(fall_edge, clear_edge):
 +    """The flag after a clearing write with edge B clear_edge when busy last fell at fall_edge."""
-+    return int(fall_edge >= clear_edge + INV_DONE_WRITE_EDGE)
++    return int(fall_edge >= clear_edge + CLEAR_SURVIVING_FALL)
 +
  # Fields the engine writes and the register map defines, per readable register
  CSR_DEFINED_BITS = {
@@ -582,7 +578,7 @@ diff -ruN -x __pycache__ -x '*.pyc' a/model/mre_model.py b/model/mre_model.py
  
 +    # INVALIDATE DONE FLAG
 +    # IRQ_STATUS.inv_done is set when the busy bit of an invalidate that a write started falls,
-+    # and a write of 1 to the bit clears it, except that an end in that write's clk cycle wins.
++    # and a write of 1 to the bit clears it, except that an end in that write's lite_clk cycle wins.
 +    # A write to an invalidate register whose busy bit reads 1 is ignored and ends nothing.
 +
 +    def inv_done_flag(self):
