@@ -795,43 +795,45 @@ The RTL patch changes three files of revision B:
 Spare cells
   The metal change reuses revision B's decodes of the IRQ_STATUS and IRQ_ENABLE words, for writes and for reads, and its ``write_valid`` gate.
   The fall needs the inverted output of each busy flop and the net on its D pin.
-  We expect the change to need 4 spare flops and about 24 spare gates; the layout script chooses the cells:
+  Revision B's final database holds 719 unused spare gates and 149 unused spare flops, after revision B's edit took 45 (``rev-2``).
+  ``eco/eco3.tcl`` takes each gate from the unused spares of its type nearest to its inputs' drivers, within 60 um, and stops if there is none; each register takes the unused spare flop nearest to the place given below.
+  In run ``clean-1d`` it used 31 gates and 5 flops:
 
   .. list-table::
      :header-rows: 1
 
      * - Function
-       - Gates
-     * - Falls of the three busy bits
-       - 3 ``NOR2``
-     * - OR of the falls
-       - 1 ``OR2``, 1 ``NOR2``
-     * - Clear in the second cycle, unless a fall came in the first
-       - 1 ``NOR2``, 2 ``AND2``
-     * - Flag next state with reset
-       - 1 ``OR2``, 1 ``AND2``, 1 ``NOR2``
-     * - Enable next state with reset, in the second cycle
-       - 1 ``AOI22``, 2 ``AND2``
+       - Spares
+       - Place and reason
+     * - ``irq_inv_done_status``, ``inv_done_event_seen``
+       - 2 ``SDFH``
+       - By the three drain flops, about (184, 152) um, because the fall is decoded from their D nets, which arrive late (165 to 190 ps of setup slack before the change)
+     * - Falls, their OR, the flag's next state with reset
+       - 2 ``OAI22``, 3 ``NOR2``, 1 ``OR2``
+       - By the drains. The two ``OAI22`` take the busy QN and D nets directly, so the flag's D pin is three gates from the D nets
+     * - ``write_seen``, ``inv_done_clear_armed``, ``irq_inv_done_enable``
+       - 3 ``SDFH``
+       - By the register block's write decode, about (199, 209) um
+     * - Clearing write, armed clear, enable load
+       - 2 ``NOR2``, 3 ``AND2``, 1 ``AOI22``, 2 ``INV``
+       - By the write decode; only the armed clear's register output travels to the drains
+     * - Read of bit 2
+       - 1 ``AOI22``, 1 ``AND2``, 1 ``OR2``, 2 ``BUF``
+       - The two buffers keep the ``clk`` to ``lite_clk`` read path off the ``csr_rdata`` capture edge at FF
+     * - ID bit 1
+       - 1 ``AND2``, 1 ``NAND2``, 1 ``NOR2``, 1 ``OR2``
+       - Beside the read address registers
      * - ``nt_irq``
        - 2 ``OR2``, 1 ``NOR2``
-     * - Read of bit 2
-       - 1 ``AOI22``, 1 ``AND2``, 1 ``OR2``
-     * - ID bit 1, on a read of word 0x000
-       - 1 ``NAND2``, 1 ``NOR2``, 1 ``AND2``, 1 ``OR2``
-     * - Total
-       - 8 ``NOR2``, 7 ``AND2``, 6 ``OR2``, 2 ``AOI22``, 1 ``NAND2``
+       - Beside the ``nt_irq`` register
+     * - Scan out of each new flop
+       - 5 ``BUF``
+       - A buffer between the flop and the next flop of its chain holds the shift path off that flop's clock
 
-  An ``INV`` may be needed where a net exists only in the wrong polarity, and the layout script may pick a different mix.
-  No ``XOR2``, ``OAI22`` or ``BUF`` is expected, unless a ``BUF`` is needed for hold.
-
-  The new flops join existing ``clk`` leaves where they stand, and the scan chains of ``clk``.
-
-  Revision B's edit used 45 spares, 42 gates and 3 flops (``rev-2``).
-  The clusters therefore no longer hold the mix with which they were placed, and only revision B's final database tells what is left.
-  The layout run's log gives the spares used and left, by type and cluster.
-  If a type runs short within the edit script's reach of its inputs, revision C cannot be made in metal, because no cell may be added.
-  The next derivative's spare plan then needs more of that type in the CSR clusters.
-  It should also hold spare flops on ``lite_clk``, so that a register change can stay on the register block's own clock.
+  Each new flop joins the ``clk`` chain at the place that it lengthens least, by metal (chains 11 and 14, 1,908 flops at most).
+  After the change the CSR clusters keep 9 ``AND2``, 13 ``NOR2``, 14 ``OR2``, 20 ``NAND2``, 25 ``INV``, 17 ``AOI22``, 18 ``OAI22``, 20 ``XOR2``, 15 ``BUF`` and 33 ``SDFH``.
+  The spares served the change, so no type ran short.
+  The next derivative's spare plan should still hold spare flops on ``lite_clk``, so that a register change can stay on the register block's own clock, and a few three-input gates, which would have saved two levels on the flag's path.
 
 Protocol models
 ---------------
