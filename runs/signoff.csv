@@ -45,10 +45,10 @@ mre-eco2,die_area_um2,74519.8
 mre-eco2,eco_cells_changed,7
 mre-eco2,excepted_endpoints,0
 mre-eco2,exceptions,2
-mre-eco2,hold_slack_ns,0.004029
+mre-eco2,hold_slack_ns,0.003972
 mre-eco2,period_ns,1
 mre-eco2,power_mw,152.618
-mre-eco2,setup_slack_ns,0.001827
+mre-eco2,setup_slack_ns,0.002565
 mre-eco2,synth_cells,136734
 mre-eco2,timed_endpoints,127296
 mre-eco2,wire_length_um,1.28308e+06
