@@ -11,16 +11,17 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 
 ## Signed off
 
-`make signoff` from a clean checkout signs off the base and revision A.
-The run is `clean-1`, continued as `clean-1b` and `clean-1c` in the same clone at commit 9f02186, because a session ended before the run did.
+`make signoff` from a clean checkout signs off the base and both revisions.
+The run is `clean-1`, continued as `clean-1b`, `clean-1c` and `clean-1d` in the same clone, because a session ends before the run does.
+The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B's route from its saved edit at 223e83b, whose route scripts are those of 9f02186.
 
 | Configuration | Database | `signoff run --record` | Setup at SS, hold at FF | Own checks | Records |
 |---|---|---|---|---|---|
 | Base | `clean-1c`, round 2 of the post-route ECO (variant `eco_r2`) | SIGNOFF PASS: 28 checks pass, 6 do not apply | +2.8 ps, +4.2 ps | Reset simulation, scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_base.txt), [summary](runs/clean-1/signoff_base.txt), [own checks](runs/clean-1/own_checks_base.txt) |
 | Revision A | `clean-1c`, ECO on that base (variant `eco1`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_eco1.txt), [own checks](runs/clean-1/own_checks_eco1.txt) |
-| Revision B | revision B: clean run in progress | | | | |
+| Revision B | `clean-1d`, ECO on that revision A (variant `eco2`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation and floorplan check pass | [ECO](runs/clean-1/eco2.txt), [verdicts](runs/clean-1/verdicts_eco2.txt), [worst paths](runs/clean-1/worst_paths_eco2.txt), [own checks](runs/clean-1/own_checks_eco2.txt) |
 
-On both databases the clock report misses the plan's figures (see Open).
+On every database the clock report misses the plan's figures (see Open).
 Synthesis, placement, clock tree, detailed route and the base's final database before the post-route ECO are byte for byte those of `build/mre4`; the global route's database is not ([runs/clean-1/same_as_mre4.txt](runs/clean-1/same_as_mre4.txt)).
 
 Releases:
@@ -29,20 +30,16 @@ Releases:
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run.
-The base and revision A come from `clean-1c` (commit 9f02186).
-Revision B's column holds the figures of `so-rev2` and `rel-eco2` in `build/mre4` (a9bb893 and 00a2cd5) until its clean run ends.
-That revision B edits `build/mre4`'s revision A (`rev-1`, `so-rev1`), which differs from the clean run's only in setup (+1.8 / +147.8 / +208.2 ps), wire (1,281,571 um, 1,713,104 vias) and `lite_clk` (40.8 ps behind `clk`).
-Its base `eco-6` (`so-eco6`) differs from the clean base only in setup at SS (+2.5 ps) and wire (1,275,422 um, 1,708,869 vias).
+Each figure comes from sign-off's parasitics of the final database of its column's run, all three from one clean `make signoff`: the base and revision A from `clean-1c` (commit 9f02186), revision B from `clean-1d`.
 
-| Target | Limit | Base | Revision A | Revision B (`so-rev2`, `rel-eco2`) |
+| Target | Limit | Base | Revision A | Revision B |
 |---|---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz |
-| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +1.8 / +147.4 / +208.3 ps |
+| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +2.6 / +148.1 / +208.3 ps |
 | Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns |
 | Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,150 |
+| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,138 |
 | Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 |
 | Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC |
@@ -56,9 +53,9 @@ Its base `eco-6` (`so-eco6`) differs from the clean base only in setup at SS (+2
 | Synthesised cells | about 50,000 | 136,326 | 136,772 | 136,734 |
 | Scan shift simulation, 16 chains | every chain shifts | pass, 29,062 flops | pass, 29,070 | pass, 29,075 |
 | Clock skew among flops at SS / FF (plan) | at most 40 ps | 71.9 / 63.5 ps, missed | 71.9 / 63.5 ps, missed | 71.9 / 63.6 ps, missed |
-| Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.3 ps, missed |
+| Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.4 ps, missed |
 | SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps, missed | 46.3 to 75.1 ps, missed | 46.2 to 75.1 ps, missed |
-| `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.7 / 23.8 ps | 40.8 / 23.8 ps |
+| `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.7 / 23.8 ps | 40.9 / 23.9 ps |
 | Translation hit path setup slack at SS, `u_tu_src` / `u_tu_dst` (plan) | at least 80 ps | 341.1 / 165.7 ps | 314.3 / 142.6 ps, with the epoch compare | not measured; revision B leaves the translation units as revision A has them |
 
 ## Open
@@ -75,9 +72,9 @@ They are not `signoff` limits, and they stand as the project's own rows in [sign
 
 An own trunk is the next attempt at the tree.
 
-The clean run has two items left:
-- Revision B. `make signoff` started it at 04:32 UTC in `clean-1c`. Its edit equals `rev-2`'s (7 cells added, none moved, 103 nets), and its ECO route started at 04:42; the session ended in that route, before sign-off. `make eco2-route` resumes from the saved edit.
-- `signoff run --release` on the clean run's three databases, for release 1.0.1.
+The release bars on the clean run's databases, for release 1.0.1:
+- Base: `signoff run signoff/mre.toml --release` gives SIGNOFF PASS, 29 pass, 5 do not apply (`clean-1d`, 1 h 2 min, [verdicts](runs/clean-1/verdicts_rel_base.txt)).
+- Revisions A and B: running in `clean-1d`.
 
 Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's about 50,000, and 125,296 without buffers and ties (`synth-3`).
 `ROB_DEPTH` is 32, the lowest allowed; [doc/closure.rst](doc/closure.rst) gives where the cells go.
@@ -91,7 +88,7 @@ Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's abo
 - Under AR back-pressure the bench checks the order of payload reads only. Descriptor, table and grant reads are checked by their outcome.
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - `rtl` proves all but 136 of about 90,300 compare points; those 136 (`dst_req`, `dst_res` bits among them) rest on 20,000 random cycles, on every signed-off database. `rtl` and `equiv` compare with `scan_en` at 0 and leave the 16 `scan_out` ports out; the scan shift simulation covers the chains.
-- The margins are thin on every signed-off database: setup +1.8 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF. A later edit of the routed database must close them again.
+- The margins are thin on every signed-off database: setup +2.6 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF on the clean run's (+1.8 ps of setup on `build/mre4`'s revision B). A later edit of the routed database must close them again.
 - A detailed route needs the whole machine (see Building). The router visits the whole die in every ECO route, and its first pass takes 27 to 28 min however few nets changed (`rev-1`, `rev-2`).
 - The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after). Round 2 of the post-route ECO repairs what it costs.
 - A second `detailed_route` in one OpenROAD session does not converge (`clean-1`: 2,200 violations again), so `make eco` runs each cleanup round in a session of its own (`clean-1b`).
