@@ -109,13 +109,14 @@ Run every stage of one build folder with the same `NUM_CORES` (8 by default).
 |---|---|
 | `make test` | The CI test: `signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement, `signoff run --early` on that database and the floorplan check |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | The flow stages; each reruns only when the content of its inputs changes |
-| `make signoff` | The base and both revisions to GDS, each with the whole `signoff` run with `--record` (`signoff/mre.toml`, `mre_eco1.toml`, `mre_eco2.toml`), the clock report at both corners, the scan shift simulation, the floorplan check and the views; the reset simulation once. `make signoff-base`, `signoff-eco1`, `signoff-eco2` run one of them |
+| `make signoff` | The base and the three revisions to GDS, each with the whole `signoff` run with `--record` (`signoff/mre.toml`, `mre_eco1.toml`, `mre_eco2.toml`, `mre_eco3.toml`), the clock report at both corners, the scan shift simulation, the floorplan check and the views; the reset simulation once. `make signoff-base`, `signoff-eco1`, `signoff-eco2`, `signoff-eco3` run one of them |
 | `signoff run signoff/mre.toml --release` (and `mre_eco1.toml`, `mre_eco2.toml`), with `-D work=...` | The release bars on a configuration's final database; nothing may be open |
 | `make eco` | Both rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (`6_eco_global.odb`), then the first route with the DRT-1231 retry (`6_eco_routed.odb`), at most two cleanup rounds and the fill, each in an OpenROAD session of its own, in the flow variant `eco`; then the same on `eco`'s final database in the variant `eco_r2`, the database that `make signoff` judges (`VARIANT=eco` or `base` an earlier one) |
 | `make hit-path HIT_STAGE=... [HIT_SPEF=...]` | The translation hit path's setup slack per unit at SS at one stage |
 | `make grid-drop [ODB=...]` | The flow's own static drop analysis of a placed database at the workload's power, with the bump feed points |
 | `make views WORK=... VARIANT=...` | The hand-off views of a variant's final database |
-| `make rev-src REV=eco1` (or `eco2`), `make rev-synth`, `make eco1`, `make eco2` | The revisions' patched sources and their synthesis, and the revision ECOs on the routed database; `make eco1-global` and `eco1-route` (and those of `eco2`) run the edit and the route apart, so that a stopped route resumes from the saved edit |
+| `make rev-src REV=eco1` (or `eco2`, `eco3`), `make rev-synth`, `make eco1`, `make eco2` | The revisions' patched sources and their synthesis, and the revision ECOs on the routed database; `make eco1-global` and `eco1-route` (and those of `eco2`) run the edit and the route apart, so that a stopped route resumes from the saved edit |
+| `make eco3` (`eco3-spef`, `eco3-global`, `eco3-route`) | Revision C in metal only: sign-off's parasitics of revision B's final database, the edit onto spare cells timed on them, and a route that moves no cell and keeps the fill |
 | `python3 scripts/stage_times.py WORK` | Wall time and peak memory of each flow step from its log |
 | `python3 scripts/verdicts.py RUN REPORT...`, `python3 scripts/worst_paths.py FOLDER RUN` | The run records in `runs/`: each check's verdict from `report.json` files, and the worst path per mode and corner from a sign-off folder |
 | `make early`, `make check-floorplan`, `make clock-report` | The early sign-off, the floorplan and scan target check, and the clock report on the database that is there |
@@ -126,7 +127,7 @@ Run every stage of one build folder with the same `NUM_CORES` (8 by default).
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
-Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `clean-1c`, records in [runs/clean-1/](runs/clean-1/)):
+Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `clean-1d`, records in [runs/clean-1/](runs/clean-1/)):
 
 | Part | Wall time | Peak memory |
 |---|---|---|
@@ -140,11 +141,14 @@ Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `c
 | Revision A, ECO route, report and GDS | 59 min, of which the route 47 min | 47.7 GB |
 | Revision A, sign-off | 58 min | 17.9 GB in `so-rev1` |
 | Revision A, own checks and views | 30 min | |
-| Revision B | not yet measured in the clean run; in `build/mre4` its ECO route step took 1 h 0 min (`rev-2`) and its sign-off 1 h 8 min (`so-rev2`) | 48.9 GB with swap in the route step |
+| Revision B, ECO route, report and GDS | 1 h 6 min, of which the route 53 min (`clean-1d`) | 47.6 GB |
+| Revision B, sign-off | 1 h 2 min beside the base's release run (`clean-1d`) | 18.3 GB |
+| Revision B, own checks and views | 34 min beside revision A's release run (`clean-1d`) | |
+| Release bars, one configuration | 59 min to 1 h 2 min with 6 cores, two side by side (`clean-1d`) | 19.9 to 20.7 GB |
 
 The machine has 48 GB, and a detailed route takes all of it.
 The routes peaked at 46.6 GB with 8 threads (`clean-1`), 47.8 GB with 10 (`route-6`) and 48.9 GB with 12 (`route-5`), and the ECO route at 47.8 GB with 8 (`eco-5`), so the memory follows the design more than the thread count.
-Nothing else can run beside a route.
+Nothing else can run beside a route, and at most two sign-off runs fit beside each other: three side by side filled the 24 GB of swap (`clean-1d`).
 A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB; the first sign-off of both revisions filled the disk (`so-rev1`, `so-rev2`).
 
 CI runs `.ci/run`, which checks the tools, gives them a writable HOME and calls `make test`.
