@@ -164,26 +164,26 @@ E10 to E14 are minor.
      - Revision C. IRQ_STATUS.error and IRQ_STATUS.inv_done are set, IRQ_ENABLE reads 0x4, and software writes 0x1 to IRQ_ENABLE with edge B, while a read of IRQ_ENABLE has the same edge R = B. Bit 2 takes the write at edge B-1 and bit 0 at edge B ('Montserrat-MRE interface', Revision C: invalidate-done interrupt, Timing at the ports). So ``nt_irq`` is 0 from edge B to edge B+1 and 1 again after it, although ``|(IRQ_STATUS & IRQ_ENABLE)`` is 1 before and after the write, and the read returns 0x0, a value that no write made. A probe of the register block with the three patches shows both (``build/revc_probe``: write edge 57, ``nt_irq`` 0 at edge 57 and 1 at edge 58, read data 0x00000000). An edge-triggered interrupt input then takes two interrupts for one write, and a level input sampled on a slower clock may or may not see the gap. Revision B's rule that a write changes ``nt_irq`` at the first ``clk`` edge after B no longer holds for bit 2, though the section says that everything else is as in revision B.
      - High
      - IRQ_ENABLE.inv_done loads only in the second ``clk`` cycle of the write (``write_seen`` 1), at edge B with bits 0 and 1. IRQ_STATUS.inv_done is cleared in that cycle too, unless a busy bit fell at the edge before: a new ``clk`` register without reset, ``inv_done_event_seen``, holds the falls for one cycle, and a fall at edge B still wins over the clear. Every bit of both registers now takes a write at edge B, a read with R = B returns the old word, and ``nt_irq`` follows at edge B+1. A fall at edge B-1 or B leaves the flag set, and one at B-2 or earlier is cleared. The interface's timing table, rules and edge cases say so, and the text on bit 2 acting one cycle early and on the one-cycle drop of ``nt_irq`` is gone. The change takes one more spare flop and about two more spare gates.
-     - Bench run ``csr`` of revision C: with the error and inv_done flags set, IRQ_ENABLE is written 0x4 and then 0x1, each with a read at R = B. ``nt_irq`` stays 1 at every ``clk`` edge, and each read returns the old word.
-     - Fixed in the specification and RTL. Bench run ``csr`` of revision C, run pending
+     - Bench run ``csr`` of revision C: with the error and inv_done flags set, IRQ_ENABLE is written 0x4, 0x1, 0x4 and 0, the second and third each with a read of IRQ_ENABLE at R = B. ``nt_irq`` is logged at every ``clk`` edge. It rises at B+1 of the first write, falls at B+1 of the last and does not change between, and each read returns the old word.
+     - Closed, ``so_bench3`` (``build/so_bench3``), on the RTL with the registered clear. With the enable loaded in both ``clk`` cycles of the write, ``csr`` fails: ``nt_irq`` rises at B, and the reads at R = B return 0x0 and 0x5 (``build/bad/enable_early/csr.log``)
    * - E7
      - Revision C. GNT_INV waits for the payload B response of one older message, and IRQ_STATUS.inv_done is set by an earlier fall and enabled. The driver takes the interrupt, writes 0x4 to IRQ_STATUS and then reads GNT_INV, as the interface advises ('Montserrat-MRE interface', Revision C: invalidate-done interrupt, Normal operation). The fabric delivers the write's W six ``lite_clk`` cycles after its AW, so the read is served first. In the probe (``build/revc_probe``, with the message given by the allocation and retire counts) the GNT_INV write has edge B0 = 91, the read returns busy 1 at R = B0+16, busy falls at B0+24, and the clearing write with edge B0+26 clears the flag at B0+25. ``nt_irq`` falls at B0+26, later reads return busy 0 and IRQ_STATUS 0, and no interrupt follows, so the driver waits for an invalidate that has ended. The register block serves reads and writes on independent channels, and by the interface's own read rule this outcome is correct. The advice says only "then".
      - High
      - The interface's advice says that the driver issues its busy reads only after the clearing write's ``csr_bvalid``, so that R > B. It states that a read with R < B returns busy 1 for a fall at any edge from R to B-2, and that the clearing write then removes that fall's flag.
-     - Bench run ``invalidate`` of revision C, a phase in which a clearing write's W lags its AW by six ``lite_clk`` cycles and a read of the invalidate register is served in between, with the fall between that read's R and the write's B-1. The read returns busy 1, the flag then reads 0 and ``nt_irq`` stays 0. The same sequence with the read issued after ``csr_bvalid`` returns busy 0.
-     - Fixed in the specification. Bench run ``invalidate`` of revision C, run pending
+     - Bench run ``invalidate`` of revision C, phase O. GNT_INV of all has edge B0, and the clearing write has B = B0+266 with its W six ``lite_clk`` cycles after its AW. A read of GNT_INV issued with the AW has R = B-12 and returns busy 1. Busy falls at B0+260 (B-6), the flag then reads 0, and ``nt_irq`` falls at B+1 and stays 0. The same sequence with the read issued after ``csr_bvalid`` returns busy 0.
+     - Closed, ``so_bench3``. The fall is an idle one, placed by the table of falls, and not one that waits for a message as in the probe. Changed copies of the case that expect busy 0 from the early read, or the flag kept, fail (``build/bad/cases``)
    * - E8
      - Revision C on revision A. After a reset, SRC_INV is written with edge B while a read of STATUS with R = B returns init_busy 1. The interface says that such a write starts no invalidate, does not count towards the 16th, and lets busy fall at B+3 ('Montserrat-MRE interface', Revision A: translation epoch, and Revision C: invalidate-done interrupt, Edge cases). The unit tests init_busy as it stands after edge B+1, in the cycle of its start pulse. A probe of ``mre_csr`` with the producer unit's ``mre_tu_sweep``, with the reset released in both ``lite_clk`` phases, gives the outcome (``build/revc_probe``). When the post-reset sweep ends at edge B or B+1, the write advances the epoch to 1 and busy falls at B+4. When it ends at B+2 to B+9, busy falls at B+3 and the epoch stays 0. An implementation that tests at edge B-1, as the interface does for an invalidate register's own busy, drops both writes. The flag's edge and the count of 16 then differ at the ports, and the flush, with its 256 extra busy cycles, comes on a different write. GNT_INV written during the sweep is not dropped, because the grant checker queues it behind the post-reset sweep, and the interface gives no fall edge for it. The edge case "Reset during an invalidate" says that the flag stays 0 after reset until a write starts an invalidate, which Normal operation contradicts for a write during the sweep.
      - High
      - The interface states the condition at the edges. The post-reset sweep ends at edge E = H+256, H being the first ``clk`` edge that finds ``rst_n`` high. A write to SRC_INV or DST_INV with edge B is dropped when E is B+2 or later, which is when a read of STATUS with R = B+2 returns init_busy 1, and its busy falls at B+3. When E is B or B+1, the write advances the epoch and busy falls at B+4, although a read with R = B returns init_busy 1. GNT_INV during the sweep starts an invalidate that waits for the sweep's end, and busy falls at the later of B+5 and E+3 for one reference, and at the later of B+260 and E+258 for all. Revision A's sentence points to these edges, and the reset edge case names the writes during the sweep, which set the flag when their busy falls. The edges follow from ``mre_tu_sweep``, ``mre_gnt`` and ``mre_csr_drain``.
-     - Bench run ``invalidate`` of revision C, a reset phase that writes SRC_INV with edge B from 4 ``clk`` cycles before the sweep's end to 1 after it, in both release phases. It checks the fall edge from ``nt_irq`` (B+3 or B+4) and that the 16th counted write flushes. A GNT_INV of all during the sweep is checked with its fall edge.
-     - Fixed in the specification. Bench run ``invalidate`` of revision C, run pending
+     - Bench run ``invalidate`` of revision C, phase Q. After resets in both release phases, SRC_INV has E-B of 4, 2 and 0, and of 3, 1 and -1, each B checked against H. ``nt_irq`` shows the fall at B+3 for E-B of 2 or more and at B+4 otherwise, and in each try the 16th counted write falls at B+260. GNT_INV of all with B = H+42 falls at E+258, and GNT_INV of one reference with B = H+43 at E+3.
+     - Closed, ``so_bench3``. A unit that tests init_busy two ``clk`` cycles before its start drops the writes at E-B of 0 and 1, and ``invalidate`` fails on both falls and both flushes (``build/bad/sweep_test_early/invalidate.log``). No read comes at R = B+2 of such a write
    * - E9
      - Revision C. SRC_INV is written while messages are in flight, and busy falls when the last message allocated before the advance has its payload B response. The interface gives no edge for that fall after the port event that ends the wait: on a busy engine "the fall can come at any edge" ('Montserrat-MRE interface', Revision C: invalidate-done interrupt, Timing at the ports). Every rule of the timing table counts from the fall's edge F, and F follows from port events only on an idle engine, where the invalidate ends 3 to 260 ``clk`` edges after its write and an interrupt is of little use. In traffic a testbench sees F only through ``nt_irq``, which the flag itself drives, and through busy reads, which the register block serves at most once every 6 ``clk`` edges. Neither shows whether the flag rose with busy's fall or some edges later, nor which way a clearing write near the fall must go. A flag or a busy that lags the last B response by a few cycles passes every check.
      - High
      - The interface gives F from edge X, at which ``axw_bvalid`` and ``axw_bready`` are 1 for the payload B of the last message that busy waits for. F is X+3, or the idle table's edge if that is later, when the completion write-backs of all older messages have had their AW handshake by edge X. Otherwise the completion unit may first flush an older line, and F comes later by the cycles that this takes, never before X+3, so F is not a fixed number of edges in all traffic. A message with a payload read or payload write error still has its payload B, and X is taken from it. A message that completes with an error before its payload write has no payload B and no port event fixing F, so a phase that checks F must end its wait on a message that writes its payload. The specification derives X+3 from ``mre_wrm``'s B register, ``mre_cpl``'s retirement and ``mre_csr_drain``.
-     - Bench run ``invalidate`` of revision C, phases with messages in flight. ``nt_irq`` rises at the stated edge after the last awaited B response, and clearing writes with edges B-2, B-1 and B against that fall leave the flag as the timing table says.
-     - Fixed in the specification. Bench run ``invalidate`` of revision C, run pending
+     - Bench run ``invalidate`` of revision C, phase P. SRC_INV waits for one message's payload B at edge X, with no older write-back pending. ``nt_irq`` rises at X+4 in each try, and clearing writes at X+3, X+4 and X+5 (the fall at B, B-1 and B-2) leave the flag 1, 1 and 0.
+     - Closed for a wait that ends on a payload B, ``so_bench3``. With the fall one cycle late on a busy engine, ``invalidate`` fails in phase P and passes phase K (``build/bad/drain_lags_b/invalidate.log``). Open for the rest: a message that completes with an error before its payload write fixes no edge, so no run can check that fall, and no run has an older write-back without its AW at X
    * - E10
      - Revision C. The specification lists the paths from busy and ``busy_next`` to the flag as paths within ``clk`` ('Montserrat-MRE specification', Revision C: invalidate-done interrupt, How the clk registers meet the lite_clk registers). ``busy_next`` contains the command crossing's ``starting``, the XOR of the ``lite_clk`` toggle with its ``clk`` copy, so the toggle to ``irq_inv_done_status`` is a ``lite_clk`` to ``clk`` path of one ``clk`` cycle. The specification asks the layout run for hold at FF only, where ``lite_clk`` is 23.8 ps behind ``clk``. At SS it is 40.8 ps behind (``so-rev2``). The metal change also loads nets of existing paths: the three busy D nets, revision B's decode nets, the D net of ``nt_irq`` and the read multiplexer of ``csr_rdata[2]``. Revision B's database has +1.8 ps of setup slack at SS (``so-rev2``), and no cell can be resized.
      - Low
@@ -200,17 +200,17 @@ E10 to E14 are minor.
      - Revision C. The interface gives ID as one 32-bit value per revision and names its fields only as engine identifier and version ('Montserrat-MRE interface', Registers, and Revision C: invalidate-done interrupt). The version field's bits and the meaning of its values are not given, and 0x02 is read by no revision. A driver can compare only the whole word, so it cannot accept a later revision that keeps inv_done. The rule that revision C's version field reads a value of its own cannot be checked, and the fix of E5 asked for the field's bits.
      - Low
      - As proposed. ID is [31:8] engine identifier 0x4D5245 and [7:0] version: 0x01 for the base and revisions A and B, 0x03 for revision C, and 0x02 for none. The register table and revision C's table give both fields. A higher version does not by itself imply the features of a lower one; version 0x03 means revision C, which contains the changes of revisions A and B.
-     - Bench run ``csr`` of each configuration: ID's fields as listed
-     - Fixed in the specification. Bench run ``csr`` of each configuration, run pending
+     - Bench run ``csr`` of each configuration: ID reads 0x4D524501 in the base and revision B and 0x4D524503 in revision C, at reset and after a write
+     - Closed, ``so_bench0``, ``so_bench2`` and ``so_bench3``. Revision A was not run again. With ID left at 0x4D524501, revision C's ``csr`` fails at cycle 283 (``build/bad/id_unchanged/csr.log``)
    * - E13
      - Revision C. The interface says that two invalidates of two kinds that start while messages wait for their payload B responses, with no message allocated after the first of them starts, end together ('Montserrat-MRE interface', Revision C: invalidate-done interrupt, Edge cases). That holds only when the last awaited B response comes after both units' own drain and sweep. Case: SRC_INV with edge B0 advances at once, GNT_INV of all with edge B0+6 sweeps, and the last B response returns 40 cycles after B0. SRC_INV's busy falls after that response, and GNT_INV's not before B0+266. A run written from the sentence fails on a correct engine.
      - Low
      - As proposed. Two invalidates of two kinds that wait for the same last message end together only when its payload B comes after both units have ended their drain and any sweep. Otherwise each busy bit falls at its own edge and the flag is set twice. The edge case gives the case above as its example, with falls at B0+43 and B0+266 for X = B0+40.
-     - Bench run ``invalidate`` of revision C: SRC_INV with GNT_INV of one reference falls together, and SRC_INV with GNT_INV of all falls apart and sets the flag twice, with a clear between
-     - Fixed in the specification. Bench run ``invalidate`` of revision C, run pending
+     - Bench run ``invalidate`` of revision C, phase P. SRC_INV and GNT_INV of one reference fall together at X+3, since a clearing write at X+5 leaves the flag 0. SRC_INV with edge B0 and GNT_INV of all with edge B0+6 fall apart, at X+3 (X = B0+215) and at B0+266, and ``nt_irq`` rises after each, with a clear between
+     - Closed, ``so_bench3``. With the flag set by the XOR of the falls, the first case fails, and with the flag set when the OR of the busy bits falls, the second (``build/bad/xor_of_falls``, ``build/bad/or_of_busy``)
    * - E14
      - Revision A and revision C. Revision A says that an advance on an idle engine reads busy 0 within 200 ``clk`` cycles of its write response and that the 16th is busy about 256 cycles longer ('Montserrat-MRE interface', Revision A: translation epoch). Revision C gives the same falls as edges B+4 and B+260, and repeats "about 256 ``clk`` cycles longer" in its edge cases. Two bounds stand for one fall, and "about" bounds nothing.
      - Low
      - As proposed. Revision C's table of falls on an idle engine is the one figure, and it holds for revisions A and B too. Revision A's sentences and the edge case of the 16th invalidate point to it, and "about 256 cycles longer" and "within 200 cycles" are gone from the interface.
-     - Bench run ``invalidate`` of revision C: the idle falls at the table's edges, seen through ``nt_irq``
-     - Fixed in the specification. Bench run ``invalidate`` of revision C, run pending
+     - Bench run ``invalidate`` of revision C: the idle falls at the table's edges, seen through ``nt_irq`` at F+1. Phase K has the advance at B+4, GNT_INV of one reference at B+5 and of all at B+260, and phases N and Q the 16th SRC_INV at B+260
+     - Closed, ``so_bench3``. With the flag set at busy's rise, ``invalidate`` fails in phase K (``build/bad/set_at_start/invalidate.log``). The bench still polls each advance within 200 cycles, a bound of its own
