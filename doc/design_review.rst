@@ -195,7 +195,7 @@ E10 to E14 are minor.
      - Low
      - The specification no longer takes the clusters as placed for the inventory. It states that revision B's edit used 45 spares, 42 gates and 3 flops, and that the layout run's log gives the spares used and left, by type and cluster, against revision C's need of 4 flops and about 24 gates (E6 adds one flop and two gates). The count is left to that run rather than made in the specification, because only the edit script reads what revision B's final database has left within its reach.
      - Revision C's edit log: spares used and left, by type and cluster
-     - Fixed in the specification. Revision C's edit log, run pending
+     - Fixed in the specification. Covered by the edit of run ``clean-1d`` (``runs/clean-1/eco3.txt``): revision B's database had 719 unused spare gates and 149 unused spare flops; revision C took 31 gates and 5 flops, each within 60 um of its inputs, and the CSR clusters keep every type ('Montserrat-MRE specification', Revision C, Spare cells)
    * - E12
      - Revision C. The interface gives ID as one 32-bit value per revision and names its fields only as engine identifier and version ('Montserrat-MRE interface', Registers, and Revision C: invalidate-done interrupt). The version field's bits and the meaning of its values are not given, and 0x02 is read by no revision. A driver can compare only the whole word, so it cannot accept a later revision that keeps inv_done. The rule that revision C's version field reads a value of its own cannot be checked, and the fix of E5 asked for the field's bits.
      - Low
