@@ -189,7 +189,7 @@ E10 to E14 are minor.
      - Low
      - The specification lists the command toggles to the flag and to ``inv_done_event_seen``, and the write fields to the new registers, as ``lite_clk`` to ``clk`` paths, and the read of bit 2 as a ``clk`` to ``lite_clk`` path. It gives the ``lite_clk`` lag at SS and FF and names the existing nets that gain a load. The layout run must show setup and hold at SS, TT and FF on every new net and every net that gains a load.
      - Sign-off of revision C's database: setup and hold of these paths at every corner, from its own timing reports
-     - Fixed in the specification. Sign-off of revision C's database, run pending
+     - Fixed in the specification. Covered by revision C's sign-off in run ``clean-1d``: slack passes in both modes at SS, TT and FF (setup +2.6 ps at SS, hold +4.4 ps at FF), and the edit's own timing of every new endpoint on sign-off's parasitics kept +50.5 ps of setup and hold or more (``runs/clean-1/eco3.txt``, ``runs/clean-1/verdicts_eco3.txt``)
    * - E11
      - Revision C. The specification gives each spare cluster of the CSR region as it was placed (3 INVx2 to 4 SDFHx1) and counts on them ('Montserrat-MRE specification', Revision C: invalidate-done interrupt, Spare cells). Revision B's edit used 45 spares, 42 gates and 3 flops (run ``rev-2``), most of them in the CSR region. By type they are 10 NAND2, 13 NOR2, 9 AND2, 4 OR2, 4 INV and 2 AOI22, each the nearest unused one within 30 um of its inputs. Revision C needs the same types, within the same reach, from what is left.
      - Low

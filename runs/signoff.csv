@@ -52,3 +52,21 @@ mre-eco2,setup_slack_ns,0.002565
 mre-eco2,synth_cells,136734
 mre-eco2,timed_endpoints,127296
 mre-eco2,wire_length_um,1.28308e+06
+mre-eco3,bench_latency_cycles,9
+mre-eco3,bench_payload_gbps,440.42
+mre-eco3,bench_staging_clashes,173
+mre-eco3,bench_w_beats_per_message,4.5
+mre-eco3,bench_worst_latency_cycles,43
+mre-eco3,cell_area_um2,23031.7
+mre-eco3,core_area_um2,71522.1
+mre-eco3,die_area_um2,74519.8
+mre-eco3,eco_cells_changed,5
+mre-eco3,excepted_endpoints,0
+mre-eco3,exceptions,2
+mre-eco3,hold_slack_ns,0.004006
+mre-eco3,period_ns,1
+mre-eco3,power_mw,152.619
+mre-eco3,setup_slack_ns,0.002565
+mre-eco3,synth_cells,136384
+mre-eco3,timed_endpoints,127316
+mre-eco3,wire_length_um,1.28398e+06

@@ -11,7 +11,7 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 
 ## Signed off
 
-`make signoff` from a clean checkout signs off the base and both revisions.
+`make signoff` from a clean checkout signs off the base and the three revisions.
 The run is `clean-1`, continued as `clean-1b`, `clean-1c` and `clean-1d` in the same clone, because a session ends before the run does.
 The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B's route from its saved edit at 223e83b, whose route scripts are those of 9f02186.
 
@@ -20,43 +20,45 @@ The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B
 | Base | `clean-1c`, round 2 of the post-route ECO (variant `eco_r2`) | SIGNOFF PASS: 28 checks pass, 6 do not apply | +2.8 ps, +4.2 ps | Reset simulation, scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_base.txt), [summary](runs/clean-1/signoff_base.txt), [own checks](runs/clean-1/own_checks_base.txt) |
 | Revision A | `clean-1c`, ECO on that base (variant `eco1`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_eco1.txt), [own checks](runs/clean-1/own_checks_eco1.txt) |
 | Revision B | `clean-1d`, ECO on that revision A (variant `eco2`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation and floorplan check pass | [ECO](runs/clean-1/eco2.txt), [verdicts](runs/clean-1/verdicts_eco2.txt), [worst paths](runs/clean-1/worst_paths_eco2.txt), [own checks](runs/clean-1/own_checks_eco2.txt) |
+| Revision C | `clean-1d`, metal-only ECO on that revision B (variant `eco3`) | SIGNOFF PASS: 29 pass, 5 do not apply; frozen keeps base_layers, clock_tree, pins and outline with 0 changes | +2.6 ps, +4.4 ps | Views pass; every scan chain shifts, but the chain balance of the scan shift simulation and the floorplan check is missed | [ECO](runs/clean-1/eco3.txt), [verdicts](runs/clean-1/verdicts_eco3.txt), [worst paths](runs/clean-1/worst_paths_eco3.txt), [own checks](runs/clean-1/own_checks_eco3.txt) |
 
 On every database the clock report misses the plan's figures (see Open).
 Synthesis, placement, clock tree, detailed route and the base's final database before the post-route ECO are byte for byte those of `build/mre4`; the global route's database is not ([runs/clean-1/same_as_mre4.txt](runs/clean-1/same_as_mre4.txt)).
 
 Releases:
 - Release 1.0 (tag v1.0) is made from the databases in `build/mre4`: the base `eco-6`, revision A `rev-1` and revision B `rev-2`. Each gives SIGNOFF PASS with `--release` (`rel-base`: 29 pass, 5 do not apply; `rel-eco1` and `rel-eco2`: 30 pass, 4 do not apply), and its views pass every check (`views-eco6`, `views-rev1`, `views-rev2`).
-- Release 1.0.1 will be made from the clean run's databases. It has the RTL, patches and scripts of 1.0 but for the ECO route's cleanup sessions (9f02186: each cleanup round, and the fill, in an OpenROAD session of its own), and every figure comes from one clean `make signoff`.
+- Release 1.0.1 (tag v1.0.1) is made from the clean run's three databases, and every figure of it comes from that one `make signoff`. Each passes the release bars in `clean-1d`: the base with 29 checks passing and 5 not applying, revisions A and B with 30 passing and 4 not applying ([base](runs/clean-1/verdicts_rel_base.txt), [revision A](runs/clean-1/verdicts_rel_eco1.txt), [revision B](runs/clean-1/verdicts_rel_eco2.txt)). It has the RTL, patches and scripts of 1.0 but for the ECO route's cleanup sessions: since 9f02186 each cleanup round, and the fill, runs in an OpenROAD session of its own. The tagged commit also holds revision C's files, which the three configurations do not read.
+- Revision C (the invalidate-done interrupt and its own ID, a metal-only change of revision B) is signed off in `clean-1d` with `--record`. Its release bars have not run, and two own checks miss the scan chain balance (see Open), so it is not released and v1.1 is not tagged.
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run, all three from one clean `make signoff`: the base and revision A from `clean-1c` (commit 9f02186), revision B from `clean-1d`.
+Each figure comes from sign-off's parasitics of the final database of its column's run, all four from one clean `make signoff`: the base and revision A from `clean-1c` (commit 9f02186), revisions B and C from `clean-1d` (revision C's sign-off at 5b68fc7, with `--record` only).
 
-| Target | Limit | Base | Revision A | Revision B |
-|---|---|---|---|---|
-| Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz |
-| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +2.6 / +148.1 / +208.3 ps |
-| Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns |
-| Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
-| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,138 |
-| Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 |
-| Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW |
-| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC |
-| SLVT share of cells (floorplan check) | at most 32% | 11.2% of 152,011 | 11.3% of 152,208 | 11.3% of 152,212 |
-| Utilization (floorplan check) | 46% at floorplan | 46.0% at floorplan (`synth-3`), 53.2% routed | 53.2% routed | 53.2% routed |
-| Static IR drop, VDD / VSS | at most 3% per rail | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% |
-| Electrical slew | at most 320 ps | 0 pins over, worst 255.6 ps | the same | the same |
-| Clock-pin slew at TT | at most 60 ps | 57.3 ps | 57.3 ps | 57.3 ps |
-| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s |
-| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles |
-| Synthesised cells | about 50,000 | 136,326 | 136,772 | 136,734 |
-| Scan shift simulation, 16 chains | every chain shifts | pass, 29,062 flops | pass, 29,070 | pass, 29,075 |
-| Clock skew among flops at SS / FF (plan) | at most 40 ps | 71.9 / 63.5 ps, missed | 71.9 / 63.5 ps, missed | 71.9 / 63.6 ps, missed |
-| Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.4 ps, missed |
-| SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps, missed | 46.3 to 75.1 ps, missed | 46.2 to 75.1 ps, missed |
-| `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.7 / 23.8 ps | 40.9 / 23.9 ps |
-| Translation hit path setup slack at SS, `u_tu_src` / `u_tu_dst` (plan) | at least 80 ps | 341.1 / 165.7 ps | 314.3 / 142.6 ps, with the epoch compare | not measured; revision B leaves the translation units as revision A has them |
+| Target | Limit | Base | Revision A | Revision B | Revision C |
+|---|---|---|---|---|---|
+| Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz | 1.0 GHz |
+| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +2.6 / +148.1 / +208.3 ps | +2.6 / +147.6 / +208.4 ps |
+| Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns | +5.50 ns |
+| Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps | +23.5 / +13.4 / +4.4 ps |
+| Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,138 | 1,283,983 um, 1,714,620 |
+| Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 | 5 renamed spare flops; no cell placed or moved, frozen base_layers passes |
+| Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW | 152.6 mW |
+| Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC | same SDC |
+| SLVT share of cells (floorplan check) | at most 32% | 11.2% of 152,011 | 11.3% of 152,208 | 11.3% of 152,212 | 11.3% of 152,212 |
+| Utilization (floorplan check) | 46% at floorplan | 46.0% at floorplan (`synth-3`), 53.2% routed | 53.2% routed | 53.2% routed | 53.2% routed |
+| Static IR drop, VDD / VSS | at most 3% per rail | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% |
+| Electrical slew | at most 320 ps | 0 pins over, worst 255.6 ps | the same | the same | the same |
+| Clock-pin slew at TT | at most 60 ps | 57.3 ps | 57.3 ps | 57.3 ps | 1.0 GHz |
+| Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s |
+| West-to-east latency, empty engine | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
+| Synthesised cells | about 50,000 | 136,326 | 136,772 | 136,734 | 136,384 |
+| Scan shift simulation, 16 chains | every chain shifts | pass, 29,062 flops | pass, 29,070 | pass, 29,075 | every chain shifts, 29,080 flops; balance missed (1,904 to 1,908) |
+| Clock skew among flops at SS / FF (plan) | at most 40 ps | 71.9 / 63.5 ps, missed | 71.9 / 63.5 ps, missed | 71.9 / 63.6 ps, missed | 1.0 GHz |
+| Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.4 ps, missed | 1.0 GHz |
+| SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps, missed | 46.3 to 75.1 ps, missed | 46.2 to 75.1 ps, missed | 46.2 to 75.1 ps, missed |
+| `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.7 / 23.8 ps | 40.9 / 23.9 ps | 40.9 / 23.9 ps |
+| Translation hit path setup slack at SS, `u_tu_src` / `u_tu_dst` (plan) | at least 80 ps | 341.1 / 165.7 ps | 314.3 / 142.6 ps, with the epoch compare | not measured; revision B leaves the translation units as revision A has them | not measured; revision C leaves the translation units as revision A has them |
 
 ## Open
 
@@ -72,16 +74,17 @@ They are not `signoff` limits, and they stand as the project's own rows in [sign
 
 An own trunk is the next attempt at the tree.
 
-The release bars on the clean run's databases, for release 1.0.1:
-- Base: `signoff run signoff/mre.toml --release` gives SIGNOFF PASS, 29 pass, 5 do not apply (`clean-1d`, 1 h 2 min, [verdicts](runs/clean-1/verdicts_rel_base.txt)).
-- Revisions A and B: running in `clean-1d`.
+Revision C is open:
+- Its release bars (`signoff run signoff/mre_eco3.toml --release`) have not run; sign-off compares a release with a record from a run of its own, and the record run ended too late in this session for the release run after it.
+- Its clk scan chains hold 1,904 to 1,908 flops against the plan's balance within one flop, so the scan shift simulation and the floorplan check fail on revision C; every chain shifts ([signoff/pending](signoff/pending)). The edit put each spare flop into the chain that it lengthened least; the next edit takes the shortest chains, with the spare scan-out buffer for hold.
+- Design review E9 stays open for a message that fails before its payload write, whose busy fall no port event fixes ([doc/design_review.rst](doc/design_review.rst)).
 
 Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's about 50,000, and 125,296 without buffers and ties (`synth-3`).
 `ROB_DEPTH` is 32, the lowest allowed; [doc/closure.rst](doc/closure.rst) gives where the cells go.
 
 ## Known weaknesses
 
-- ID reads 0x4D524501 in the base and both revisions, so software cannot tell them apart by ID. Only revision B shows, in IRQ_ENABLE bit 1, and revision C is to give the version field a value of its own (design review E5).
+- ID reads 0x4D524501 in the base and revisions A and B, so software cannot tell those three apart by ID. Only revision B shows, in IRQ_ENABLE bit 1; revision C reads 0x4D524503, whose version field ID[7:0] no earlier revision reads (design review E5).
 - The bench catches the old whole-word ROB write (design review O1) only in the stale-pair phase of `rob_full`, which meets the critical cycle at 2 of its 14 offsets on this RTL. A timing change can move that cycle out of the sweep ([doc/verification.rst](doc/verification.rst)).
 - The bench counts staging clashes at the ports as W gaps, a lower bound: 173 of the 177 clashes in `slow_payload` that a scratch probe counts.
 - `axr_rready` falls under W back-pressure, which the first plan ruled out; the interface specification states when.
