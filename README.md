@@ -98,7 +98,7 @@ Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's abo
 - DRT-1231 stops the ECO route on the SE pin of an unchanged flop (`eco-4`, `eco-5`, `clean-1`, `clean-1b`). The cause inside the router's pin access is not known; the retry moves the named cell by one site.
 - The clean run's global-route database differs from `grt-6`'s by one record entry (114 against 115) with the same log, and the cause was not found. Every later database of the base before the post-route ECO is byte for byte the same.
 - The databases of release 1.0 in `build/mre4` were routed before each cleanup round had its own session. `make` sees newer route scripts and routes those variants again when asked for them.
-- No `make signoff` has run from start to end in one session. `build/mre4` was made by `make` stages and `signoff run` commands over two sessions, and the clean run over three sessions from saved stages.
+- No `make signoff` has run from start to end in one session. `build/mre4` was made by `make` stages and `signoff run` commands over two sessions, and the clean run over four sessions from saved stages (`clean-1` to `clean-1d`).
 - The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing (`so-route3`).
 
