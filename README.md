@@ -11,7 +11,7 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 
 ## Signed off
 
-`make signoff` from a clean checkout signs off the base and the three revisions.
+The clean run of `make signoff` signs off the base and the three revisions: `make signoff` made the base and revision A, and revisions B and C ran the steps of `make signoff-eco2` and `signoff-eco3` one by one, so that a stopped route resumed from its saved edit.
 The run is `clean-1`, continued as `clean-1b`, `clean-1c` and `clean-1d` in the same clone, because a session ends before the run does.
 The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B's route from its saved edit at 223e83b, whose route scripts are those of 9f02186.
 
@@ -19,7 +19,7 @@ The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B
 |---|---|---|---|---|---|
 | Base | `clean-1c`, round 2 of the post-route ECO (variant `eco_r2`) | SIGNOFF PASS: 28 checks pass, 6 do not apply | +2.8 ps, +4.2 ps | Reset simulation, scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_base.txt), [summary](runs/clean-1/signoff_base.txt), [own checks](runs/clean-1/own_checks_base.txt) |
 | Revision A | `clean-1c`, ECO on that base (variant `eco1`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_eco1.txt), [own checks](runs/clean-1/own_checks_eco1.txt) |
-| Revision B | `clean-1d`, ECO on that revision A (variant `eco2`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation and floorplan check pass | [ECO](runs/clean-1/eco2.txt), [verdicts](runs/clean-1/verdicts_eco2.txt), [worst paths](runs/clean-1/worst_paths_eco2.txt), [own checks](runs/clean-1/own_checks_eco2.txt) |
+| Revision B | `clean-1d`, ECO on that revision A (variant `eco2`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [ECO](runs/clean-1/eco2.txt), [verdicts](runs/clean-1/verdicts_eco2.txt), [worst paths](runs/clean-1/worst_paths_eco2.txt), [own checks](runs/clean-1/own_checks_eco2.txt) |
 | Revision C | `clean-1d`, metal-only ECO on that revision B (variant `eco3`) | SIGNOFF PASS: 29 pass, 5 do not apply; frozen keeps base_layers, clock_tree, pins and outline with 0 changes | +2.6 ps, +4.4 ps | Views pass; every scan chain shifts, but the chain balance of the scan shift simulation and the floorplan check is missed | [ECO](runs/clean-1/eco3.txt), [verdicts](runs/clean-1/verdicts_eco3.txt), [worst paths](runs/clean-1/worst_paths_eco3.txt), [own checks](runs/clean-1/own_checks_eco3.txt) |
 
 On every database the clock report misses the plan's figures (see Open).
