@@ -47,16 +47,19 @@ proc eco_spare_flop {register_name point} {
 }
 
 # SCAN
-# A used spare flop joins the clk chain (0 to 14) and the place in it that it lengthens least,
-# whatever the chain's length: a short detour keeps the shift path's skew small for hold. It
-# takes the later neighbour's SI and SE nets and feeds that neighbour from QN through a spare
-# buffer.
+# A used spare flop joins one of the shortest clk chains (0 to 14), as eco_scan_insert chooses,
+# so that the chains stay within one flop of each other as the plan asks; among those it takes
+# the place that it lengthens least. It takes the later neighbour's SI and SE nets and feeds
+# that neighbour from QN through a spare buffer.
 proc eco_metal_scan_insert {flop} {
   if {[llength $::eco_chains] == 0} { eco_scan_trace }
+  set shortest 1e9
+  for {set chain 0} {$chain < 15} {incr chain} { set shortest [expr {min($shortest, [llength [lindex $::eco_chains $chain]])}] }
   set point [eco_location $flop]
   set best ""
   for {set chain 0} {$chain < 15} {incr chain} {
     set flops [lindex $::eco_chains $chain]
+    if {[llength $flops] != $shortest} continue
     for {set index 1} {$index < [llength $flops]} {incr index} {
       set before [eco_location [lindex $flops $index-1]]
       set after [eco_location [lindex $flops $index]]
