@@ -114,9 +114,9 @@ set inv_done_irq [eco_spare_gate irq_inv_done NOR2x1_ASAP7_75t_R A $reset_irq B 
 eco_data $nt_irq [eco_spare_gate irq_next OR2x2_ASAP7_75t_R A [eco_net $nt_irq D] B $inv_done_irq]
 
 # SCAN
-# Each used spare flop joins one of the shortest clk chains, by metal, so that the chains stay
-# within one flop of each other.
-foreach flop [list $status $event_seen $armed $enable $seen] { eco_metal_scan_insert $flop }
+# The used spare flops join the shortest clk chains, one to a chain, by metal, so that the chains
+# stay within one flop of each other.
+eco_metal_scan_insert [list $status $event_seen $armed $enable $seen]
 
 # JUDGEMENT AND FINISH
 set endpoints {}

@@ -38,6 +38,17 @@ proc eco_spare_gate {name master_name args} {
   return $net
 }
 
+# Whether an unused spare of the master stands within the spare radius of a point; eco_gate
+# would make a new cell where none does.
+proc eco_spare_within {master_name point} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach spare $::eco_spare_gates {
+    if {[[$spare getMaster] getName] eq $master_name
+        && [eco_distance [eco_location $spare] $point] <= $::eco_spare_radius_um * $dbu} { return 1 }
+  }
+  return 0
+}
+
 # SPARE FLOPS
 # The unused spare flop nearest to a point; spare flops sit on clk leaves.
 proc eco_spare_flop {register_name point} {
@@ -47,30 +58,90 @@ proc eco_spare_flop {register_name point} {
 }
 
 # SCAN
-# A used spare flop joins one of the shortest clk chains (0 to 14), as eco_scan_insert chooses,
-# so that the chains stay within one flop of each other as the plan asks; among those it takes
-# the place that it lengthens least. It takes the later neighbour's SI and SE nets and feeds
-# that neighbour from QN through a spare buffer.
-proc eco_metal_scan_insert {flop} {
+# The used spare flops join the shortest clk chains (0 to 14), one flop to a chain, so that the
+# chains stay within one flop of each other as the plan asks. A flop joins only where the later
+# neighbour's SI net is a scan-only net, whose one load is that SI pin, as on the output of a
+# hold buffer of the chain: a long wire from there slows only the shift, which runs at 100 MHz.
+# Tapped from a flop's QN, the wire would load a functional net that the edit's timing does not
+# model (clean-1e: -7.0 ps at SS on u_pm.u_issue.credits[5], whose QN gained a 270 um branch).
+
+# The best place of a flop in a chain: the scan-only tap that it lengthens least, as
+# {index detour}, or {} where the chain has none.
+proc eco_scan_place {flop chain} {
+  set point [eco_location $flop]
+  set flops [lindex $::eco_chains $chain]
+  set best {}
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    set later [lindex $flops $index]
+    set tap [eco_net $later SI]
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || [llength [eco_loads $tap]] != 1} continue
+    set source [eco_location [$driver getInst]]
+    set after [eco_location $later]
+    set detour [expr {[eco_distance $source $point] + [eco_distance $point $after] - [eco_distance $source $after]}]
+    if {$best eq {} || $detour < [lindex $best 1]} { set best [list $index $detour] }
+  }
+  return $best
+}
+
+# The assignment of flops to distinct shortest chains with the least longest detour, then the
+# least total: a flop placed first by itself could leave a later flop only a far chain
+# (clean-1e: 286.6 um for the last of five, placed in turn).
+proc eco_metal_scan_insert {flops} {
   if {[llength $::eco_chains] == 0} { eco_scan_trace }
   set shortest 1e9
   for {set chain 0} {$chain < 15} {incr chain} { set shortest [expr {min($shortest, [llength [lindex $::eco_chains $chain]])}] }
-  set point [eco_location $flop]
-  set best ""
+  set chains {}
   for {set chain 0} {$chain < 15} {incr chain} {
-    set flops [lindex $::eco_chains $chain]
-    if {[llength $flops] != $shortest} continue
-    for {set index 1} {$index < [llength $flops]} {incr index} {
-      set before [eco_location [lindex $flops $index-1]]
-      set after [eco_location [lindex $flops $index]]
-      set detour [expr {[eco_distance $before $point] + [eco_distance $point $after] - [eco_distance $before $after]}]
-      if {$best eq "" || $detour < [lindex $best 2]} { set best [list $chain $index $detour] }
-    }
+    if {[llength [lindex $::eco_chains $chain]] == $shortest} { lappend chains $chain }
   }
-  lassign $best chain index detour
+  if {[llength $chains] < [llength $flops]} { error "$::eco_revision: [llength $flops] flops for [llength $chains] shortest chains" }
+  set places [dict create]
+  foreach flop $flops {
+    foreach chain $chains { dict set places $flop $chain [eco_scan_place $flop $chain] }
+  }
+  set ::eco_scan_best {}
+  eco_scan_assign $flops $chains $places {} 0 0
+  if {$::eco_scan_best eq {}} { error "$::eco_revision: no scan-only taps for the new flops in the shortest clk chains" }
+  foreach flop $flops chain [lindex $::eco_scan_best 2] {
+    lassign [dict get $places $flop $chain] index detour
+    eco_scan_join $flop $chain $index $detour
+  }
+}
+
+# Depth-first search over the assignments; ::eco_scan_best holds {longest total chains}.
+proc eco_scan_assign {flops chains places chosen longest total} {
+  if {[llength $chosen] == [llength $flops]} {
+    lassign $::eco_scan_best best_longest best_total
+    if {$::eco_scan_best eq {} || $longest < $best_longest || ($longest == $best_longest && $total < $best_total)} {
+      set ::eco_scan_best [list $longest $total $chosen]
+    }
+    return
+  }
+  set flop [lindex $flops [llength $chosen]]
+  foreach chain $chains {
+    if {$chain in $chosen} continue
+    set place [dict get $places $flop $chain]
+    if {$place eq {}} continue
+    set detour [lindex $place 1]
+    if {$::eco_scan_best ne {} && max($longest, $detour) > [lindex $::eco_scan_best 0]} continue
+    eco_scan_assign $flops $chains $places [concat $chosen $chain] [expr {max($longest, $detour)}] [expr {$total + $detour}]
+  }
+}
+
+# The flop takes the tap and the nearest scan enable leaf, and feeds the later neighbour from QN
+# through a spare buffer.
+proc eco_scan_join {flop chain index detour} {
   set flops [lindex $::eco_chains $chain]
   set later [lindex $flops $index]
-  foreach pin {SE SI} { eco_connect [$flop findITerm $pin] [eco_net $later $pin] }
+  # Where a spare buffer stands within reach of the hold buffer that drives the tap, it repeats
+  # the tap to the flop, so that the long wire has a stronger driver for its slew.
+  set tap [eco_net $later SI]
+  if {[eco_spare_within BUFx4_ASAP7_75t_R [eco_source $tap]]} {
+    set tap [eco_spare_gate "scan_in_[llength $::eco_metal_map]" BUFx4_ASAP7_75t_R A $tap]
+  }
+  eco_connect [$flop findITerm SI] $tap
+  eco_connect [$flop findITerm SE] [eco_scan_enable_near [eco_location $flop]]
   # A spare buffer on the way out holds the shift path off the later flop's clock, whose leaf
   # may arrive after the spare flop's.
   set scan_out [eco_spare_gate "scan_out_[llength $::eco_metal_map]" BUFx4_ASAP7_75t_R A [eco_net $flop QN]]
@@ -79,6 +150,27 @@ proc eco_metal_scan_insert {flop} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   puts [format "$::eco_revision: %s joins scan chain %d before %s, %.1f um longer, %d flops" [$flop getName] $chain \
     [$later getName] [expr {$detour / double($dbu)}] [llength [lindex $::eco_chains $chain]]]
+}
+
+# The scan enable net of the clk chain flop nearest to a point. Every leaf of the scan enable
+# tree carries scan_en through buffers alone, so any leaf serves, and the nearest keeps the new
+# branch short (the later neighbour's leaf lay up to 140.3 um away in clean-1e).
+proc eco_scan_enable_near {point} {
+  set best ""
+  for {set chain 0} {$chain < 15} {incr chain} {
+    foreach inst [lindex $::eco_chains $chain] {
+      if {[lsearch -exact $::eco_used_spares $inst] >= 0} continue
+      set distance [eco_distance [eco_location $inst] $point]
+      if {$best ne "" && $distance >= $best_distance} continue
+      set net [eco_net $inst SE]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "$::eco_revision: no scan enable leaf near [eco_microns $point]" }
+  return $best
 }
 
 # ESTIMATED WIRES
@@ -121,6 +213,48 @@ proc eco_estimate_wires {} {
   puts [format "$::eco_revision: estimated wires on $estimated of [dict size $::eco_touched_nets] rewired nets, longest load %.1f um" $longest]
 }
 
+# NEW BRANCHES
+# A rewired net with more loads than the star keeps sign-off's parasitics, so a used spare's pin
+# on it adds a branch that the timing leaves out. Each such branch is measured from the nearest
+# pin of the net that is not on a used spare; a branch longer than the limit stops the edit, so
+# that the judgement below never passes a load that it does not see.
+set ::eco_branch_limit_um 30
+proc eco_unmodelled_branches {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set longest 0.0
+  set longest_net ""
+  dict for {name net} $::eco_touched_nets {
+    set loads [eco_loads $net]
+    if {[llength $loads] <= $::eco_wire_star_loads} continue
+    set old_points {}
+    set new_points {}
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $::eco_used_spares [$iterm getInst]] >= 0} {
+        if {![$iterm isOutputSignal]} { lappend new_points [eco_location_of_iterm $iterm] }
+      } else {
+        lappend old_points [eco_location_of_iterm $iterm]
+      }
+    }
+    foreach point $new_points {
+      set nearest ""
+      foreach old $old_points {
+        set distance [eco_distance $point $old]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest eq ""} continue
+      set branch_um [expr {$nearest / double($dbu)}]
+      if {$branch_um > $longest} {
+        set longest $branch_um
+        set longest_net $name
+      }
+    }
+  }
+  puts [format "$::eco_revision: longest new branch on a net of more than $::eco_wire_star_loads loads %.1f um (%s)" $longest $longest_net]
+  if {$longest > $::eco_branch_limit_um} {
+    error [format "$::eco_revision: a new branch of %.1f um on %s, which the judgement does not model" $longest $longest_net]
+  }
+}
+
 # The timer's pin of a database pin; the stored name keeps an index's brackets escaped, as the
 # timer's patterns need.
 proc eco_sta_pin {iterm} {
@@ -137,6 +271,7 @@ proc eco_location_of_iterm {iterm} {
 # JUDGEMENT
 # The change is timed in sign-off's functional mode on sign-off's parasitics of the start
 # database, read after the edit, and on the estimate above for the rewired nets.
+set ::eco_slew_limit_ps 320
 proc eco_metal_judge {spef_dir endpoints} {
   set ::clock_tree_built 1
   uplevel #0 [list source $::env(MRE_SDC_FILE)]
@@ -149,6 +284,7 @@ proc eco_metal_judge {spef_dir endpoints} {
     sta::set_cmd_scene [sta::find_scene $corner]
     eco_estimate_wires
   }
+  eco_unmodelled_branches
   puts "$::eco_revision: timing on sign-off's parasitics and estimated rewired nets"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -158,6 +294,12 @@ proc eco_metal_judge {spef_dir endpoints} {
     report_checks -path_delay max -to [get_pins $endpoint] -format summary -digits 1
     report_checks -path_delay min -to [get_pins $endpoint] -format summary -digits 1
   }
+  # The specification's electrical slew limit, here for the edit's timing only: a long new wire,
+  # such as a scan net to a far chain, must keep every pin's slew under it.
+  set_max_transition $::eco_slew_limit_ps [current_design]
+  puts "$::eco_revision: slew against $::eco_slew_limit_ps ps"
+  report_check_types -max_slew -digits 1
+  report_check_types -max_slew -violators -digits 1
 }
 
 # FINISH
