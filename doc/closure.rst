@@ -436,18 +436,30 @@ Old run folders were removed and both ran again (``so-rev1``, ``so-rev2``).
 The hit path of revision A keeps 314.3 ps in ``u_tu_src`` and 142.6 ps in ``u_tu_dst``, so the epoch compare costs 26.8 and 23.1 ps of the 80 ps that the plan reserves for it.
 The abstracts of the three databases are byte for byte equal, since no revision moves a pin or the grid (``views-rev1``, ``views-rev2``).
 
+Revision C
+----------
+
+Revision C adds the invalidate-done interrupt and the ID 0x4D524503 as a metal-only change of revision B's final database ('Montserrat-MRE specification', Revision C: invalidate-done interrupt).
+Its review found four serious and five minor faults (E6 to E14 in 'Design review'); E9 stays open for a message that fails before its payload write.
+``eco/eco3.tcl`` maps the change onto spare gates and spare flops, times it on sign-off's parasitics of revision B with estimated wires on the rewired nets, and ``eco/eco_metal_route.tcl`` routes it without moving a cell.
+
+- ``clean-1d``: 31 spare gates and 5 spare flops; SIGNOFF PASS with ``--record``, base_layers kept. Each flop joined the chain that it lengthened least, so chains 11 and 14 held 1,907 and 1,908 flops against 1,904 to 1,905, and the scan shift simulation and the floorplan check failed on balance.
+- ``clean-1e`` at 7ae6413: the flops in the shortest chains, tapped on whatever net fed the later neighbour's SI. One tap lay on ``u_pm.u_issue.credits[5]``'s QN, a functional net of 11 loads, 270 um from the spare flop, and the flow's report read -7.0 ps of setup at SS on it. The edit's timing keeps sign-off's parasitics on nets of more than 8 loads, so it had missed the branch.
+- ``clean-1e`` at 8061180: taps only on scan-only SI nets, the nearest scan enable leaf, spare repeaters on four taps, and the five flops assigned to five shortest chains together. The edit's timing now stops on an unmodelled branch over 30 um and was seen to stop on the bad tap (146.9 um). Metal route 0 violations in 48 min; SIGNOFF PASS with ``--record``, 29 pass, setup +2.6 ps at SS, hold +4.0 ps at FF; chains of 1,904 to 1,905 flops; scan shift simulation, floorplan check and views pass.
+
 Clean run
 ---------
 
 ``clean-1`` is ``make signoff`` in a fresh clone of 00a2cd5 with an empty build folder and 8 threads.
-It ran over three sessions from saved stages, as ``clean-1``, ``clean-1b`` and ``clean-1c``.
+It ran over five sessions from saved stages, as ``clean-1`` to ``clean-1e``.
 
 - Synthesis to the final database before the post-route ECO is byte for byte ``build/mre4``'s, but for the global route's database, which is 8 bytes shorter: one record counts 114 entries against 115, with a log equal to ``grt-6``'s. The cause was not found. The GDS differs only in its date fields (`runs/clean-1/same_as_mre4.txt <../runs/clean-1/same_as_mre4.txt>`__).
 - Round 1's repair equals ``eco-5``'s line for line. Its cleanup round did not converge in the route's session (``clean-1``) and did in a session of its own (``clean-1b``).
 - ``clean-1c`` moved the clone to 9f02186, whose stages up to round 1's repair have the same inputs as at 00a2cd5. Round 2 changed 32 cells and 81 nets (``eco-6``: 33 and 84) and needed no cleanup round.
 - The base gives SIGNOFF PASS (28 pass, 6 do not apply), and the reset simulation, scan shift simulation, floorplan check and views pass. The abstract and both SDC views are byte for byte those of ``views-eco6``.
 - Revision A repeats ``rev-1``'s edit and gives SIGNOFF PASS (29 pass, 5 do not apply), with +2.6 ps of setup at SS.
-- Revision B's edit repeats ``rev-2``'s. Its ECO route started at 04:42 UTC, and the session ended in it, before its sign-off.
+- Revision B's edit repeats ``rev-2``'s. Its ECO route resumed from the saved edit in ``clean-1d`` (0 violations in 53 min) and gives SIGNOFF PASS (29 pass, 5 do not apply). The base and revisions A and B pass the release bars on these databases (release 1.0.1).
+- Revision C, in metal only on revision B's database, gives SIGNOFF PASS with ``--record`` in ``clean-1d``, but its spare flops made two clk chains three and four flops longer than the shortest. ``clean-1e`` made it again with the flops in the shortest chains (see Revision C).
 
 Function and verification
 -------------------------

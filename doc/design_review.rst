@@ -189,13 +189,13 @@ E10 to E14 are minor.
      - Low
      - The specification lists the command toggles to the flag and to ``inv_done_event_seen``, and the write fields to the new registers, as ``lite_clk`` to ``clk`` paths, and the read of bit 2 as a ``clk`` to ``lite_clk`` path. It gives the ``lite_clk`` lag at SS and FF and names the existing nets that gain a load. The layout run must show setup and hold at SS, TT and FF on every new net and every net that gains a load.
      - Sign-off of revision C's database: setup and hold of these paths at every corner, from its own timing reports
-     - Fixed in the specification. Covered by revision C's sign-off in run ``clean-1d``: slack passes in both modes at SS, TT and FF (setup +2.6 ps at SS, hold +4.4 ps at FF), and the edit's own timing of every new endpoint on sign-off's parasitics kept +50.5 ps of setup and hold or more (``runs/clean-1/eco3.txt``, ``runs/clean-1/verdicts_eco3.txt``)
+     - Fixed in the specification. Covered by revision C's sign-off in run ``clean-1e``: slack passes in both modes at SS, TT and FF (setup +2.6 ps at SS, hold +4.0 ps at FF), and the edit's own timing of every new endpoint on sign-off's parasitics kept +50.5 ps of setup and hold or more (``runs/clean-1/eco3.txt``, ``runs/clean-1/verdicts_eco3.txt``)
    * - E11
      - Revision C. The specification gives each spare cluster of the CSR region as it was placed (3 INVx2 to 4 SDFHx1) and counts on them ('Montserrat-MRE specification', Revision C: invalidate-done interrupt, Spare cells). Revision B's edit used 45 spares, 42 gates and 3 flops (run ``rev-2``), most of them in the CSR region. By type they are 10 NAND2, 13 NOR2, 9 AND2, 4 OR2, 4 INV and 2 AOI22, each the nearest unused one within 30 um of its inputs. Revision C needs the same types, within the same reach, from what is left.
      - Low
      - The specification no longer takes the clusters as placed for the inventory. It states that revision B's edit used 45 spares, 42 gates and 3 flops, and that the layout run's log gives the spares used and left, by type and cluster, against revision C's need of 4 flops and about 24 gates (E6 adds one flop and two gates). The count is left to that run rather than made in the specification, because only the edit script reads what revision B's final database has left within its reach.
      - Revision C's edit log: spares used and left, by type and cluster
-     - Fixed in the specification. Covered by the edit of run ``clean-1d`` (``runs/clean-1/eco3.txt``): revision B's database had 719 unused spare gates and 149 unused spare flops; revision C took 31 gates and 5 flops, each within 60 um of its inputs, and the CSR clusters keep every type ('Montserrat-MRE specification', Revision C, Spare cells)
+     - Fixed in the specification. Covered by the edit of run ``clean-1e`` (``runs/clean-1/eco3.txt``): revision B's database had 719 unused spare gates and 149 unused spare flops; revision C took 35 gates and 5 flops, each within 60 um of its inputs, and the CSR clusters keep every type ('Montserrat-MRE specification', Revision C, Spare cells)
    * - E12
      - Revision C. The interface gives ID as one 32-bit value per revision and names its fields only as engine identifier and version ('Montserrat-MRE interface', Registers, and Revision C: invalidate-done interrupt). The version field's bits and the meaning of its values are not given, and 0x02 is read by no revision. A driver can compare only the whole word, so it cannot accept a later revision that keeps inv_done. The rule that revision C's version field reads a value of its own cannot be checked, and the fix of E5 asked for the field's bits.
      - Low

@@ -303,12 +303,12 @@ Revision A has 29,070 scan flops and revision B 29,075 (scan shift simulation of
 Revision C is revision B with the invalidate-done interrupt and the ID 0x4D524503, whose version field (ID[7:0], 0x03) no other revision reads ('Montserrat-MRE interface', Revision C: invalidate-done interrupt).
 IRQ_STATUS and IRQ_ENABLE gain bit 2 (``inv_done``), and ``nt_irq`` covers all three bits.
 It is a metal-only change of revision B's final database in the flow variant ``eco3`` (``signoff/mre_eco3.toml``): spare gates and five spare flops on ``clk`` take the logic, and no cell is added or moved.
-The five flops join ``clk`` scan chains 11 and 14 by metal, so revision C's test patterns must be made from its own netlist.
-Those two chains hold 1,907 and 1,908 flops, and the other clk chains 1,904 or 1,905; every chain shifts (``runs/clean-1/own_checks_eco3.txt``).
-Its views (``make views VARIANT=eco3`` in run ``clean-1d``) pass every check of ``scripts/check_views.py``.
+The five flops join ``clk`` scan chains 3 to 7 by metal, one to a chain, so revision C's test patterns must be made from its own netlist.
+Chains 0 to 2 hold 1,904 flops and chains 3 to 14 hold 1,905; every chain shifts, with 29,080 scan flops in all (``runs/clean-1/own_checks_eco3.txt``, run ``clean-1e``).
+Its views (``make views VARIANT=eco3`` in run ``clean-1e``) pass every check of ``scripts/check_views.py``.
 The abstract is byte for byte revision B's, and so the base's, because a metal-only change moves no pin.
-The mean clock arrivals in its Liberty views equal revision B's: ``clk`` 297.0, 238.4 and 207.4 ps and ``lite_clk`` 360.2, 281.6 and 238.7 ps at SS, TT and FF.
-Its SDC views time the layout with setup +2.57 ps and hold +4.01 ps in ``func``, and hold +4.44 ps in ``shift``.
+The mean clock arrivals in its Liberty views are ``clk`` 297.1, 238.4 and 207.4 ps and ``lite_clk`` 360.3, 281.6 and 238.7 ps at SS, TT and FF; revision B's differ by 0.1 ps at most.
+Its SDC views time the layout with setup +2.56 ps and hold +4.01 ps in ``func``, and hold +4.40 ps in ``shift``.
 
 Each revision's views were made and checked as the base's: run ``views-rev1`` from the final database of ``rev-1`` and ``views-rev2`` from that of ``rev-2`` (``make views WORK=build/mre4 VARIANT=eco1``, ``eco2``).
 Every check of ``scripts/check_views.py`` passes on both.

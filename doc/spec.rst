@@ -797,7 +797,7 @@ Spare cells
   The fall needs the inverted output of each busy flop and the net on its D pin.
   Revision B's final database holds 719 unused spare gates and 149 unused spare flops, after revision B's edit took 45 (``rev-2``).
   ``eco/eco3.tcl`` takes each gate from the unused spares of its type nearest to its inputs' drivers, within 60 um, and stops if there is none; each register takes the unused spare flop nearest to the place given below.
-  In run ``clean-1d`` it used 31 gates and 5 flops:
+  In run ``clean-1e`` it used 35 gates and 5 flops:
 
   .. list-table::
      :header-rows: 1
@@ -829,11 +829,20 @@ Spare cells
      * - Scan out of each new flop
        - 5 ``BUF``
        - A buffer between the flop and the next flop of its chain holds the shift path off that flop's clock
+     * - Scan in of four new flops
+       - 4 ``BUF`` (1 in the CSR clusters, 3 in the ROB clusters)
+       - A repeater within 60 um of the tap's hold buffer drives the long wire to the flop; the fifth tap has no spare buffer within reach
 
-  Each new flop joins the ``clk`` chain at the place that it lengthens least, by metal (chains 11 and 14, 1,908 flops at most).
-  After the change the CSR clusters keep 9 ``AND2``, 13 ``NOR2``, 14 ``OR2``, 20 ``NAND2``, 25 ``INV``, 17 ``AOI22``, 18 ``OAI22``, 20 ``XOR2``, 15 ``BUF`` and 33 ``SDFH``.
+  The five new flops join five of the eight shortest ``clk`` chains (1,904 flops), one to a chain, by metal, so that every ``clk`` chain holds 1,904 or 1,905 flops.
+  A flop joins only at a scan-only net: an SI net whose one load is that SI pin, driven by a hold buffer of the chain.
+  A tap on a flop's QN would load a functional net with a long branch; in run ``clean-1e`` such a tap cost 7.0 ps of setup at SS on ``u_pm.u_issue.credits[5]``.
+  The chains are chosen together, for the least longest detour: 160.1 to 216.0 um in run ``clean-1e``.
+  Each new flop takes the scan enable leaf of the nearest chain flop.
+  The detours slow only the shift, which runs at 100 MHz.
+  After the change the CSR clusters keep 9 ``AND2``, 13 ``NOR2``, 14 ``OR2``, 20 ``NAND2``, 25 ``INV``, 17 ``AOI22``, 18 ``OAI22``, 20 ``XOR2``, 14 ``BUF`` and 33 ``SDFH``.
   The spares served the change, so no type ran short.
   The next derivative's spare plan should still hold spare flops on ``lite_clk``, so that a register change can stay on the register block's own clock, and a few three-input gates, which would have saved two levels on the flag's path.
+  It should also hold spare buffers beside every unit's flops, not only in the CSR, ROB and TLB clusters: the shortest chains pass 160 um or more from the CSR spares, and one of the five taps had no spare buffer within 60 um.
 
 Protocol models
 ---------------

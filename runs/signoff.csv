@@ -63,10 +63,10 @@ mre-eco3,die_area_um2,74519.8
 mre-eco3,eco_cells_changed,5
 mre-eco3,excepted_endpoints,0
 mre-eco3,exceptions,2
-mre-eco3,hold_slack_ns,0.004006
+mre-eco3,hold_slack_ns,0.004009
 mre-eco3,period_ns,1
-mre-eco3,power_mw,152.619
+mre-eco3,power_mw,152.621
 mre-eco3,setup_slack_ns,0.002565
 mre-eco3,synth_cells,136384
 mre-eco3,timed_endpoints,127316
-mre-eco3,wire_length_um,1.28398e+06
+mre-eco3,wire_length_um,1.28497e+06

@@ -12,15 +12,15 @@ The logic sits in the belt between the two macro bands; the north-band channels 
 ## Signed off
 
 The clean run of `make signoff` signs off the base and the three revisions: `make signoff` made the base and revision A, and revisions B and C ran the steps of `make signoff-eco2` and `signoff-eco3` one by one, so that a stopped route resumed from its saved edit.
-The run is `clean-1`, continued as `clean-1b`, `clean-1c` and `clean-1d` in the same clone, because a session ends before the run does.
-The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B's route from its saved edit at 223e83b, whose route scripts are those of 9f02186.
+The run is `clean-1`, continued as `clean-1b`, `clean-1c`, `clean-1d` and `clean-1e` in the same clone, because a session ends before the run does.
+The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B's route from its saved edit at 223e83b, whose route scripts are those of 9f02186. Revision C's database comes from `clean-1e` at 8061180.
 
 | Configuration | Database | `signoff run --record` | Setup at SS, hold at FF | Own checks | Records |
 |---|---|---|---|---|---|
 | Base | `clean-1c`, round 2 of the post-route ECO (variant `eco_r2`) | SIGNOFF PASS: 28 checks pass, 6 do not apply | +2.8 ps, +4.2 ps | Reset simulation, scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_base.txt), [summary](runs/clean-1/signoff_base.txt), [own checks](runs/clean-1/own_checks_base.txt) |
 | Revision A | `clean-1c`, ECO on that base (variant `eco1`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_eco1.txt), [own checks](runs/clean-1/own_checks_eco1.txt) |
 | Revision B | `clean-1d`, ECO on that revision A (variant `eco2`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [ECO](runs/clean-1/eco2.txt), [verdicts](runs/clean-1/verdicts_eco2.txt), [worst paths](runs/clean-1/worst_paths_eco2.txt), [own checks](runs/clean-1/own_checks_eco2.txt) |
-| Revision C | `clean-1d`, metal-only ECO on that revision B (variant `eco3`) | SIGNOFF PASS: 29 pass, 5 do not apply; frozen keeps base_layers, clock_tree, pins and outline with 0 changes | +2.6 ps, +4.4 ps | Views pass; every scan chain shifts, but the chain balance of the scan shift simulation and the floorplan check is missed | [ECO](runs/clean-1/eco3.txt), [verdicts](runs/clean-1/verdicts_eco3.txt), [worst paths](runs/clean-1/worst_paths_eco3.txt), [own checks](runs/clean-1/own_checks_eco3.txt) |
+| Revision C | `clean-1e`, metal-only ECO on that revision B (variant `eco3`) | SIGNOFF PASS: 29 pass, 5 do not apply; frozen keeps base_layers, clock_tree, pins and outline with 0 changes | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [ECO](runs/clean-1/eco3.txt), [verdicts](runs/clean-1/verdicts_eco3.txt), [worst paths](runs/clean-1/worst_paths_eco3.txt), [own checks](runs/clean-1/own_checks_eco3.txt) |
 
 On every database the clock report misses the plan's figures (see Open).
 Synthesis, placement, clock tree, detailed route and the base's final database before the post-route ECO are byte for byte those of `build/mre4`; the global route's database is not ([runs/clean-1/same_as_mre4.txt](runs/clean-1/same_as_mre4.txt)).
@@ -28,20 +28,20 @@ Synthesis, placement, clock tree, detailed route and the base's final database b
 Releases:
 - Release 1.0 (tag v1.0) is made from the databases in `build/mre4`: the base `eco-6`, revision A `rev-1` and revision B `rev-2`. Each gives SIGNOFF PASS with `--release` (`rel-base`: 29 pass, 5 do not apply; `rel-eco1` and `rel-eco2`: 30 pass, 4 do not apply), and its views pass every check (`views-eco6`, `views-rev1`, `views-rev2`).
 - Release 1.0.1 (tag v1.0.1) is made from the clean run's three databases, and every figure of it comes from that one `make signoff`. Each passes the release bars in `clean-1d`: the base with 29 checks passing and 5 not applying, revisions A and B with 30 passing and 4 not applying ([base](runs/clean-1/verdicts_rel_base.txt), [revision A](runs/clean-1/verdicts_rel_eco1.txt), [revision B](runs/clean-1/verdicts_rel_eco2.txt)). It has the RTL, patches and scripts of 1.0 but for the ECO route's cleanup sessions: since 9f02186 each cleanup round, and the fill, runs in an OpenROAD session of its own. The tagged commit also holds revision C's files, which the three configurations do not read.
-- Revision C (the invalidate-done interrupt and its own ID, a metal-only change of revision B) is signed off in `clean-1d` with `--record`. Its release bars have not run, and two own checks miss the scan chain balance (see Open), so it is not released and v1.1 is not tagged.
+- Revision C (the invalidate-done interrupt and its own ID, a metal-only change of revision B) is signed off in `clean-1e` with `--record`, and its own checks pass. Its release bars are running at this commit, so it is not released and v1.1 is not tagged yet.
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run, all four from one clean `make signoff`: the base and revision A from `clean-1c` (commit 9f02186), revisions B and C from `clean-1d` (revision C's sign-off at 5b68fc7, with `--record` only).
+Each figure comes from sign-off's parasitics of the final database of its column's run, all four from one clean `make signoff`: the base and revision A from `clean-1c` (commit 9f02186), revision B from `clean-1d`, and revision C from `clean-1e` (its `--record` run at 8061180).
 
 | Target | Limit | Base | Revision A | Revision B | Revision C |
 |---|---|---|---|---|---|
 | Clock | 1.0 GHz at SS | 1.0 GHz | 1.0 GHz | 1.0 GHz | 1.0 GHz |
-| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +2.6 / +148.1 / +208.3 ps | +2.6 / +147.6 / +208.4 ps |
+| Setup, `func`, 5% OCV, at SS / TT / FF | no violation | +2.8 / +147.8 / +208.2 ps | +2.6 / +147.8 / +207.9 ps | +2.6 / +148.1 / +208.3 ps | +2.6 / +147.6 / +208.0 ps |
 | Setup, `shift`, at SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns | +5.50 ns |
-| Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps | +23.5 / +13.4 / +4.4 ps |
+| Hold, both modes, at SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,138 | 1,283,983 um, 1,714,620 |
+| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,138 | 1,284,974 um, 1,714,752 |
 | Cells added or moved by the revision's ECO | at most 300 | | 212 | 7 | 5 renamed spare flops; no cell placed or moved, frozen base_layers passes |
 | Power on the workload at TT | | 152.6 mW | 152.6 mW | 152.6 mW | 152.6 mW |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC | same SDC |
@@ -49,13 +49,13 @@ Each figure comes from sign-off's parasitics of the final database of its column
 | Utilization (floorplan check) | 46% at floorplan | 46.0% at floorplan (`synth-3`), 53.2% routed | 53.2% routed | 53.2% routed | 53.2% routed |
 | Static IR drop, VDD / VSS | at most 3% per rail | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% |
 | Electrical slew | at most 320 ps | 0 pins over, worst 255.6 ps | the same | the same | the same |
-| Clock-pin slew at TT | at most 60 ps | 57.3 ps | 57.3 ps | 57.3 ps | 1.0 GHz |
+| Clock-pin slew at TT | at most 60 ps | 57.3 ps | 57.3 ps | 57.3 ps | 57.3 ps |
 | Payload throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s |
 | West-to-east latency, empty engine | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
 | Synthesised cells | about 50,000 | 136,326 | 136,772 | 136,734 | 136,384 |
-| Scan shift simulation, 16 chains | every chain shifts | pass, 29,062 flops | pass, 29,070 | pass, 29,075 | every chain shifts, 29,080 flops; balance missed (1,904 to 1,908) |
-| Clock skew among flops at SS / FF (plan) | at most 40 ps | 71.9 / 63.5 ps, missed | 71.9 / 63.5 ps, missed | 71.9 / 63.6 ps, missed | 1.0 GHz |
-| Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.4 ps, missed | 1.0 GHz |
+| Scan shift simulation, 16 chains | every chain shifts | pass, 29,062 flops | pass, 29,070 | pass, 29,075 | pass, 29,080 |
+| Clock skew among flops at SS / FF (plan) | at most 40 ps | 71.9 / 63.5 ps, missed | 71.9 / 63.5 ps, missed | 71.9 / 63.6 ps, missed | 71.9 / 63.5 ps, missed |
+| Clock insertion at SS, `clk` / `lite_clk` (plan) | at most 350 ps | 392.2 / 403.1 ps, missed | 392.1 / 403.2 ps, missed | 392.2 / 403.4 ps, missed | 392.2 / 403.5 ps, missed |
 | SRAM clock lead at SS (plan) | about 50 ps, window 70 ps | 46.2 to 75.0 ps, missed | 46.3 to 75.1 ps, missed | 46.2 to 75.1 ps, missed | 46.2 to 75.1 ps, missed |
 | `lite_clk` insertion behind `clk` at SS / FF (plan) | within 30 ps | 40.6 / 23.7 ps, missed at SS | 40.7 / 23.8 ps | 40.9 / 23.9 ps | 40.9 / 23.9 ps |
 | Translation hit path setup slack at SS, `u_tu_src` / `u_tu_dst` (plan) | at least 80 ps | 341.1 / 165.7 ps | 314.3 / 142.6 ps, with the epoch compare | not measured; revision B leaves the translation units as revision A has them | not measured; revision C leaves the translation units as revision A has them |
@@ -75,8 +75,7 @@ They are not `signoff` limits, and they stand as the project's own rows in [sign
 An own trunk is the next attempt at the tree.
 
 Revision C is open:
-- Its release bars (`signoff run signoff/mre_eco3.toml --release`) have not run; sign-off compares a release with a record from a run of its own, and the record run ended too late in this session for the release run after it.
-- Its clk scan chains hold 1,904 to 1,908 flops against the plan's balance within one flop, so the scan shift simulation and the floorplan check fail on revision C; every chain shifts ([signoff/pending](signoff/pending)). The edit put each spare flop into the chain that it lengthened least; the next edit takes the shortest chains, with the spare scan-out buffer for hold.
+- Its release bars (`signoff run signoff/mre_eco3.toml --release`) are running at this commit.
 - Design review E9 stays open for a message that fails before its payload write, whose busy fall no port event fixes ([doc/design_review.rst](doc/design_review.rst)).
 
 Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's about 50,000, and 125,296 without buffers and ties (`synth-3`).
@@ -92,13 +91,15 @@ Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's abo
 - With the `rst_n` pin register, `axr_arvalid`, `axw_awvalid` and `axw_wvalid` can stay 1 at the first two `clk` edges with `rst_n` low; the interface states it.
 - `rtl` proves all but 136 of about 90,300 compare points; those 136 (`dst_req`, `dst_res` bits among them) rest on 20,000 random cycles, on every signed-off database. `rtl` and `equiv` compare with `scan_en` at 0 and leave the 16 `scan_out` ports out; the scan shift simulation covers the chains.
 - The margins are thin on every signed-off database: setup +2.6 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF on the clean run's (+1.8 ps of setup on `build/mre4`'s revision B). A later edit of the routed database must close them again.
+- Revision C's five new flops join their chains 160 to 216 um away from the chains' paths, over scan-only nets. The shift runs at 100 MHz, so the wires cost no margin there; a faster shift would need them checked again. One of the five taps had no spare buffer within 60 um and drives its wire from the chain's BUFx2.
+- The metal edit's own timing (eco/eco_metal.tcl) models a rewired net of up to 8 loads as a star, which overstates a tree's slew: it reads up to 451 ps on nets where sign-off's electrical check passes. On nets of more loads it keeps sign-off's parasitics and stops on a new branch over 30 um instead.
 - A detailed route needs the whole machine (see Building). The router visits the whole die in every ECO route, and its first pass takes 27 to 28 min however few nets changed (`rev-1`, `rev-2`).
 - The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (`eco-5`: -30.3 ps before the ECO, -43.5 ps after). Round 2 of the post-route ECO repairs what it costs.
 - A second `detailed_route` in one OpenROAD session does not converge (`clean-1`: 2,200 violations again), so `make eco` runs each cleanup round in a session of its own (`clean-1b`).
 - DRT-1231 stops the ECO route on the SE pin of an unchanged flop (`eco-4`, `eco-5`, `clean-1`, `clean-1b`). The cause inside the router's pin access is not known; the retry moves the named cell by one site.
 - The clean run's global-route database differs from `grt-6`'s by one record entry (114 against 115) with the same log, and the cause was not found. Every later database of the base before the post-route ECO is byte for byte the same.
 - The databases of release 1.0 in `build/mre4` were routed before each cleanup round had its own session. `make` sees newer route scripts and routes those variants again when asked for them.
-- No `make signoff` has run from start to end in one session. `build/mre4` was made by `make` stages and `signoff run` commands over two sessions, and the clean run over four sessions from saved stages (`clean-1` to `clean-1d`).
+- No `make signoff` has run from start to end in one session. `build/mre4` was made by `make` stages and `signoff run` commands over two sessions, and the clean run over five sessions from saved stages (`clean-1` to `clean-1e`).
 - The Makefile's stage stamps include the thread count: a stage started with another `NUM_CORES` reruns from synthesis.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing (`so-route3`).
 
@@ -130,7 +131,7 @@ Run every stage of one build folder with the same `NUM_CORES` (8 by default).
 | `make model` | The Murphi protocol models (outside CI) |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` from the reference model after its self-tests |
 
-Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `clean-1d`, records in [runs/clean-1/](runs/clean-1/)):
+Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `clean-1e`, records in [runs/clean-1/](runs/clean-1/)):
 
 | Part | Wall time | Peak memory |
 |---|---|---|
@@ -147,6 +148,9 @@ Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `c
 | Revision B, ECO route, report and GDS | 1 h 6 min, of which the route 53 min (`clean-1d`) | 47.6 GB |
 | Revision B, sign-off | 1 h 2 min beside the base's release run (`clean-1d`) | 18.3 GB |
 | Revision B, own checks and views | 34 min beside revision A's release run (`clean-1d`) | |
+| Revision C, edit | 3 min (`clean-1e`) | |
+| Revision C, metal route, report and GDS | 59 min, of which the route 48 min (`clean-1e`) | 47.8 GB |
+| Revision C, sign-off | 57 min beside its own checks and views (29 min) (`clean-1e`) | 25.5 GB |
 | Release bars, one configuration | 59 min to 1 h 2 min with 6 cores, two side by side (`clean-1d`) | 19.9 to 20.7 GB |
 
 The machine has 48 GB, and a detailed route takes all of it.
