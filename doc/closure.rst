@@ -445,7 +445,7 @@ Its review found four serious and five minor faults (E6 to E14 in 'Design review
 
 - ``clean-1d``: 31 spare gates and 5 spare flops; SIGNOFF PASS with ``--record``, base_layers kept. Each flop joined the chain that it lengthened least, so chains 11 and 14 held 1,907 and 1,908 flops against 1,904 to 1,905, and the scan shift simulation and the floorplan check failed on balance.
 - ``clean-1e`` at 7ae6413: the flops in the shortest chains, tapped on whatever net fed the later neighbour's SI. One tap lay on ``u_pm.u_issue.credits[5]``'s QN, a functional net of 11 loads, 270 um from the spare flop, and the flow's report read -7.0 ps of setup at SS on it. The edit's timing keeps sign-off's parasitics on nets of more than 8 loads, so it had missed the branch.
-- ``clean-1e`` at 8061180: taps only on scan-only SI nets, the nearest scan enable leaf, spare repeaters on four taps, and the five flops assigned to five shortest chains together. The edit's timing now stops on an unmodelled branch over 30 um and was seen to stop on the bad tap (146.9 um). Metal route 0 violations in 48 min; SIGNOFF PASS with ``--record``, 29 pass, setup +2.6 ps at SS, hold +4.0 ps at FF; chains of 1,904 to 1,905 flops; scan shift simulation, floorplan check and views pass.
+- ``clean-1e`` at 8061180: taps only on scan-only SI nets, the nearest scan enable leaf, spare repeaters on four taps, and the five flops assigned to five shortest chains together. The edit's timing now stops on an unmodelled branch over 30 um and was seen to stop on the bad tap (146.9 um). Metal route 0 violations in 48 min; SIGNOFF PASS with ``--record``, 29 pass, setup +2.6 ps at SS, hold +4.0 ps at FF; chains of 1,904 to 1,905 flops; scan shift simulation, floorplan check and views pass. The release bars give SIGNOFF PASS, 30 pass (``rel-eco3``), and release 1.1 is made from this database.
 
 Clean run
 ---------

@@ -20,7 +20,7 @@ The stages that made the databases ran at 9f02186; `clean-1d` resumed revision B
 | Base | `clean-1c`, round 2 of the post-route ECO (variant `eco_r2`) | SIGNOFF PASS: 28 checks pass, 6 do not apply | +2.8 ps, +4.2 ps | Reset simulation, scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_base.txt), [summary](runs/clean-1/signoff_base.txt), [own checks](runs/clean-1/own_checks_base.txt) |
 | Revision A | `clean-1c`, ECO on that base (variant `eco1`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [verdicts](runs/clean-1/verdicts_eco1.txt), [own checks](runs/clean-1/own_checks_eco1.txt) |
 | Revision B | `clean-1d`, ECO on that revision A (variant `eco2`) | SIGNOFF PASS: 29 pass, 5 do not apply | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [ECO](runs/clean-1/eco2.txt), [verdicts](runs/clean-1/verdicts_eco2.txt), [worst paths](runs/clean-1/worst_paths_eco2.txt), [own checks](runs/clean-1/own_checks_eco2.txt) |
-| Revision C | `clean-1e`, metal-only ECO on that revision B (variant `eco3`) | SIGNOFF PASS: 29 pass, 5 do not apply; frozen keeps base_layers, clock_tree, pins and outline with 0 changes | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [ECO](runs/clean-1/eco3.txt), [verdicts](runs/clean-1/verdicts_eco3.txt), [worst paths](runs/clean-1/worst_paths_eco3.txt), [own checks](runs/clean-1/own_checks_eco3.txt) |
+| Revision C | `clean-1e`, metal-only ECO on that revision B (variant `eco3`) | SIGNOFF PASS: 29 pass, 5 do not apply; frozen keeps base_layers, clock_tree, pins and outline with 0 changes | +2.6 ps, +4.0 ps | Scan shift simulation, floorplan check and views pass | [ECO](runs/clean-1/eco3.txt), [verdicts](runs/clean-1/verdicts_eco3.txt), [worst paths](runs/clean-1/worst_paths_eco3.txt), [own checks](runs/clean-1/own_checks_eco3.txt), [release](runs/clean-1/verdicts_rel_eco3.txt) |
 
 On every database the clock report misses the plan's figures (see Open).
 Synthesis, placement, clock tree, detailed route and the base's final database before the post-route ECO are byte for byte those of `build/mre4`; the global route's database is not ([runs/clean-1/same_as_mre4.txt](runs/clean-1/same_as_mre4.txt)).
@@ -28,11 +28,11 @@ Synthesis, placement, clock tree, detailed route and the base's final database b
 Releases:
 - Release 1.0 (tag v1.0) is made from the databases in `build/mre4`: the base `eco-6`, revision A `rev-1` and revision B `rev-2`. Each gives SIGNOFF PASS with `--release` (`rel-base`: 29 pass, 5 do not apply; `rel-eco1` and `rel-eco2`: 30 pass, 4 do not apply), and its views pass every check (`views-eco6`, `views-rev1`, `views-rev2`).
 - Release 1.0.1 (tag v1.0.1) is made from the clean run's three databases, and every figure of it comes from that one `make signoff`. Each passes the release bars in `clean-1d`: the base with 29 checks passing and 5 not applying, revisions A and B with 30 passing and 4 not applying ([base](runs/clean-1/verdicts_rel_base.txt), [revision A](runs/clean-1/verdicts_rel_eco1.txt), [revision B](runs/clean-1/verdicts_rel_eco2.txt)). It has the RTL, patches and scripts of 1.0 but for the ECO route's cleanup sessions: since 9f02186 each cleanup round, and the fill, runs in an OpenROAD session of its own. The tagged commit also holds revision C's files, which the three configurations do not read.
-- Revision C (the invalidate-done interrupt and its own ID, a metal-only change of revision B) is signed off in `clean-1e` with `--record`, and its own checks pass. Its release bars are running at this commit, so it is not released and v1.1 is not tagged yet.
+- Release 1.1 (tag v1.1) adds revision C, the invalidate-done interrupt and its own ID, as a metal-only change of revision B's clean database. Its database from `clean-1e` gives SIGNOFF PASS with `--release`: 30 checks pass and 4 do not apply (`rel-eco3`, [verdicts](runs/clean-1/verdicts_rel_eco3.txt)), with every figure equal to its `--record` run's but the RTL simulation's run time. Its scan shift simulation, floorplan check and views pass. The base and revisions A and B are those of release 1.0.1.
 
 ## Targets and results
 
-Each figure comes from sign-off's parasitics of the final database of its column's run, all four from one clean `make signoff`: the base and revision A from `clean-1c` (commit 9f02186), revision B from `clean-1d`, and revision C from `clean-1e` (its `--record` run at 8061180).
+Each figure comes from sign-off's parasitics of the final database of its column's run, all four from one clean `make signoff`: the base and revision A from `clean-1c` (commit 9f02186), revision B from `clean-1d`, and revision C from `clean-1e` (its `--record` run at 8061180, whose figures its release run `rel-eco3` repeats).
 
 | Target | Limit | Base | Revision A | Revision B | Revision C |
 |---|---|---|---|---|---|
@@ -74,8 +74,7 @@ They are not `signoff` limits, and they stand as the project's own rows in [sign
 
 An own trunk is the next attempt at the tree.
 
-Revision C is open:
-- Its release bars (`signoff run signoff/mre_eco3.toml --release`) are running at this commit.
+Revision C is released, with one finding of its review open:
 - Design review E9 stays open for a message that fails before its payload write, whose busy fall no port event fixes ([doc/design_review.rst](doc/design_review.rst)).
 
 Size: the base has 136,326 synthesised cells (`clean-1c`) against the plan's about 50,000, and 125,296 without buffers and ties (`synth-3`).
@@ -151,7 +150,7 @@ Run time of `make signoff` from a clean checkout with 8 threads (`clean-1` to `c
 | Revision C, edit | 3 min (`clean-1e`) | |
 | Revision C, metal route, report and GDS | 59 min, of which the route 48 min (`clean-1e`) | 47.8 GB |
 | Revision C, sign-off | 57 min beside its own checks and views (29 min) (`clean-1e`) | 25.5 GB |
-| Release bars, one configuration | 59 min to 1 h 2 min with 6 cores, two side by side (`clean-1d`) | 19.9 to 20.7 GB |
+| Release bars, one configuration | 59 min to 1 h 2 min with 6 cores, two side by side (`clean-1d`); 46 min with 14 cores alone (revision C, `clean-1e`) | 19.9 to 24.7 GB |
 
 The machine has 48 GB, and a detailed route takes all of it.
 The routes peaked at 46.6 GB with 8 threads (`clean-1`), 47.8 GB with 10 (`route-6`) and 48.9 GB with 12 (`route-5`), and the ECO route at 47.8 GB with 8 (`eco-5`), so the memory follows the design more than the thread count.
