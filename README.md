@@ -158,7 +158,7 @@ Nothing else can run beside a route, and at most two sign-off runs fit beside ea
 A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB; the first sign-off of both revisions filled the disk (`so-rev1`, `so-rev2`).
 
 CI runs `.ci/run`, which checks the tools, gives them a writable HOME and calls `make test`.
-Its last measured run passed in 32 minutes 17 seconds from a fresh clone of 17d415a with an empty HOME (`ci-6`); before it, 27 minutes 12 seconds at 1b13fd9 (`ci-5`), 23 minutes 58 seconds at 095f4b4 (`ci-4`) and 21 minutes 32 seconds at 8fa5bc7 (`ci-3`).
+Its last measured run passed in 24 minutes 3 seconds from a fresh clone of 09c9ded (release 1.1) with an empty HOME (`ci-7`); before it, 32 minutes 17 seconds at 17d415a (`ci-6`), 27 minutes 12 seconds at 1b13fd9 (`ci-5`), 23 minutes 58 seconds at 095f4b4 (`ci-4`) and 21 minutes 32 seconds at 8fa5bc7 (`ci-3`).
 
 ## Layout of the repository
 
