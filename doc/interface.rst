@@ -83,7 +83,7 @@ Port list
    * - ``axr_rvalid``, ``axr_rready``
      - in, out
      - 1
-     - R handshake. ``axr_rready`` is 0 only in reset and while at least 124 payload beats wait inside the engine.
+     - R handshake. ``axr_rready`` is 0 only in reset and while at least 124 payload R beats wait inside the engine.
    * - ``axw_awid``
      - out
      - 4
@@ -152,7 +152,9 @@ Payload writes all use ID 0, so their B responses return in order.
 Write-backs use ID 1.
 W beats follow the order of their AW requests.
 Payload reads may exceed the engine's room for their data.
-``axr_rready`` falls while 124 or more payload beats wait inside the engine, which happens only under W back-pressure, and rises as W drains them.
+``axr_rready`` falls while 124 or more payload R beats wait inside the engine, and rises as W drains them.
+This happens under W back-pressure and whenever W must carry more beats than R brings, as with a message whose destination spans more 64-byte lines than its source, and with the write-backs.
+A 256-byte message whose source is 64-byte aligned and whose destination is not takes 4 R beats and 5 W beats.
 Beats of every read ID wait on R while it is low.
 While its valid output is 0, each channel that the engine drives (AR, AW, W, the notification, and the ``csr_`` B and R channels) holds the payload of its last transfer.
 
@@ -422,7 +424,13 @@ Messages move in allocation order, which is ring order within each ring.
 A message completes after the B response of its payload write, or at once if it has an error before its payload.
 Completions are written in ring order within each ring and direction.
 Completion words that fall in one 64-byte line of one ring and direction may be merged into one write with byte strobes.
-A write-back is issued at the latest 16 cycles after its completion is known.
+A message retires at the ``clk`` edge at which the engine takes its TX and RX completion words for write-back.
+A message with a payload retires at edge X+2 after its payload B handshake at edge X, once every older completion word has had its AW handshake.
+The write-back that carries a message's completion word has ``axw_awvalid`` 1 at the latest from the later of two edges: 16 cycles after the message retires, and the W handshake of the write-back before it in AW order.
+This holds while ``axw_awready`` is 1 and fewer than 32 earlier write-backs wait for their B response or for ``nt_ready``.
+A write-back's W beat follows the W beats of every payload burst whose AW came before it, so a long payload burst also delays the next write-back.
+Write-backs that are due together leave at most one every two cycles.
+A TX line goes before an RX line that is due in the same cycle.
 
 A notification (``nt_valid``) for a descriptor whose notify bit is set follows the B response of the write-back that carries its completion word.
 Notifications of one ring and direction come in ring order.

@@ -136,7 +136,8 @@ A payload read is issued within 256 read credits, taken for its whole burst at i
 The credits do not wait for staging room, because 128 beats over a 240-cycle read round trip would cap the rate at 266 Gb/s.
 Instead ``axr_rready`` falls while the FIFO holds 124 beats or more.
 Five more beats can still arrive after that count is seen: three in the rotator registers, one at the pins and one that the registered ``axr_rready`` admits.
-The FIFO fills that far only under W back-pressure, and it drains to W without any R beat, so the stall cannot deadlock.
+The FIFO fills that far under W back-pressure and whenever W must carry more beats than R brings, as with a message whose destination spans more 64-byte lines than its source, and with the write-backs.
+It drains to W without any R beat, so the stall cannot deadlock.
 
 The payload mover keeps 64 burst records from read issue to the merge, and the completion queue keeps 112 messages from the reorder buffer to the payload B, with 32 descriptor line pairs and 32 write-backs waiting for their B.
 At 4.5 cycles a message these cover a 240-cycle payload read, the mover and a 240-cycle payload B, and then a 240-cycle write-back B.

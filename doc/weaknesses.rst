@@ -6,7 +6,7 @@ We know of these weaknesses in the design, its bench and its flow.
 - ID reads 0x4D524501 in the base and revisions A and B, so software cannot tell those three apart by ID. Only revision B shows, in IRQ_ENABLE bit 1; revision C reads 0x4D524503, whose version field ID[7:0] no earlier revision reads (design review E5).
 - The bench catches the old whole-word ROB write (design review O1) only in the stale-pair phase of ``rob_full``, which meets the critical cycle at 2 of its 14 offsets on this RTL. A timing change can move that cycle out of the sweep (`Montserrat-MRE verification <verification.rst>`__).
 - The bench counts staging clashes at the ports as W gaps, a lower bound: 173 of the 177 clashes in ``slow_payload`` that a scratch probe counts.
-- ``axr_rready`` falls under W back-pressure, which the first plan ruled out; the interface specification states when.
+- ``axr_rready`` falls under W back-pressure and whenever W must carry more beats than R brings (a destination over more lines than its source, write-backs), which the first plan ruled out. The interface specification states when.
 - Under AR back-pressure the bench checks the order of payload reads only. Descriptor, table and grant reads are checked by their outcome.
 - With the ``rst_n`` pin register, ``axr_arvalid``, ``axw_awvalid`` and ``axw_wvalid`` can stay 1 at the first two ``clk`` edges with ``rst_n`` low; the interface states it.
 - ``rtl`` proves all but 136 of about 90,300 compare points; those 136 (``dst_req``, ``dst_res`` bits among them) rest on 20,000 random cycles, on every signed-off database. ``rtl`` and ``equiv`` compare with ``scan_en`` at 0 and leave the 16 ``scan_out`` ports out; the scan shift simulation covers the chains.
