@@ -195,12 +195,18 @@ The word is eight 32-bit lanes.
    * - 1
      - 11:0
      - ``tx_base[43:32]``
+   * - 1
+     - 31:12
+     - Reserved, kept as written
    * - 2
      - 31:0
      - ``rx_base[31:0]``: RX ring base, HPA. Bits 5:0 must be 0.
    * - 3
      - 11:0
      - ``rx_base[43:32]``
+   * - 3
+     - 31:12
+     - Reserved, kept as written
    * - 4
      - 15:0, 31:16
      - ``tx_tail``, ``tx_head``
@@ -216,6 +222,9 @@ The word is eight 32-bit lanes.
    * - 6
      - 8
      - ``enable``
+   * - 6
+     - 15:9
+     - Reserved, kept as written
    * - 6
      - 31:16
      - ``domain``: the ring's producer domain
@@ -452,8 +461,14 @@ Registers
 ---------
 
 Every register is 32 bits wide.
+Address bits 1:0 are ignored.
 An access to an address not listed returns SLVERR; a read then returns 0 and a write does nothing.
+Bits without a field read 0 and ignore writes.
+The fields that are only written (GNT_INV bits 16:0, CTX_CMD bits 8 and 5:0) read 0 too.
 Writes honour ``csr_wstrb`` on read-write fields.
+A write to SRC_INV, DST_INV, GNT_INV or CTX_CMD acts whatever ``csr_wstrb`` holds.
+GNT_INV and CTX_CMD take their fields from ``csr_wdata``, strobed or not.
+A write to IRQ_STATUS clears a bit only with ``csr_wstrb[0]`` set.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +542,7 @@ Writes honour ``csr_wstrb`` on read-write fields.
      - CTX_MASK
      - RW
      - 0
-     - Byte lanes of the context word that an indirect write changes
+     - Bit k selects byte k of the context word (bits 8k+7 to 8k) for an indirect write
    * - 0x060 to 0x07C
      - CTX_DATA0 to 7
      - RW
