@@ -280,6 +280,8 @@ RX descriptor, 16 bytes:
    * - 127:64
      - Cookie, never touched by the engine
 
+Bits without a field are ignored: TX descriptor bits 63:62, RX descriptor bits 60:41 and 63:62.
+
 Completion word
 ^^^^^^^^^^^^^^^
 
@@ -360,8 +362,10 @@ Where several errors apply, the first in this table is reported.
      - PAYLOAD_WRITE
      - Error response on the payload B
 
-After a payload read error the remaining W beats of the message carry ``axw_wstrb`` 0.
-Beats written before the error stay in memory.
+After a payload read error, every W beat that needs the errored R beat or a later one carries ``axw_wstrb`` 0.
+A W beat needs an R beat when one of its destination bytes comes from that beat.
+A W beat that needs only earlier R beats may be written or not.
+A message with status DESC_READ may or may not send the notifications that its descriptors ask for, because its notify bits may come from a beat with an error response.
 
 Tables
 ------
@@ -385,6 +389,8 @@ Level ``L`` is indexed by IPA[47:39], [38:30], [29:21] and [20:12] for ``L`` = 0
      - Write permission
    * - 43:12
      - HPA[43:12] of the next table, or of the page at level 3
+
+Bits without a field (11:4 and 63:44) are ignored.
 
 The producer's page needs read permission and the consumer's page needs write permission.
 A page's permission is the AND of its bit over all four entries of the walk.
@@ -418,6 +424,8 @@ Grant ``r`` is the 8-byte entry at ``GRANT_BASE * 4096 + 8 * r``.
      - Domain
    * - 63:28
      - Frame: consumer IPA[47:12]
+
+Bits without a field (11:3) are ignored.
 
 A grant passes when it is valid, its domain equals the ring's domain, it has the write right, and the RX offset plus the TX length is at most 4096.
 The payload then goes to consumer IPA ``{frame, offset}``.
