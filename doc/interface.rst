@@ -557,6 +557,18 @@ A write to IRQ_STATUS clears a bit only with ``csr_wstrb[0]`` set.
      - 0
      - Context word lanes 0 to 7: data for a write, result of a read
 
+When a write takes effect
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Edge B of a write is the ``lite_clk`` edge at which its ``csr_bvalid`` rises.
+Every register takes a write at edge B.
+CTRL, SRC_ROOT, DST_ROOT and GRANT_BASE are held in ``lite_clk`` registers that the ``clk`` logic reads directly.
+A read of them by the ``clk`` logic at ``clk`` edge B+1 or later sees the new value, and one at edge B or earlier the old value:
+
+* A walk that misses the walk cache reads SRC_ROOT or DST_ROOT once, at the edge at which that miss is found.
+* A grant fetch reads GRANT_BASE at the edge at which it registers its read address.
+* A turn reads CTRL.enable at the edge at which it starts, and again three edges later, when it counts its messages.
+
 Indirect context access
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -566,6 +578,11 @@ A read copies the word into CTX_DATA0 to 7.
 CTX_CMD reads busy until the access has ended, within 64 ``clk`` cycles.
 A CTX_CMD write while busy is ignored.
 An indirect write makes the ring a candidate for the scheduler.
+An indirect read returns the tail of every doorbell of its ring whose handshake came at least 36 ``clk`` cycles before edge B of its CTX_CMD write.
+The context port serves doorbells, turns and indirect accesses one at a time, for 3, 4 and 3 cycles.
+An indirect access is taken from 2 cycles after its edge B, ahead of every doorbell that waits then.
+A doorbell is taken from 1 cycle after its handshake.
+Ahead of the read it can wait behind a turn in progress, three queued doorbells of other rings with a turn after each, and the four earlier indirect accesses that fit in that time, so it is taken at the latest 37 cycles after its handshake.
 
 Invalidates
 ^^^^^^^^^^^
@@ -755,10 +772,9 @@ A driver that reads too early can therefore miss an invalidate that has ended.
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-Every bit of IRQ_STATUS and IRQ_ENABLE takes a write at the ``lite_clk`` edge at which the write's ``csr_bvalid`` rises.
-Bit 2 of both registers is held on ``clk``, and it takes the write in the second ``clk`` cycle of the write's ``lite_clk`` cycle, at the same edge as bits 0 and 1.
+Bit 2 of IRQ_STATUS and IRQ_ENABLE is held on ``clk``, and it takes a write in the second ``clk`` cycle of the write's ``lite_clk`` cycle, at edge B as every other bit does (see `When a write takes effect`_).
 The rules below count ``clk`` edges.
-For a write, edge B is the ``lite_clk`` edge at which its ``csr_bvalid`` rises, and edge B-1 is the ``clk`` edge one cycle before it.
+Edge B-1 is the ``clk`` edge one cycle before a write's edge B.
 For a read, edge R is the ``lite_clk`` edge at which its ``csr_rvalid`` rises.
 A busy bit falls at ``clk`` edge F when it is 1 before F and 0 after it.
 
@@ -775,6 +791,10 @@ A busy bit falls at ``clk`` edge F when it is 1 before F and 0 after it.
      - IRQ_ENABLE takes bits 0, 1 and 2 at edge B
    * - Read of any register
      - Returns every bit as it stands after ``clk`` edge R-1
+   * - AW handshake at edge A of a write-back that carries an error word (a completion word with the error bit set)
+     - IRQ_STATUS.error is 1 from edge A+1 at the latest
+   * - B handshake at edge Y of a write-back, with SLVERR or DECERR
+     - IRQ_STATUS.error is 1 from edge Y+3 or Y+4, whichever is a ``lite_clk`` edge
    * - ``nt_irq``
      - At every ``clk`` edge it takes ``|(IRQ_STATUS & IRQ_ENABLE)`` as it stood after the edge before
 
