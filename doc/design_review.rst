@@ -121,7 +121,7 @@ E10 to E14 are minor.
    * - R5
      - 240-cycle payload reads: 128 staging credits held from AR to the staging read cap the rate at 266 Gb/s; 16 burst records and 24 completion-queue entries cap it lower. Measured 129.80 Gb/s with 20-cycle B responses and 98.74 Gb/s with 240-cycle ones.
      - High
-     - 256 read credits that do not wait for staging room; ``axr_rready`` falls at 124 staged beats, which only W back-pressure reaches. 64 burst records; completion queue of 112 messages, 32 line pairs and 32 write-backs.
+     - 256 read credits that do not wait for staging room; ``axr_rready`` falls at 124 staged R beats, under W back-pressure or while W carries more beats than R brings. 64 burst records; completion queue of 112 messages, 32 line pairs and 32 write-backs.
      - Bench run ``slow_payload``
      - Closed, ``bench-5``: 442.65 Gb/s and 444.06 Gb/s
    * - R6
