@@ -455,7 +455,7 @@ The macros are the dense part, so they get a grid of their own.
      - 6.9
 
 Feed points
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The SoC feeds the block from bumps.
 Each bump is a 16 um square pad, and each rail's bumps lie on a 43.2 um square pitch.
@@ -467,7 +467,7 @@ That is six feed points a bump and 240 a rail.
 ``scripts/feed_points.tcl`` finds them in the floorplan database, and ``make feed-points`` prints them as sign-off's ``[power]`` sources.
 
 Layers
-~~~~~~
+^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +513,7 @@ M9 carries no signal, so its straps are as close as the 1.0 um spacing of wide M
 The grid takes 10.6% of the M2 track length, 0.5% of M3, 1.4% of M4, 12.6% of M5, 5.4% of M6 and 0.4% of M7 (run grid-1).
 
 Via stacks
-~~~~~~~~~~
+^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +544,7 @@ Via stacks
      - cut spacing of the deck's V8 rule
 
 Drop budget
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The drop is held to 3% (21 mV) on each rail, and we aim for 2.4%.
 The budget below counts sign-off's sheet resistances (0.4 ohm a square on M8 and M9, 0.46 on M5) and cut resistances (11.8 ohm on V4 and V5, 8.2 on V6 and V7).
