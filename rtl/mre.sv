@@ -220,7 +220,7 @@ module mre
     .full(rob_full), .alloc_count
   );
 
-  mre_tu #(.ArClass(ArClassSrcTu), .NeedWrite(1'b0)) u_tu_src (
+  mre_tu #(.ArClass(ArClassSrcTu), .NeedWrite(1'b0), .ParkDepth(ROB_DEPTH)) u_tu_src (
     .clk, .rst_n(unit_rst_n), .root(src_root),
     .req_valid(src_req_valid), .req_ready(src_req_ready), .req(src_req),
     .res_valid(src_res_valid), .res(src_res),
@@ -229,7 +229,7 @@ module mre
     .inv_start(src_inv_start), .inv_busy(src_inv_busy), .init_busy(src_init_busy)
   );
 
-  mre_gnt u_gnt (
+  mre_gnt #(.Waiters(ROB_DEPTH)) u_gnt (
     .clk, .rst_n(unit_rst_n), .grant_base,
     .req_valid(gnt_req_valid), .req_ready(gnt_req_ready), .req(gnt_req),
     .res_valid(gnt_res_valid), .res(gnt_res),
@@ -240,7 +240,7 @@ module mre
     .inv_busy(gnt_inv_busy), .init_busy(gnt_init_busy)
   );
 
-  mre_tu #(.ArClass(ArClassDstTu), .NeedWrite(1'b1)) u_tu_dst (
+  mre_tu #(.ArClass(ArClassDstTu), .NeedWrite(1'b1), .ParkDepth(ROB_DEPTH)) u_tu_dst (
     .clk, .rst_n(unit_rst_n), .root(dst_root),
     .req_valid(dst_req_valid), .req_ready(dst_req_ready), .req(dst_req),
     .res_valid(dst_res_valid), .res(dst_res),

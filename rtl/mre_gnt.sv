@@ -1,7 +1,9 @@
 // Grant checker: two-way grant cache, grant check and miss fetch.
 module mre_gnt
   import mre_pkg::*;
-(
+#(
+  parameter int        Waiters = 32    // misses waiting on a fetch, ROB_DEPTH
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [31:0]  grant_base,      // grant table, HPA[43:12]
@@ -37,11 +39,12 @@ module mre_gnt
 );
 
   // A 4 KB frame takes 16 aligned 256-byte messages, so a new reference comes every 72 cycles at full rate.
-  // Four fetch slots keep that rate with reads of 256 cycles, the miss cover.
-  // Sixteen waiters hold the messages that follow a miss on its own reference.
-  localparam int Slots       = 4;
+  // Reads of 256 cycles, the miss cover, then keep four references in flight.
+  // Eight fetch slots use every ID of 11_1ggg.
+  // A message makes at most one grant lookup, so a waiter for every ROB entry lets every message
+  // that the ROB holds wait on a miss.
+  localparam int Slots       = 8;
   localparam int SlotWidth   = $clog2(Slots);
-  localparam int Waiters     = 16;
   localparam int WaiterWidth = $clog2(Waiters + 1);
   localparam int ResultDepth = 3;
 
@@ -297,14 +300,18 @@ module mre_gnt
   // compare cycle, the one accepted now and one more, counted before the compare so that req_ready
   // does not wait for the macro read.
   logic         look_next;
+  logic         result_room;
+  logic         waiter_room;
+  logic         slot_room;
   logic         room_next;
   logic         accept_next;
 
   assign look_next   = req_fire;
-  assign room_next   = ({1'b0, results_after_pop} + 3'(look_valid | drain_valid) + 3'(look_next) < 3'(ResultDepth))
-                     & ((WaiterWidth + 1)'(waiters) + (WaiterWidth + 1)'(look_valid) + (WaiterWidth + 1)'(look_next)
-                        < (WaiterWidth + 1)'(Waiters))
-                     & ((SlotWidth + 1)'(free_slots) > (SlotWidth + 1)'(look_valid) + (SlotWidth + 1)'(look_next));
+  assign result_room = {1'b0, results_after_pop} + 3'(look_valid | drain_valid) + 3'(look_next) < 3'(ResultDepth);
+  assign waiter_room = (WaiterWidth + 1)'(waiters) + (WaiterWidth + 1)'(look_valid) + (WaiterWidth + 1)'(look_next)
+                     < (WaiterWidth + 1)'(Waiters);
+  assign slot_room   = (SlotWidth + 1)'(free_slots) > (SlotWidth + 1)'(look_valid) + (SlotWidth + 1)'(look_next);
+  assign room_next   = result_room & waiter_room & slot_room;
 
   // Waiters ready to drain get every other cycle.
   assign accept_next = !(sweep_active & !sweep_done) & !sweep_start & !inv_pending & !inv_accept & !fill_wanted_next
@@ -317,6 +324,11 @@ module mre_gnt
       req_ready <= accept_next & room_next;
     end
   end
+
+  // WAITER ASSERTION
+  // The waiters, the lookup in its compare cycle and a request that waits belong to distinct ROB
+  // entries, so a waiter for every entry never holds a request back.
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && !req_fire) || waiter_room);
 
   // SWEEPS
   // After reset the whole cache is cleared before the first request.

@@ -2,7 +2,7 @@
 module mre_gnt_fetch
   import mre_pkg::*;
 #(
-  parameter int Slots     = 4,
+  parameter int Slots     = 8,
   parameter int SlotWidth = $clog2(Slots)
 ) (
   input  logic                   clk,

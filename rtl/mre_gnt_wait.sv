@@ -2,8 +2,8 @@
 module mre_gnt_wait
   import mre_pkg::*;
 #(
-  parameter int Waiters   = 16,
-  parameter int Slots     = 4,
+  parameter int Waiters   = 32,
+  parameter int Slots     = 8,
   parameter int SlotWidth = $clog2(Slots),
   parameter int CountWidth = $clog2(Waiters + 1)
 ) (

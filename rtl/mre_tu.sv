@@ -3,7 +3,8 @@ module mre_tu
   import mre_pkg::*;
 #(
   parameter logic [1:0] ArClass   = ArClassSrcTu,
-  parameter bit         NeedWrite = 1'b0     // 0 checks read permission, 1 write permission
+  parameter bit         NeedWrite = 1'b0,    // 0 checks read permission, 1 write permission
+  parameter int         ParkDepth = 32       // walker park entries, ROB_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -37,7 +38,7 @@ module mre_tu
   logic [TagWidth-1:0]  miss_tag;
   logic [IpaWidth-1:12] miss_page;
   logic [4:0]           free_slots;
-  logic [5:0]           free_park;
+  logic [$clog2(ParkDepth + 1)-1:0] free_park;
   logic                 deliver_start;
   logic [TagWidth-1:0]  deliver_tag;
   logic [HpaWidth-1:12] deliver_hpa;
@@ -54,7 +55,7 @@ module mre_tu
   logic [7:0]           sweep_index;
 
   // PARTS
-  mre_tu_lookup u_lookup (
+  mre_tu_lookup #(.ParkDepth(ParkDepth)) u_lookup (
     .clk, .rst_n,
     .req_valid, .req_ready, .req, .res_valid, .res,
     .free_slots, .free_park,
@@ -64,7 +65,7 @@ module mre_tu
     .accept_enable, .sweep_active, .sweep_index
   );
 
-  mre_tu_walker #(.ArClass(ArClass), .NeedWrite(NeedWrite)) u_walker (
+  mre_tu_walker #(.ArClass(ArClass), .NeedWrite(NeedWrite), .ParkDepth(ParkDepth)) u_walker (
     .clk, .rst_n, .root,
     .miss_valid, .miss_tag, .miss_page, .free_slots, .free_park,
     .deliver_start, .deliver_tag, .deliver_hpa, .deliver_fault,

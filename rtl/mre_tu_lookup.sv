@@ -1,7 +1,10 @@
 // TLB lookup pipeline: request queue, two-way tag and data macros, hit compare, fills and LRU bits.
 module mre_tu_lookup
   import mre_pkg::*;
-(
+#(
+  parameter int                ParkDepth = 32,
+  parameter int                ParkCountWidth = $clog2(ParkDepth + 1)
+) (
   input  logic                 clk,
   input  logic                 rst_n,
 
@@ -14,7 +17,7 @@ module mre_tu_lookup
 
   // CREDITS FROM THE WALKER
   input  logic [4:0]           free_slots,
-  input  logic [5:0]           free_park,
+  input  logic [ParkCountWidth-1:0] free_park,
 
   // MISSES TO THE WALKER
   output logic                 miss_valid,
@@ -84,9 +87,9 @@ module mre_tu_lookup
   // holds a free walk slot and a free park entry. A miss then never waits.
   logic [3:0]  lookups_pending;
   logic        stage_r_lookup;
-  logic [5:0]  credit_needed;
+  logic [ParkCountWidth-1:0] credit_needed;
 
-  assign credit_needed = 6'(lookups_pending) + 6'(accept) + 6'd1;
+  assign credit_needed = ParkCountWidth'(lookups_pending) + ParkCountWidth'(accept) + ParkCountWidth'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,10 +99,15 @@ module mre_tu_lookup
       lookups_pending <= lookups_pending + 4'(accept) - 4'(stage_r_lookup);
       req_ready <= accept_enable
                  & (queue_count_next != 2'd2)
-                 & (credit_needed <= 6'(free_slots))
+                 & (credit_needed <= ParkCountWidth'(free_slots))
                  & (credit_needed <= free_park);
     end
   end
+
+  // PARK ASSERTION
+  // The lookups in flight, the parked ones and a request that waits belong to distinct ROB entries,
+  // so a park of ROB_DEPTH entries never holds a request back.
+  assert property (@(posedge clk) disable iff (!rst_n) !(req_valid && !accept) || credit_needed <= free_park);
 
   // MISS STAGE REGISTERS
   logic                 stage_r_hit;

@@ -4,7 +4,8 @@ module mre_tu_walker
 #(
   parameter logic [1:0] ArClass   = ArClassSrcTu,
   parameter bit         NeedWrite = 1'b0,
-  parameter int         ParkDepth = 16      // misses waiting for a walk, owners included
+  parameter int         ParkDepth = 32,     // misses waiting for a walk, owners included
+  parameter int         ParkCountWidth = $clog2(ParkDepth + 1)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -15,7 +16,7 @@ module mre_tu_walker
   input  logic [TagWidth-1:0]  miss_tag,
   input  logic [IpaWidth-1:12] miss_page,
   output logic [4:0]           free_slots,
-  output logic [5:0]           free_park,
+  output logic [ParkCountWidth-1:0] free_park,
 
   // WALK RESULTS
   output logic                 deliver_start,
@@ -78,7 +79,7 @@ module mre_tu_walker
   logic [HpaWidth-1:12]  slot_table   [SlotCount];   // next table; the page once done
   logic [1:0]            slot_fault   [SlotCount];
   logic [1:0]            slot_rights  [SlotCount];   // {write, read} ANDed over the levels above
-  logic [5:0]            slot_waiters [SlotCount];
+  logic [ParkCountWidth-1:0] slot_waiters [SlotCount];
   logic [2:0]            slot_entry   [SlotCount];   // entry of the read in flight in its beat
 
   logic [SlotCount-1:0]  slot_idle;
@@ -98,6 +99,8 @@ module mre_tu_walker
   end
 
   // PARK REGISTERS
+  // A message makes at most one lookup in each unit, so a park of ROB_DEPTH entries holds a
+  // lookup for every message in the ROB.
   logic [ParkDepth-1:0]  park_valid;
   logic [TagWidth-1:0]   park_tag  [ParkDepth];
   logic [3:0]            park_slot [ParkDepth];
@@ -108,9 +111,9 @@ module mre_tu_walker
     for (int s = 0; s < SlotCount; s++) begin
       free_slots = free_slots + 5'(slot_idle[s]);
     end
-    free_park = 6'd0;
+    free_park = '0;
     for (int e = 0; e < ParkDepth; e++) begin
-      free_park = free_park + 6'(!park_valid[e]);
+      free_park = free_park + ParkCountWidth'(!park_valid[e]);
     end
   end
 
@@ -420,7 +423,7 @@ module mre_tu_walker
     if (!rst_n) begin
       for (int s = 0; s < SlotCount; s++) begin
         slot_state[s] <= SlotIdle;
-        slot_waiters[s] <= 6'd0;
+        slot_waiters[s] <= '0;
       end
     end else begin
       for (int s = 0; s < SlotCount; s++) begin
@@ -434,13 +437,13 @@ module mre_tu_walker
           slot_state[s] <= SlotRead;
         end else if (entry_valid && entry_slot == 4'(s)) begin
           slot_state[s] <= entry_next ? SlotAddress : SlotDone;
-        end else if (slot_done[s] && slot_waiters[s] == 6'd0 && !(miss_valid && slot_match[s])) begin
+        end else if (slot_done[s] && slot_waiters[s] == '0 && !(miss_valid && slot_match[s])) begin
           slot_state[s] <= SlotIdle;
         end
 
         slot_waiters[s] <= slot_waiters[s]
-                         + 6'(miss_valid && miss_slot == 4'(s))
-                         - 6'(deliver_start && deliver_slot == 4'(s));
+                         + ParkCountWidth'(miss_valid && miss_slot == 4'(s))
+                         - ParkCountWidth'(deliver_start && deliver_slot == 4'(s));
       end
     end
   end
