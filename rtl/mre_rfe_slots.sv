@@ -1,4 +1,4 @@
-// Fetch slots: four turns in flight, their descriptor reads and the descriptor fields that return.
+// Fetch slots: sixteen turns in flight, their descriptor reads and the descriptor fields that return.
 module mre_rfe_slots
   import mre_pkg::*;
 (
@@ -49,30 +49,40 @@ module mre_rfe_slots
   output logic         message_notify_rx
 );
 
-  // POINTERS
-  // Three bits each: two select the slot, the top bit tells full from empty.
-  logic [2:0] push_pointer;
-  logic [2:0] issue_pointer;
-  logic       issue_rx;
-  logic [2:0] head_pointer;
+  // Sixteen slots of up to four messages cover a descriptor round trip of 250 cycles at
+  // 5.12 cycles a message, the rate of 400 Gb/s.
+  localparam int SlotCount = 16;
+  localparam int SlotWidth = $clog2(SlotCount);
+  localparam int FieldCount = 4 * SlotCount;   // one per descriptor of each slot's line
 
-  assign slot_free = (push_pointer[2] == head_pointer[2]) || (push_pointer[1:0] != head_pointer[1:0]);
+  // POINTERS
+  // The low bits select the slot, the top bit tells full from empty.
+  logic [SlotWidth:0]   push_pointer;
+  logic [SlotWidth:0]   issue_pointer;
+  logic                 issue_rx;
+  logic [SlotWidth:0]   head_pointer;
+  logic [SlotWidth-1:0] push_slot;
+  logic [SlotWidth-1:0] issue_slot;
+
+  assign push_slot = push_pointer[SlotWidth-1:0];
+  assign issue_slot = issue_pointer[SlotWidth-1:0];
+  assign slot_free = (push_pointer[SlotWidth] == head_pointer[SlotWidth]) || (push_slot != head_pointer[SlotWidth-1:0]);
 
   // TURN FIELDS
-  logic [5:0]  slot_ring        [4];
-  logic [2:0]  slot_count       [4];
-  logic [43:6] slot_tx_line     [4];
-  logic [43:6] slot_rx_line     [4];
-  logic [1:0]  slot_tx_position [4];
-  logic [1:0]  slot_rx_position [4];
-  logic [15:0] slot_domain      [4];
-  logic [3:0]  slot_tx_arrived;
-  logic [3:0]  slot_rx_arrived;
-  logic [3:0]  slot_error;
+  logic [5:0]           slot_ring        [SlotCount];
+  logic [2:0]           slot_count       [SlotCount];
+  logic [43:6]          slot_tx_line     [SlotCount];
+  logic [43:6]          slot_rx_line     [SlotCount];
+  logic [1:0]           slot_tx_position [SlotCount];
+  logic [1:0]           slot_rx_position [SlotCount];
+  logic [15:0]          slot_domain      [SlotCount];
+  logic [SlotCount-1:0] slot_tx_arrived;
+  logic [SlotCount-1:0] slot_rx_arrived;
+  logic [SlotCount-1:0] slot_error;
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (push && push_pointer[1:0] == 2'(s)) begin
+    for (int s = 0; s < SlotCount; s++) begin
+      if (push && push_slot == SlotWidth'(s)) begin
         slot_ring[s] <= push_ring;
         slot_count[s] <= push_count;
         slot_tx_line[s] <= push_tx_line;
@@ -86,6 +96,7 @@ module mre_rfe_slots
 
   // DESCRIPTOR READ REQUESTS
   // Each turn reads its TX line, then its RX line, from an output register.
+  // The ID carries the slot modulo 4.
   logic issue_load;
   logic issue_next;
 
@@ -95,14 +106,14 @@ module mre_rfe_slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_ar_valid <= 1'b0;
-      issue_pointer <= 3'd0;
+      issue_pointer <= '0;
       issue_rx <= 1'b0;
     end else if (issue_load) begin
       desc_ar_valid <= issue_next;
       if (issue_next) begin
         issue_rx <= ~issue_rx;
         if (issue_rx) begin
-          issue_pointer <= issue_pointer + 3'd1;
+          issue_pointer <= issue_pointer + 1'b1;
         end
       end
     end
@@ -110,19 +121,22 @@ module mre_rfe_slots
 
   always_ff @(posedge clk) begin
     if (issue_load && issue_next) begin
-      desc_ar_slot <= {issue_pointer[1:0], issue_rx};
-      desc_ar_addr <= issue_rx ? slot_rx_line[issue_pointer[1:0]] : slot_tx_line[issue_pointer[1:0]];
+      desc_ar_slot <= {issue_slot[1:0], issue_rx};
+      desc_ar_addr <= issue_rx ? slot_rx_line[issue_slot] : slot_tx_line[issue_slot];
     end
   end
 
   // DESCRIPTOR BEATS
-  logic       beat_valid;
-  logic [1:0] beat_slot;
-  logic       beat_rx;
+  logic                 beat_valid;
+  logic [SlotWidth-1:0] beat_slot;
+  logic                 beat_rx;
 
   assign beat_valid = r_valid && (r_id[5:3] == 3'b110);
-  assign beat_slot = r_id[2:1];
   assign beat_rx = r_id[0];
+
+  mre_rfe_beat_slot #(.SlotCount(SlotCount)) u_beat_slot (
+    .clk, .rst_n, .beat_valid, .beat_id(r_id[2:0]), .beat_slot
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,12 +144,12 @@ module mre_rfe_slots
       slot_rx_arrived <= '0;
       slot_error <= '0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        if (push && push_pointer[1:0] == 2'(s)) begin
+      for (int s = 0; s < SlotCount; s++) begin
+        if (push && push_slot == SlotWidth'(s)) begin
           slot_tx_arrived[s] <= 1'b0;
           slot_rx_arrived[s] <= 1'b0;
           slot_error[s] <= 1'b0;
-        end else if (beat_valid && beat_slot == 2'(s)) begin
+        end else if (beat_valid && beat_slot == SlotWidth'(s)) begin
           if (!beat_rx) begin
             slot_tx_arrived[s] <= 1'b1;
           end
@@ -152,27 +166,27 @@ module mre_rfe_slots
 
   // DESCRIPTOR FIELDS, INDEXED BY SLOT AND POSITION IN THE LINE
   // The length checks of the TX descriptor are made as the beat arrives.
-  logic [47:0] tx_ipa         [16];
-  logic [12:0] tx_length      [16];
-  logic        tx_bad_length  [16];
-  logic        tx_page_cross  [16];
-  logic        tx_notify      [16];
-  logic [15:0] rx_grant_ref   [16];
-  logic [11:0] rx_offset      [16];
-  logic [12:0] rx_capacity    [16];
-  logic        rx_notify      [16];
+  logic [47:0] tx_ipa         [FieldCount];
+  logic [12:0] tx_length      [FieldCount];
+  logic        tx_bad_length  [FieldCount];
+  logic        tx_page_cross  [FieldCount];
+  logic        tx_notify      [FieldCount];
+  logic [15:0] rx_grant_ref   [FieldCount];
+  logic [11:0] rx_offset      [FieldCount];
+  logic [12:0] rx_capacity    [FieldCount];
+  logic        rx_notify      [FieldCount];
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < SlotCount; s++) begin
       for (int p = 0; p < 4; p++) begin
-        if (beat_valid && !beat_rx && beat_slot == 2'(s)) begin
+        if (beat_valid && !beat_rx && beat_slot == SlotWidth'(s)) begin
           tx_ipa[4*s+p] <= r_data[128*p +: 48];
           tx_length[4*s+p] <= r_data[128*p+48 +: 13];
           tx_bad_length[4*s+p] <= (r_data[128*p+48 +: 13] == 13'd0) || (r_data[128*p+48 +: 13] > 13'd4096);
           tx_page_cross[4*s+p] <= ({2'b00, r_data[128*p +: 12]} + {1'b0, r_data[128*p+48 +: 13]}) > 14'd4096;
           tx_notify[4*s+p] <= r_data[128*p+61];
         end
-        if (beat_valid && beat_rx && beat_slot == 2'(s)) begin
+        if (beat_valid && beat_rx && beat_slot == SlotWidth'(s)) begin
           rx_grant_ref[4*s+p] <= r_data[128*p +: 16];
           rx_offset[4*s+p] <= r_data[128*p+16 +: 12];
           rx_capacity[4*s+p] <= r_data[128*p+28 +: 13];
@@ -183,13 +197,13 @@ module mre_rfe_slots
   end
 
   // OLDEST SLOT
-  logic [1:0] head;
-  logic [1:0] tx_position;
-  logic [1:0] rx_position;
-  logic [3:0] tx_index;
-  logic [3:0] rx_index;
+  logic [SlotWidth-1:0] head;
+  logic [1:0]           tx_position;
+  logic [1:0]           rx_position;
+  logic [SlotWidth+1:0] tx_index;
+  logic [SlotWidth+1:0] rx_index;
 
-  assign head = head_pointer[1:0];
+  assign head = head_pointer[SlotWidth-1:0];
   assign head_ready = (head_pointer != push_pointer) & slot_tx_arrived[head] & slot_rx_arrived[head];
   assign head_count = slot_count[head];
 
@@ -217,14 +231,14 @@ module mre_rfe_slots
   // PUSH AND RETIRE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_pointer <= 3'd0;
-      head_pointer <= 3'd0;
+      push_pointer <= '0;
+      head_pointer <= '0;
     end else begin
       if (push) begin
-        push_pointer <= push_pointer + 3'd1;
+        push_pointer <= push_pointer + 1'b1;
       end
       if (head_retire) begin
-        head_pointer <= head_pointer + 3'd1;
+        head_pointer <= head_pointer + 1'b1;
       end
     end
   end
