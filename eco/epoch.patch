@@ -454,15 +454,15 @@ diff -ruN -x __pycache__ -x '*.pyc' base/model/test_model.py a/model/test_model.
 diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu.sv a/rtl/mre_tu.sv
 --- base/rtl/mre_tu.sv
 +++ a/rtl/mre_tu.sv
-@@ -52,6 +52,7 @@
+@@ -53,6 +53,7 @@
    logic                 accept_enable;
    logic                 sweep_active;
    logic [7:0]           sweep_index;
 +  logic [3:0]           epoch;
  
    // PARTS
-   mre_tu_lookup u_lookup (
-@@ -61,7 +62,7 @@
+   mre_tu_lookup #(.ParkDepth(ParkDepth)) u_lookup (
+@@ -62,7 +63,7 @@
      .miss_valid, .miss_tag, .miss_page,
      .deliver_start, .deliver_tag, .deliver_hpa, .deliver_fault,
      .fill_valid, .fill_page, .fill_permission, .fill_hpa, .fill_take,
@@ -470,8 +470,8 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu.sv a/rtl/mre_tu.sv
 +    .accept_enable, .sweep_active, .sweep_index, .epoch
    );
  
-   mre_tu_walker #(.ArClass(ArClass), .NeedWrite(NeedWrite)) u_walker (
-@@ -71,12 +72,12 @@
+   mre_tu_walker #(.ArClass(ArClass), .NeedWrite(NeedWrite), .ParkDepth(ParkDepth)) u_walker (
+@@ -72,12 +73,12 @@
      .fill_valid, .fill_page, .fill_permission, .fill_hpa, .fill_take,
      .ar_valid, .ar_ready, .ar_slot, .ar_addr,
      .r_valid, .r_id, .r_data, .r_err,
@@ -489,7 +489,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu.sv a/rtl/mre_tu.sv
 diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_lookup.sv a/rtl/mre_tu_lookup.sv
 --- base/rtl/mre_tu_lookup.sv
 +++ a/rtl/mre_tu_lookup.sv
-@@ -37,12 +37,10 @@
+@@ -40,12 +40,10 @@
    // SWEEP
    input  logic                 accept_enable,     // 0 until the reset sweep ends
    input  logic                 sweep_active,
@@ -504,7 +504,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_lookup.sv a/rtl/mre_tu_looku
    // REQUEST QUEUE
    xreq_t       queue_entry [2];
    logic        queue_write_pointer;
-@@ -120,7 +118,7 @@
+@@ -128,7 +126,7 @@
    // A hit in the miss stage has not yet written its LRU bit, so a fill to its set takes the other way.
    assign fill_after_hit = stage_r_lookup & stage_r_hit & (stage_r_page[19:12] == fill_page[19:12]);
    assign fill_way = fill_after_hit ? ~stage_r_way : replace_way[fill_page[19:12]];
@@ -513,7 +513,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_lookup.sv a/rtl/mre_tu_looku
  
    always_comb begin
      if (sweep_active) begin
-@@ -194,8 +192,8 @@
+@@ -202,8 +200,8 @@
    logic        hit_permission;
    logic [31:0] hit_hpa;
  
@@ -591,7 +591,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_sweep.sv a/rtl/mre_tu_sweep.
 diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walker.sv
 --- base/rtl/mre_tu_walker.sv
 +++ a/rtl/mre_tu_walker.sv
-@@ -44,12 +44,12 @@
+@@ -45,12 +45,12 @@
    input  logic                 walks_allowed,     // 0 during the drain and the sweep
    output logic                 walks_idle,        // no walk started, no fill or result waiting
    input  logic                 sweep_active,
@@ -606,7 +606,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walke
  
    // SLOT STATES
    localparam logic [2:0] SlotIdle      = 3'd0;
-@@ -222,7 +222,10 @@
+@@ -225,7 +225,10 @@
    assign cache_lookup = (|slot_new) & walks_allowed & ~sweep_active & ~cache_fill_valid;
    assign cache_write = sweep_active | cache_fill_valid;
    assign cache_enable = cache_write | cache_lookup;
@@ -618,7 +618,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walke
  
    always_comb begin
      if (sweep_active) begin
-@@ -265,7 +268,7 @@
+@@ -268,7 +271,7 @@
      end
    end
  
@@ -627,7 +627,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walke
  
    // AR REGISTER
    // The 8-byte entry sits at address bits [5:3], the low index bits of the level; the
-@@ -402,7 +405,7 @@
+@@ -405,7 +408,7 @@
    always_ff @(posedge clk) begin
      if (entry_valid) begin
        cache_fill_index <= slot_page[entry_slot][28:21];
