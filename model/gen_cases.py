@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 
 import argparse
+import collections
+import contextlib
 import os
 import random
 import sys
@@ -41,6 +43,16 @@ OP_EXPECT_PAYLOAD_READ = 0x14
 OP_CLASH_COUNT_START = 0x15
 OP_CLASH_COUNT_STOP = 0x16
 OP_CSR_NEXT_WRITE = 0x1A
+OP_SET_CLASS_LATENCY = 0x20
+
+# STREAMS OF MEASURE_STOP
+# a[7:0] of MEASURE_STOP names the figures of its window: payload_gbps for STREAM_MAIN, else
+# payload_gbps with the stream's suffix (_short_miss, _walk_miss, _grant_miss, _slow_descriptor).
+STREAM_MAIN = 0
+STREAM_SHORT_MISS = 1
+STREAM_WALK_MISS = 2
+STREAM_GRANT_MISS = 3
+STREAM_SLOW_DESCRIPTOR = 4
 
 
 # MEMORY LAYOUT
@@ -52,20 +64,25 @@ class FrameAllocator:
         self.free = list(range(1, FRAMES))
         rng.shuffle(self.free)
         self.used = 0
+        self.late = False  # take from the end of the order, see Case.appended_part
 
     def take(self):
         self.used += 1
-        return self.free.pop()
+        return self.free.pop(0 if self.late else -1)
 
     def take_run(self, count):
         free = set(self.free)
-        for start in sorted(free):
-            if all(start + k in free for k in range(count)):
-                for k in range(count):
-                    self.free.remove(start + k)
-                self.used += count
-                return start
-        raise RuntimeError("no run of %d free frames" % count)
+        starts = [start for start in sorted(free) if all(start + k in free for k in range(count))]
+        if not starts:
+            raise RuntimeError("no run of %d free frames" % count)
+        if self.late:
+            # The run that take() would reach last.
+            position = {frame: index for index, frame in enumerate(self.free)}
+            starts.sort(key=lambda start: max(position[start + k] for k in range(count)))
+        for k in range(count):
+            self.free.remove(starts[0] + k)
+        self.used += count
+        return starts[0]
 
 
 class GuestTables:
@@ -113,10 +130,11 @@ class GrantTable:
         self.base = case.frames.take()
         self.free_refs = list(range(1, 512))
         case.rng.shuffle(self.free_refs)
+        self.late = False  # take from the end of the order, see Case.appended_part
 
     def take_ref(self, ref=None):
         if ref is None:
-            return self.free_refs.pop()
+            return self.free_refs.pop(0 if self.late else -1)
         self.free_refs.remove(ref)
         return ref
 
@@ -297,6 +315,20 @@ class Case:
                 self.background_lines.add(line)
                 self.poke(line * m.LINE_BYTES, self.rng.randbytes(m.LINE_BYTES))
 
+    @contextlib.contextmanager
+    def appended_part(self, seed):
+        """Plans a part that runs after the case's other parts but lies in the initial memory.
+        Its draws come from a generator of its own, and its frames and grant references from the
+        end of the order that the other parts take them in, so those parts keep every byte."""
+        other_rng = self.rng
+        self.rng = random.Random(seed)
+        self.frames.late = self.grants.late = True
+        try:
+            yield
+        finally:
+            self.rng = other_rng
+            self.frames.late = self.grants.late = False
+
     def begin(self):
         self.initial = bytes(self.memory.data)
 
@@ -434,6 +466,10 @@ class Case:
         """spacing: cycles between payload beats; write: B latency, by default the payload latency."""
         self.op(OP_SET_LATENCY, a=write << 8 | spacing, b=payload, c=low, d=high)
 
+    def set_class_latency(self, table, descriptor, grant):
+        """Table, descriptor and grant reads each at a latency of its own, until the next set_latency."""
+        self.op(OP_SET_CLASS_LATENCY, b=table, c=descriptor, d=grant)
+
     def set_ready(self, write_percent, notify_percent):
         self.op(OP_SET_READY, c=write_percent, d=notify_percent)
 
@@ -464,8 +500,8 @@ class Case:
     def measure_start(self):
         self.op(OP_MEASURE_START)
 
-    def measure_stop(self, minimum_gbps=0):
-        self.op(OP_MEASURE_STOP, d=minimum_gbps)
+    def measure_stop(self, minimum_gbps=0, stream=STREAM_MAIN):
+        self.op(OP_MEASURE_STOP, a=stream, d=minimum_gbps)
 
     def expect_reads(self, hpa, count):
         self.op(OP_EXPECT_READS, a=hpa // m.LINE_BYTES, d=count)
@@ -570,33 +606,121 @@ def stream(case, rings, sources, destinations, count, src_align, dst_align, leng
             case.send(ring, sources, destinations, length, src_align, dst_align, notify=index % 4 == 3)
 
 
-def measured_stream(case, rings, warm_messages, measured_messages, cool_messages, minimum_gbps=0, tail=None):
+def measured_stream(case, rings, warm_messages, measured_messages, cool_messages, minimum_gbps=0, tail=None,
+                    stream=STREAM_MAIN, per_notification=2):
     """Doorbells the stream up to `tail` (default: all posted), measures from the end of the warm-up
-    to the start of the cool-down."""
+    to the start of the cool-down. per_notification: messages per notification, by default 2
+    (one notification each way for four messages)."""
     before = case.notifications()
     for ring in rings:
         case.doorbell(ring, tail)
-    per_notification = 2  # one notification each way for four messages
     case.wait_notify(before + warm_messages // per_notification)
     case.measure_start()
     case.wait_notify(before + (warm_messages + measured_messages) // per_notification)
-    case.measure_stop(minimum_gbps)
+    case.measure_stop(minimum_gbps, stream)
     assert case.notifications() == before + (warm_messages + measured_messages + cool_messages) // per_notification
     case.wait_notify()
 
 
+# THROUGHPUT BEHIND LONG MISSES
+# The reorder buffer covers a miss of ROB_DEPTH x 4 cycles, 128 cycles at the delivered depth of
+# 32 ('Reorder buffer' in the specification). The walk and grant phases take three quarters of it.
+MISS_COVER_CYCLES = 128
+COVERED_MISS_CYCLES = MISS_COVER_CYCLES * 3 // 4
+SLOW_CYCLES = 240  # payload reads and B responses, 'Latency and throughput'
+FAST_CYCLES = 20
+GROUP_MESSAGES = 16  # 256-byte messages a 4 KB page, so page, frame and grant change every 16
+NOTIFY_INTERVAL = 10  # one message in ten notifies both ways
+LONG_MISS_WARM, LONG_MISS_MEASURED, LONG_MISS_COOL = 200, 480, 200
+# Misses of 240 cycles outlast the 128-cycle cover, so with every read at 240 cycles the floor is
+# 200 Gb/s and not the full rate.
+ALL_SLOW_FLOOR_GBPS = 200
+
+
+def long_miss_plan(case, ring_number, warm_translations=False, warm_grants=False):
+    """One ring of 1024 slots a side, posted in full. Message k reads 256 bytes of producer page
+    P(k / 16) at offset 256 (k mod 16) and writes them at the same offset of consumer frame
+    F(k / 16) through grant G(k / 16), which names that frame. The pages lie in one 2 MB region a
+    side, so after a first message each walk is one level-3 read. With warm_translations, one
+    64-byte message a page goes first and puts every page of both sides in the TLB, through G
+    itself with warm_grants and through grants of its own without."""
+    messages = LONG_MISS_WARM + LONG_MISS_MEASURED + LONG_MISS_COOL
+    groups = -(-messages // GROUP_MESSAGES)
+    ring = Ring(case, ring_number, 10)
+    src_region = case.producer.new_region()
+    dst_region = case.consumer.new_region()
+    pages = []
+    for group in range(groups):
+        src_frame = case.frames.take()
+        case.producer.map(src_region + group, src_frame)
+        case.fill_lines(src_frame * m.PAGE_BYTES, m.PAGE_BYTES)
+        case.consumer.map(dst_region + group, case.frames.take())
+        ref = case.grants.take_ref()
+        case.grants.grant(ref, dst_region + group)
+        pages.append((src_region + group, dst_region + group, ref))
+
+    if warm_translations:
+        for group, (src_page, dst_page, ref) in enumerate(pages):
+            if not warm_grants:
+                ref = case.grants.take_ref()
+                case.grants.grant(ref, dst_page)
+            last = group == groups - 1
+            case.post(ring, src_page << 12, 64, ref, 0, notify_tx=last, notify_rx=last)
+    warm_tail = ring.tx_tail
+
+    for index in range(messages):
+        src_page, _, ref = pages[index // GROUP_MESSAGES]
+        offset = 256 * (index % GROUP_MESSAGES)
+        notify = index % NOTIFY_INTERVAL == NOTIFY_INTERVAL - 1
+        case.post(ring, src_page << 12 | offset, 256, ref, offset, notify_tx=notify, notify_rx=notify)
+    return {"ring": ring, "warm_tail": warm_tail,
+            "src_pages": [src for src, _, _ in pages], "dst_pages": [dst for _, dst, _ in pages]}
+
+
+def long_miss_script(case, plan, table, descriptor, grant, minimum_gbps, stream):
+    """Runs a long_miss_plan with payload reads and B responses of 240 cycles, every port ready,
+    and reads of each class at its own latency, and measures its window."""
+    ring = plan["ring"]
+    case.set_ready(100, 100)
+    case.set_ar_ready(100)
+    case.set_read_order(False)
+    case.set_latency(FAST_CYCLES, FAST_CYCLES, FAST_CYCLES, spacing=1)
+    case.write_context(ring.number, ring.context_lanes())
+    if plan["warm_tail"]:
+        case.doorbell(ring, plan["warm_tail"])
+        case.wait_notify()
+
+    case.set_latency(FAST_CYCLES, FAST_CYCLES, SLOW_CYCLES, spacing=1)
+    case.set_class_latency(table, descriptor, grant)
+    measured_stream(case, [ring], LONG_MISS_WARM, LONG_MISS_MEASURED, LONG_MISS_COOL, minimum_gbps,
+                    stream=stream, per_notification=NOTIFY_INTERVAL // 2)
+
+    # Each page is walked once, by the warm-up or by the stream: later lookups join its walk or
+    # hit ('Tables' in the interface specification). The level-3 lines hold only these pages.
+    for tables, pages in ((case.producer, plan["src_pages"]), (case.consumer, plan["dst_pages"])):
+        lines = collections.Counter(tables.entry_address(3, page) // m.LINE_BYTES for page in pages)
+        for line, walks in sorted(lines.items()):
+            case.expect_reads(line * m.LINE_BYTES, walks)
+
+
 def case_workload():
-    case = Case("workload", 1, "aligned 256-byte stream on two rings; throughput window of 512 messages")
+    case = Case("workload", 1, "aligned 256-byte stream on two rings with short misses, window of 512 messages; "
+                "then one ring with every read and B at 240 cycles, window of 480 messages")
     sources = SourcePool(case, 4)
     destinations = DestinationPool(case, guard=False)
     rings = [Ring(case, 0, 9), Ring(case, 1, 9)]
     warm, measured, cool = 64, 512, 64
     stream(case, rings, sources, destinations, (warm + measured + cool) // len(rings), 0, 0)
+    with case.appended_part(101):
+        all_slow = long_miss_plan(case, 2)
 
     case.begin()
     case.set_latency(20, 60, 20)
     case.program(rings)
-    measured_stream(case, rings, warm, measured, cool, FULL_RATE_GBPS)
+    measured_stream(case, rings, warm, measured, cool, FULL_RATE_GBPS, stream=STREAM_SHORT_MISS)
+
+    # Misses within 256 cycles, as 'Function' in the requirements states them: every read and B at 240 cycles.
+    long_miss_script(case, all_slow, SLOW_CYCLES, SLOW_CYCLES, SLOW_CYCLES, ALL_SLOW_FLOOR_GBPS, STREAM_MAIN)
     case.end()
     return case
 
@@ -619,6 +743,8 @@ def case_slow_payload():
     clash_messages = 200
     for index in range(clash_messages):
         case.send(clash_ring, clash_sources, clash_destinations, 1024, 0, 0, notify=index == clash_messages - 1)
+    with case.appended_part(112):
+        descriptor_stream = long_miss_plan(case, 6, warm_translations=True, warm_grants=True)
 
     # A walk that hits the walk cache is one memory read, so a miss within 256 cycles allows
     # payload reads of 240 cycles. Table, grant and descriptor reads stay as in the workload.
@@ -646,6 +772,9 @@ def case_slow_payload():
     case.set_ready(100, 100)
     case.wait_notify()
     case.clash_count_stop(MINIMUM_CLASHES)
+
+    # Every lookup hits and descriptor reads take 240 cycles. The full rate must hold.
+    long_miss_script(case, descriptor_stream, FAST_CYCLES, SLOW_CYCLES, FAST_CYCLES, FULL_RATE_GBPS, STREAM_SLOW_DESCRIPTOR)
     case.end()
     return case
 
@@ -777,6 +906,8 @@ def case_misses():
         ref, offset, _ = lru_destinations[page].window(length)
         lru_planned.append((page, src_ipa, length, ref, offset))
     every_set = every_set_plan(case)
+    with case.appended_part(103):
+        walk_stream = long_miss_plan(case, 6)
 
     case.begin()
     case.set_latency(50, 200, 40)
@@ -796,6 +927,9 @@ def case_misses():
         case.expect_reads(case.producer.entry_address(3, src_page), misses[page])
         case.expect_reads(case.consumer.entry_address(3, dst_page), misses[page])
     every_set_script(case, every_set)
+
+    # Walks of three quarters of the miss cover must keep the full rate.
+    long_miss_script(case, walk_stream, COVERED_MISS_CYCLES, FAST_CYCLES, FAST_CYCLES, FULL_RATE_GBPS, STREAM_WALK_MISS)
     case.end()
     return case
 
@@ -1379,6 +1513,8 @@ def case_grants():
             case.send(ring, sources, others, rng.randrange(1, 300), notify=last)
 
     batch()
+    with case.appended_part(105):
+        grant_stream = long_miss_plan(case, 4, warm_translations=True)
     case.begin()
     case.program([ring])
     case.doorbell(ring)
@@ -1414,6 +1550,10 @@ def case_grants():
     case.doorbell(ring)
     case.wait_notify()
     grants_after_sources(case, ring, sources)
+
+    # Translations hit and every 16th message misses the grant cache, with grant reads of three
+    # quarters of the miss cover. The full rate must hold.
+    long_miss_script(case, grant_stream, FAST_CYCLES, FAST_CYCLES, COVERED_MISS_CYCLES, FULL_RATE_GBPS, STREAM_GRANT_MISS)
     case.end()
     return case
 

@@ -361,13 +361,25 @@ module mre_tb;
     end
   endtask
 
-  task automatic measure_stop(input int unsigned minimum_gbps);
+  // MEASURE_STOP a[7:0] names the measured stream in its figures.
+  function automatic string stream_suffix(input logic [7:0] stream);
+    case (stream)
+      8'd0:    return "";
+      8'd1:    return "_short_miss";
+      8'd2:    return "_walk_miss";
+      8'd3:    return "_grant_miss";
+      8'd4:    return "_slow_descriptor";
+      default: return $sformatf("_stream_%0d", stream);
+    endcase
+  endfunction
+
+  task automatic measure_stop(input int unsigned minimum_gbps, input logic [7:0] stream);
     // W beats taken before their AW belong to the window too, so let them find their burst.
     int unsigned start = cycle;
     while (u_write.unmatched_beats() != 0 && cycle - start < 1000) begin
       @(negedge clk);
     end
-    meter.stop(cycle, period_ns, minimum_gbps);
+    meter.stop(cycle, period_ns, minimum_gbps, stream_suffix(stream));
   endtask
 
   // READ COUNTS
@@ -590,9 +602,10 @@ module mre_tb;
                         u_notify.set_ready_percent(d);
                       end
       OpMeasureStart: meter.start(cycle);
-      OpMeasureStop:  measure_stop(d);
+      OpMeasureStop:  measure_stop(d, a[7:0]);
       OpExpectIrq:    expect_irq(d[0]);
       OpSetROrder:    u_read.set_out_of_order(d[0]);
+      OpSetClassLatency: u_read.set_class_latency(b, c, d);
       OpExpectReads:  expect_reads(38'(a[14:0]), d);
       OpRetireFrame:  retired.list(int'(a[8:0]), b[0], c[11:0]);
       OpSetArReady:   u_read.set_ar_ready_percent(c);

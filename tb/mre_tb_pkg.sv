@@ -39,6 +39,7 @@ package mre_tb_pkg;
   localparam logic [7:0] OpClashCountStart    = 8'h15;
   localparam logic [7:0] OpClashCountStop     = 8'h16;
   localparam logic [7:0] OpCsrNextWrite       = 8'h1A;
+  localparam logic [7:0] OpSetClassLatency    = 8'h20;
 
   // HOST MEMORY AND CASE FILES
   logic [511:0] memory        [MemoryLines];
@@ -438,8 +439,10 @@ package mre_tb_pkg;
       end
     endfunction
 
-    // A nonzero minimum_gbps makes a window below it a failure.
-    function void stop(input int unsigned cycle, input real period_ns, input int unsigned minimum_gbps);
+    // A nonzero minimum_gbps makes a window below it a failure. The suffix names the stream,
+    // since one run may measure several and sign-off reads the plain payload_gbps.
+    function void stop(input int unsigned cycle, input real period_ns, input int unsigned minimum_gbps,
+                       input string suffix);
       real gbps;
       real beats_per_message;
       int unsigned cycles = cycle - start_cycle;
@@ -448,10 +451,10 @@ package mre_tb_pkg;
       beats_per_message = (messages == 0) ? 0.0 : real'(w_beats) / real'(messages);
       $display("measure: %0d payload bytes, %0d W beats, %0d messages in %0d cycles",
                payload_bytes, w_beats, messages, cycles);
-      $display("FIGURE payload_gbps %0.2f", gbps);
-      $display("FIGURE w_beats_per_message %0.2f", beats_per_message);
+      $display("FIGURE payload_gbps%s %0.2f", suffix, gbps);
+      $display("FIGURE w_beats_per_message%s %0.2f", suffix, beats_per_message);
       if (minimum_gbps != 0 && gbps < real'(minimum_gbps)) begin
-        fail(cycle, $sformatf("payload rate %0.2f Gb/s below the %0d Gb/s required", gbps, minimum_gbps));
+        fail(cycle, $sformatf("payload_gbps%s %0.2f below the %0d Gb/s required", suffix, gbps, minimum_gbps));
       end
     endfunction
   endclass

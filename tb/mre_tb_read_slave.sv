@@ -34,6 +34,10 @@ module mre_tb_read_slave
   int unsigned payload_spacing = 1;   // cycles from one payload beat handshake to the next, at least
   int unsigned other_latency_min = 20;
   int unsigned other_latency_max = 20;
+  bit          latency_by_class = 0;  // SET_CLASS_LATENCY, until the next SET_LATENCY
+  int unsigned table_latency = 20;
+  int unsigned descriptor_latency = 20;
+  int unsigned grant_latency = 20;
   bit          out_of_order = 0;
   int unsigned ar_ready_percent = 100;
 
@@ -66,6 +70,23 @@ module mre_tb_read_slave
     end
     other_latency_min = low;
     other_latency_max = (high < low) ? low : high;
+    latency_by_class = 0;
+  endfunction
+
+  function automatic void set_class_latency(input int unsigned table_cycles, input int unsigned descriptor_cycles,
+                                            input int unsigned grant_cycles);
+    latency_by_class = 1;
+    table_latency = table_cycles;
+    descriptor_latency = descriptor_cycles;
+    grant_latency = grant_cycles;
+  endfunction
+
+  // The class of a non-payload read is in its ID ('Read IDs' in the interface specification).
+  function automatic int unsigned class_latency(input logic [5:0] id);
+    if (id[5:4] != 2'b11) begin
+      return table_latency;
+    end
+    return id[3] ? grant_latency : descriptor_latency;
   endfunction
 
   function automatic void set_payload_spacing(input int unsigned cycles);
@@ -122,16 +143,23 @@ module mre_tb_read_slave
       latency.read_burst(burst.beats);
     end else begin
       other_bursts++;
-      burst.ready_cycle = cycle + other_latency_min + random_below(other_latency_max - other_latency_min + 1);
+      if (latency_by_class) begin
+        burst.ready_cycle = cycle + class_latency(axr_arid);
+      end else begin
+        burst.ready_cycle = cycle + other_latency_min + random_below(other_latency_max - other_latency_min + 1);
+      end
       other_reads.push_back(burst);
     end
   endfunction
 
   // CHOICE OF THE NEXT BEAT
   // A beat driven after edge e is handshaken at e + 1 at the earliest.
+  // With one latency for all, reads return in issue order. With latencies by class a short
+  // read must pass a long one, so the oldest ready read goes first and only an older read of
+  // the same ID holds it back (AXI4 order within an ID).
   function automatic int ready_other_read();
     int candidates [$];
-    if (!out_of_order) begin
+    if (!out_of_order && !latency_by_class) begin
       return (other_reads.size() != 0 && other_reads[0].ready_cycle <= cycle + 1) ? 0 : -1;
     end
     foreach (other_reads[i]) begin
@@ -145,7 +173,10 @@ module mre_tb_read_slave
         candidates.push_back(i);
       end
     end
-    return (candidates.size() == 0) ? -1 : candidates[random_below(candidates.size())];
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+    return out_of_order ? candidates[random_below(candidates.size())] : candidates[0];
   endfunction
 
   function automatic void present(input read_burst_t burst);
