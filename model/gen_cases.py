@@ -727,7 +727,8 @@ def case_workload():
 
 def case_slow_payload():
     case = Case("slow_payload", 11, "aligned 256-byte streams with 240-cycle payload reads, B after 20 and after 240 cycles; "
-                "then the staging FIFO refilled by one bank while the other is read, under W stalls of swept length")
+                "then the staging FIFO refilled by one bank while the other is read, under W stalls of swept length; "
+                "a stream with every lookup a hit and 240-cycle descriptor reads")
     sources = SourcePool(case, 4)
     destinations = DestinationPool(case, guard=False)
     rings = [Ring(case, 2, 10), Ring(case, 3, 10)]
@@ -864,7 +865,7 @@ MERGE_M1_BEATS = range(4, 26)
 
 def case_misses():
     case = Case("misses", 3, "distinct pages in 12 regions a side, merged misses, slow out-of-order walks; "
-                "replacement in every TLB set of both units")
+                "replacement in every TLB set of both units; a stream with a walk every 16 messages at 96 cycles")
     rng = case.rng
     src_regions = [case.producer.new_region() for _ in range(12)]
     src_next = {region: 0 for region in src_regions}
@@ -1477,7 +1478,8 @@ def faults_error_after_clear(case, ring, bad, good_source, good_window):
 
 
 def case_grants():
-    case = Case("grants", 5, "revoke and re-grant of 0x0123 from frame F1 to F2; invalidate of all grants")
+    case = Case("grants", 5, "revoke and re-grant of 0x0123 from frame F1 to F2; invalidate of all grants; "
+                "a stream with a grant miss every 16 messages at 96 cycles")
     rng = case.rng
     consumer = case.consumer
     grants = case.grants
