@@ -47,12 +47,16 @@ OP_SET_CLASS_LATENCY = 0x20
 
 # STREAMS OF MEASURE_STOP
 # a[7:0] of MEASURE_STOP names the figures of its window: payload_gbps for STREAM_MAIN, else
-# payload_gbps with the stream's suffix (_short_miss, _walk_miss, _grant_miss, _slow_descriptor).
+# payload_gbps with the stream's suffix (_short_miss, _walk_miss, _grant_miss, _slow_descriptor,
+# _slow_payload, _unaligned, _ar_stall). Only the workload's all-slow stream prints the goal's figure.
 STREAM_MAIN = 0
 STREAM_SHORT_MISS = 1
 STREAM_WALK_MISS = 2
 STREAM_GRANT_MISS = 3
 STREAM_SLOW_DESCRIPTOR = 4
+STREAM_SLOW_PAYLOAD = 5
+STREAM_UNALIGNED = 6
+STREAM_AR_STALL = 7
 
 
 # MEMORY LAYOUT
@@ -632,9 +636,10 @@ FAST_CYCLES = 20
 GROUP_MESSAGES = 16  # 256-byte messages a 4 KB page, so page, frame and grant change every 16
 NOTIFY_INTERVAL = 10  # one message in ten notifies both ways
 LONG_MISS_WARM, LONG_MISS_MEASURED, LONG_MISS_COOL = 200, 480, 200
-# Misses of 240 cycles outlast the 128-cycle cover, so with every read at 240 cycles the floor is
-# 200 Gb/s and not the full rate.
-ALL_SLOW_FLOOR_GBPS = 200
+# With every read at 240 cycles, a new frame waits for a grant miss and then a consumer walk in
+# series, about 500 cycles, which the 32 entries cover at about 131 Gb/s. The floor is the rate that
+# 'Latency and throughput' in the interface gives for that stream.
+ALL_SLOW_FLOOR_GBPS = 125
 
 
 def long_miss_plan(case, ring_number, warm_translations=False, warm_grants=False):
@@ -754,7 +759,8 @@ def case_slow_payload():
     case.program(rings + [clash_ring])
     for index, write_latency in enumerate(write_latencies):
         case.set_latency(20, 60, 240, write=write_latency)
-        measured_stream(case, rings, warm, measured, cool, FULL_RATE_GBPS, tail=(index + 1) * per_ring)
+        measured_stream(case, rings, warm, measured, cool, FULL_RATE_GBPS, tail=(index + 1) * per_ring,
+                        stream=STREAM_SLOW_PAYLOAD)
 
     # Staging phase. R beats come every second cycle, so while the old beats alternate banks
     # every beat written lands beside a read of the same bank and all go to one bank. W stalls
@@ -820,7 +826,7 @@ def case_misaligned():
     for ring in rings:
         case.doorbell(ring)
     case.wait_notify()
-    measured_stream(case, [stream_ring], warm, measured, cool)
+    measured_stream(case, [stream_ring], warm, measured, cool, stream=STREAM_UNALIGNED)
     misaligned_merge_at_flush(case)
     case.end()
     return case
@@ -1632,7 +1638,7 @@ def case_backpressure():
     first = len(case.engine.messages)
     for index, percent in enumerate(AR_READY_PERCENTS):
         case.set_ar_ready(percent)
-        measured_stream(case, [ar_ring], warm, measured, cool, tail=(index + 1) * per_window)
+        measured_stream(case, [ar_ring], warm, measured, cool, tail=(index + 1) * per_window, stream=STREAM_AR_STALL)
     case.expect_payload_reads(case.engine.messages[first:])
     case.set_ar_ready(100)
     case.end()

@@ -369,6 +369,9 @@ module mre_tb;
       8'd2:    return "_walk_miss";
       8'd3:    return "_grant_miss";
       8'd4:    return "_slow_descriptor";
+      8'd5:    return "_slow_payload";
+      8'd6:    return "_unaligned";
+      8'd7:    return "_ar_stall";
       default: return $sformatf("_stream_%0d", stream);
     endcase
   endfunction
