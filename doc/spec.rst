@@ -36,11 +36,11 @@ Units
      - Macros
    * - Ring front end
      - ``mre_rfe``
-     - Doorbells, round-robin scheduler over a 64-bit pending map, descriptor fetch in four overlapping turns, ROB allocation, indirect context access
+     - Doorbells, round-robin scheduler over a 64-bit pending map, descriptor fetch in sixteen overlapping turns, ROB allocation, indirect context access
      - ``ctx``
    * - Translation, producer and consumer
      - ``mre_tu`` (``u_tu_src``, ``u_tu_dst``)
-     - Two-way TLB, walk cache, 16 walks in flight with request merging, invalidate
+     - Two-way TLB, walk cache, 16 walks in flight with request merging, a park of ``ROB_DEPTH`` lookups, invalidate
      - ``tag0``, ``tag1``, ``dat0``, ``dat1``, ``wc`` each
    * - Grant checker
      - ``mre_gnt``
@@ -81,12 +81,29 @@ Reorder buffer
 ``ROB_DEPTH`` is even and lies between 32 and 96.
 It is chosen after the first synthesis so that the synthesized netlist comes nearest 50,000 logic cells.
 Miss cover is ``ROB_DEPTH`` x 4 cycles, since the workload moves one message every 4.5 cycles and an entry must outlive one miss.
+The full rate holds for misses that return within the cover.
+A grant miss followed by a walk of the consumer's tables counts as two misses, and their latencies add, because the consumer's lookup starts from the granted frame.
 
 The ``rob`` macro holds two 128-bit records in each 256-bit word.
 The macro has no write mask.
 Each word is therefore written once, when its odd entry is allocated, together with its even entry, which a 128-bit register holds since the previous allocation.
 An even entry whose word is not yet written dispatches from that register.
 No entry is lost to the pairing, so the miss cover stays ``ROB_DEPTH`` x 4 cycles.
+
+Lookahead
+^^^^^^^^^
+
+While the oldest message waits for a miss, the messages behind it go on with their descriptors, lookups and misses.
+Each store that holds them on the way is sized so that the ROB fills before it does.
+
+- The park of a translation unit holds the lookups that wait for a walk, the one that started the walk included. It holds ``ROB_DEPTH`` lookups. A message makes at most one lookup in each unit, and only while it holds a ROB entry, so the park holds a lookup for every message in the ROB.
+- The grant checker holds ``ROB_DEPTH`` waiters on its fetches, for the same reason.
+- The grant checker has 8 fetch slots, one for each ID of ``11_1ggg``, so a grant beat finds its slot from its ID. A lookup that misses joins the slot that already fetches its reference. A 4 KB frame takes 16 aligned 256-byte messages, so a new reference comes every 72 cycles at 4.5 cycles a message. A grant read of 256 cycles, the requirements' miss, then keeps four references in flight.
+- The ring front end keeps 16 turns in flight in its fetch slots. With 240-cycle descriptor reads and no wait at the read arbiter, a turn's round trip from its start at the context port to the allocation of its first message is 250 cycles. At 5.12 cycles a message that needs 49 messages in fetch, and 16 turns of up to four messages hold 64.
+
+The 16 fetch slots share the 8 descriptor read IDs ``11_0ttd``, with ``tt`` the slot modulo 4.
+Slots issue their reads in order, TX before RX, and AXI4 returns the beats of one ID in issue order.
+``mre_rfe_beat_slot`` counts the beats of each ID, so the k-th beat on ID ``tt`` belongs to slot ``tt`` + 4k modulo 16.
 
 Translation hit
 ^^^^^^^^^^^^^^^
