@@ -147,7 +147,10 @@ AXI4 rules
 The engine issues INCR bursts of 64-byte beats and never crosses a 4 KB boundary.
 Reads of descriptors, table entries and grants are single beats.
 Each payload read and each payload write is one burst per message.
-Payload reads all use ID 0 and return in order; the other reads use their own IDs and may return in any order among themselves and relative to payload reads.
+Payload reads all use ID 0, so they return in order.
+Reads of different IDs may return in any order.
+The beats of one ID must return in issue order, as AXI4 requires.
+Descriptor reads share IDs, and the engine finds the fetch slot of each beat from that order.
 Payload writes all use ID 0, so their B responses return in order.
 Write-backs use ID 1.
 W beats follow the order of their AW requests.
@@ -173,9 +176,11 @@ Read IDs
    * - ``10_ssss``
      - Consumer table entry, walk slot ``ssss``
    * - ``11_0ttd``
-     - Descriptor beat, fetch slot ``tt``, ``d`` 0 TX and 1 RX
+     - Descriptor beat, ``tt`` the fetch slot modulo 4, ``d`` 0 TX and 1 RX. Up to four descriptor reads of one direction share an ID.
    * - ``11_1ggg``
      - Grant entry, fetch slot ``ggg``
+
+Up to 16 walks of each guest's tables, 8 grant reads and 32 descriptor reads are in flight.
 
 Ring context
 ------------
@@ -462,8 +467,36 @@ Latency and throughput
 
 A payload beat that arrives on R while no earlier payload beat waits inside the engine, and while ``axw_wready`` is 1, leaves on W at most 9 cycles after its R handshake.
 For a realigned message an output beat counts from the later of its two input beats.
-On a stream of 64-byte aligned 256-byte messages, with table walks that return within 256 cycles, the engine moves at least 400 Gb/s of payload at 1 GHz.
-This holds for payload reads of up to 240 cycles from AR to the first R beat, and for B responses of up to 240 cycles after the last W beat, with ``axw_wready`` high.
+On a stream of 64-byte aligned 256-byte messages the engine moves at least 400 Gb/s of payload at 1 GHz.
+This holds with ``axw_wready`` high and with these latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response
+     - Latency (cycles, at most)
+     - Counted
+   * - Payload read
+     - 240
+     - From AR to the first R beat
+   * - Descriptor read
+     - 240
+     - From AR to the R beat
+   * - Table-entry reads of one walk
+     - 128
+     - From AR to the R beat, summed over the walk's reads
+   * - Grant read
+     - 128
+     - From AR to the R beat
+   * - B response of a payload write or a write-back
+     - 240
+     - From the last W beat
+
+The 128 cycles are the miss cover of the engine's 32 reorder-buffer entries, 4 cycles an entry ('Montserrat-MRE specification', Reorder buffer).
+A grant miss followed by a walk of the consumer's tables counts as two misses, whose latencies add.
+The 128 cycles then bound their sum.
+With every read and every B at 240 cycles the engine moves at least 125 Gb/s.
+'Montserrat-MRE requirements', Function, asks for the full rate under that condition.
 
 Registers
 ---------
@@ -568,6 +601,11 @@ A read of them by the ``clk`` logic at ``clk`` edge B+1 or later sees the new va
 * A walk that misses the walk cache reads SRC_ROOT or DST_ROOT once, at the edge at which that miss is found.
 * A grant fetch reads GRANT_BASE at the edge at which it registers its read address.
 * A turn reads CTRL.enable at the edge at which it starts, and again three edges later, when it counts its messages.
+
+A turn that is already in the fetch slots makes its descriptor reads after the enable falls.
+No descriptor read starts later than 165 ``clk`` cycles after edge B of a write that clears CTRL.enable, or of the CTX_CMD write that clears a ring's enable, while ``axr_arready`` is 1 from edge B on.
+A read starts at its AR handshake.
+For a ring's enable the bound covers the reads of that ring, and the other rings go on.
 
 Indirect context access
 ^^^^^^^^^^^^^^^^^^^^^^^
