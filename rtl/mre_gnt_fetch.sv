@@ -47,7 +47,7 @@ module mre_gnt_fetch
 
   // CACHE FILL
   output logic                   fill_valid,
-  output logic                   fill_wanted_next, // a fill still waits after this cycle
+  output logic                   fill_wanted_next, // a fill may still wait after this cycle
   input  logic                   fill_take,
   output logic                   fill_way,
   output logic [GrefWidth-1:0]   fill_ref,
@@ -147,37 +147,66 @@ module mre_gnt_fetch
     end
   end
 
-  // RETURN
-  // The beat holds eight grants, and the slot's reference picks the lane.
-  logic [Slots-1:0] return_select;
-  logic [2:0]       return_lane;
-  logic [63:0]      returned_entry;
-  logic             returned_domain_match;
+  // RETURN STAGE
+  // The beat is judged one cycle after it arrives, from a register that holds the slot's lane, so
+  // the R bus from the west edge drives only the ID decode and the lane mux. The slot of ID 11_1sss
+  // is s, so the lane is picked by the ID bits before the ID is compared.
+  logic [2:0]             beat_slot;
+  logic [2:0]             beat_lane;
+  logic [63:0]            beat_entry;
+  logic                   beat_take;
+  logic                   stage_valid;
+  logic [SlotWidth-1:0]   stage_slot;
+  logic                   stage_valid_bit;
+  logic                   stage_read;
+  logic                   stage_write;
+  logic [DomainWidth-1:0] stage_domain;
+  logic [35:0]            stage_frame;
+  logic                   stage_err;
 
-  always_comb begin
-    return_slot = '0;
-    return_lane = '0;
-    for (int slot = 0; slot < Slots; slot++) begin
-      return_select[slot] = r_valid & (r_id == {ArClassOther, 1'b1, 3'(slot)}) & slot_busy[slot] & !slot_returned[slot];
-      if (return_select[slot]) begin
-        return_slot = return_slot | SlotWidth'(slot);
-        return_lane = return_lane | slot_ref[slot][2:0];
-      end
+  assign beat_slot  = r_id[2:0];
+  assign beat_lane  = slot_ref[beat_slot][2:0];
+  assign beat_entry = r_data[64 * beat_lane +: 64];
+  assign beat_take  = r_valid & (r_id[5:3] == {ArClassOther, 1'b1}) & slot_busy[beat_slot] & !slot_returned[beat_slot]
+                    & !(stage_valid & (stage_slot == SlotWidth'(beat_slot)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= beat_take;
     end
   end
 
-  assign return_valid          = return_select != '0;
-  assign returned_entry        = r_data[64 * return_lane +: 64];
-  assign returned_domain_match = returned_entry[0] & (returned_entry[27:12] == slot_domain[return_slot]);
+  always_ff @(posedge clk) begin
+    if (beat_take) begin
+      stage_slot      <= SlotWidth'(beat_slot);
+      stage_valid_bit <= beat_entry[0];
+      stage_read      <= beat_entry[1];
+      stage_write     <= beat_entry[2];
+      stage_domain    <= beat_entry[27:12];
+      stage_frame     <= beat_entry[63:28];
+      stage_err       <= r_err;
+    end
+  end
+
+  // RETURN
+  logic [Slots-1:0] return_select;
+  logic             returned_domain_match;
+
+  assign return_valid          = stage_valid;
+  assign return_slot           = stage_slot;
+  assign return_select         = Slots'(stage_valid) << stage_slot;
+  assign returned_domain_match = stage_valid_bit & (stage_domain == slot_domain[stage_slot]);
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < Slots; slot++) begin
       if (return_select[slot]) begin
         slot_domain_match[slot] <= returned_domain_match;
-        slot_write[slot]        <= returned_entry[2];
-        slot_read[slot]         <= returned_entry[1];
-        slot_read_error[slot]   <= r_err;
-        slot_frame[slot]        <= returned_entry[63:28];
+        slot_write[slot]        <= stage_write;
+        slot_read[slot]         <= stage_read;
+        slot_read_error[slot]   <= stage_err;
+        slot_frame[slot]        <= stage_frame;
       end
     end
   end
@@ -233,12 +262,14 @@ module mre_gnt_fetch
     if (fill_take) begin
       slot_fill_pending_next = slot_fill_pending_next & ~fill_select;
     end
-    if (return_valid && returned_domain_match && !r_err) begin
+    if (return_valid && returned_domain_match && !stage_err) begin
       slot_fill_pending_next = slot_fill_pending_next | return_select;
     end
   end
 
-  assign fill_wanted_next = slot_fill_pending_next != '0;
+  // Counted from registers, so req_ready does not wait for the domain compare. A return in the stage
+  // is taken to fill, which at worst holds a request back for one cycle.
+  assign fill_wanted_next = stage_valid | ((slot_fill_pending & ~fill_select) != '0) | (fill_valid & !fill_take);
 
   always_comb begin
     free_count = '0;
