@@ -127,16 +127,41 @@ module mre_rfe_slots
   end
 
   // DESCRIPTOR BEATS
+  // A beat is written to its slot one cycle after it arrives, from a register, so the slot and
+  // position enables of the field registers come from flops rather than from the R bus. Each
+  // position keeps bits 61:0, which hold every field of a TX and of an RX descriptor.
   logic                 beat_valid;
   logic [SlotWidth-1:0] beat_slot;
-  logic                 beat_rx;
+  logic                 stage_valid;
+  logic [SlotWidth-1:0] stage_slot;
+  logic                 stage_rx;
+  logic                 stage_err;
+  logic [61:0]          stage_field [4];
 
   assign beat_valid = r_valid && (r_id[5:3] == 3'b110);
-  assign beat_rx = r_id[0];
 
   mre_rfe_beat_slot #(.SlotCount(SlotCount)) u_beat_slot (
     .clk, .rst_n, .beat_valid, .beat_id(r_id[2:0]), .beat_slot
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      stage_slot <= beat_slot;
+      stage_rx <= r_id[0];
+      stage_err <= r_err;
+      for (int p = 0; p < 4; p++) begin
+        stage_field[p] <= r_data[128*p +: 62];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,14 +174,14 @@ module mre_rfe_slots
           slot_tx_arrived[s] <= 1'b0;
           slot_rx_arrived[s] <= 1'b0;
           slot_error[s] <= 1'b0;
-        end else if (beat_valid && beat_slot == SlotWidth'(s)) begin
-          if (!beat_rx) begin
+        end else if (stage_valid && stage_slot == SlotWidth'(s)) begin
+          if (!stage_rx) begin
             slot_tx_arrived[s] <= 1'b1;
           end
-          if (beat_rx) begin
+          if (stage_rx) begin
             slot_rx_arrived[s] <= 1'b1;
           end
-          if (r_err) begin
+          if (stage_err) begin
             slot_error[s] <= 1'b1;
           end
         end
@@ -165,7 +190,7 @@ module mre_rfe_slots
   end
 
   // DESCRIPTOR FIELDS, INDEXED BY SLOT AND POSITION IN THE LINE
-  // The length checks of the TX descriptor are made as the beat arrives.
+  // The length checks of the TX descriptor are made as the beat is written.
   logic [47:0] tx_ipa         [FieldCount];
   logic [12:0] tx_length      [FieldCount];
   logic        tx_bad_length  [FieldCount];
@@ -179,18 +204,18 @@ module mre_rfe_slots
   always_ff @(posedge clk) begin
     for (int s = 0; s < SlotCount; s++) begin
       for (int p = 0; p < 4; p++) begin
-        if (beat_valid && !beat_rx && beat_slot == SlotWidth'(s)) begin
-          tx_ipa[4*s+p] <= r_data[128*p +: 48];
-          tx_length[4*s+p] <= r_data[128*p+48 +: 13];
-          tx_bad_length[4*s+p] <= (r_data[128*p+48 +: 13] == 13'd0) || (r_data[128*p+48 +: 13] > 13'd4096);
-          tx_page_cross[4*s+p] <= ({2'b00, r_data[128*p +: 12]} + {1'b0, r_data[128*p+48 +: 13]}) > 14'd4096;
-          tx_notify[4*s+p] <= r_data[128*p+61];
+        if (stage_valid && !stage_rx && stage_slot == SlotWidth'(s)) begin
+          tx_ipa[4*s+p] <= stage_field[p][47:0];
+          tx_length[4*s+p] <= stage_field[p][60:48];
+          tx_bad_length[4*s+p] <= (stage_field[p][60:48] == 13'd0) || (stage_field[p][60:48] > 13'd4096);
+          tx_page_cross[4*s+p] <= ({2'b00, stage_field[p][11:0]} + {1'b0, stage_field[p][60:48]}) > 14'd4096;
+          tx_notify[4*s+p] <= stage_field[p][61];
         end
-        if (beat_valid && beat_rx && beat_slot == SlotWidth'(s)) begin
-          rx_grant_ref[4*s+p] <= r_data[128*p +: 16];
-          rx_offset[4*s+p] <= r_data[128*p+16 +: 12];
-          rx_capacity[4*s+p] <= r_data[128*p+28 +: 13];
-          rx_notify[4*s+p] <= r_data[128*p+61];
+        if (stage_valid && stage_rx && stage_slot == SlotWidth'(s)) begin
+          rx_grant_ref[4*s+p] <= stage_field[p][15:0];
+          rx_offset[4*s+p] <= stage_field[p][27:16];
+          rx_capacity[4*s+p] <= stage_field[p][40:28];
+          rx_notify[4*s+p] <= stage_field[p][61];
         end
       end
     end
