@@ -129,16 +129,24 @@ module mre_rfe_slots
   // DESCRIPTOR BEATS
   // A beat is written to its slot one cycle after it arrives, from a register, so the slot and
   // position enables of the field registers come from flops rather than from the R bus. Each
-  // position keeps bits 61:0, which hold every field of a TX and of an RX descriptor.
+  // position keeps bits 61:0, which hold every field of a TX and of an RX descriptor, and the
+  // length checks of a TX descriptor, made from the R bus in parallel with the slot lookup.
   logic                 beat_valid;
   logic [SlotWidth-1:0] beat_slot;
   logic                 stage_valid;
   logic [SlotWidth-1:0] stage_slot;
   logic                 stage_rx;
   logic                 stage_err;
-  logic [61:0]          stage_field [4];
+  logic [63:0]          stage_field [4];     // page cross, bad length, descriptor bits 61:0
+  logic [12:0]          beat_length [4];
 
   assign beat_valid = r_valid && (r_id[5:3] == 3'b110);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      beat_length[p] = r_data[128*p+48 +: 13];
+    end
+  end
 
   mre_rfe_beat_slot #(.SlotCount(SlotCount)) u_beat_slot (
     .clk, .rst_n, .beat_valid, .beat_id(r_id[2:0]), .beat_slot
@@ -158,7 +166,9 @@ module mre_rfe_slots
       stage_rx <= r_id[0];
       stage_err <= r_err;
       for (int p = 0; p < 4; p++) begin
-        stage_field[p] <= r_data[128*p +: 62];
+        stage_field[p] <= {({2'b00, r_data[128*p +: 12]} + {1'b0, beat_length[p]}) > 14'd4096,
+                           (beat_length[p] == 13'd0) || (beat_length[p] > 13'd4096),
+                           r_data[128*p +: 62]};
       end
     end
   end
@@ -189,8 +199,21 @@ module mre_rfe_slots
     end
   end
 
-  // DESCRIPTOR FIELDS, INDEXED BY SLOT AND POSITION IN THE LINE
-  // The length checks of the TX descriptor are made as the beat is written.
+  // DESCRIPTOR FIELDS, INDEXED BY SLOT AND MESSAGE OF THE TURN
+  // The beat is rotated by the turn's first position as it is written, so the read-out index is
+  // the head and the message index, both registers, with no position adder before the 64:1 mux.
+  // A turn never runs past its line, so the rotation does not wrap for its messages.
+  logic [1:0]  stage_position;
+  logic [63:0] stage_message [4];
+
+  assign stage_position = stage_rx ? slot_rx_position[stage_slot] : slot_tx_position[stage_slot];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      stage_message[m] = stage_field[stage_position + 2'(m)];
+    end
+  end
+
   logic [47:0] tx_ipa         [FieldCount];
   logic [12:0] tx_length      [FieldCount];
   logic        tx_bad_length  [FieldCount];
@@ -203,19 +226,19 @@ module mre_rfe_slots
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SlotCount; s++) begin
-      for (int p = 0; p < 4; p++) begin
+      for (int m = 0; m < 4; m++) begin
         if (stage_valid && !stage_rx && stage_slot == SlotWidth'(s)) begin
-          tx_ipa[4*s+p] <= stage_field[p][47:0];
-          tx_length[4*s+p] <= stage_field[p][60:48];
-          tx_bad_length[4*s+p] <= (stage_field[p][60:48] == 13'd0) || (stage_field[p][60:48] > 13'd4096);
-          tx_page_cross[4*s+p] <= ({2'b00, stage_field[p][11:0]} + {1'b0, stage_field[p][60:48]}) > 14'd4096;
-          tx_notify[4*s+p] <= stage_field[p][61];
+          tx_ipa[4*s+m] <= stage_message[m][47:0];
+          tx_length[4*s+m] <= stage_message[m][60:48];
+          tx_bad_length[4*s+m] <= stage_message[m][62];
+          tx_page_cross[4*s+m] <= stage_message[m][63];
+          tx_notify[4*s+m] <= stage_message[m][61];
         end
         if (stage_valid && stage_rx && stage_slot == SlotWidth'(s)) begin
-          rx_grant_ref[4*s+p] <= stage_field[p][15:0];
-          rx_offset[4*s+p] <= stage_field[p][27:16];
-          rx_capacity[4*s+p] <= stage_field[p][40:28];
-          rx_notify[4*s+p] <= stage_field[p][61];
+          rx_grant_ref[4*s+m] <= stage_message[m][15:0];
+          rx_offset[4*s+m] <= stage_message[m][27:16];
+          rx_capacity[4*s+m] <= stage_message[m][40:28];
+          rx_notify[4*s+m] <= stage_message[m][61];
         end
       end
     end
@@ -225,33 +248,30 @@ module mre_rfe_slots
   logic [SlotWidth-1:0] head;
   logic [1:0]           tx_position;
   logic [1:0]           rx_position;
-  logic [SlotWidth+1:0] tx_index;
-  logic [SlotWidth+1:0] rx_index;
+  logic [SlotWidth+1:0] message_field;
 
   assign head = head_pointer[SlotWidth-1:0];
   assign head_ready = (head_pointer != push_pointer) & slot_tx_arrived[head] & slot_rx_arrived[head];
   assign head_count = slot_count[head];
 
-  // A turn never runs past its line, so the position does not wrap.
   assign tx_position = slot_tx_position[head] + message_index;
   assign rx_position = slot_rx_position[head] + message_index;
-  assign tx_index = {head, tx_position};
-  assign rx_index = {head, rx_position};
+  assign message_field = {head, message_index};
 
   assign message_ring = slot_ring[head];
   assign message_domain = slot_domain[head];
   assign message_tx_slot = {slot_tx_line[head], tx_position};
   assign message_rx_slot = {slot_rx_line[head], rx_position};
   assign message_desc_error = slot_error[head];
-  assign message_ipa = tx_ipa[tx_index];
-  assign message_length = tx_length[tx_index];
-  assign message_bad_length = tx_bad_length[tx_index];
-  assign message_page_cross = tx_page_cross[tx_index];
-  assign message_notify_tx = tx_notify[tx_index];
-  assign message_grant_ref = rx_grant_ref[rx_index];
-  assign message_offset = rx_offset[rx_index];
-  assign message_capacity = rx_capacity[rx_index];
-  assign message_notify_rx = rx_notify[rx_index];
+  assign message_ipa = tx_ipa[message_field];
+  assign message_length = tx_length[message_field];
+  assign message_bad_length = tx_bad_length[message_field];
+  assign message_page_cross = tx_page_cross[message_field];
+  assign message_notify_tx = tx_notify[message_field];
+  assign message_grant_ref = rx_grant_ref[message_field];
+  assign message_offset = rx_offset[message_field];
+  assign message_capacity = rx_capacity[message_field];
+  assign message_notify_rx = rx_notify[message_field];
 
   // PUSH AND RETIRE
   always_ff @(posedge clk) begin
