@@ -238,10 +238,18 @@ module mre_cpl
     end
   end
 
+  // Both candidate lines are read from registers while the queue entry is read, so the entry's
+  // new_line bit only picks between them.
+  line_t                held_line;
+  line_t                after_held_line;
+
+  assign held_line       = lines[line_held];
+  assign after_held_line = lines[line_held + 1'b1];
+
   always_ff @(posedge clk) begin
     if (head_load) begin
       head      <= entries[entry_read];
-      head_line <= lines[entries[entry_read].new_line ? line_held + 1'b1 : line_held];
+      head_line <= entries[entry_read].new_line ? after_held_line : held_line;
     end
   end
 
