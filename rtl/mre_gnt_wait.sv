@@ -42,38 +42,63 @@ module mre_gnt_wait
   logic [SlotWidth-1:0] waiter_slot [Waiters];
   logic [CountWidth-1:0] count_next;
 
+  // Lowest set bit in groups of eight, so the search is two short priority chains and not one of Waiters bits.
+  function automatic logic [Waiters-1:0] lowest_one(input logic [Waiters-1:0] bits);
+    logic [Waiters-1:0] lowest;
+    logic               lower_group_set;
+    logic               lower_bit_set;
+    lowest          = '0;
+    lower_group_set = 1'b0;
+    for (int group = 0; group < Waiters; group += 8) begin
+      lower_bit_set = 1'b0;
+      for (int bit_index = group; bit_index < group + 8 && bit_index < Waiters; bit_index++) begin
+        lowest[bit_index] = bits[bit_index] & !lower_bit_set & !lower_group_set;
+        lower_bit_set     = lower_bit_set | bits[bit_index];
+      end
+      lower_group_set = lower_group_set | lower_bit_set;
+    end
+    return lowest;
+  endfunction
+
   // FREE ENTRY FOR A PARK
   logic [Waiters-1:0] free;
   logic [Waiters-1:0] park_select;
   logic               park_ready;
 
   assign free        = ~waiter_valid;
-  assign park_select = free & (~free + 1'b1);
+  assign park_select = lowest_one(free);
   assign park_ready  = park_slot_returned | (return_valid & (return_slot == park_slot));
 
   // DRAIN CHOICE
-  // Round robin from the entry after the last one drained, so a waiter is never passed over for ever.
+  // Round robin from the entry after the last one picked, so a waiter is never passed over for ever.
   logic [Waiters-1:0]   candidates;
   logic [Waiters-1:0]   candidates_after;
-  logic [Waiters-1:0]   after_last;         // entries above the last one drained
-  logic [Waiters-1:0]   drain_select;
-  logic [Waiters-1:0]   drain_search;
+  logic [Waiters-1:0]   after_last;         // entries above the last one picked
+  logic [Waiters-1:0]   pick_select;
+  logic                 pick_valid;
+  logic                 pick_load;
+  logic [TagWidth-1:0]  pick_tag;
+  logic                 pick_in_frame;
+  logic [SlotWidth-1:0] pick_slot;
+  logic [$clog2(Waiters)-1:0] pick_index;
 
+  // Both searches run at once, and the round robin only picks between their results.
   assign candidates       = waiter_valid & waiter_ready;
   assign candidates_after = candidates & after_last;
-  assign drain_search     = (candidates_after != '0) ? candidates_after : candidates;
-  assign drain_select     = drain_search & (~drain_search + 1'b1);
-  assign drain_valid      = candidates != '0;
+  assign pick_select      = (candidates_after != '0) ? lowest_one(candidates_after) : lowest_one(candidates);
+  assign pick_valid       = candidates != '0;
 
   always_comb begin
-    drain_tag      = '0;
-    drain_in_frame = 1'b0;
-    drain_slot     = '0;
+    pick_tag      = '0;
+    pick_in_frame = 1'b0;
+    pick_slot     = '0;
+    pick_index    = '0;
     for (int waiter = 0; waiter < Waiters; waiter++) begin
-      if (drain_select[waiter]) begin
-        drain_tag      = drain_tag | waiter_tag[waiter];
-        drain_in_frame = drain_in_frame | waiter_in_frame[waiter];
-        drain_slot     = drain_slot | waiter_slot[waiter];
+      if (pick_select[waiter]) begin
+        pick_index    = pick_index | $clog2(Waiters)'(waiter);
+        pick_tag      = pick_tag | waiter_tag[waiter];
+        pick_in_frame = pick_in_frame | waiter_in_frame[waiter];
+        pick_slot     = pick_slot | waiter_slot[waiter];
       end
     end
   end
@@ -81,10 +106,34 @@ module mre_gnt_wait
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       after_last <= '1;
-    end else if (drain_take) begin
+    end else if (pick_load) begin
       for (int waiter = 0; waiter < Waiters; waiter++) begin
-        after_last[waiter] <= (drain_select & ((Waiters'(1) << waiter) - 1'b1)) != '0;
+        after_last[waiter] <= $clog2(Waiters)'(waiter) > pick_index;
       end
+    end
+  end
+
+  // DRAIN REGISTER
+  // The picked waiter leaves its entry for a register, so the round robin and the 32:1 read-out end
+  // in flops and the result queue is written from them. The register still counts in count, and
+  // still holds its slot, until drain_take.
+  assign pick_load = pick_valid & (!drain_valid | drain_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+    end else if (pick_load) begin
+      drain_valid <= 1'b1;
+    end else if (drain_take) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      drain_tag      <= pick_tag;
+      drain_in_frame <= pick_in_frame;
+      drain_slot     <= pick_slot;
     end
   end
 
@@ -96,6 +145,9 @@ module mre_gnt_wait
         slot_waited[waiter_slot[waiter]] = 1'b1;
       end
     end
+    if (drain_valid) begin
+      slot_waited[drain_slot] = 1'b1;
+    end
   end
 
   // ENTRY STATE
@@ -106,7 +158,7 @@ module mre_gnt_wait
       for (int waiter = 0; waiter < Waiters; waiter++) begin
         if (park_valid && park_select[waiter]) begin
           waiter_valid[waiter] <= 1'b1;
-        end else if (drain_take && drain_select[waiter]) begin
+        end else if (pick_load && pick_select[waiter]) begin
           waiter_valid[waiter] <= 1'b0;
         end
       end
