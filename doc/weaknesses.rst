@@ -26,7 +26,7 @@ We know of these weaknesses in the design, its bench and its flow.
 - Global route's parasitics estimate reads the released tree 55 ps slower and 14 ps more skewed than sign-off's extraction of the routed database (``clean-2`` against ``clean-1c``). A tree judged at global route is judged on the harsh side, and the tree stage's estimate now uses the M5 and M6 wire figures for clock nets.
 - The trunk's leaf buffers (``BUFx4``) match the clock gates' delay at SS by size, not by cell, so the match can differ at FF. A clock gate with its enables tied high would match at every corner, but the timer takes its clock arc as disabled by the constant (trial 3 of ``trunk-1``).
 - ``cts_post.tcl`` changed for the trunk (an estimate before a delay buffer that follows a reconnection), so the released tree's tree stage reruns once under ``make``. The new branch runs only where the old script stopped with EST-0104, which the released tree's tree stage never did, so its database is expected byte for byte the same; that rerun has not been made.
-- The requirements' full rate with misses that return within 256 cycles is not met. With every read and B at 240 cycles the engine moves 130.29 Gb/s (``stream-1``), against 400. The delivered ``ROB_DEPTH`` of 32 covers 128 cycles, and each new frame waits for a grant miss and a consumer walk in series. By the requirements' 4 cycles an entry a 256-cycle miss needs 64 entries; the stream needs more, since the two misses add (386.82 Gb/s at depth 96 in ``stream-probe-2``). The depth stays at 32 because the netlist is already far above its planned size.
+- The requirements' full rate with misses that return within 256 cycles is not met. With every read and B at 240 cycles the engine moves 129.77 Gb/s (``stream-2``), against 400. The delivered ``ROB_DEPTH`` of 32 covers 128 cycles, and each new frame waits for a grant miss and a consumer walk in series. By the requirements' 4 cycles an entry a 256-cycle miss needs 64 entries; the stream needs more, since the two misses add (386.82 Gb/s at depth 96 in ``stream-probe-2``). The depth stays at 32 because the netlist is already far above its planned size.
 - The full rate holds close to the edge of the miss cover. Walks of 96 cycles give 403.32 Gb/s, and the rate is not monotonic in the walk's latency: 412.08, 406.89, 377.62 and 360.60 Gb/s at 104, 112, 120 and 128 cycles (``stream-probe-3``). Descriptor reads of 240 cycles together with walks of 96 cycles give 400.28 Gb/s (``stream-probe-1``).
 - The park's credit and the grant checker's waiter room can never refuse a request at their sizes, since they hold one lookup for every ROB entry. Assertions hold that, and a mutant that only loosens either term would survive; the seed-1 draw took none.
 - A comment in ``mre_gnt`` calls the requirements' 256-cycle miss "the miss cover"; the cover is 128 cycles. It is kept until the next RTL change, so that the synthesis inputs of ``lookahead-1`` stay as they were laid out.
