@@ -30,6 +30,6 @@ We know of these weaknesses in the design, its bench and its flow.
 - The full rate holds close to the edge of the miss cover. Walks of 96 cycles give 403.32 Gb/s, and the rate is not monotonic in the walk's latency: 412.08, 406.89, 377.62 and 360.60 Gb/s at 104, 112, 120 and 128 cycles (``stream-probe-3``). Descriptor reads of 240 cycles together with walks of 96 cycles give 400.28 Gb/s (``stream-probe-1``).
 - The park's credit and the grant checker's waiter room can never refuse a request at their sizes, since they hold one lookup for every ROB entry. Assertions hold that, and a mutant that only loosens either term would survive; the seed-1 draw took none.
 - A comment in ``mre_gnt`` calls the requirements' 256-cycle miss "the miss cover"; the cover is 128 cycles. It is kept until the next RTL change, so that the synthesis inputs of ``lookahead-1`` stay as they were laid out.
-- The mutant draw on the RTL with the grant return stage leaves one survivor: ``park_slot == slot`` stuck at 1 in ``release_slot`` of ``mre_gnt_fetch``, which only delays a fetch slot's release while a lookup parks on another slot. No run shows it yet.
+- The mutant draw on main's RTL leaves one survivor (``so_mut_main``, number 11): ``park_slot == 6`` stuck at 1 in ``release_slot`` of ``mre_gnt_fetch``. It holds fetch slot 6's release for one cycle while a lookup parks on another slot. The grant checker's drain rule ends every such hold after one cycle, so at the ports it can only start a later grant read one cycle late. No run shows it, and no promise of the interface separates it; a test would need a fabric that spaces grant beats exactly and a promise shaped to one slot. The same stuck bit on all eight slots is caught (``misses``: 398.64 Gb/s against its floor of 400).
 - The walk stream's rate moves by up to 20 Gb/s with a change of one cycle in the lookup path, from 423.69 to 401.07 and 403.42 Gb/s over the commits of the timing repair, 1 to 3 Gb/s above its floor.
 - Tags made in one checkout do not travel with main; the README's release list names each release's commit.
