@@ -6,11 +6,33 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 
 ![Placed layout](doc/layout.png)
 
-Placed layout of run `place-6`, redrawn identical from `clean-2`; each cell in its unit's colour, macros as frames.
+Placed layout of main's RTL (run `lookahead-2`, 3d248a7); each cell in its unit's colour, macros as frames.
 
-## Targets and results
+## State
 
-Figures come from sign-off's parasitics of each column's final database in one clean `make signoff`: base and revision A from `clean-1c` (9f02186), revision B from `clean-1d` (223e83b), revision C from `clean-1e` (`--record` at 8061180, repeated by `rel-eco3`).
+- Release 1.1 (09c9ded) is signed off at every level and is rebuilt from that commit; `make signoff` on main builds main's RTL. Release 1.1's RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, so it falls far below 400 Gb/s behind misses that the interface allows.
+- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7). It is not yet laid out to sign-off: run `lookahead-2` meets setup after placement repair, and its tree stage is the next step.
+- The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
+
+## Main's RTL
+
+| Target | Limit | Main | Run |
+|---|---|---|---|
+| Throughput, every read and B at 240 cycles (the goal's stream) | at least 400 Gb/s | 129.77 Gb/s, missed | `stream-2` |
+| Throughput, walks of 96 cycles, payload reads and B at 240 | at least 400 Gb/s (interface) | 403.42 Gb/s | `stream-2` |
+| Throughput, grant misses of 96 cycles | at least 400 Gb/s (interface) | 449.90 Gb/s | `stream-2` |
+| Throughput, descriptor reads of 240 cycles | at least 400 Gb/s (interface) | 455.11 Gb/s | `stream-2` |
+| Bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12, 99.88% lines, 29 of 30 and 20 of 20 | `stream-2` |
+| Synthesised cells | about 50,000 | 171,781 | `lookahead-2` |
+| Utilization at floorplan (floorplan check) | 44 to 65% | 53% (59% placed) | `lookahead-2` |
+| Setup at SS after placement repair | no violation | +0.1 ps (repair), -4.7 ps re-estimated | `lookahead-2` |
+
+At the delivered `ROB_DEPTH` of 32 the miss cover is 128 cycles, and each new frame of the goal's stream waits for a grant miss and a consumer walk in series.
+The interface gives 400 Gb/s for misses within 128 cycles and 125 Gb/s with every read at 240 cycles.
+
+## Release 1.1
+
+Release 1.1's figures come from sign-off's parasitics of each column's final database in one clean `make signoff` of the RTL of 09c9ded: base and revision A from `clean-1c` (9f02186), revision B from `clean-1d` (223e83b), revision C from `clean-1e` (`--record` at 8061180, repeated by `rel-eco3`).
 
 | Target | Limit | Base | Revision A | Revision B | Revision C |
 |---|---|---|---|---|---|
@@ -19,7 +41,6 @@ Figures come from sign-off's parasitics of each column's final database in one c
 | Setup `shift`, SS | no violation | +5.54 ns | +5.50 ns | +5.50 ns | +5.50 ns |
 | Hold, both modes, SS / TT / FF | no violation | +23.5 / +13.3 / +4.2 ps | +23.5 / +13.3 / +4.0 ps | +23.5 / +13.4 / +4.0 ps | +23.5 / +13.4 / +4.0 ps |
 | Router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| Wire length, vias | | 1,275,421 um, 1,708,852 | 1,281,570 um, 1,713,081 | 1,283,084 um, 1,714,138 | 1,284,974 um, 1,714,752 |
 | Cells added or moved by the ECO | at most 300 | | 212 | 7 | 5 spare flops renamed, none placed or moved |
 | Workload power, TT | | 152.6 mW | 152.6 mW | 152.6 mW | 152.6 mW |
 | Uncertainty | setup 30 ps `clk`, 60 ps `lite_clk`; hold 8 ps | in the SDC; `sdc` passes | same SDC | same SDC | same SDC |
@@ -28,7 +49,7 @@ Figures come from sign-off's parasitics of each column's final database in one c
 | Static IR drop, VDD / VSS | at most 3% per rail | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% | 1.17% / 1.06% |
 | Electrical slew | at most 320 ps | 0 pins over, worst 255.6 ps | the same | the same | the same |
 | Clock-pin slew, TT | at most 60 ps | 57.3 ps | 57.3 ps | 57.3 ps | 57.3 ps |
-| Throughput, aligned 256-byte messages | at least 400 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s | 440.42 Gb/s |
+| Throughput, aligned 256-byte messages, every read and B at 240 cycles | at least 400 Gb/s | 123.04 Gb/s, missed (`stream-pre`) | the same | the same | the same |
 | West-to-east latency, empty engine | at most 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles |
 | Synthesised cells | about 50,000 | 136,326 | 136,772 | 136,734 | 136,384 |
 | Scan shift, 16 chains | every chain shifts | pass, 29,062 flops | pass, 29,070 | pass, 29,075 | pass, 29,080 |
@@ -57,19 +78,12 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- The clock report misses four of the plan's figures on every signed-off database; they stand as own rows in [signoff/pending](signoff/pending), not `signoff` limits. The fourth attempt, an own trunk (`trunk-1`), took 50 ps of insertion and 13 to 19 ps of skew off the released tree but missed the plan at global route, so it was not routed ([runs](runs/runs.rst), `trunk-1`).
-
-  | Row | Plan | Signed off (`clean-1c`) | `trunk-1` at global route | Limited by |
-  |---|---|---|---|---|
-  | `skew` | at most 40 ps | 71.9 ps SS, 63.5 ps FF | 67.3 / 58.2 ps (released tree 86.2 / 75.2) | the tree builder's leaves below each tap, leaf drivers |
-  | `insertion` | at most 350 ps | 392.2 ps, `lite_clk` 403.1 ps | 399.1 ps (447.7) | the same, 110 ps below each tap |
-  | `lite_clk` | within 30 ps | 40.6 ps behind at SS | 30.7 ps ahead at FF | root delay buffers matched at the tree stage |
-  | `macro-lead` | window 30 to 70 ps | 46.2 to 75.0 ps | 38.5 to 69.7 ps | met by the trunk |
-- Release 1.2 is not made: it needs a tree that meets the plan, then the base and revisions A to C rebuilt and signed off on it.
+- Main's RTL is laid out through placement only. Still to run: the tree stage, global and detailed route, the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
+- `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-2`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.4 times its planned size.
+- The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
+- One mutant survives the draw on main's RTL (`mre_gnt_fetch`, `release_slot`): it holds one grant fetch slot's release for a cycle, which no port promise separates (`stream-2`).
 - The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building).
-- Design review E9 is closed for a message that fails before its payload write (`e9_bench3`); no run has an older write-back without its AW at the payload B ([design review](doc/design_review.rst)).
-- The seed-2 mutant draw catches 30 of 30 on the base and on revision C (`so_mut_s2_base2`, `so_mut3_s2d`; [verification](doc/verification.rst)).
-- Size: 136,326 synthesised cells against about 50,000, at `ROB_DEPTH` 32, the lowest allowed ([closure record](doc/closure.rst)).
+- Size: 171,781 synthesised cells against about 50,000, at `ROB_DEPTH` 32 ([closure record](doc/closure.rst)).
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
 
 ## Building
@@ -86,15 +100,12 @@ The [build notes](doc/build.rst) list every command and run time.
 | `signoff run signoff/mre.toml --release -D work=...` | release bars on a final database |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages |
 | `make eco` | both rounds of the post-route ECO |
-| `make trunk-cts`, `trunk-global-route` | the own clock trunk's tree stage and global route (variant `trunk`) |
 | `make machine-check` | stops when memory and swap fall short of the route's need |
 | `make views WORK=... VARIANT=...` | hand-off views |
 | `make clock-report`, `scan-sim`, `reset-sim`, `synth-check` | the clock report, own simulations and the netlist driver check |
 | `make picture` | redraws `doc/layout.png` |
 
-The build needs 15 cores, 48 GB of memory and a swap file of at least 17 GB.
-The detailed route holds 17 GB a tenth of the way through its first iteration and about 44 GB at its end, with 4 or 8 threads and with glibc's or jemalloc's allocator alike (`route-mem-1`).
-On a new 48 GB machine the route of 09c9ded peaked at 48.3 GB of memory and 6.2 GB of swap (`fresh-1`).
+The build needs 15 cores, 48 GB of memory and a swap file of at least 17 GB, since a detailed route peaks at 48.3 GB of memory and 6.2 GB of swap (`fresh-1`, `route-mem-1`).
 `make signoff`, `make route` and every ECO route first run `make machine-check`, which stops at once when memory and swap together fall short of 64 GB.
 A swap file is added as root:
 
@@ -105,27 +116,12 @@ mkswap /var/swapfile
 swapon /var/swapfile
 ```
 
-Wall time and peak memory with 8 threads:
-
-| Part | Run | Wall time | Peak |
-|---|---|---|---|
-| Base, synthesis to GDS | `clean-1` | 3 h 10 min, route 1 h 16 min | 46.6 GB |
-| Base, ECO round 1 | `clean-1` to `clean-1c` | about 1 h 55 min | 47.8 GB |
-| Base, ECO round 2 | `clean-1c` | 1 h 0 min | 47.8 GB |
-| Base, sign-off | `clean-1c` | 45 min | 17.0 GB (`so-eco6-whole`) |
-| Base, own checks and views | `clean-1c` | 37 min | |
-| Revision A, ECO route | `clean-1c` | 59 min | 47.7 GB |
-| Revision A, sign-off | `clean-1c` | 58 min | 17.9 GB (`so-rev1`) |
-| Revision B, ECO route | `clean-1d` | 1 h 6 min | 47.6 GB |
-| Revision B, sign-off | `clean-1d` | 1 h 2 min | 18.3 GB |
-| Revision C, metal route | `clean-1e` | 59 min | 47.8 GB |
-| Revision C, sign-off | `clean-1e` | 57 min | 25.5 GB |
-| Release run, 14 cores | `clean-1e` | 46 min | 24.7 GB |
+Wall time and peak memory of every part are in the [build notes](doc/build.rst): with 8 threads the base takes 3 h 10 min from synthesis to GDS (`clean-1`), the post-route ECO about 3 h, each revision 1 to 2 h, and a route peaks near 48 GB.
 
 ## CI
 
 `.ci/run` checks the tools and calls `make test`.
-Its last measured run, `ci-8`, passed in 39 min 39 s from a fresh clone of 069cdd0 with an empty HOME.
+Its last measured run, `ci-8`, passed in 39 min 39 s from a fresh clone of 069cdd0 with an empty HOME; `ci-9` of main's larger RTL is under way.
 
 ## Repository
 
