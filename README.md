@@ -121,7 +121,7 @@ Wall time and peak memory of every part are in the [build notes](doc/build.rst):
 ## CI
 
 `.ci/run` checks the tools and calls `make test`.
-Its last measured run, `ci-8`, passed in 39 min 39 s from a fresh clone of 069cdd0 with an empty HOME; `ci-9` of main's larger RTL is under way.
+Its last measured run, `ci-9`, passed in 84 min 47 s from a fresh clone of cf35965 with an empty HOME, beside the placement and tree stage of `lookahead-2` on the same machine. Before the larger RTL, `ci-8` took 39 min 39 s (069cdd0).
 
 ## Repository
 
