@@ -124,3 +124,7 @@ The growth follows the share of the die routed, not the threads or the allocator
 The routes peaked at 46.6 GB with 8 threads (``clean-1``), 47.8 GB with 10 (``route-6``) and 48.9 GB with 12 (``route-5``), and the ECO route at 47.8 GB with 8 (``eco-5``), so the memory follows the design more than the thread count.
 Nothing else can run beside a route, and at most two sign-off runs fit beside each other: three side by side filled the 24 GB of swap (``clean-1d``).
 A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB; the first sign-off of both revisions filled the disk (``so-rev1``, ``so-rev2``).
+
+These times are of release 1.1's RTL.
+Main's RTL has 171,781 cells against 136,326, and its stages take longer: synthesis to placement 1 h 31 min with 8 threads beside the CI run (``lookahead-2``: global placement 23 min, buffering 18 min, detailed placement 14 min, repair 17 min), and ``.ci/run`` 84 min 47 s (``ci-9``).
+No later stage of main's RTL has a measured time yet.
