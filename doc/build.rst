@@ -118,7 +118,7 @@ Run time of ``make signoff`` from a clean checkout with 8 threads (``clean-1`` t
      - 19.9 to 24.7 GB
 
 The machine has 48 GB, and a detailed route needs more.
-A new machine of the project's kind comes without swap, and ``make machine-check`` (run first by ``make signoff``, ``make route`` and every ECO route) stops the build when memory and swap together fall short of 64 GB.
+A new machine of the project's kind comes without swap, and ``make machine-check`` (run first by ``make signoff``, ``make route`` and every ECO route) stops the build when memory and swap together fall short of 76 GB (64 GB before main's larger RTL).
 In ``route-mem-1`` the route's memory grew from 3.6 GB at the start of its first iteration to 17.0 to 17.7 GB at its first tenth with 4 and 8 threads, with glibc's allocator and with jemalloc, and with and without the maze log, and to 33.0 GB at its second tenth (``runs/route-mem-1/probes.txt``).
 The growth follows the share of the die routed, not the threads or the allocator, and the router has no option that bounds it.
 The routes peaked at 46.6 GB with 8 threads (``clean-1``), 47.8 GB with 10 (``route-6``) and 48.9 GB with 12 (``route-5``), and the ECO route at 47.8 GB with 8 (``eco-5``), so the memory follows the design more than the thread count.
@@ -127,4 +127,6 @@ A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB; the fir
 
 These times are of release 1.1's RTL.
 Main's RTL has 171,781 cells against 136,326, and its stages take longer: synthesis to placement 1 h 31 min with 8 threads beside the CI run (``lookahead-2``: global placement 23 min, buffering 18 min, detailed placement 14 min, repair 17 min), and ``.ci/run`` 84 min 47 s (``ci-9``).
-No later stage of main's RTL has a measured time yet.
+Global route took 1 h 26 min and 6.2 GB, 50 min of it in the timing repair (``lookahead-2``).
+The detailed route's first two iterations took 1 h 20 min and 1 h 28 min against 27 and 29 min in release 1.1's ``route-6``, with 43.6 to 47.8 GB of memory and 17 to 19 GB of swap in use (``lookahead-2``).
+The rest of the route, the final stage and the ECO rounds of main's RTL have no measured time yet.

@@ -11,7 +11,7 @@ Placed layout of main's RTL (run `lookahead-2`, 3d248a7); each cell in its unit'
 ## State
 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
-- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. It is not yet laid out to sign-off: run `lookahead-2` meets setup after placement repair, reads -0.3 ps of setup and +9.7 ps of hold after the tree stage's repair, and -0.6 ps and +10.0 ps after global route, with no overflow.
+- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. It is not yet laid out to sign-off: run `lookahead-2` meets setup after placement repair, reads -0.3 ps of setup and +9.7 ps of hold after the tree stage's repair, and -0.6 ps and +10.0 ps after global route, with no overflow. Its detailed route left 8,215 violations after two of its iterations (1 h 20 min and 1 h 28 min) and was still running at 01:15 UTC, in its third.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -30,6 +30,7 @@ Placed layout of main's RTL (run `lookahead-2`, 3d248a7); each cell in its unit'
 | SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 42.5 to 62.9 ps | `lookahead-2` |
 | Setup / hold at global route, after repair | no violation | -0.6 ps (TNS -0.6 ps) / +10.0 ps | `lookahead-2` |
 | Global-route overflow | none | none (M2 49.4%, M3 45.4% used) | `lookahead-2` |
+| Detailed-route violations | none | 8,215 after the second iteration; route not ended | `lookahead-2` |
 
 At the delivered `ROB_DEPTH` of 32 the miss cover is 128 cycles, and each new frame of the goal's stream waits for a grant miss and a consumer walk in series.
 The interface gives 400 Gb/s for misses within 128 cycles and 125 Gb/s with every read at 240 cycles.
@@ -81,11 +82,11 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- Main's RTL is laid out through global route only. Still to run: detailed route, the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
+- Main's RTL is laid out through global route; its detailed route had not ended at this commit. Still to run: the end of the detailed route, the final stage, the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-2`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.4 times its planned size.
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
 - One mutant survives the draw on main's RTL (`mre_gnt_fetch`, `release_slot`): it holds one grant fetch slot's release for a cycle, which no port promise separates (`stream-2`).
-- The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building).
+- The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building). On main's RTL the machine used 19 GB of swap, and the route's iterations took three times as long as release 1.1's (`lookahead-2`).
 - Size: 171,781 synthesised cells against about 50,000, at `ROB_DEPTH` 32 ([closure record](doc/closure.rst)).
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
 
@@ -108,12 +109,12 @@ The [build notes](doc/build.rst) list every command and run time.
 | `make clock-report`, `scan-sim`, `reset-sim`, `synth-check` | the clock report, own simulations and the netlist driver check |
 | `make picture` | redraws `doc/layout.png` |
 
-The build needs 15 cores, 48 GB of memory and a swap file of at least 17 GB, since a detailed route peaks at 48.3 GB of memory and 6.2 GB of swap (`fresh-1`, `route-mem-1`).
-`make signoff`, `make route` and every ECO route first run `make machine-check`, which stops at once when memory and swap together fall short of 64 GB.
+The build needs 15 cores, 48 GB of memory and a swap file of at least 29 GB, since the detailed route of main's RTL holds 47.8 GB of memory while the machine uses 19 GB of swap (`lookahead-2`); release 1.1's route peaked at 48.3 GB and 6.2 GB of swap (`fresh-1`, `route-mem-1`).
+`make signoff`, `make route` and every ECO route first run `make machine-check`, which stops at once when memory and swap together fall short of 76 GB.
 A swap file is added as root:
 
 ```
-fallocate -l 24G /var/swapfile
+fallocate -l 32G /var/swapfile
 chmod 600 /var/swapfile
 mkswap /var/swapfile
 swapon /var/swapfile
