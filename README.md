@@ -11,7 +11,7 @@ Placed layout of main's RTL (run `lookahead-2`, 3d248a7); each cell in its unit'
 ## State
 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
-- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. It is not yet laid out to sign-off: run `lookahead-2` meets setup after placement repair, reads -0.3 ps of setup and +9.7 ps of hold after the tree stage's repair, and -0.6 ps and +10.0 ps after global route, with no overflow. Its detailed route left 8,215 violations after two of its iterations (1 h 20 min and 1 h 28 min) and was still running at 01:15 UTC, in its third.
+- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. It is not yet laid out to sign-off: run `lookahead-2` meets setup after placement repair, reads -0.3 ps of setup and +9.7 ps of hold after the tree stage's repair, and -0.6 ps and +10.0 ps after global route, with no overflow. Its detailed route left 8,215 violations after two of its iterations (1 h 20 min and 1 h 28 min) and 5,088 after the third (54 min), and was still running at this commit.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -30,7 +30,7 @@ Placed layout of main's RTL (run `lookahead-2`, 3d248a7); each cell in its unit'
 | SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 42.5 to 62.9 ps | `lookahead-2` |
 | Setup / hold at global route, after repair | no violation | -0.6 ps (TNS -0.6 ps) / +10.0 ps | `lookahead-2` |
 | Global-route overflow | none | none (M2 49.4%, M3 45.4% used) | `lookahead-2` |
-| Detailed-route violations | none | 8,215 after the second iteration; route not ended | `lookahead-2` |
+| Detailed-route violations | none | 5,088 after the third iteration; route not ended | `lookahead-2` |
 
 At the delivered `ROB_DEPTH` of 32 the miss cover is 128 cycles, and each new frame of the goal's stream waits for a grant miss and a consumer walk in series.
 The interface gives 400 Gb/s for misses within 128 cycles and 125 Gb/s with every read at 240 cycles.
