@@ -505,7 +505,7 @@ Every register is 32 bits wide.
 Address bits 1:0 are ignored.
 An access to an address not listed returns SLVERR; a read then returns 0 and a write does nothing.
 Bits without a field read 0 and ignore writes.
-The fields that are only written (GNT_INV bits 16:0, CTX_CMD bits 8 and 5:0) read 0 too.
+The fields that are only written (GNT_INV bits 16:1, CTX_CMD bits 8 and 5:0) read 0 too.
 Writes honour ``csr_wstrb`` on read-write fields.
 A write to SRC_INV, DST_INV, GNT_INV or CTX_CMD acts whatever ``csr_wstrb`` holds.
 GNT_INV and CTX_CMD take their fields from ``csr_wdata``, strobed or not.
@@ -825,6 +825,10 @@ A busy bit falls at ``clk`` edge F when it is 1 before F and 0 after it.
      - IRQ_STATUS.inv_done is 1 from edge F
    * - Write to IRQ_STATUS with ``csr_wstrb[0]`` and bit 2 set
      - IRQ_STATUS.inv_done is 0 from edge B, unless a busy bit falls at edge B-1 or B
+   * - Write to IRQ_STATUS with ``csr_wstrb[0]`` and bit 0 set
+     - IRQ_STATUS.error is 0 from edge B, unless a write-back that carries an error word had its AW handshake at edge B-1 or later, or a write-back had an error B at edge B-4 or later.
+       An error B at edge B-4 or later leaves the flag set, and one at edge B-5 or earlier is cleared by the write.
+       The error of a write-back whose AW handshake is at edge B-1 or later may be cleared by the write or stay set.
    * - Write to IRQ_ENABLE with ``csr_wstrb[0]`` set
      - IRQ_ENABLE takes bits 0, 1 and 2 at edge B
    * - Read of any register
