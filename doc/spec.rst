@@ -98,6 +98,7 @@ Each store that holds them on the way is sized so that the ROB fills before it d
 
 - The park of a translation unit holds the lookups that wait for a walk, the one that started the walk included. It holds ``ROB_DEPTH`` lookups. A message makes at most one lookup in each unit, and only while it holds a ROB entry, so the park holds a lookup for every message in the ROB.
 - The grant checker holds ``ROB_DEPTH`` waiters on its fetches, for the same reason.
+- The park and the waiters each release the oldest of their ready entries first (``mre_age_order``, a matrix of one bit for each pair of entries). The ROB dispatches in order, so the oldest lookup behind a miss holds every younger message, and a lookup passed by younger ones costs the whole ROB their cycles.
 - The grant checker has 8 fetch slots, one for each ID of ``11_1ggg``, so a grant beat finds its slot from its ID. The beat's lane is held in a return stage, and the slot takes its entry from that stage one cycle after the beat. A lookup that misses joins the slot that already fetches its reference. A 4 KB frame takes 16 aligned 256-byte messages, so a new reference comes every 72 cycles at 4.5 cycles a message. A grant read of 256 cycles, the requirements' miss, then keeps four references in flight.
 - The ring front end keeps 16 turns in flight in its fetch slots. With 240-cycle descriptor reads and no wait at the read arbiter, a turn's round trip from its start at the context port to the allocation of its first message is 251 cycles. That count includes the beat register, which holds a descriptor beat for one cycle before its slot is written. At 5.12 cycles a message that needs 50 messages in fetch, and 16 turns of up to four messages hold 64.
 

@@ -27,9 +27,11 @@ We know of these weaknesses in the design, its bench and its flow.
 - The trunk's leaf buffers (``BUFx4``) match the clock gates' delay at SS by size, not by cell, so the match can differ at FF. A clock gate with its enables tied high would match at every corner, but the timer takes its clock arc as disabled by the constant (trial 3 of ``trunk-1``).
 - ``cts_post.tcl`` changed for the trunk (an estimate before a delay buffer that follows a reconnection), so the released tree's tree stage reruns once under ``make``. The new branch runs only where the old script stopped with EST-0104, which the released tree's tree stage never did, so its database is expected byte for byte the same; that rerun has not been made.
 - The requirements' full rate with misses that return within 256 cycles is not met. With every read and B at 240 cycles the engine moves 129.77 Gb/s (``stream-2``), against 400. The delivered ``ROB_DEPTH`` of 32 covers 128 cycles, and each new frame waits for a grant miss and a consumer walk in series. By the requirements' 4 cycles an entry a 256-cycle miss needs 64 entries; the stream needs more, since the two misses add (386.82 Gb/s at depth 96 in ``stream-probe-2``). The depth stays at 32 because the netlist is already far above its planned size.
-- The full rate holds close to the edge of the miss cover. Walks of 96 cycles give 403.32 Gb/s, and the rate is not monotonic in the walk's latency: 412.08, 406.89, 377.62 and 360.60 Gb/s at 104, 112, 120 and 128 cycles (``stream-probe-3``). Descriptor reads of 240 cycles together with walks of 96 cycles give 400.28 Gb/s (``stream-probe-1``).
+- The full rate ends at the edge of the miss cover. In the walk stream each consumer walk follows a grant miss of 20 cycles, and walks of 104, 112, 120 and 128 cycles give 425.93, 408.67, 388.19 and 370.65 Gb/s (``stream-probe-4``): the last two put the sum of the two misses at 140 and 148 cycles, past the 128-cycle cover. Descriptor reads of 240 cycles together with walks of 96 cycles give 437.36 Gb/s (``stream-probe-4``).
+- The grant-and-walk stream of 116 cycles (``misses``) reads 398.64 Gb/s on RTL that releases lookups out of age order (``order-pre``), 1.36 Gb/s below its floor. The fault shows only when the doorbell batches put the stream in the phase in which the oldest lookup of a frame leaves behind younger ones; the same stream rung once for all its messages reads 439.28 Gb/s on that RTL (``order-pre``).
+- The walkers' 16 walk slots take the walk-cache port and the AR register in round robin, not in age order. A younger walk can take the AR register ahead of an older one; the older walk waits behind at most 15 other walks' reads.
 - The park's credit and the grant checker's waiter room can never refuse a request at their sizes, since they hold one lookup for every ROB entry. Assertions hold that, and a mutant that only loosens either term would survive; the seed-1 draw took none.
-- A comment in ``mre_gnt`` calls the requirements' 256-cycle miss "the miss cover"; the cover is 128 cycles. It is kept until the next RTL change, so that the synthesis inputs of ``lookahead-1`` stay as they were laid out.
-- The mutant draw on main's RTL leaves one survivor (``so_mut_main``, number 11): ``park_slot == 6`` stuck at 1 in ``release_slot`` of ``mre_gnt_fetch``. It holds fetch slot 6's release for one cycle while a lookup parks on another slot. The grant checker's drain rule ends every such hold after one cycle, so at the ports it can only start a later grant read one cycle late. No run shows it, and no promise of the interface separates it; a test would need a fabric that spaces grant beats exactly and a promise shaped to one slot. The same stuck bit on all eight slots is caught (``misses``: 398.64 Gb/s against its floor of 400).
-- The walk stream's rate moves by up to 20 Gb/s with a change of one cycle in the lookup path, from 423.69 to 401.07 and 403.42 Gb/s over the commits of the timing repair, 1 to 3 Gb/s above its floor.
+- The mutant draws on main's RTL leave survivor number 11 (``so_mut_main``, ``stream-3``): ``park_slot == 6`` stuck at 1 in ``release_slot`` of ``mre_gnt_fetch``. It holds fetch slot 6's release for one cycle while a lookup parks on another slot. The grant checker's drain rule ends every such hold after one cycle, so at the ports it can only start a later grant read one cycle late. No run shows it, and no promise of the interface separates it; a test would need a fabric that spaces grant beats exactly and a promise shaped to one slot. On the RTL of 3d248a7 the same stuck bit on all eight slots is caught (``misses``: 398.64 Gb/s against its floor of 400); that probe has not been run on the age order's RTL.
+- The draw of ``stream-3`` leaves a second survivor, number 16: ``look_valid`` inverted at the clear of one bit of the grant waiters' age matrix, ``older[8][19]``, when entry 8 is allocated. Waiters 8 and 19 can then leave out of age order when both are ready, one cycle late for the older. The bench's rates do not move (428.93 and 407.04 Gb/s). The long-grant stream catches the same inversion on the whole matrix (``mutant-16``: 391.34 Gb/s), and no promise of the interface times a single message to the cycle.
+- The walk stream's rate moves by up to 20 Gb/s with a change of one cycle in the lookup path: from 423.69 to 401.07 and 403.42 Gb/s over the commits of the timing repair, and to 439.28 Gb/s with the release in age order.
 - Tags made in one checkout do not travel with main; the README's release list names each release's commit.

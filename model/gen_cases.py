@@ -48,7 +48,8 @@ OP_SET_CLASS_LATENCY = 0x20
 # STREAMS OF MEASURE_STOP
 # a[7:0] of MEASURE_STOP names the figures of its window: payload_gbps for STREAM_MAIN, else
 # payload_gbps with the stream's suffix (_short_miss, _walk_miss, _grant_miss, _slow_descriptor,
-# _slow_payload, _unaligned, _ar_stall). Only the workload's all-slow stream prints the goal's figure.
+# _slow_payload, _unaligned, _ar_stall, _grant_walk_sum, _grant_walk_short,
+# _grant_walk_long_grant). Only the workload's all-slow stream prints the goal's figure.
 STREAM_MAIN = 0
 STREAM_SHORT_MISS = 1
 STREAM_WALK_MISS = 2
@@ -57,6 +58,9 @@ STREAM_SLOW_DESCRIPTOR = 4
 STREAM_SLOW_PAYLOAD = 5
 STREAM_UNALIGNED = 6
 STREAM_AR_STALL = 7
+STREAM_GRANT_WALK_SUM = 8
+STREAM_GRANT_WALK_SHORT = 9
+STREAM_GRANT_WALK_LONG_GRANT = 10
 
 
 # MEMORY LAYOUT
@@ -477,8 +481,9 @@ class Case:
     def set_ready(self, write_percent, notify_percent):
         self.op(OP_SET_READY, c=write_percent, d=notify_percent)
 
-    def set_read_order(self, out_of_order):
-        self.op(OP_SET_R_ORDER, d=int(out_of_order))
+    def set_read_order(self, out_of_order, lookup_first=False):
+        """lookup_first: table, descriptor and grant beats go ahead of payload beats on R."""
+        self.op(OP_SET_R_ORDER, d=int(out_of_order) | int(lookup_first) << 1)
 
     def set_ar_ready(self, percent):
         self.op(OP_SET_AR_READY, c=percent)
@@ -640,6 +645,13 @@ LONG_MISS_WARM, LONG_MISS_MEASURED, LONG_MISS_COOL = 200, 480, 200
 # series, about 500 cycles, which the 32 entries cover at about 131 Gb/s. The floor is the rate that
 # 'Latency and throughput' in the interface gives for that stream.
 ALL_SLOW_FLOOR_GBPS = 125
+# Grant misses followed by consumer walks, each read at exactly its latency ('Latency and
+# throughput' in the interface): the sum at the cover, and the sum 12 cycles inside it.
+GRANT_WALK_SUM_GRANT_CYCLES, GRANT_WALK_SUM_TABLE_CYCLES = 44, 84
+# The same sum with most of it in the grant read: waiters of several references then drain
+# together, and the oldest must still go first.
+GRANT_WALK_LONG_GRANT_CYCLES, GRANT_WALK_LONG_GRANT_TABLE_CYCLES = 104, 24
+GRANT_WALK_SHORT_TABLE_CYCLES = 96
 
 
 def long_miss_plan(case, ring_number, warm_translations=False, warm_grants=False):
@@ -682,13 +694,16 @@ def long_miss_plan(case, ring_number, warm_translations=False, warm_grants=False
             "src_pages": [src for src, _, _ in pages], "dst_pages": [dst for _, dst, _ in pages]}
 
 
-def long_miss_script(case, plan, table, descriptor, grant, minimum_gbps, stream):
+def long_miss_script(case, plan, table, descriptor, grant, minimum_gbps, stream, lookup_first=False,
+                     doorbell_batches=False):
     """Runs a long_miss_plan with payload reads and B responses of 240 cycles, every port ready,
-    and reads of each class at its own latency, and measures its window."""
+    and reads of each class at its own latency, and measures its window. With lookup_first each
+    table, descriptor and grant read returns its beat at exactly its latency. With
+    doorbell_batches the ring is rung in batches that keep it ahead of the engine."""
     ring = plan["ring"]
     case.set_ready(100, 100)
     case.set_ar_ready(100)
-    case.set_read_order(False)
+    case.set_read_order(False, lookup_first)
     case.set_latency(FAST_CYCLES, FAST_CYCLES, FAST_CYCLES, spacing=1)
     case.write_context(ring.number, ring.context_lanes())
     if plan["warm_tail"]:
@@ -697,8 +712,11 @@ def long_miss_script(case, plan, table, descriptor, grant, minimum_gbps, stream)
 
     case.set_latency(FAST_CYCLES, FAST_CYCLES, SLOW_CYCLES, spacing=1)
     case.set_class_latency(table, descriptor, grant)
-    measured_stream(case, [ring], LONG_MISS_WARM, LONG_MISS_MEASURED, LONG_MISS_COOL, minimum_gbps,
-                    stream=stream, per_notification=NOTIFY_INTERVAL // 2)
+    if doorbell_batches:
+        batched_stream(case, ring, plan["warm_tail"], minimum_gbps, stream)
+    else:
+        measured_stream(case, [ring], LONG_MISS_WARM, LONG_MISS_MEASURED, LONG_MISS_COOL, minimum_gbps,
+                        stream=stream, per_notification=NOTIFY_INTERVAL // 2)
 
     # Each page is walked once, by the warm-up or by the stream: later lookups join its walk or
     # hit ('Tables' in the interface specification). The level-3 lines hold only these pages.
@@ -706,6 +724,44 @@ def long_miss_script(case, plan, table, descriptor, grant, minimum_gbps, stream)
         lines = collections.Counter(tables.entry_address(3, page) // m.LINE_BYTES for page in pages)
         for line, walks in sorted(lines.items()):
             case.expect_reads(line * m.LINE_BYTES, walks)
+
+
+# Doorbell batches of a batched stream, in messages, and the least lead that the doorbells keep
+# over the messages that have notified. A notification trails its message's payload by about 500
+# cycles, about 100 messages at full rate, and the ROB holds 32 more, so a lead of 256 messages
+# keeps the engine from waiting for a doorbell. The batches move the phase of descriptor fetches
+# against the misses.
+DOORBELL_BATCH_MIN, DOORBELL_BATCH_MAX = 8, 64
+DOORBELL_LEAD = 256
+
+
+def batched_stream(case, ring, first, minimum_gbps, stream):
+    """The long-miss window of a long_miss_plan from slot `first`, with doorbells in random
+    batches. Notifications come once every NOTIFY_INTERVAL messages, two at a time, so the script
+    can see progress only in steps of that many messages."""
+    rng = case.rng
+    per_notification = NOTIFY_INTERVAL // 2
+    total = LONG_MISS_WARM + LONG_MISS_MEASURED + LONG_MISS_COOL
+    before = case.notifications()
+    rung = 0
+    measuring = False
+    while rung < total:
+        if rung > DOORBELL_LEAD:
+            done = (rung - DOORBELL_LEAD) // NOTIFY_INTERVAL * NOTIFY_INTERVAL
+            if not measuring and done >= LONG_MISS_WARM:
+                case.wait_notify(before + LONG_MISS_WARM // per_notification)
+                case.measure_start()
+                measuring = True
+            case.wait_notify(before + done // per_notification)
+        rung = min(total, rung + rng.randrange(DOORBELL_BATCH_MIN, DOORBELL_BATCH_MAX + 1))
+        case.doorbell(ring, first + rung)
+    if not measuring:
+        case.wait_notify(before + LONG_MISS_WARM // per_notification)
+        case.measure_start()
+    case.wait_notify(before + (LONG_MISS_WARM + LONG_MISS_MEASURED) // per_notification)
+    case.measure_stop(minimum_gbps, stream)
+    assert case.notifications() == before + total // per_notification
+    case.wait_notify()
 
 
 def case_workload():
@@ -871,7 +927,8 @@ MERGE_M1_BEATS = range(4, 26)
 
 def case_misses():
     case = Case("misses", 3, "distinct pages in 12 regions a side, merged misses, slow out-of-order walks; "
-                "replacement in every TLB set of both units; a stream with a walk every 16 messages at 96 cycles")
+                "replacement in every TLB set of both units; a stream with a walk every 16 messages at 96 cycles; "
+                "a stream with a grant miss of 20 cycles and walks of 96 every 16 messages")
     rng = case.rng
     src_regions = [case.producer.new_region() for _ in range(12)]
     src_next = {region: 0 for region in src_regions}
@@ -915,6 +972,8 @@ def case_misses():
     every_set = every_set_plan(case)
     with case.appended_part(103):
         walk_stream = long_miss_plan(case, 6)
+    with case.appended_part(104):
+        grant_walk_stream = long_miss_plan(case, 7)
 
     case.begin()
     case.set_latency(50, 200, 40)
@@ -937,6 +996,10 @@ def case_misses():
 
     # Walks of three quarters of the miss cover must keep the full rate.
     long_miss_script(case, walk_stream, COVERED_MISS_CYCLES, FAST_CYCLES, FAST_CYCLES, FULL_RATE_GBPS, STREAM_WALK_MISS)
+
+    # A grant miss of 20 cycles, then walks of 96: their sum lies 12 cycles inside the cover.
+    long_miss_script(case, grant_walk_stream, GRANT_WALK_SHORT_TABLE_CYCLES, FAST_CYCLES, FAST_CYCLES,
+                     FULL_RATE_GBPS, STREAM_GRANT_WALK_SHORT, lookup_first=True, doorbell_batches=True)
     case.end()
     return case
 
@@ -1485,7 +1548,8 @@ def faults_error_after_clear(case, ring, bad, good_source, good_window):
 
 def case_grants():
     case = Case("grants", 5, "revoke and re-grant of 0x0123 from frame F1 to F2; invalidate of all grants; "
-                "a stream with a grant miss every 16 messages at 96 cycles")
+                "a stream with a grant miss every 16 messages at 96 cycles; "
+                "streams with a grant miss of 44 cycles and walks of 84, and of 104 and 24, every 16 messages")
     rng = case.rng
     consumer = case.consumer
     grants = case.grants
@@ -1523,6 +1587,10 @@ def case_grants():
     batch()
     with case.appended_part(105):
         grant_stream = long_miss_plan(case, 4, warm_translations=True)
+    with case.appended_part(106):
+        grant_walk_stream = long_miss_plan(case, 6)
+    with case.appended_part(107):
+        long_grant_stream = long_miss_plan(case, 7)
     case.begin()
     case.program([ring])
     case.doorbell(ring)
@@ -1562,6 +1630,15 @@ def case_grants():
     # Translations hit and every 16th message misses the grant cache, with grant reads of three
     # quarters of the miss cover. The full rate must hold.
     long_miss_script(case, grant_stream, FAST_CYCLES, FAST_CYCLES, COVERED_MISS_CYCLES, FULL_RATE_GBPS, STREAM_GRANT_MISS)
+
+    # Every 16th message misses the grant cache and then walks the consumer's tables, and the
+    # producer's too. A grant miss followed by a walk counts as two misses whose latencies add,
+    # and the 128-cycle cover bounds their sum ('Reorder buffer' in the specification).
+    long_miss_script(case, grant_walk_stream, GRANT_WALK_SUM_TABLE_CYCLES, FAST_CYCLES, GRANT_WALK_SUM_GRANT_CYCLES,
+                     FULL_RATE_GBPS, STREAM_GRANT_WALK_SUM, lookup_first=True, doorbell_batches=True)
+    long_miss_script(case, long_grant_stream, GRANT_WALK_LONG_GRANT_TABLE_CYCLES, FAST_CYCLES,
+                     GRANT_WALK_LONG_GRANT_CYCLES, FULL_RATE_GBPS, STREAM_GRANT_WALK_LONG_GRANT,
+                     lookup_first=True, doorbell_batches=True)
     case.end()
     return case
 

@@ -39,7 +39,7 @@ module mre_gnt
 );
 
   // A 4 KB frame takes 16 aligned 256-byte messages, so a new reference comes every 72 cycles at full rate.
-  // Reads of 256 cycles, the miss cover, then keep four references in flight.
+  // Reads of 256 cycles, the requirements' longest miss, then keep four references in flight.
   // Eight fetch slots use every ID of 11_1ggg.
   // A message makes at most one grant lookup, so a waiter for every ROB entry lets every message
   // that the ROB holds wait on a miss.

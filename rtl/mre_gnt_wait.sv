@@ -70,32 +70,32 @@ module mre_gnt_wait
   assign park_ready  = park_slot_returned | (return_valid & (return_slot == park_slot));
 
   // DRAIN CHOICE
-  // Round robin from the entry after the last one picked, so a waiter is never passed over for ever.
+  // The oldest ready waiter goes first: the ROB dispatches in order, so the oldest lookup behind a
+  // miss holds every younger message. A ready waiter is passed only by older ones, never for ever.
   logic [Waiters-1:0]   candidates;
-  logic [Waiters-1:0]   candidates_after;
-  logic [Waiters-1:0]   after_last;         // entries above the last one picked
   logic [Waiters-1:0]   pick_select;
   logic                 pick_valid;
   logic                 pick_load;
   logic [TagWidth-1:0]  pick_tag;
   logic                 pick_in_frame;
   logic [SlotWidth-1:0] pick_slot;
-  logic [$clog2(Waiters)-1:0] pick_index;
 
-  // Both searches run at once, and the round robin only picks between their results.
-  assign candidates       = waiter_valid & waiter_ready;
-  assign candidates_after = candidates & after_last;
-  assign pick_select      = (candidates_after != '0) ? lowest_one(candidates_after) : lowest_one(candidates);
-  assign pick_valid       = candidates != '0;
+  assign candidates = waiter_valid & waiter_ready;
+  assign pick_valid = candidates != '0;
+
+  // Age is set when the entry's data are written: an entry written without park_valid stays free,
+  // and its order against other entries is set again when it is next written.
+  mre_age_order #(.Entries(Waiters)) u_age (
+    .clk, .rst_n, .alloc_valid(park_write), .alloc_select(park_select),
+    .request(candidates), .oldest(pick_select)
+  );
 
   always_comb begin
     pick_tag      = '0;
     pick_in_frame = 1'b0;
     pick_slot     = '0;
-    pick_index    = '0;
     for (int waiter = 0; waiter < Waiters; waiter++) begin
       if (pick_select[waiter]) begin
-        pick_index    = pick_index | $clog2(Waiters)'(waiter);
         pick_tag      = pick_tag | waiter_tag[waiter];
         pick_in_frame = pick_in_frame | waiter_in_frame[waiter];
         pick_slot     = pick_slot | waiter_slot[waiter];
@@ -103,18 +103,8 @@ module mre_gnt_wait
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      after_last <= '1;
-    end else if (pick_load) begin
-      for (int waiter = 0; waiter < Waiters; waiter++) begin
-        after_last[waiter] <= $clog2(Waiters)'(waiter) > pick_index;
-      end
-    end
-  end
-
   // DRAIN REGISTER
-  // The picked waiter leaves its entry for a register, so the round robin and the 32:1 read-out end
+  // The picked waiter leaves its entry for a register, so the age choice and the 32:1 read-out end
   // in flops and the result queue is written from them. The register still counts in count, and
   // still holds its slot, until drain_take.
   assign pick_load = pick_valid & (!drain_valid | drain_take);

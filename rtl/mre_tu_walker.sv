@@ -49,7 +49,6 @@ module mre_tu_walker
 );
 
   localparam int SlotCount = 16;
-  localparam int ParkIndexWidth = $clog2(ParkDepth);
   localparam logic [3:0] CurrentEpoch = 4'd0;
 
   // SLOT STATES
@@ -126,7 +125,7 @@ module mre_tu_walker
   logic [3:0]                free_slot;
   logic [3:0]                miss_slot;
   logic                      allocate;
-  logic [ParkIndexWidth-1:0] park_free_index;
+  logic [ParkDepth-1:0]      park_free_select;   // one-hot: the lowest free entry
 
   always_comb begin
     for (int s = 0; s < SlotCount; s++) begin
@@ -145,10 +144,10 @@ module mre_tu_walker
         free_slot = 4'(s);
       end
     end
-    park_free_index = '0;
+    park_free_select = '0;
     for (int e = ParkDepth - 1; e >= 0; e--) begin
       if (!park_valid[e]) begin
-        park_free_index = ParkIndexWidth'(e);
+        park_free_select = ParkDepth'(1) << e;
       end
     end
   end
@@ -158,29 +157,41 @@ module mre_tu_walker
   assign allocate = miss_valid & ~merge;
 
   // DELIVERY
-  // One waiter a cycle; its slot is done. The lookup pipeline gives it the result cycle.
+  // One waiter a cycle, the oldest of those whose slot is done: the ROB dispatches in order, so
+  // the oldest lookup behind a walk holds every younger message. The lookup pipeline gives it
+  // the result cycle.
   logic [ParkDepth-1:0]      park_ready;
-  logic [ParkIndexWidth-1:0] deliver_index;
+  logic [ParkDepth-1:0]      deliver_select;     // one-hot
+  logic [TagWidth-1:0]       deliver_park_tag;
   logic [3:0]                deliver_slot;
 
   always_comb begin
     for (int e = 0; e < ParkDepth; e++) begin
       park_ready[e] = park_valid[e] & slot_done[park_slot[e]];
     end
-    deliver_index = '0;
-    for (int e = ParkDepth - 1; e >= 0; e--) begin
-      if (park_ready[e]) begin
-        deliver_index = ParkIndexWidth'(e);
+  end
+
+  mre_age_order #(.Entries(ParkDepth)) u_park_age (
+    .clk, .rst_n, .alloc_valid(miss_valid), .alloc_select(park_free_select),
+    .request(park_ready), .oldest(deliver_select)
+  );
+
+  always_comb begin
+    deliver_park_tag = '0;
+    deliver_slot = '0;
+    for (int e = 0; e < ParkDepth; e++) begin
+      if (deliver_select[e]) begin
+        deliver_park_tag = deliver_park_tag | park_tag[e];
+        deliver_slot = deliver_slot | park_slot[e];
       end
     end
   end
 
   assign deliver_start = |park_ready;
-  assign deliver_slot = park_slot[deliver_index];
 
   always_ff @(posedge clk) begin
     if (deliver_start) begin
-      deliver_tag <= park_tag[deliver_index];
+      deliver_tag <= deliver_park_tag;
       deliver_hpa <= slot_table[deliver_slot];
       deliver_fault <= slot_fault[deliver_slot];
     end
@@ -191,19 +202,17 @@ module mre_tu_walker
     if (!rst_n) begin
       park_valid <= '0;
     end else begin
-      if (deliver_start) begin
-        park_valid[deliver_index] <= 1'b0;
-      end
-      if (miss_valid) begin
-        park_valid[park_free_index] <= 1'b1;
-      end
+      park_valid <= (park_valid & ~(deliver_select & {ParkDepth{deliver_start}}))
+                  | (park_free_select & {ParkDepth{miss_valid}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (miss_valid) begin
-      park_tag[park_free_index] <= miss_tag;
-      park_slot[park_free_index] <= miss_slot;
+    for (int e = 0; e < ParkDepth; e++) begin
+      if (miss_valid && park_free_select[e]) begin
+        park_tag[e] <= miss_tag;
+        park_slot[e] <= miss_slot;
+      end
     end
   end
 

@@ -372,6 +372,9 @@ module mre_tb;
       8'd5:    return "_slow_payload";
       8'd6:    return "_unaligned";
       8'd7:    return "_ar_stall";
+      8'd8:    return "_grant_walk_sum";
+      8'd9:    return "_grant_walk_short";
+      8'd10:   return "_grant_walk_long_grant";
       default: return $sformatf("_stream_%0d", stream);
     endcase
   endfunction
@@ -607,7 +610,10 @@ module mre_tb;
       OpMeasureStart: meter.start(cycle);
       OpMeasureStop:  measure_stop(d, a[7:0]);
       OpExpectIrq:    expect_irq(d[0]);
-      OpSetROrder:    u_read.set_out_of_order(d[0]);
+      OpSetROrder:    begin
+                        u_read.set_out_of_order(d[0]);
+                        u_read.set_lookup_first(d[1]);
+                      end
       OpSetClassLatency: u_read.set_class_latency(b, c, d);
       OpExpectReads:  expect_reads(38'(a[14:0]), d);
       OpRetireFrame:  retired.list(int'(a[8:0]), b[0], c[11:0]);

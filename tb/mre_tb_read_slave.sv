@@ -48,6 +48,7 @@ module mre_tb_read_slave
   bit          presenting_payload = 0;
   int          presenting_index = 0;
   bit          payload_turn = 0;    // round robin when both classes have a beat ready
+  bit          lookup_first = 0;    // table, descriptor and grant beats go ahead of payload beats
   int unsigned payload_next_cycle = 0;  // first edge that may take the next payload beat
 
   logic        rvalid_q = 0;
@@ -97,6 +98,11 @@ module mre_tb_read_slave
 
   function automatic void set_out_of_order(input bit enable);
     out_of_order = enable;
+  endfunction
+
+  // With latencies by class and in order, a lookup read then returns its beat at exactly its latency.
+  function automatic void set_lookup_first(input bit enable);
+    lookup_first = enable;
   endfunction
 
   function automatic void set_ar_ready_percent(input int unsigned percent);
@@ -234,7 +240,7 @@ module mre_tb_read_slave
         payload_ready = payload_reads.size() != 0 && payload_reads[0].ready_cycle <= cycle + 1
                      && payload_next_cycle <= cycle + 1;
         other_index = ready_other_read();
-        if (payload_ready && (other_index < 0 || payload_turn)) begin
+        if (payload_ready && (other_index < 0 || (payload_turn && !lookup_first))) begin
           presenting = 1;
           presenting_payload = 1;
           present(payload_reads[0]);
