@@ -6,12 +6,12 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 
 ![Placed layout](doc/layout.png)
 
-Placed layout of main's RTL (run `lookahead-2`, 3d248a7); each cell in its unit's colour, macros as frames.
+Placed layout of main's RTL (run `age-1`, 27cbf4e); each cell in its unit's colour, macros as frames.
 
 ## State
 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
-- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (this commit), so that the in-order ROB is not held behind younger lookups.
+- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (27cbf4e), so that the in-order ROB is not held behind younger lookups.
 - Main's RTL is not yet laid out to sign-off. The layout of 3d248a7 (run `lookahead-2`) reached its fourth detailed-route iteration; its build folder did not survive the session, and the age order needs a new layout anyway. Run `age-1` lays out this commit's RTL from synthesis.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
@@ -27,16 +27,16 @@ Placed layout of main's RTL (run `lookahead-2`, 3d248a7); each cell in its unit'
 | Throughput, grant miss then walks, 20 + 96 cycles | at least 400 Gb/s (interface) | 436.53 Gb/s | `stream-3` |
 | Throughput, grant miss then walks, 104 + 24 cycles | at least 400 Gb/s (interface) | 407.04 Gb/s | `stream-3` |
 | Bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12, 100% lines, 28 of 30 and 20 of 20 | `stream-3` |
-| Synthesised cells | about 50,000 | 171,781 | `lookahead-2` |
-| Utilization at floorplan (floorplan check) | 44 to 65% | 53% (59% placed) | `lookahead-2` |
-| Setup at SS after placement repair | no violation | +0.1 ps (repair), -4.7 ps re-estimated | `lookahead-2` |
+| Synthesised cells | about 50,000 | 177,098 | `age-1` |
+| Utilization at floorplan (floorplan check) | 44 to 65% | 54% (61% placed) | `age-1` |
+| Setup at SS after placement repair | no violation | +0.1 ps (repair), -13.6 ps re-estimated (TNS -43.4 ps) | `age-1` |
 | Setup / hold at the tree stage, after repair | no violation | -0.3 ps (TNS -0.4 ps) / +9.7 ps | `lookahead-2` |
 | SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 42.5 to 62.9 ps | `lookahead-2` |
 | Setup / hold at global route, after repair | no violation | -0.6 ps (TNS -0.6 ps) / +10.0 ps | `lookahead-2` |
 | Global-route overflow | none | none (M2 49.4%, M3 45.4% used) | `lookahead-2` |
 | Detailed-route violations | none | 5,088 after the third iteration; route not ended | `lookahead-2` |
 
-The bench rows come from this commit's RTL. The layout rows come from `lookahead-2`, the RTL of 3d248a7 without the age order; `age-1` replaces them stage by stage.
+The bench rows and the `age-1` rows come from the RTL of 27cbf4e. The rows of `lookahead-2` come from the RTL of 3d248a7, without the age order; `age-1` replaces them stage by stage.
 
 At the delivered `ROB_DEPTH` of 32 the miss cover is 128 cycles, and each new frame of the goal's stream waits for a grant miss and a consumer walk in series.
 The interface gives 400 Gb/s for misses within 128 cycles and 125 Gb/s with every read at 240 cycles.
@@ -89,11 +89,11 @@ Releases (tags do not travel with the repository):
 ## Open
 
 - Main's RTL is not laid out to sign-off. Still to run from synthesis (`age-1`): the whole flow to GDS, the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
-- `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-2`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.4 times its planned size.
+- `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
 - Two mutants survive the draw on main's RTL (`stream-3`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
 - The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building). On main's RTL the machine used 19 GB of swap, and the route's iterations took three times as long as release 1.1's (`lookahead-2`).
-- Size: 171,781 synthesised cells against about 50,000, at `ROB_DEPTH` 32 ([closure record](doc/closure.rst)).
+- Size: 177,098 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`age-1`; [closure record](doc/closure.rst)).
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
 
 ## Building
