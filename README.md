@@ -30,8 +30,8 @@ Placed layout of main's RTL (run `age-1`, 27cbf4e); each cell in its unit's colo
 | Synthesised cells | about 50,000 | 177,098 | `age-1` |
 | Utilization at floorplan (floorplan check) | 44 to 65% | 54% (61% placed) | `age-1` |
 | Setup at SS after placement repair | no violation | +0.1 ps (repair), -13.6 ps re-estimated (TNS -43.4 ps) | `age-1` |
-| Setup / hold at the tree stage, after repair | no violation | -0.3 ps (TNS -0.4 ps) / +9.7 ps | `lookahead-2` |
-| SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 42.5 to 62.9 ps | `lookahead-2` |
+| Setup / hold at the tree stage, after repair | no violation | -2.2 ps (TNS -12.3 ps) / +9.8 ps | `age-1` |
+| SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 48.4 to 63.7 ps | `age-1` |
 | Setup / hold at global route, after repair | no violation | -0.6 ps (TNS -0.6 ps) / +10.0 ps | `lookahead-2` |
 | Global-route overflow | none | none (M2 49.4%, M3 45.4% used) | `lookahead-2` |
 | Detailed-route violations | none | 5,088 after the third iteration; route not ended | `lookahead-2` |
