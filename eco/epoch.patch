@@ -1,7 +1,7 @@
 diff -ruN -x __pycache__ -x '*.pyc' base/model/gen_cases.py a/model/gen_cases.py
 --- base/model/gen_cases.py
 +++ a/model/gen_cases.py
-@@ -1572,8 +1572,358 @@
+@@ -2077,8 +2077,358 @@
      case.wait_notify()
  
  
@@ -361,7 +361,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/model/gen_cases.py a/model/gen_cases.py
      rng = case.rng
      producer = case.producer
      consumer = case.consumer
-@@ -1655,9 +2005,11 @@
+@@ -2160,9 +2510,11 @@
  
      young_consumer = young_consumer_setup(case)
      young_producer = young_producer_setup(case)
@@ -374,7 +374,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/model/gen_cases.py a/model/gen_cases.py
      case.doorbell(ring0, warm_tail)
      case.wait_notify()
  
-@@ -1716,6 +2068,22 @@
+@@ -2221,6 +2573,22 @@
      # takes the old entry from a TLB hit. Its payload access must come before busy reads 0.
      young_script(case, young_consumer)
      young_script(case, young_producer)
@@ -591,7 +591,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_sweep.sv a/rtl/mre_tu_sweep.
 diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walker.sv
 --- base/rtl/mre_tu_walker.sv
 +++ a/rtl/mre_tu_walker.sv
-@@ -45,12 +45,12 @@
+@@ -45,11 +45,11 @@
    input  logic                 walks_allowed,     // 0 during the drain and the sweep
    output logic                 walks_idle,        // no walk started, no fill or result waiting
    input  logic                 sweep_active,
@@ -601,12 +601,11 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walke
  );
  
    localparam int SlotCount = 16;
-   localparam int ParkIndexWidth = $clog2(ParkDepth);
 -  localparam logic [3:0] CurrentEpoch = 4'd0;
  
    // SLOT STATES
    localparam logic [2:0] SlotIdle      = 3'd0;
-@@ -225,7 +225,10 @@
+@@ -234,7 +234,10 @@
    assign cache_lookup = (|slot_new) & walks_allowed & ~sweep_active & ~cache_fill_valid;
    assign cache_write = sweep_active | cache_fill_valid;
    assign cache_enable = cache_write | cache_lookup;
@@ -618,7 +617,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walke
  
    always_comb begin
      if (sweep_active) begin
-@@ -268,7 +271,7 @@
+@@ -277,7 +280,7 @@
      end
    end
  
@@ -627,7 +626,7 @@ diff -ruN -x __pycache__ -x '*.pyc' base/rtl/mre_tu_walker.sv a/rtl/mre_tu_walke
  
    // AR REGISTER
    // The 8-byte entry sits at address bits [5:3], the low index bits of the level; the
-@@ -405,7 +408,7 @@
+@@ -414,7 +417,7 @@
    always_ff @(posedge clk) begin
      if (entry_valid) begin
        cache_fill_index <= slot_page[entry_slot][28:21];
