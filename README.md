@@ -12,7 +12,7 @@ Placed layout of main's RTL (run `age-1`, 27cbf4e); each cell in its unit's colo
 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (27cbf4e), so that the in-order ROB is not held behind younger lookups.
-- Main's RTL is not yet laid out to sign-off. The layout of 3d248a7 (run `lookahead-2`) reached its fourth detailed-route iteration; its build folder did not survive the session, and the age order needs a new layout anyway. Run `age-1` of 27cbf4e has passed placement, the tree stage and global route, which ends with no overflow at -1.7 ps of setup and +10.0 ps of hold; its detailed route was in its first iteration at this commit.
+- Main's RTL is not yet laid out to sign-off. Run `age-1` of 27cbf4e has passed placement, the tree stage and global route, which ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, and detailed route, which ends with no violation; its final stage was running at this commit.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -35,9 +35,9 @@ Placed layout of main's RTL (run `age-1`, 27cbf4e); each cell in its unit's colo
 | SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 48.4 to 63.7 ps | `age-1` |
 | Setup / hold at global route, after repair | no violation | -1.7 ps (TNS -2.7 ps) / +10.0 ps; -132.7 ps on 1,772 endpoints before repair | `age-1` |
 | Global-route overflow | none | none (M2 50.8%, M3 46.8% used) | `age-1` |
-| Detailed-route violations | none | in the first iteration at this commit (`age-1`); `lookahead-2`, RTL of 3d248a7: 5,088 after the third iteration, route not ended | `age-1` |
+| Detailed-route violations | none | 0 after 8 iterations (2 h 19 min); antennas 0 | `age-1` |
 
-The bench rows and the `age-1` rows come from the RTL of 27cbf4e. The rows of `lookahead-2` come from the RTL of 3d248a7, without the age order; `age-1` replaces them stage by stage.
+The bench rows and the `age-1` rows come from the RTL of 27cbf4e.
 
 At the delivered `ROB_DEPTH` of 32 the miss cover is 128 cycles, and each new frame of the goal's stream waits for a grant miss and a consumer walk in series.
 The interface gives 400 Gb/s for misses within 128 cycles and 125 Gb/s with every read at 240 cycles.
@@ -89,11 +89,11 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- Main's RTL is not laid out to sign-off. Still to run (`age-1`): the detailed route and final stage, the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
+- Main's RTL is not laid out to sign-off. Still to run (`age-1`): the final stage, the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
 - Two mutants survive the draw on main's RTL (`stream-3`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
-- The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building). On main's RTL the machine used 19 GB of swap, and the route's iterations took three times as long as release 1.1's (`lookahead-2`).
+- The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building). On main's RTL the route held up to 47.8 GB, with 15 GB of swap in use during its second iteration, and took 2 h 19 min (`age-1`).
 - Size: 177,098 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`age-1`; [closure record](doc/closure.rst)).
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
 
