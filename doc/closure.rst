@@ -40,7 +40,6 @@ They were made by ``make`` stages and ``signoff run`` commands over two sessions
 The release runs (``rel-base``, ``rel-eco1``, ``rel-eco2``, at 00a2cd5) repeat the figures of ``so-eco6``, ``so-rev1`` and ``so-rev2`` to the last digit.
 Before the whole runs, ``so-eco5`` and ``so-eco6`` ran sign-off as six groups side by side, each with ``--record``.
 In ``build/mre4`` synthesis to ``route-6`` took 3 h 7 min, round 1 of the post-route ECO about 2 h and round 2 54 min, 6 h in all, and the base's sign-off 46 min.
-``doc/layout_routed.png`` draws the signal wires of ``eco-6``'s database over the macro outlines.
 
 The clean run made the base and revision A again from an empty build folder (`Clean run`_).
 

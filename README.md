@@ -8,11 +8,15 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 
 Placed layout of main's RTL (run `age-1`, 27cbf4e); each cell in its unit's colour, macros as frames.
 
+![Routed layout](doc/layout_routed.png)
+
+Routed layout of main's RTL (run `age-1`, the final stage's database before the post-route ECO); signal wires by layer over the macro outlines.
+
 ## State
 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (27cbf4e), so that the in-order ROB is not held behind younger lookups.
-- Main's RTL is not yet laid out to sign-off. Run `age-1` of 27cbf4e has passed placement, the tree stage and global route, which ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, and detailed route, which ends with no violation; its final stage was running at this commit.
+- Main's RTL is not yet laid out to sign-off. Run `age-1` of 27cbf4e has passed placement, the tree stage and global route, which ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, detailed route, which ends with no violation, and the final stage. The post-route ECO, which repairs the final stage's misses on sign-off's parasitics, was running at this commit.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -36,6 +40,7 @@ Placed layout of main's RTL (run `age-1`, 27cbf4e); each cell in its unit's colo
 | Setup / hold at global route, after repair | no violation | -1.7 ps (TNS -2.7 ps) / +10.0 ps; -132.7 ps on 1,772 endpoints before repair | `age-1` |
 | Global-route overflow | none | none (M2 50.8%, M3 46.8% used) | `age-1` |
 | Detailed-route violations | none | 0 after 8 iterations (2 h 19 min); antennas 0 | `age-1` |
+| Final stage, flow's own extraction, before the post-route ECO | no violation | setup -20.56 ps at `alloc_msg` (TNS -371.4 ps, 71 endpoints), hold -4.30 ps (12 endpoints), 49 pins over the 320 ps slew limit (worst 369.65 ps) | `age-1` |
 
 The bench rows and the `age-1` rows come from the RTL of 27cbf4e.
 
@@ -89,7 +94,7 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- Main's RTL is not laid out to sign-off. Still to run (`age-1`): the final stage, the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
+- Main's RTL is not laid out to sign-off. Still to run (`age-1`): the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
 - Two mutants survive the draw on main's RTL (`stream-3`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
