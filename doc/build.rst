@@ -131,4 +131,4 @@ Global route took 1 h 26 min and 6.2 GB, 50 min of it in the timing repair (``lo
 The three revisions' bench, coverage and mutant checks took 11 to 12 min each with 8 threads beside that global route (``rev-bench-1``).
 The detailed route's first three iterations took 1 h 20 min, 1 h 28 min and 54 min against 27, 29 and 17 min in release 1.1's ``route-6`` (10 threads), with 43.6 to 47.8 GB of memory and 17 to 19 GB of swap in use (``lookahead-2``).
 On the RTL of 27cbf4e the whole detailed route took 2 h 19 min and at most 47.8 GB, with 15 GB of swap in use during its second iteration: 51, 45, 25 and 12 min for its first four iterations and about 1 min for the last four (``age-1``).
-The final stage and the ECO rounds of main's RTL have no measured time yet.
+The final stage took 26 min (``age-1``); the ECO rounds of main's RTL have no measured time yet.

@@ -16,7 +16,7 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (27cbf4e), so that the in-order ROB is not held behind younger lookups.
-- Main's RTL is not yet laid out to sign-off. Run `age-1` of 27cbf4e has passed placement, the tree stage and global route, which ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, detailed route, which ends with no violation, and the final stage. The post-route ECO, which repairs the final stage's misses on sign-off's parasitics, was running at this commit.
+- Main's RTL is routed but not yet signed off. In run `age-1` of 27cbf4e, global route ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, and detailed route ends with no violation. The final stage reads -20.56 ps of setup and -4.30 ps of hold on the flow's own extraction. The post-route ECO, which repairs those misses on sign-off's parasitics, was running at this commit.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -97,7 +97,7 @@ Releases (tags do not travel with the repository):
 - Main's RTL is not laid out to sign-off. Still to run (`age-1`): the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
-- Two mutants survive the draw on main's RTL (`stream-3`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
+- Two mutants survive the draw on main's RTL (`stream-3`) and on each revision (`rev-bench-1`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
 - The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building). On main's RTL the route held up to 47.8 GB, with 15 GB of swap in use during its second iteration, and took 2 h 19 min (`age-1`).
 - Size: 177,098 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`age-1`; [closure record](doc/closure.rst)).
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
