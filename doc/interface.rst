@@ -834,7 +834,7 @@ A busy bit falls at ``clk`` edge F when it is 1 before F and 0 after it.
    * - Read of any register
      - Returns every bit as it stands after ``clk`` edge R-1
    * - AW handshake at edge A of a write-back that carries an error word (a completion word with the error bit set)
-     - IRQ_STATUS.error is 1 from edge A+1 at the latest
+     - IRQ_STATUS.error is 1 from edge A+1 at the latest, unless a clearing write with its edge B at A+1 or earlier clears it (row above)
    * - B handshake at edge Y of a write-back, with SLVERR or DECERR
      - IRQ_STATUS.error is 1 from edge Y+3 or Y+4, whichever is a ``lite_clk`` edge
    * - ``nt_irq``
