@@ -162,7 +162,8 @@ ECO_R2_RESULTS  := $(WORK)/results/asap7/mre/eco_r2
 ECO_R2_GDS      := $(ECO_R2_RESULTS)/6_final.gds
 ECO_R2_SPEF_DIR := $(WORK)/signoff_spef_eco/parasitics
 # The scripts of every ECO route, the base's rounds and the revisions alike.
-ECO_ROUTE_SCRIPTS := eco/eco_detail_route.tcl eco/eco_cleanup_route.tcl eco/eco_fill.tcl flow/scripts/route_retry.tcl
+ECO_ROUTE_SCRIPTS := eco/eco_pin_guard.py eco/eco_detail_route.tcl eco/eco_cleanup_route.tcl eco/eco_fill.tcl flow/scripts/route_retry.tcl
+PIN_GUARD := openroad -python -exit -no_splash -threads 1 eco/eco_pin_guard.py
 
 # $(call eco_spef,VARIANT,OUT): sign-off's SS, TT and FF parasitics of VARIANT's final database.
 define eco_spef
@@ -488,11 +489,17 @@ define eco_global
 	@grep -E '^$(1): (cells|spares|nets)' $(WORK)/logs/asap7/mre/$(1)/6_0_$(1)_global.log
 endef
 
-# $(call eco_route,REV): the first route, at most two cleanup rounds and the fill, each in an
-# OpenROAD session of its own (flow/scripts/route_retry.tcl says why), then the final report and GDS.
+# $(call eco_route,REV): the pin guard (eco/eco_pin_guard.py), the first route, at most two cleanup
+# rounds and the fill, each in an OpenROAD session of its own (flow/scripts/route_retry.tcl says
+# why), then the final report and GDS.
 define eco_route
 	@$(MAKE) --no-print-directory machine-check
-	rm -f $(WORK)/results/asap7/mre/$(1)/6_eco_routed.odb $(WORK)/results/asap7/mre/$(1)/6_1_fill.odb
+	rm -f $(WORK)/results/asap7/mre/$(1)/6_eco_guarded.odb $(WORK)/results/asap7/mre/$(1)/6_eco_routed.odb $(WORK)/results/asap7/mre/$(1)/6_1_fill.odb
+	mkdir -p $(WORK)/logs/asap7/mre/$(1)
+	$(PIN_GUARD) $(WORK)/results/asap7/mre/$(1)/6_eco_global.odb $(WORK)/results/asap7/mre/$(1)/6_eco_guarded.odb \
+	  > $(WORK)/logs/asap7/mre/$(1)/6_0_$(1)_pin_guard.log 2>&1 || { tail -5 $(WORK)/logs/asap7/mre/$(1)/6_0_$(1)_pin_guard.log; exit 1; }
+	@grep -E '^eco_pin_guard: [0-9]+ cells' $(WORK)/logs/asap7/mre/$(1)/6_0_$(1)_pin_guard.log
+	@test -f $(WORK)/results/asap7/mre/$(1)/6_eco_guarded.odb || { echo "$(1): no 6_eco_guarded.odb"; exit 1; }
 	$(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/eco_detail_route.tcl) RUN_LOG_NAME_STEM=6_0_$(1)_route \
 	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts)
 	for round in 1 2; do \

@@ -1,20 +1,27 @@
 # Detailed route of an edited routed database. The router can stop on an untouched pin without
 # an access point (DRT-1231: u_cpl.lines[2][1] SE in run eco-2, u_cpl.lines[21][55] SE in
-# eco-4). In eco-4 the pin kept its access point in the database and no new cell stood within
-# 10 um in its row; freeing its net's wires and routing again stopped on the same pin. The
-# router's own pin access, run afresh in every route, finds none for it where it stands. So
-# each pin that the error names has its cell moved by the fewest free sites along its row, the
-# cell's nets lose their wires, and the route runs again, four times at most.
+# eco-4, three SDFH SE and SI pins in age-1). The router stops where a wire end of the pin's net
+# lies on the pin inside its work box and none of the pin's access points does: a wire end on a
+# gcell line, a few nm from the access point beyond it (eco/eco_pin_guard.py, which moves such
+# cells before the route). Freeing the net's wires alone stopped on the same pin in eco-4, as
+# the new route breaks its wire on the same line. So each pin that the error names has its cell
+# moved by the fewest free sites along its row, the cell's nets lose their wires, and the route
+# runs again, four times at most.
+# Only the pins named since the attempt began are moved: the log holds every earlier attempt too,
+# and in age-1 reading it whole moved the first attempt's cell again at each retry (+1, +1, -1).
 proc detailed_route_with_retry {drc_report} {
   set block [ord::get_db_block]
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   for {set attempt 1} {1} {incr attempt} {
+    flush stdout
+    set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
     if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
     if {$attempt == 4 || ![string match *DRT-1231* $message]} { error $message }
     # The error reaches Tcl as its code alone; the pins it names are in the step's log.
     flush stdout
-    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
     if {![file exists $log_file]} { error "route_retry.tcl: DRT-1231, and no log $log_file to find its pins" }
     set log [open $log_file]
+    seek $log $log_start
     set log_text [read $log]
     close $log
     set cells [dict create]
