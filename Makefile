@@ -186,15 +186,20 @@ $(ECO_SPEF_DIR)/SS.spef: $(FINAL_GDS)
 	$(call eco_spef,base,$(WORK)/signoff_spef)
 $(ECO_RESULTS)/6_eco_global.odb: $(FINAL_GDS) $(ECO_SPEF_DIR)/SS.spef $(STAMPS)/eco
 	$(call eco_repair,eco,$(RESULTS),$(ECO_SPEF_DIR))
-$(ECO_GDS): $(ECO_RESULTS)/6_eco_global.odb $(ECO_ROUTE_SCRIPTS)
-	$(call eco_route,eco)
+# Each round saves its first route (6_eco_routed.odb), so that a stopped build resumes after it.
+$(ECO_RESULTS)/6_eco_routed.odb: $(ECO_RESULTS)/6_eco_global.odb $(ECO_ROUTE_SCRIPTS)
+	$(call eco_first_route,eco)
+$(ECO_GDS): $(ECO_RESULTS)/6_eco_routed.odb $(ECO_ROUTE_SCRIPTS)
+	$(call eco_finish,eco)
 
 $(ECO_R2_SPEF_DIR)/SS.spef: $(ECO_GDS)
 	$(call eco_spef,eco,$(WORK)/signoff_spef_eco)
 $(ECO_R2_RESULTS)/6_eco_global.odb: $(ECO_GDS) $(ECO_R2_SPEF_DIR)/SS.spef $(STAMPS)/eco
 	$(call eco_repair,eco_r2,$(ECO_RESULTS),$(ECO_R2_SPEF_DIR))
-$(ECO_R2_GDS): $(ECO_R2_RESULTS)/6_eco_global.odb $(ECO_ROUTE_SCRIPTS)
-	$(call eco_route,eco_r2)
+$(ECO_R2_RESULTS)/6_eco_routed.odb: $(ECO_R2_RESULTS)/6_eco_global.odb $(ECO_ROUTE_SCRIPTS)
+	$(call eco_first_route,eco_r2)
+$(ECO_R2_GDS): $(ECO_R2_RESULTS)/6_eco_routed.odb $(ECO_ROUTE_SCRIPTS)
+	$(call eco_finish,eco_r2)
 
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
@@ -489,10 +494,9 @@ define eco_global
 	@grep -E '^$(1): (cells|spares|nets)' $(WORK)/logs/asap7/mre/$(1)/6_0_$(1)_global.log
 endef
 
-# $(call eco_route,REV): the pin guard (eco/eco_pin_guard.py), the first route, at most two cleanup
-# rounds and the fill, each in an OpenROAD session of its own (flow/scripts/route_retry.tcl says
-# why), then the final report and GDS.
-define eco_route
+# $(call eco_first_route,REV): the pin guard (eco/eco_pin_guard.py) and the first route, each in
+# an OpenROAD session of its own (flow/scripts/route_retry.tcl says why); writes 6_eco_routed.odb.
+define eco_first_route
 	@$(MAKE) --no-print-directory machine-check
 	rm -f $(WORK)/results/asap7/mre/$(1)/6_eco_guarded.odb $(WORK)/results/asap7/mre/$(1)/6_eco_routed.odb $(WORK)/results/asap7/mre/$(1)/6_1_fill.odb
 	mkdir -p $(WORK)/logs/asap7/mre/$(1)
@@ -502,6 +506,14 @@ define eco_route
 	@test -f $(WORK)/results/asap7/mre/$(1)/6_eco_guarded.odb || { echo "$(1): no 6_eco_guarded.odb"; exit 1; }
 	$(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/eco_detail_route.tcl) RUN_LOG_NAME_STEM=6_0_$(1)_route \
 	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts)
+	@test -f $(WORK)/results/asap7/mre/$(1)/6_eco_routed.odb || { echo "$(1): no 6_eco_routed.odb"; exit 1; }
+endef
+
+# $(call eco_finish,REV): at most two cleanup rounds and the fill on 6_eco_routed.odb, each in a
+# session of its own, then the final report and GDS.
+define eco_finish
+	@$(MAKE) --no-print-directory machine-check
+	rm -f $(WORK)/results/asap7/mre/$(1)/6_1_fill.odb
 	for round in 1 2; do \
 	  $(ORFS_ROUTE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath eco/eco_cleanup_route.tcl) RUN_LOG_NAME_STEM=6_0_$(1)_cleanup_$$round \
 	    MRE_FLOW_SCRIPTS=$(abspath flow/scripts) || exit 1; \
@@ -510,6 +522,12 @@ define eco_route
 	  MRE_FLOW_SCRIPTS=$(abspath flow/scripts)
 	@test -f $(WORK)/results/asap7/mre/$(1)/6_1_fill.odb || { echo "$(1): no 6_1_fill.odb"; exit 1; }
 	$(ORFS_ROUTE) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+# $(call eco_route,REV): both, for the revisions, whose routes make starts by name.
+define eco_route
+	$(call eco_first_route,$(1))
+	$(call eco_finish,$(1))
 endef
 
 # eco1-route and eco2-route route a revision from its saved 6_eco_global.odb, so that a stopped

@@ -22,7 +22,7 @@ Commands
    * - ``signoff run signoff/mre.toml --release`` (and ``mre_eco1.toml``, ``mre_eco2.toml``), with ``-D work=...``
      - The release bars on a configuration's final database; nothing may be open
    * - ``make eco``
-     - Both rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (``6_eco_global.odb``), then the first route with the DRT-1231 retry (``6_eco_routed.odb``), at most two cleanup rounds and the fill, each in an OpenROAD session of its own, in the flow variant ``eco``; then the same on ``eco``'s final database in the variant ``eco_r2``, the database that ``make signoff`` judges (``VARIANT=eco`` or ``base`` an earlier one)
+     - Both rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (``6_eco_global.odb``), then the pin guard (``6_eco_guarded.odb``) and the first route with the DRT-1231 retry (``6_eco_routed.odb``, from which a stopped build resumes), at most two cleanup rounds and the fill, each in an OpenROAD session of its own, in the flow variant ``eco``; then the same on ``eco``'s final database in the variant ``eco_r2``, the database that ``make signoff`` judges (``VARIANT=eco`` or ``base`` an earlier one)
    * - ``make hit-path HIT_STAGE=... [HIT_SPEF=...]``
      - The translation hit path's setup slack per unit at SS at one stage
    * - ``make grid-drop [ODB=...]``
@@ -131,4 +131,6 @@ Global route took 1 h 26 min and 6.2 GB, 50 min of it in the timing repair (``lo
 The three revisions' bench, coverage and mutant checks took 11 to 12 min each with 8 threads beside that global route (``rev-bench-1``).
 The detailed route's first three iterations took 1 h 20 min, 1 h 28 min and 54 min against 27, 29 and 17 min in release 1.1's ``route-6`` (10 threads), with 43.6 to 47.8 GB of memory and 17 to 19 GB of swap in use (``lookahead-2``).
 On the RTL of 27cbf4e the whole detailed route took 2 h 19 min and at most 47.8 GB, with 15 GB of swap in use during its second iteration: 51, 45, 25 and 12 min for its first four iterations and about 1 min for the last four (``age-1``).
-The final stage took 26 min (``age-1``); the ECO rounds of main's RTL have no measured time yet.
+The final stage took 26 min (``age-1``).
+In round 1 of the post-route ECO the repair took 9 min, and each pass of the first route 30 to 41 min at 42 to 47 GB; the route ran 2 h 51 min without an end (``age-1``, DRT-1231 retry).
+The pin guard takes about 1 min in one thread.
