@@ -372,6 +372,11 @@ The margins need cover only the nets routed again: 5 ps for setup and 4 ps for h
      - 33
      - 84
      - No cleanup round; +2.5 ps of setup, 54 min, 49.0 GB with swap
+   * - ``age-1``
+     - ``age-1`` (RTL of 27cbf4e)
+     - 167
+     - 369
+     - Stopped on DRT-1231 three times in 2 h 51 min, once in the first pass and twice in the third; route started again with the pin guard
 
 ``eco-6`` read the parasitics that ``so-eco5``'s parasitics check wrote for the same database, linked into the folder where ``make eco`` writes them, and ``make`` was told (``-o``) not to rebuild round 1.
 ``make eco`` now runs both rounds, and writes each round's parasitics with ``signoff run --only parasitics``.
@@ -386,7 +391,22 @@ It stopped ``eco-4`` twice, ``eco-5`` once, and ``clean-1`` and ``clean-1b`` onc
 The first retry freed the nets of every pin without a stored access point (4,434 nets in ``eco-4``).
 The error reaches Tcl as its code alone, so it never freed the named pin's net, and the second route stopped on the same pin.
 Since 93082da the retry reads the named pins from the step's log and moves each cell by the fewest free sites along its row, and retries up to three times.
-One site was enough every time. The cause inside the router's pin access is not known.
+One site was enough every time.
+
+Round 1 of ``age-1`` stopped on three pins in turn: the SE pin of ``u_rob.src_page[22][7]`` in the first pass, then the SI pins of ``u_tu_dst.u_lookup.stage_c_tag[2]`` and ``u_tu_dst.miss_tag[1]`` at the start of the third (``runs/age-1/eco_round1.txt``).
+Each stop cost the route's progress: 19 min, 62 min and 78 min.
+The retry read the whole log, so it moved the first cell again at each retry (+1, +1, -1 sites); it now reads only the lines of the attempt that stopped.
+
+The router works the die in boxes whose edges lie on the gcell grid, the global router's 570 nm grid.
+In a box it takes a pin into a net where a wire end of that net lies on the pin inside the box, and it stops with DRT-1231 where none of the pin's access points lies inside the box.
+The SE and SI pins of ``SDFHx1`` carry an M2 bar, and the router breaks wires at box edges, so a wire along the bar can end exactly on a gcell line a few nm from the access point beyond it.
+Each of the three pins had such an end: at x 191.520 um with the access point at 191.511 um, and at x 268.470 um with the access point at 268.461 um (``runs/age-1/pin_guard.txt``).
+Freeing the net alone does not help, as the new route breaks its wire on the same line (``eco-4``); moving the cell by one site takes the pin off the line.
+
+Every ECO route of the base and of revisions A and B starts with the pin guard (``eco/eco_pin_guard.py``).
+It finds each pin with a wire end on a gcell line at no access point of its master pin, moves its cell by the fewest sites along its row, and frees the cell's nets.
+On round 1 of ``age-1`` it found 169 cells, the three above among them; it moved 113 and freed 541 nets, and 56 cells had no free place within 8 sites.
+Revision C's metal-only route moves no cell and runs without the guard.
 
 Cleanup rounds
 ^^^^^^^^^^^^^^
