@@ -12,10 +12,12 @@
 # line at no access point, and 169 cells of the database had such a pin.
 #
 # Each cell with such a pin moves by the fewest sites along its row (1 to 8, one free site kept
-# to each neighbour where there is room, else abutted), which takes its pins off the line, and
-# every signal net on it loses its wires, so that the route connects them afresh at access
-# points. A cell with no such place stays. The access points are those that the last pin access
-# stored in the database; a wire end at any access point of the pin's master pin counts as safe.
+# to each neighbour where there is room, else abutted), which takes its pins off the line; a
+# cell with no such place is mirrored in place. Every signal net on it loses its wires, so that
+# the route connects them afresh at access points. On age-1's round 1 the guard moved all 169
+# cells by one site, after which no pin of the database had such a wire end. The access points
+# are those that the last pin access stored in the database; a wire end at any access point of
+# the pin's master pin counts as safe.
 import sys
 import collections
 import openroad
@@ -105,7 +107,9 @@ def shift(block, inst, rows):
     there is room, else abutted. Returns the step, or None where no place lies within 8 sites."""
     site = inst.getMaster().getSite().getWidth()
     x0, y0, x1, y1 = inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax()
-    row = next((r for r in block.getRows() if r.getBBox().yMin() <= y0 < r.getBBox().yMax()), None)
+    # Rows are cut around the macros, so the row is the piece that holds the cell.
+    row = next((r for r in block.getRows() if r.getBBox().yMin() <= y0 < r.getBBox().yMax()
+                and r.getBBox().xMin() <= x0 and x1 <= r.getBBox().xMax()), None)
     if row is None:
         raise SystemExit("eco_pin_guard.py: no row under %s" % inst.getName())
     spans = [s for s in rows[y0] if s[2] != inst.getId() and s[1] >= x0 - 10 * site and s[0] <= x1 + 10 * site]
@@ -137,24 +141,35 @@ def main():
         box = inst.getBBox()
         rows[box.yMin()].append((box.xMin(), box.xMax(), inst.getId()))
     freed = set()
-    kept = 0
+    mirrored_count = 0
     for name in sorted(risky):
         inst, pins = risky[name]
         step = shift(block, inst, rows)
         if step is None:
-            # No place within 8 sites: the cell keeps its wires, and a stop on it ends the route.
-            print("eco_pin_guard: %s (%s) kept: no free place within 8 sites" % (name, " ".join(pins)))
-            kept += 1
-            continue
+            # No place within 8 sites: the cell is mirrored in place, which the site's Y symmetry
+            # allows and which moves its pins' bars along the row.
+            mirrored = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}[inst.getOrient()]
+            before = inst.getBBox()
+            box = (before.xMin(), before.yMin(), before.xMax(), before.yMax())
+            inst.setOrient(mirrored)
+            inst.setLocation(box[0], box[1])
+            after = inst.getBBox()
+            if (after.xMin(), after.yMin(), after.xMax(), after.yMax()) != box:
+                raise SystemExit("eco_pin_guard.py: mirroring moved the outline of %s" % name)
+            mirrored_count += 1
+            step = "mirrored to " + mirrored
+        else:
+            step = "moved by %d sites" % step
         for iterm in inst.getITerms():
             net = iterm.getNet()
             if net is None or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
                 continue
             odb.dbWire.destroy(net.getWire())
             freed.add(net.getName())
-        print("eco_pin_guard: %s (%s) moved by %d sites" % (name, " ".join(pins), step))
+        print("eco_pin_guard: %s (%s) %s" % (name, " ".join(pins), step))
     print("eco_pin_guard: %d cells with a pin whose wire ends on a gcell line at no access point; "
-          "%d moved, %d kept, %d nets lose their wires" % (len(risky), len(risky) - kept, kept, len(freed)))
+          "%d moved, %d mirrored in place, %d nets lose their wires"
+          % (len(risky), len(risky) - mirrored_count, mirrored_count, len(freed)))
     design.writeDb(sys.argv[2])
 
 

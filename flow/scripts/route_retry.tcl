@@ -48,7 +48,7 @@ proc detailed_route_with_retry {drc_report} {
 }
 
 # Moves a cell along its row to the nearest free place 1 to 8 sites away, keeping one site clear
-# of each neighbour.
+# of each neighbour; mirrors it in place where there is none.
 proc route_retry_shift {block inst} {
   set box [$inst getBBox]
   set site [[[$inst getMaster] getSite] getWidth]
@@ -73,7 +73,13 @@ proc route_retry_shift {block inst} {
     puts "route_retry.tcl: [$inst getName] moved by $step sites"
     return
   }
-  error "route_retry.tcl: no free place within 8 sites for [$inst getName]"
+  # No free place: the cell is mirrored in place, as eco/eco_pin_guard.py does, which the site's
+  # Y symmetry allows and which moves its pins along the row.
+  set mirrored [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  lassign [list [$box xMin] [$box yMin]] left bottom
+  $inst setOrient $mirrored
+  $inst setLocation $left $bottom
+  puts "route_retry.tcl: [$inst getName] mirrored to $mirrored"
 }
 
 # The database keeps the brackets of an index that is part of a name escaped.
