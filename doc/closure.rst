@@ -405,7 +405,8 @@ Freeing the net alone does not help, as the new route breaks its wire on the sam
 
 Every ECO route of the base and of revisions A and B starts with the pin guard (``eco/eco_pin_guard.py``).
 It finds each pin with a wire end on a gcell line at no access point of its master pin, moves its cell by the fewest sites along its row, and frees the cell's nets.
-On round 1 of ``age-1`` it found 169 cells, the three above among them; it moved 113 and freed 541 nets, and 56 cells had no free place within 8 sites.
+A cell with no free place within 8 sites is mirrored in place, which the site's Y symmetry allows; the retry does the same.
+On round 1 of ``age-1`` it found 169 cells, the three above among them, moved each by one site and freed 812 nets; the placement check passes on the result, and no pin of it has such a wire end.
 Revision C's metal-only route moves no cell and runs without the guard.
 
 Cleanup rounds

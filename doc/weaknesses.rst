@@ -16,7 +16,7 @@ We know of these weaknesses in the design, its bench and its flow.
 - A detailed route needs the whole machine (see `Montserrat-MRE build <build.rst>`__). The router visits the whole die in every ECO route, and its first pass takes 27 to 28 min however few nets changed (``rev-1``, ``rev-2``).
 - The ECO route's cleanup round frees whole nets, unchanged ones too, and can lengthen wires that repair had timed (``eco-5``: -30.3 ps before the ECO, -43.5 ps after). Round 2 of the post-route ECO repairs what it costs.
 - A second ``detailed_route`` in one OpenROAD session does not converge (``clean-1``: 2,200 violations again), so ``make eco`` runs each cleanup round in a session of its own (``clean-1b``).
-- DRT-1231 stops the ECO route on a pin with a wire end on a gcell line at no access point (``eco-4``, ``eco-5``, ``clean-1``, ``clean-1b``; three times in round 1 of ``age-1``). Each stop loses the route's progress. The pin guard moves such cells before the route, but on round 1 of ``age-1`` 56 of its 169 cells had no free place within 8 sites and stay; the retry cannot move them either, so a stop on one of them ends the route. Wire ends that the route itself leaves on gcell lines are not guarded. Revision C's metal-only route has no guard, and a stop there ends its route too.
+- DRT-1231 stops the ECO route on a pin with a wire end on a gcell line at no access point (``eco-4``, ``eco-5``, ``clean-1``, ``clean-1b``; three times in round 1 of ``age-1``). Each stop loses the route's progress. The pin guard moves such cells before the route (169 on round 1 of ``age-1``). Wire ends that the route itself leaves on gcell lines are not guarded, so the retry and its restarts remain. Revision C's metal-only route has no guard, and a stop there ends its route too.
 - The clean run's global-route database differs from ``grt-6``'s by one record entry (114 against 115) with the same log, and the cause was not found. Every later database of the base before the post-route ECO is byte for byte the same.
 - The databases of release 1.0 in ``build/mre4`` were routed before each cleanup round had its own session. ``make`` sees newer route scripts and routes those variants again when asked for them.
 - No ``make signoff`` has run from start to end in one session. ``build/mre4`` was made by ``make`` stages and ``signoff run`` commands over two sessions, and the clean run over five sessions from saved stages (``clean-1`` to ``clean-1e``).

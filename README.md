@@ -98,7 +98,7 @@ Releases (tags do not travel with the repository):
 ## Open
 
 - Main's RTL is not laid out to sign-off. Still to run (`age-1`): the route of the base's post-route ECO round 1 and all of round 2, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four. The revisions' netlists are synthesised: 177,737, 178,665 and 178,197 cells for A, B and C (`age-1`).
-- The pin guard leaves 56 of its 169 cells in place on round 1 of `age-1` (no free place within 8 sites). A DRT-1231 stop on one of them ends the route, since the retry cannot move it either. Revision C's metal-only route has no guard.
+- The pin guard clears only the wire ends that the database holds before the route; ends that the route itself leaves on gcell lines can still stop it (DRT-1231), and each stop restarts the route. Revision C's metal-only route has no guard.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
 - Two mutants survive the draw on main's RTL (`stream-3`) and on each revision (`rev-bench-1`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
