@@ -132,5 +132,5 @@ The three revisions' bench, coverage and mutant checks took 11 to 12 min each wi
 The detailed route's first three iterations took 1 h 20 min, 1 h 28 min and 54 min against 27, 29 and 17 min in release 1.1's ``route-6`` (10 threads), with 43.6 to 47.8 GB of memory and 17 to 19 GB of swap in use (``lookahead-2``).
 On the RTL of 27cbf4e the whole detailed route took 2 h 19 min and at most 47.8 GB, with 15 GB of swap in use during its second iteration: 51, 45, 25 and 12 min for its first four iterations and about 1 min for the last four (``age-1``).
 The final stage took 26 min (``age-1``).
-In round 1 of the post-route ECO the repair took 9 min, and each pass of the first route 30 to 41 min at 42 to 47 GB; the route ran 2 h 51 min without an end (``age-1``, DRT-1231 retry).
+In round 1 of the post-route ECO the repair took 9 min; without the pin guard the first route ran 2 h 51 min without an end, and with it the route took 1 h 10 min at 47.8 GB at most, and the fill and final stage about 25 min (``age-1``).
 The pin guard takes about 1 min in one thread.

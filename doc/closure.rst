@@ -376,7 +376,7 @@ The margins need cover only the nets routed again: 5 ps for setup and 4 ps for h
      - ``age-1`` (RTL of 27cbf4e)
      - 167
      - 369
-     - Stopped on DRT-1231 three times in 2 h 51 min, once in the first pass and twice in the third; route started again with the pin guard
+     - Stopped on DRT-1231 three times in 2 h 51 min; with the pin guard (169 cells moved, 812 nets) 0 violations in 1 h 10 min, no cleanup round; -14.29 ps of setup on the flow's extraction
 
 ``eco-6`` read the parasitics that ``so-eco5``'s parasitics check wrote for the same database, linked into the folder where ``make eco`` writes them, and ``make`` was told (``-o``) not to rebuild round 1.
 ``make eco`` now runs both rounds, and writes each round's parasitics with ``signoff run --only parasitics``.
@@ -407,6 +407,7 @@ Every ECO route of the base and of revisions A and B starts with the pin guard (
 It finds each pin with a wire end on a gcell line at no access point of its master pin, moves its cell by the fewest sites along its row, and frees the cell's nets.
 A cell with no free place within 8 sites is mirrored in place, which the site's Y symmetry allows; the retry does the same.
 On round 1 of ``age-1`` it found 169 cells, the three above among them, moved each by one site and freed 812 nets; the placement check passes on the result, and no pin of it has such a wire end.
+The route then reached 0 violations in five passes and 1 h 10 min with no stop (``runs/age-1/eco_round1_route.txt``).
 Revision C's metal-only route moves no cell and runs without the guard.
 
 Cleanup rounds

@@ -17,7 +17,7 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (27cbf4e), so that the in-order ROB is not held behind younger lookups.
 - Main's RTL is routed but not yet signed off. In run `age-1` of 27cbf4e, global route ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, and detailed route ends with no violation. The final stage reads -20.56 ps of setup and -4.30 ps of hold on the flow's own extraction.
-- Round 1 of the post-route ECO repairs on sign-off's parasitics to +5.1 ps of setup and +4.1 ps of hold, before its route (`age-1`). Its first route stopped three times on DRT-1231 and did not end. The pin guard (`eco/eco_pin_guard.py`) now moves, before every ECO route, the cells whose pins the router stops on; round 1's route with the guard was running at this commit.
+- Round 1 of the post-route ECO repairs on sign-off's parasitics to +5.1 ps of setup and +4.1 ps of hold (`age-1`). Its first route stopped three times on DRT-1231. With the pin guard (`eco/eco_pin_guard.py`), which moves before every ECO route the cells whose pins the router stops on, the route reaches 0 violations in 1 h 10 min with no stop. Round 1's final report reads -14.29 ps of setup (31 endpoints) and -1.15 ps of hold (2 endpoints) on the flow's own extraction, no slew pin over the limit; round 2 repairs these on sign-off's parasitics and has not run yet.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -43,7 +43,8 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 | Detailed-route violations | none | 0 after 8 iterations (2 h 19 min); antennas 0 | `age-1` |
 | Final stage, flow's own extraction, before the post-route ECO | no violation | setup -20.56 ps at `alloc_msg` (TNS -371.4 ps, 71 endpoints), hold -4.30 ps (12 endpoints), 49 pins over the 320 ps slew limit (worst 369.65 ps) | `age-1` |
 | Post-route ECO round 1, sign-off's parasitics, before its route | no violation | -20.6 / -1.8 ps before the repair; +5.1 / +4.1 ps after it (setup / hold), 167 cells and 369 nets changed | `age-1` |
-| Post-route ECO round 1, route | no violation | not ended: DRT-1231 three times in 2 h 51 min; started again with the pin guard | `age-1` |
+| Post-route ECO round 1, route | no violation | 0 after 5 passes (1 h 10 min) with the pin guard; without it DRT-1231 three times in 2 h 51 min | `age-1` |
+| Post-route ECO round 1, final stage, flow's own extraction | no violation | setup -14.29 ps at `deliver_hpa` (TNS -135.0 ps, 31 endpoints), hold -1.15 ps (2 endpoints), no slew pin over 320 ps | `age-1` |
 
 The bench rows and the `age-1` rows come from the RTL of 27cbf4e.
 
@@ -97,7 +98,7 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- Main's RTL is not laid out to sign-off. Still to run (`age-1`): the route of the base's post-route ECO round 1 and all of round 2, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four. The revisions' netlists are synthesised: 177,737, 178,665 and 178,197 cells for A, B and C (`age-1`).
+- Main's RTL is not laid out to sign-off. Still to run (`age-1`): round 2 of the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four. The revisions' netlists are synthesised: 177,737, 178,665 and 178,197 cells for A, B and C (`age-1`).
 - The pin guard clears only the wire ends that the database holds before the route; ends that the route itself leaves on gcell lines can still stop it (DRT-1231), and each stop restarts the route. Revision C's metal-only route has no guard.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
