@@ -317,8 +317,8 @@ model:
 # signoff builds and judges the base and both revisions, each with its views; one that fails does
 # not stop the next, and the target fails if any did. signoff-base judges the final database of
 # VARIANT (eco_r2: the base after both rounds of the post-route ECO; eco: after round 1; base:
-# before it); signoff-eco1 and signoff-eco2 the revisions, from their patched sources and
-# synthesis. Each runs the whole signoff run with --record, then the project's own checks on the
+# before it); signoff-eco1, signoff-eco2 and signoff-eco3 the revisions, from their patched sources
+# and their netlists, which are synthesised again only when those sources change. Each runs the whole signoff run with --record, then the project's own checks on the
 # same database: the clock report at both corners, the scan shift and reset simulations and the
 # floorplan check.
 VARIANT ?= eco_r2
@@ -346,7 +346,7 @@ signoff-base: $(if $(filter eco_r2,$(VARIANT)),eco,$(if $(filter eco,$(VARIANT))
 
 signoff-eco1 signoff-eco2 signoff-eco3: signoff-%:
 	$(MAKE) --no-print-directory rev-src REV=$*
-	$(MAKE) --no-print-directory rev-synth REV=$*
+	$(MAKE) --no-print-directory $(call REV_NETLIST,$*)
 	$(MAKE) --no-print-directory $*
 	@status=0; \
 	signoff run signoff/mre_$*.toml -D work=$(WORK) --record || status=1; \
@@ -471,6 +471,17 @@ rev-synth:
 	  do-yosys-canonicalize do-yosys
 	@grep -E '^ +[0-9]+ .* cells$$' $(WORK)/reports/asap7/mre/$(REV)/synth_stat.txt
 
+# REVISION NETLISTS
+# A revision's netlist is synthesised again only when the content of its sources changes: the
+# frozen design's synthesis inputs and the revision's patches (stamp rev-REV).
+REVS        := eco1 eco2 eco3
+REV_NETLIST  = $(WORK)/results/asap7/mre/$(1)/1_2_yosys.v
+$(addprefix $(STAMPS)/rev-,$(REVS)): $(STAMPS)/rev-%: FORCE
+	$(call stamp,rev-$*,$(SYNTH_INPUTS) $(REV_PATCHES_$*))
+$(foreach rev,$(REVS),$(call REV_NETLIST,$(rev))): $(WORK)/results/asap7/mre/%/1_2_yosys.v: $(STAMPS)/rev-%
+	$(MAKE) --no-print-directory rev-src REV=$*
+	$(MAKE) --no-print-directory rev-synth REV=$*
+
 # REVISION ECOS
 # Each revision edits a routed database: eco1 the base after both rounds of its post-route ECO, eco2 the final
 # database of eco1. eco1-global and eco2-global make the edits and end after the incremental global
@@ -544,12 +555,12 @@ eco1-route eco2-route:
 	$(call eco_route,$(@:-route=))
 
 eco1: $(ECO1_GDS)
-$(ECO1_GDS): $(ECO_R2_GDS) eco/eco1.tcl $(ECO_SCRIPTS)
+$(ECO1_GDS): $(ECO_R2_GDS) $(call REV_NETLIST,eco1) eco/eco1.tcl $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco1-global
 	$(MAKE) --no-print-directory eco1-route
 
 eco2: $(ECO2_GDS)
-$(ECO2_GDS): $(ECO1_GDS) eco/eco2.tcl $(ECO_SCRIPTS)
+$(ECO2_GDS): $(ECO1_GDS) $(call REV_NETLIST,eco2) eco/eco2.tcl $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco2-global
 	$(MAKE) --no-print-directory eco2-route
 
@@ -590,7 +601,7 @@ eco3-route: machine-check
 	$(ORFS_ROUTE) FLOW_VARIANT=eco3 do-6_report do-gds
 
 eco3: $(ECO3_GDS)
-$(ECO3_GDS): $(ECO2_GDS) eco/eco3.tcl eco/eco_metal.tcl eco/eco_metal_route.tcl $(ECO_SCRIPTS)
+$(ECO3_GDS): $(ECO2_GDS) $(call REV_NETLIST,eco3) eco/eco3.tcl eco/eco_metal.tcl eco/eco_metal_route.tcl $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco3-spef
 	$(MAKE) --no-print-directory eco3-global
 	$(MAKE) --no-print-directory eco3-route

@@ -30,7 +30,7 @@ Commands
    * - ``make views WORK=... VARIANT=...``
      - The hand-off views of a variant's final database
    * - ``make rev-src REV=eco1`` (or ``eco2``, ``eco3``), ``make rev-synth``, ``make eco1``, ``make eco2``
-     - The revisions' patched sources and their synthesis, and the revision ECOs on the routed database; ``make eco1-global`` and ``eco1-route`` (and those of ``eco2``) run the edit and the route apart, so that a stopped route resumes from the saved edit
+     - The revisions' patched sources and their synthesis, and the revision ECOs on the routed database; ``make eco1-global`` and ``eco1-route`` (and those of ``eco2``) run the edit and the route apart, so that a stopped route resumes from the saved edit. A revision's netlist (``build/mre/results/asap7/mre/REV/1_2_yosys.v``) is a target with the stamp ``rev-REV``: ``make eco1``, ``eco2``, ``eco3`` and ``signoff-eco1`` to ``signoff-eco3`` synthesise it again only when the synthesis inputs or the revision's patches change, and a new netlist makes its revision's ECO run again
    * - ``make eco3`` (``eco3-spef``, ``eco3-global``, ``eco3-route``)
      - Revision C in metal only: sign-off's parasitics of revision B's final database, the edit onto spare cells timed on them, and a route that moves no cell and keeps the fill
    * - ``python3 scripts/stage_times.py WORK``
