@@ -23,6 +23,7 @@ CTS_INPUTS      := flow/config_route.mk $(addprefix flow/scripts/,cts_pre.tcl ct
 ROUTE_INPUTS    := flow/config_route.mk flow/scripts/global_route_post.tcl
 FINAL_INPUTS    := flow/config_route.mk flow/scripts/final_pre.tcl
 ECO_INPUTS      := flow/config_route.mk flow/scripts/eco_route.tcl flow/scripts/clock_arrivals.tcl
+ECO_R3_INPUTS   := flow/config_route.mk flow/scripts/eco_vt_swap.tcl
 
 SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
 SYNTH_ODB     := $(RESULTS)/1_synth.odb
@@ -61,6 +62,8 @@ $(STAMPS)/final: FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 $(STAMPS)/eco: FORCE
 	$(call stamp,eco,$(ECO_INPUTS))
+$(STAMPS)/eco_r3: FORCE
+	$(call stamp,eco_r3,$(ECO_R3_INPUTS))
 
 # SYNTHESIS
 synth: $(SYNTH_ODB)
@@ -153,14 +156,19 @@ machine-check:
 # their own (eco_detail_route.tcl, as the revisions are), and the final report and GDS then come
 # from the stock steps. Round 1 (flow variant eco) repairs the base's final database; round 2
 # (eco_r2) repairs round 1's, on sign-off's parasitics of that one, because a route after a repair
-# moves wires of unchanged nets too (eco-5: +5 ps after repair, -43.5 ps after the route). The
-# database of round 2 is the one signed off.
+# moves wires of unchanged nets too (eco-5: +5 ps after repair, -43.5 ps after the route). Round 3
+# (eco_r3) repairs round 2's setup misses on sign-off's parasitics of that one with threshold-voltage
+# swaps alone (eco_vt_swap.tcl), which move no cell and change no wire, so that it needs no route.
+# The database of round 3 is the one signed off.
 ECO_RESULTS     := $(WORK)/results/asap7/mre/eco
 ECO_GDS         := $(ECO_RESULTS)/6_final.gds
 ECO_SPEF_DIR    := $(WORK)/signoff_spef/parasitics
 ECO_R2_RESULTS  := $(WORK)/results/asap7/mre/eco_r2
 ECO_R2_GDS      := $(ECO_R2_RESULTS)/6_final.gds
 ECO_R2_SPEF_DIR := $(WORK)/signoff_spef_eco/parasitics
+ECO_R3_RESULTS  := $(WORK)/results/asap7/mre/eco_r3
+ECO_R3_GDS      := $(ECO_R3_RESULTS)/6_final.gds
+ECO_R3_SPEF_DIR := $(WORK)/signoff_spef_eco_r2/parasitics
 # The scripts of every ECO route, the base's rounds and the revisions alike.
 ECO_ROUTE_SCRIPTS := eco/eco_pin_guard.py eco/eco_detail_route.tcl eco/eco_cleanup_route.tcl eco/eco_fill.tcl flow/scripts/route_retry.tcl
 PIN_GUARD := openroad -python -exit -no_splash -threads 1 eco/eco_pin_guard.py
@@ -181,7 +189,7 @@ define eco_repair
 	@test -f $(WORK)/results/asap7/mre/$(1)/6_eco_global.odb || { echo "$(1): no 6_eco_global.odb"; exit 1; }
 endef
 
-eco: $(ECO_R2_GDS)
+eco: $(ECO_R3_GDS)
 $(ECO_SPEF_DIR)/SS.spef: $(FINAL_GDS)
 	$(call eco_spef,base,$(WORK)/signoff_spef)
 $(ECO_RESULTS)/6_eco_global.odb: $(FINAL_GDS) $(ECO_SPEF_DIR)/SS.spef $(STAMPS)/eco
@@ -200,6 +208,20 @@ $(ECO_R2_RESULTS)/6_eco_routed.odb: $(ECO_R2_RESULTS)/6_eco_global.odb $(ECO_ROU
 	$(call eco_first_route,eco_r2)
 $(ECO_R2_GDS): $(ECO_R2_RESULTS)/6_eco_routed.odb $(ECO_ROUTE_SCRIPTS)
 	$(call eco_finish,eco_r2)
+
+$(ECO_R3_SPEF_DIR)/SS.spef: $(ECO_R2_GDS)
+	$(call eco_spef,eco_r2,$(WORK)/signoff_spef_eco_r2)
+$(ECO_R3_RESULTS)/6_1_fill.odb: $(ECO_R2_GDS) $(ECO_R3_SPEF_DIR)/SS.spef $(STAMPS)/eco_r3
+	mkdir -p $(ECO_R3_RESULTS)
+	cp $(ECO_R2_RESULTS)/6_final.odb $(ECO_R3_RESULTS)/6_eco_in.odb
+	for name in 6_eco_in 6_1_fill 6_final; do cp $(ECO_R2_RESULTS)/6_final.sdc $(ECO_R3_RESULTS)/$$name.sdc; done
+	rm -f $@
+	$(ORFS_ROUTE) FLOW_VARIANT=eco_r3 run RUN_SCRIPT=$(abspath flow/scripts/eco_vt_swap.tcl) RUN_LOG_NAME_STEM=6_0_eco_r3 \
+	  MRE_ECO_SPEF_DIR=$(abspath $(ECO_R3_SPEF_DIR))
+	@test -f $@ || { echo "eco_r3: no 6_1_fill.odb"; exit 1; }
+	@grep -E '^eco_vt_swap.tcl: (after|cells)' $(WORK)/logs/asap7/mre/eco_r3/6_0_eco_r3.log
+$(ECO_R3_GDS): $(ECO_R3_RESULTS)/6_1_fill.odb
+	$(ORFS_ROUTE) FLOW_VARIANT=eco_r3 do-6_report do-gds
 
 # CHECKS
 # early: constraints and taps on the placed database. check-floorplan: the floorplan and scan targets.
@@ -316,12 +338,12 @@ model:
 # SIGN-OFF
 # signoff builds and judges the base and both revisions, each with its views; one that fails does
 # not stop the next, and the target fails if any did. signoff-base judges the final database of
-# VARIANT (eco_r2: the base after both rounds of the post-route ECO; eco: after round 1; base:
-# before it); signoff-eco1, signoff-eco2 and signoff-eco3 the revisions, from their patched sources
+# VARIANT (eco_r3: the base after the three rounds of the post-route ECO; eco_r2 and eco: after
+# rounds 2 and 1; base: before them); signoff-eco1, signoff-eco2 and signoff-eco3 the revisions, from their patched sources
 # and their netlists, which are synthesised again only when those sources change. Each runs the whole signoff run with --record, then the project's own checks on the
 # same database: the clock report at both corners, the scan shift and reset simulations and the
 # floorplan check.
-VARIANT ?= eco_r2
+VARIANT ?= eco_r3
 SIGNOFF_RESULTS := $(WORK)/results/asap7/mre/$(VARIANT)
 .PHONY: signoff-base signoff-eco1 signoff-eco2 signoff-eco3
 signoff: machine-check
@@ -337,7 +359,7 @@ define own_checks
 	$(MAKE) --no-print-directory views VARIANT=$(1) || status=1
 endef
 
-signoff-base: $(if $(filter eco_r2,$(VARIANT)),eco,$(if $(filter eco,$(VARIANT)),$(ECO_GDS),final))
+signoff-base: $(if $(filter eco_r3,$(VARIANT)),eco,$(if $(filter eco_r2,$(VARIANT)),$(ECO_R2_GDS),$(if $(filter eco,$(VARIANT)),$(ECO_GDS),final)))
 	@status=0; \
 	signoff run signoff/mre.toml -D work=$(WORK) -D variant=$(VARIANT) --record || status=1; \
 	$(MAKE) --no-print-directory reset-sim || status=1; \
@@ -483,11 +505,11 @@ $(foreach rev,$(REVS),$(call REV_NETLIST,$(rev))): $(WORK)/results/asap7/mre/%/1
 	$(MAKE) --no-print-directory rev-synth REV=$*
 
 # REVISION ECOS
-# Each revision edits a routed database: eco1 the base after both rounds of its post-route ECO, eco2 the final
+# Each revision edits a routed database: eco1 the base after the rounds of its post-route ECO, eco2 the final
 # database of eco1. eco1-global and eco2-global make the edits and end after the incremental global
 # route (6_eco_global.odb); eco1 and eco2 then route in detail, fill, and write the final report and
 # GDS of the flow variant, which signoff/mre_eco1.toml and mre_eco2.toml judge.
-ECO1_START ?= $(ECO_R2_RESULTS)/6_final.odb
+ECO1_START ?= $(ECO_R3_RESULTS)/6_final.odb
 ECO2_START ?= $(WORK)/results/asap7/mre/eco1/6_final.odb
 ECO1_GDS   := $(WORK)/results/asap7/mre/eco1/6_final.gds
 ECO2_GDS   := $(WORK)/results/asap7/mre/eco2/6_final.gds
@@ -555,7 +577,7 @@ eco1-route eco2-route:
 	$(call eco_route,$(@:-route=))
 
 eco1: $(ECO1_GDS)
-$(ECO1_GDS): $(ECO_R2_GDS) $(call REV_NETLIST,eco1) eco/eco1.tcl $(ECO_SCRIPTS)
+$(ECO1_GDS): $(ECO_R3_GDS) $(call REV_NETLIST,eco1) eco/eco1.tcl $(ECO_SCRIPTS)
 	$(MAKE) --no-print-directory eco1-global
 	$(MAKE) --no-print-directory eco1-route
 
