@@ -143,8 +143,9 @@ $(FINAL_GDS): $(ROUTED_ODB) $(STAMPS)/final
 # the maze log (run route-mem-1). The router has no option that bounds it, so the build needs swap,
 # and make signoff and every route stop at once on a machine whose memory and swap together fall
 # short of ROUTE_MEMORY_GB. Main's larger RTL (185,979 cells at global route) held 47.8 GB of memory
-# while the machine used 19 GB of swap (run lookahead-2), so the need is that sum with some room.
-ROUTE_MEMORY_GB ?= 76
+# while the machine used 19 GB of swap (run lookahead-2); round 2 of its post-route ECO held 47 GB
+# with 29 GB of swap in use and nothing else running (age-1), so the need is that sum with some room.
+ROUTE_MEMORY_GB ?= 88
 .PHONY: machine-check
 machine-check:
 	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { gb = kb / 1048576; \

@@ -22,7 +22,7 @@ Commands
    * - ``signoff run signoff/mre.toml --release`` (and ``mre_eco1.toml``, ``mre_eco2.toml``), with ``-D work=...``
      - The release bars on a configuration's final database; nothing may be open
    * - ``make eco``
-     - Both rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (``6_eco_global.odb``), then the pin guard (``6_eco_guarded.odb``) and the first route with the DRT-1231 retry (``6_eco_routed.odb``, from which a stopped build resumes), at most two cleanup rounds and the fill, each in an OpenROAD session of its own, in the flow variant ``eco``; then the same on ``eco``'s final database in the variant ``eco_r2``, the database that ``make signoff`` judges (``VARIANT=eco`` or ``base`` an earlier one)
+     - The three rounds of the post-route ECO: sign-off's parasitics of the base's final database, the repair on them (``6_eco_global.odb``), then the pin guard (``6_eco_guarded.odb``) and the first route with the DRT-1231 retry (``6_eco_routed.odb``, from which a stopped build resumes), at most two cleanup rounds and the fill, each in an OpenROAD session of its own, in the flow variant ``eco``; then the same on ``eco``'s final database in the variant ``eco_r2``; then threshold-voltage swaps alone on sign-off's parasitics of ``eco_r2``'s final database, with no route, in the variant ``eco_r3``, the database that ``make signoff`` judges (``VARIANT=eco_r2``, ``eco`` or ``base`` an earlier one)
    * - ``make hit-path HIT_STAGE=... [HIT_SPEF=...]``
      - The translation hit path's setup slack per unit at SS at one stage
    * - ``make grid-drop [ODB=...]``
@@ -118,7 +118,7 @@ Run time of ``make signoff`` from a clean checkout with 8 threads (``clean-1`` t
      - 19.9 to 24.7 GB
 
 The machine has 48 GB, and a detailed route needs more.
-A new machine of the project's kind comes without swap, and ``make machine-check`` (run first by ``make signoff``, ``make route`` and every ECO route) stops the build when memory and swap together fall short of 76 GB (64 GB before main's larger RTL).
+A new machine of the project's kind comes without swap, and ``make machine-check`` (run first by ``make signoff``, ``make route`` and every ECO route) stops the build when memory and swap together fall short of 88 GB (76 GB before round 2 of age-1's post-route ECO, which held 47 GB with 29 GB of swap in use; 64 GB before main's larger RTL).
 In ``route-mem-1`` the route's memory grew from 3.6 GB at the start of its first iteration to 17.0 to 17.7 GB at its first tenth with 4 and 8 threads, with glibc's allocator and with jemalloc, and with and without the maze log, and to 33.0 GB at its second tenth (``runs/route-mem-1/probes.txt``).
 The growth follows the share of the die routed, not the threads or the allocator, and the router has no option that bounds it.
 The routes peaked at 46.6 GB with 8 threads (``clean-1``), 47.8 GB with 10 (``route-6``) and 48.9 GB with 12 (``route-5``), and the ECO route at 47.8 GB with 8 (``eco-5``), so the memory follows the design more than the thread count.

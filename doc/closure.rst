@@ -331,8 +331,8 @@ The scan shift simulation and the floorplan check pass on each final database: 2
 Post-route ECO rounds
 ^^^^^^^^^^^^^^^^^^^^^
 
-Each round repairs on sign-off's SS and FF parasitics of its start database, so the flow reads sign-off's slack.
-The margins need cover only the nets routed again: 5 ps for setup and 4 ps for hold (8c67232).
+Each round repairs on sign-off's SS and FF parasitics of its start database, so the flow reads sign-off's slack on every net that the repair leaves alone.
+The margins, 5 ps for setup and 4 ps for hold (8c67232), were meant to cover the nets routed again; on ``age-1`` they did not (Threshold-voltage round, below).
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +377,34 @@ The margins need cover only the nets routed again: 5 ps for setup and 4 ps for h
      - 167
      - 369
      - Stopped on DRT-1231 three times in 2 h 51 min; with the pin guard (169 cells moved, 812 nets) 0 violations in 1 h 10 min, no cleanup round; -14.29 ps of setup on the flow's extraction
+   * - ``age-1`` round 2
+     - ``age-1`` round 1
+     - 25
+     - 63, and 77 freed by the pin guard (16 cells moved)
+     - 0 violations in 1 h 6 min, no DRT-1231, no cleanup round; the repair read +5.0 ps, the result -10.98 ps of setup (TNS -128.0 ps) and +0.42 ps of hold
+   * - ``age-1`` round 3
+     - ``age-1`` round 2
+     - 37 threshold-voltage swaps
+     - none
+     - +1.42 ps of setup and +4.18 ps of hold on sign-off's parasitics, 7 min, no route
 
 ``eco-6`` read the parasitics that ``so-eco5``'s parasitics check wrote for the same database, linked into the folder where ``make eco`` writes them, and ``make`` was told (``-o``) not to rebuild round 1.
-``make eco`` now runs both rounds, and writes each round's parasitics with ``signoff run --only parasitics``.
+``make eco`` now runs the three rounds, and writes each round's parasitics with ``signoff run --only parasitics``.
+
+Threshold-voltage round
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A routed round loses much of what its repair reads, for two reasons that ``age-1``'s round 2 separates (``runs/age-1/eco_round2_probe.txt``).
+Its repair reported +5.0 ps.
+The repaired database, timed before its route on the same sign-off parasitics, reads -2.95 ps: ``repair_timing`` times each net that it changes with no wire, since sign-off's SPEF is not its own parasitics source (EST-0027, wire load models, which the platform does not give).
+After the route the same database reads -10.98 ps on its new parasitics, as the final report does.
+The route lengthened the changed nets on the failing paths; ``net31212``, the 30-load output of ``place31213`` on the worst path, went from 152 to 158 resistors (5,873 to 6,113 ohm), while the capacitance of all but 128 nets stayed the same.
+
+Round 3 (``flow/scripts/eco_vt_swap.tcl``) therefore repairs by threshold-voltage swaps alone.
+The RVT, LVT and SLVT flavours of an ASAP7 cell have the same outline and pins and differ only in their implant layers, so a swap moves no cell, changes no wire and needs no route, and sign-off's parasitics stay those of the result.
+On every path below a 1 ps margin, each pass swaps the gate with the largest delay that has a faster flavour (RVT to LVT, LVT to SLVT), or where none is left the path's flop, and times again; a swap on a path that then misses hold at FF is taken back.
+On ``age-1`` four passes swapped 37 cells and took setup from -10.98 ps (TNS -128.0 ps) to +1.42 ps, with hold unchanged at +4.18 ps, in 7 min (``runs/age-1/eco_round3.txt``).
+The flow's timer read sign-off's slack to 0.01 ps on round 1 (-14.29 against -14.3 ps), which is why the margin is 1 ps.
 
 DRT-1231 retry
 ^^^^^^^^^^^^^^

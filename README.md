@@ -17,7 +17,10 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (27cbf4e), so that the in-order ROB is not held behind younger lookups.
 - Main's RTL is routed but not yet signed off. In run `age-1` of 27cbf4e, global route ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, and detailed route ends with no violation. The final stage reads -20.56 ps of setup and -4.30 ps of hold on the flow's own extraction.
-- Round 1 of the post-route ECO repairs on sign-off's parasitics to +5.1 ps of setup and +4.1 ps of hold (`age-1`). Its first route stopped three times on DRT-1231. With the pin guard (`eco/eco_pin_guard.py`), which moves before every ECO route the cells whose pins the router stops on, the route reaches 0 violations in 1 h 10 min with no stop. Round 1's final report reads -14.29 ps of setup (31 endpoints) and -1.15 ps of hold (2 endpoints) on the flow's own extraction, no slew pin over the limit; round 2 repairs these on sign-off's parasitics and has not run yet.
+- Round 1 of the post-route ECO repairs on sign-off's parasitics to +5.1 ps of setup and +4.1 ps of hold (`age-1`). With the pin guard (`eco/eco_pin_guard.py`), which moves before every ECO route the cells whose pins the router stops on (DRT-1231), its route reaches 0 violations in 1 h 10 min. Its final report reads -14.29 ps of setup on the flow's own extraction.
+- Round 2 repairs to +5.0 ps by its own report and routes clean in 1 h 6 min, but its final database reads -10.98 ps of setup (TNS -128.0 ps) and +0.42 ps of hold (`age-1`). `repair_timing` times the nets that it changes with no wire, and their new route lengthens them.
+- Round 3 (`flow/scripts/eco_vt_swap.tcl`) swaps 37 cells to a faster threshold-voltage flavour of the same cell, which moves no cell and changes no wire. On sign-off's parasitics setup goes from -10.98 ps to +1.42 ps and hold stays at +4.18 ps (`age-1`, 7 min, no route).
+- Main's netlist fails sign-off's `size` check: 162,430 cells without buffers and ties, against at most 150,000 (`age-1`, sign-off of round 2's database). The lookahead storage adds most of it, the ring front end's descriptor fields above all ([known weaknesses](doc/weaknesses.rst)).
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -45,6 +48,10 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 | Post-route ECO round 1, sign-off's parasitics, before its route | no violation | -20.6 / -1.8 ps before the repair; +5.1 / +4.1 ps after it (setup / hold), 167 cells and 369 nets changed | `age-1` |
 | Post-route ECO round 1, route | no violation | 0 after 5 passes (1 h 10 min) with the pin guard; without it DRT-1231 three times in 2 h 51 min | `age-1` |
 | Post-route ECO round 1, final stage, flow's own extraction | no violation | setup -14.29 ps at `deliver_hpa` (TNS -135.0 ps, 31 endpoints), hold -1.15 ps (2 endpoints), no slew pin over 320 ps | `age-1` |
+| Post-route ECO round 2, repair on sign-off's parasitics | no violation | +5.0 / +4.2 ps by the repair's own report, -2.95 ps setup on the same parasitics; 25 cells, 63 nets | `age-1` |
+| Post-route ECO round 2, route and final stage | no violation | 0 route violations after 4 passes (1 h 6 min, 16 guard moves); setup -10.98 ps (TNS -128.0 ps, 26 endpoints), hold +0.42 ps, no slew pin over 320 ps | `age-1` |
+| Post-route ECO round 3, threshold-voltage swaps on sign-off's parasitics | no violation | setup +1.42 ps, hold +4.18 ps (FF); 37 cells swapped, no cell moved, no wire changed | `age-1` |
+| Synthesised cells without buffers and ties (sign-off `size`) | at most 150,000 | 162,430, failed | `age-1` |
 
 The bench rows and the `age-1` rows come from the RTL of 27cbf4e.
 
@@ -98,13 +105,14 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- Main's RTL is not laid out to sign-off. Still to run (`age-1`): round 2 of the base's post-route ECO, revisions A and B by their ECO scripts and revision C in metal only on the new databases, then `signoff run --record` and the own checks on all four. The revisions' netlists are synthesised: 177,737, 178,665 and 178,197 cells for A, B and C (`age-1`).
+- Main's RTL is not signed off. Its netlist fails `size` (162,430 cells without buffers and ties against 150,000), and a smaller netlist needs a new layout. On the present layout (`age-1`) revisions A and B by their ECO scripts and revision C in metal only are still to run on round 3's database, then `signoff run --record` and the own checks on all four. The revisions' netlists are synthesised: 177,737, 178,665 and 178,197 cells for A, B and C (`age-1`).
+- Round 3's setup margin is 1.42 ps on sign-off's parasitics.
 - The pin guard clears only the wire ends that the database holds before the route; ends that the route itself leaves on gcell lines can still stop it (DRT-1231), and each stop restarts the route. Revision C's metal-only route has no guard.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
 - Two mutants survive the draw on main's RTL (`stream-3`) and on each revision (`rev-bench-1`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
 - The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building). On main's RTL the route held up to 47.8 GB, with 15 GB of swap in use during its second iteration, and took 2 h 19 min (`age-1`).
-- Size: 177,098 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`age-1`; [closure record](doc/closure.rst)).
+- Size: 177,098 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`age-1`; [closure record](doc/closure.rst)); sign-off's bar is 150,000 without buffers and ties.
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
 
 ## Building
@@ -120,18 +128,18 @@ The [build notes](doc/build.rst) list every command and run time.
 | `make signoff-base`, `signoff-eco1`, `signoff-eco2`, `signoff-eco3` | one of those parts |
 | `signoff run signoff/mre.toml --release -D work=...` | release bars on a final database |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages |
-| `make eco` | both rounds of the post-route ECO |
+| `make eco` | the three rounds of the post-route ECO |
 | `make machine-check` | stops when memory and swap fall short of the route's need |
 | `make views WORK=... VARIANT=...` | hand-off views |
 | `make clock-report`, `scan-sim`, `reset-sim`, `synth-check` | the clock report, own simulations and the netlist driver check |
 | `make picture` | redraws `doc/layout.png` |
 
-The build needs 15 cores, 48 GB of memory and a swap file of at least 29 GB, since the detailed route of main's RTL holds 47.8 GB of memory while the machine uses 19 GB of swap (`lookahead-2`); release 1.1's route peaked at 48.3 GB and 6.2 GB of swap (`fresh-1`, `route-mem-1`).
-`make signoff`, `make route` and every ECO route first run `make machine-check`, which stops at once when memory and swap together fall short of 76 GB.
+The build needs 15 cores, 48 GB of memory and a swap file of at least 41 GB, since the ECO route of main's RTL held 47 GB of memory with 29 GB of swap in use (`age-1`, round 2); release 1.1's route peaked at 48.3 GB and 6.2 GB of swap (`fresh-1`, `route-mem-1`).
+`make signoff`, `make route` and every ECO route first run `make machine-check`, which stops at once when memory and swap together fall short of 88 GB.
 A swap file is added as root:
 
 ```
-fallocate -l 32G /var/swapfile
+fallocate -l 48G /var/swapfile
 chmod 600 /var/swapfile
 mkswap /var/swapfile
 swapon /var/swapfile
