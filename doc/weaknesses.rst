@@ -11,6 +11,7 @@ We know of these weaknesses in the design, its bench and its flow.
 - With the ``rst_n`` pin register, ``axr_arvalid``, ``axw_awvalid`` and ``axw_wvalid`` can stay 1 at the first two ``clk`` edges with ``rst_n`` low; the interface states it.
 - ``rtl`` proves all but 136 of about 90,300 compare points; those 136 (``dst_req``, ``dst_res`` bits among them) rest on 20,000 random cycles, on every signed-off database. ``rtl`` and ``equiv`` compare with ``scan_en`` at 0 and leave the 16 ``scan_out`` ports out; the scan shift simulation covers the chains.
 - Main's netlist holds 162,430 cells without its buffers and ties (177,080 with them), over sign-off's bar of 150,000, 1.5 times the limits' 100,000, so its sign-off fails ``size`` (``runs/age-1/signoff_round2_partial.txt``). Release 1.1 had 136,326 cells with its buffers. The lookahead that ``ROB_DEPTH`` sizes adds most of the growth. In Yosys' generic gates, each unit mapped alone (``eco/unit_cells.sh``), the ring front end grows from 8,585 to 23,566 cells and from 2,965 to 9,634 flops, for the descriptor fields of its 16 fetch slots. Each translation unit grows from 12,312 to 16,150 cells, the grant checker from 3,805 to 8,759 and the completion unit from 17,884 to 19,705.
+- On round 3's database of ``age-1`` sign-off's ``clocks`` check finds 10 of 38,353 clock pins over the 60 ps slew limit at TT, worst 104.61 ps at ``u_pm.u_staging.read_register_data[285]`` (``runs/age-1/signoff_round3.txt``). Release 1.1 read 57.3 ps. The cause is not yet traced.
 - ``repair_timing`` on sign-off's SPEF times every net that it changes with no wire (EST-0027), so a routed round of the post-route ECO reads more than it gains. Round 2 of ``age-1`` reported +5.0 ps, and its database read -2.95 ps on the same parasitics before the route and -10.98 ps after it. Round 3 repairs with threshold-voltage swaps only, which change no wire, and leaves +1.42 ps of setup.
 - The margins are thin on every signed-off database: setup +2.6 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF on the clean run's (+1.8 ps of setup on ``build/mre4``'s revision B). A later edit of the routed database must close them again.
 - Revision C's five new flops join their chains 160 to 216 um away from the chains' paths, over scan-only nets. The shift runs at 100 MHz, so the wires cost no margin there; a faster shift would need them checked again. One of the five taps had no spare buffer within 60 um and drives its wire from the chain's BUFx2.

@@ -20,7 +20,7 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 - Round 1 of the post-route ECO repairs on sign-off's parasitics to +5.1 ps of setup and +4.1 ps of hold (`age-1`). With the pin guard (`eco/eco_pin_guard.py`), which moves before every ECO route the cells whose pins the router stops on (DRT-1231), its route reaches 0 violations in 1 h 10 min. Its final report reads -14.29 ps of setup on the flow's own extraction.
 - Round 2 repairs to +5.0 ps by its own report and routes clean in 1 h 6 min, but its final database reads -10.98 ps of setup (TNS -128.0 ps) and +0.42 ps of hold (`age-1`). `repair_timing` times the nets that it changes with no wire, and their new route lengthens them.
 - Round 3 (`flow/scripts/eco_vt_swap.tcl`) swaps 37 cells to a faster threshold-voltage flavour of the same cell, which moves no cell and changes no wire. On sign-off's parasitics setup goes from -10.98 ps to +1.42 ps and hold stays at +4.18 ps (`age-1`, 7 min, no route).
-- Main's netlist fails sign-off's `size` check: 162,430 cells without buffers and ties, against at most 150,000 (`age-1`, sign-off of round 2's database). The lookahead storage adds most of it, the ring front end's descriptor fields above all ([known weaknesses](doc/weaknesses.rst)).
+- Sign-off of round 3's database (`age-1`, `runs/age-1/signoff_round3.txt`): timing passes (`slack`, setup +1.4 ps at SS, hold +4.2 ps at FF), as do DRC, LVS, equiv, rtl, power, IR drop and 16 other checks. Two fail. `size` counts 162,430 cells without buffers and ties against at most 150,000. `clocks` finds 10 of 38,353 clock pins over the 60 ps slew limit at TT (104.61 ps at `u_pm.u_staging.read_register_data[285]`). The run had not given its verdict at 07:31 UTC. The lookahead storage adds most of it, the ring front end's descriptor fields above all ([known weaknesses](doc/weaknesses.rst)).
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -107,6 +107,8 @@ Releases (tags do not travel with the repository):
 
 - Main's RTL is not signed off. Its netlist fails `size` (162,430 cells without buffers and ties against 150,000), and a smaller netlist needs a new layout. On the present layout (`age-1`) revisions A and B by their ECO scripts and revision C in metal only are still to run on round 3's database, then `signoff run --record` and the own checks on all four. The revisions' netlists are synthesised: 177,737, 178,665 and 178,197 cells for A, B and C (`age-1`).
 - Round 3's setup margin is 1.42 ps on sign-off's parasitics.
+- Size trials (`runs/age-1/synth_trials.txt`): ABC's area script gives 153,287 cells without buffers, still over 150,000; flops that store D inverted give 163,760. A smaller netlist needs less storage per message or more.
+- The 10 clock pins over 60 ps at TT are not yet traced; the clock report on the same database reads clk skew 103.5 ps at SS (`runs/age-1/own_checks_round3.txt`).
 - The pin guard clears only the wire ends that the database holds before the route; ends that the route itself leaves on gcell lines can still stop it (DRT-1231), and each stop restarts the route. Revision C's metal-only route has no guard.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
