@@ -137,19 +137,23 @@ $(FINAL_GDS): $(ROUTED_ODB) $(STAMPS)/final
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # MACHINE
-# The detailed route holds 17 GB at a tenth of its first iteration and peaked at 48.3 GB of memory
-# and 6.2 GB of swap with 8 threads on a 48 GB machine (09c9ded). The growth follows the share of the
-# die routed: it is the same with 4 threads, with jemalloc in place of glibc's allocator, and without
-# the maze log (run route-mem-1). The router has no option that bounds it, so the build needs swap,
-# and make signoff and every route stop at once on a machine whose memory and swap together fall
-# short of ROUTE_MEMORY_GB. Main's larger RTL (185,979 cells at global route) held 47.8 GB of memory
-# while the machine used 19 GB of swap (run lookahead-2); round 2 of its post-route ECO held 47 GB
-# with 29 GB of swap in use and nothing else running (age-1), so the need is that sum with some room.
+# The detailed route's memory grows with the share of the die routed, whatever the thread count,
+# the allocator or the maze log (run route-mem-1), and the router has no option that bounds it.
+# On main's RTL the first route held 47.8 GB with 15 GB of swap in use, and round 2 of the
+# post-route ECO 47 GB with 29 GB of swap in use and nothing else running (age-1); the need is
+# that sum with some room. The machine has 48 GB. make signoff and every route therefore first
+# run scripts/machine_check.sh, which adds a swap file of the shortfall as root (SWAP_FILE,
+# /var/mre.swap by default) and stops the build where it cannot, or where ADD_SWAP=0.
 ROUTE_MEMORY_GB ?= 88
-.PHONY: machine-check
+.PHONY: machine-check machine-check-test
 machine-check:
-	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ { kb += $$2 } END { gb = kb / 1048576; \
-	  if (gb < need) { printf "machine-check: %.1f GB of memory and swap; the detailed route needs %d GB. Add a swap file of at least %d GB (see the README, Building) and run make again.\n", gb, need, need - gb + 1; exit 1 } }' /proc/meminfo
+	@scripts/machine_check.sh $(ROUTE_MEMORY_GB)
+
+# The machine check on the memory tables of tests/cases/machine_check: it passes on a machine that
+# has enough, stops on one that falls short where swap may not be added or has no room, and stops
+# where the swap file cannot be enabled. None of these cases adds swap.
+machine-check-test:
+	@tests/cases/machine_check/run.sh
 
 # POST-ROUTE ECO
 # The base's final database is extracted by sign-off (its parasitics check alone), and the misses
@@ -244,11 +248,12 @@ check-floorplan:
 	MRE_ODB=$(CHECK_ODB) MRE_ROUTING_LAYERS="$$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER)" \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
-# CI: the sources' checks, then the flow through global placement and legalization, the synthesis check,
+# CI: the sources' checks, the machine check's cases, then the flow through global placement and legalization, the synthesis check,
 # the early check and the floorplan check.
 # The keep-outs are judged on legal placement, so CI runs one stage past global placement.
 test:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory machine-check-test
 	$(MAKE) --no-print-directory detail-place
 	$(MAKE) --no-print-directory synth-check
 	$(MAKE) --no-print-directory early EARLY_ODB=$(DETAIL_ODB)

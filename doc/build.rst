@@ -118,7 +118,9 @@ Run time of ``make signoff`` from a clean checkout with 8 threads (``clean-1`` t
      - 19.9 to 24.7 GB
 
 The machine has 48 GB, and a detailed route needs more.
-A new machine of the project's kind comes without swap, and ``make machine-check`` (run first by ``make signoff``, ``make route`` and every ECO route) stops the build when memory and swap together fall short of 88 GB (76 GB before round 2 of age-1's post-route ECO, which held 47 GB with 29 GB of swap in use; 64 GB before main's larger RTL).
+A new machine of the project's kind comes without swap.
+``make machine-check`` (``scripts/machine_check.sh``, run first by ``make signoff``, ``make route`` and every ECO route) needs 88 GB of memory and swap together: round 2 of age-1's post-route ECO held 47 GB with 29 GB of swap in use.
+Where the machine falls short, it adds a swap file of the shortfall as root (``/var/mre.swap``, 41 GB on a 48 GB machine without swap) and judges the machine again; it stops the build where it is not root, where ``ADD_SWAP=0`` is given, where the file's filesystem lacks the room, or where ``swapon`` refuses the file (``swap-1``).
 In ``route-mem-1`` the route's memory grew from 3.6 GB at the start of its first iteration to 17.0 to 17.7 GB at its first tenth with 4 and 8 threads, with glibc's allocator and with jemalloc, and with and without the maze log, and to 33.0 GB at its second tenth (``runs/route-mem-1/probes.txt``).
 The growth follows the share of the die routed, not the threads or the allocator, and the router has no option that bounds it.
 The routes peaked at 46.6 GB with 8 threads (``clean-1``), 47.8 GB with 10 (``route-6``) and 48.9 GB with 12 (``route-5``), and the ECO route at 47.8 GB with 8 (``eco-5``), so the memory follows the design more than the thread count.

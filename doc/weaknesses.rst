@@ -25,7 +25,7 @@ We know of these weaknesses in the design, its bench and its flow.
 - No ``make signoff`` has run from start to end in one session. ``build/mre4`` was made by ``make`` stages and ``signoff run`` commands over two sessions, and the clean run over five sessions from saved stages (``clean-1`` to ``clean-1e``).
 - The Makefile's stage stamps include the thread count: a stage started with another ``NUM_CORES`` reruns from synthesis.
 - pdngen drops a via stack that would short without an error; only the grid check and PSM showed the missing VDD stacks, after routing (``so-route3``).
-- The detailed route's memory grows with the share of the die routed, 13.5 GB in the first tenth of its first iteration, whatever the thread count or allocator (``route-mem-1``). What the router holds per routed region is not known, and the build needs a swap file.
+- The detailed route's memory grows with the share of the die routed, 13.5 GB in the first tenth of its first iteration, whatever the thread count or allocator (``route-mem-1``). What the router holds per routed region is not known. The build needs 88 GB of memory and swap, and ``make machine-check`` adds a swap file of the shortfall, 41 GB on a machine of the project's kind; it stops the build where it cannot add one, as when it does not run as root.
 - Global route's parasitics estimate reads the released tree 55 ps slower and 14 ps more skewed than sign-off's extraction of the routed database (``clean-2`` against ``clean-1c``). A tree judged at global route is judged on the harsh side, and the tree stage's estimate now uses the M5 and M6 wire figures for clock nets.
 - The trunk's leaf buffers (``BUFx4``) match the clock gates' delay at SS by size, not by cell, so the match can differ at FF. A clock gate with its enables tied high would match at every corner, but the timer takes its clock arc as disabled by the constant (trial 3 of ``trunk-1``).
 - ``cts_post.tcl`` changed for the trunk (an estimate before a delay buffer that follows a reconnection), so the released tree's tree stage reruns once under ``make``. The new branch runs only where the old script stopped with EST-0104, which the released tree's tree stage never did, so its database is expected byte for byte the same; that rerun has not been made.

@@ -20,7 +20,7 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 - Round 1 of the post-route ECO repairs on sign-off's parasitics to +5.1 ps of setup and +4.1 ps of hold (`age-1`). With the pin guard (`eco/eco_pin_guard.py`), which moves before every ECO route the cells whose pins the router stops on (DRT-1231), its route reaches 0 violations in 1 h 10 min. Its final report reads -14.29 ps of setup on the flow's own extraction.
 - Round 2 repairs to +5.0 ps by its own report and routes clean in 1 h 6 min, but its final database reads -10.98 ps of setup (TNS -128.0 ps) and +0.42 ps of hold (`age-1`). `repair_timing` times the nets that it changes with no wire, and their new route lengthens them.
 - Round 3 (`flow/scripts/eco_vt_swap.tcl`) swaps 37 cells to a faster threshold-voltage flavour of the same cell, which moves no cell and changes no wire. On sign-off's parasitics setup goes from -10.98 ps to +1.42 ps and hold stays at +4.18 ps (`age-1`, 7 min, no route).
-- Sign-off of round 3's database (`age-1`, `runs/age-1/signoff_round3.txt`): timing passes (`slack`, setup +1.4 ps at SS, hold +4.2 ps at FF), as do DRC, LVS, equiv, rtl, power, IR drop and 16 other checks. Two fail. `size` counts 162,430 cells without buffers and ties against at most 150,000. `clocks` finds 10 of 38,353 clock pins over the 60 ps slew limit at TT (104.61 ps at `u_pm.u_staging.read_register_data[285]`). The run had not given its verdict at 07:31 UTC. The lookahead storage adds most of it, the ring front end's descriptor fields above all ([known weaknesses](doc/weaknesses.rst)).
+- Sign-off of round 3's database (`age-1`, `runs/age-1/signoff_round3.txt`): timing passes (`slack`, setup +1.4 ps at SS, hold +4.2 ps at FF), as do DRC, LVS, equiv, rtl, power, IR drop and 16 other checks. Two fail. `size` counts 162,430 cells without buffers and ties against at most 150,000. `clocks` finds 10 of 38,353 clock pins over the 60 ps slew limit at TT (104.61 ps at `u_pm.u_staging.read_register_data[285]`). The run's verdict line was not kept; with `size` and `clocks` failing it is not SIGNOFF PASS. The lookahead storage adds most of it, the ring front end's descriptor fields above all ([known weaknesses](doc/weaknesses.rst)).
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
@@ -113,7 +113,7 @@ Releases (tags do not travel with the repository):
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
 - Two mutants survive the draw on main's RTL (`stream-3`) and on each revision (`rev-bench-1`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
-- The detailed route needs more memory than the machine has, so the build needs a swap file (`route-mem-1`, Building). On main's RTL the route held up to 47.8 GB, with 15 GB of swap in use during its second iteration, and took 2 h 19 min (`age-1`).
+- The detailed route needs more memory than the machine has, and `make machine-check` adds the swap file that it needs (`route-mem-1`, Building). On main's RTL the route held up to 47.8 GB, with 15 GB of swap in use during its second iteration, and took 2 h 19 min (`age-1`).
 - Size: 177,098 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`age-1`; [closure record](doc/closure.rst)); sign-off's bar is 150,000 without buffers and ties.
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
 
@@ -125,27 +125,24 @@ The [build notes](doc/build.rst) list every command and run time.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: sources' checks, flow to detailed placement, synthesis netlist check, early sign-off, floorplan check |
+| `make test` | the CI test: sources' checks, the machine check's cases, flow to detailed placement, synthesis netlist check, early sign-off, floorplan check |
 | `make signoff` | base and revisions A to C to GDS, `signoff run --record`, own checks |
 | `make signoff-base`, `signoff-eco1`, `signoff-eco2`, `signoff-eco3` | one of those parts |
 | `signoff run signoff/mre.toml --release -D work=...` | release bars on a final database |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final` | the flow stages |
 | `make eco` | the three rounds of the post-route ECO |
-| `make machine-check` | stops when memory and swap fall short of the route's need |
+| `make machine-check` | adds a swap file of the shortfall when memory and swap fall short of the route's need, as root; stops the build where it cannot |
+| `make machine-check-test` | the machine check's cases (`tests/cases/machine_check`); none adds swap |
 | `make views WORK=... VARIANT=...` | hand-off views |
 | `make clock-report`, `scan-sim`, `reset-sim`, `synth-check` | the clock report, own simulations and the netlist driver check |
 | `make picture` | redraws `doc/layout.png` |
 
-The build needs 15 cores, 48 GB of memory and a swap file of at least 41 GB, since the ECO route of main's RTL held 47 GB of memory with 29 GB of swap in use (`age-1`, round 2); release 1.1's route peaked at 48.3 GB and 6.2 GB of swap (`fresh-1`, `route-mem-1`).
-`make signoff`, `make route` and every ECO route first run `make machine-check`, which stops at once when memory and swap together fall short of 88 GB.
-A swap file is added as root:
-
-```
-fallocate -l 48G /var/swapfile
-chmod 600 /var/swapfile
-mkswap /var/swapfile
-swapon /var/swapfile
-```
+The build needs 15 cores and 88 GB of memory and swap together: the ECO route of main's RTL held 47 GB of memory with 29 GB of swap in use (`age-1`, round 2), and a machine of the project's kind has 48 GB and no swap.
+`make signoff`, `make route` and every ECO route first run `make machine-check` (`scripts/machine_check.sh`).
+Where memory and swap together fall short of 88 GB, it adds a swap file of the shortfall and enables it: 41 GB on a 48 GB machine without swap, at `/var/mre.swap` (`SWAP_FILE=...` puts it elsewhere).
+It stops the build where it is not root, where `ADD_SWAP=0` is given, where the file's filesystem lacks the room, or where `swapon` refuses the file.
+The swap file stays in use after the build; `swapoff /var/mre.swap && rm /var/mre.swap` removes it.
+On a 48 GB machine the swap file takes 41 GB of its disk of about 120 GB.
 
 Wall time and peak memory of every part are in the [build notes](doc/build.rst): with 8 threads the base takes 3 h 10 min from synthesis to GDS (`clean-1`), the post-route ECO about 3 h, each revision 1 to 2 h, and a route peaks near 48 GB.
 
