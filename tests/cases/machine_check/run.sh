@@ -33,12 +33,16 @@ run_case no_swap_line 1 "has no MemTotal or SwapTotal line" \
 run_case no_room 1 "GB free for a 99953 GB swap file" \
   env MEMINFO=$here/no_swap.meminfo SWAP_FILE=$scratch/mre.swap $check 100000
 
-# Only root may add swap: as root the case runs as the user nobody through setpriv.
+# Only root may add swap: as root the case runs as the user nobody through setpriv, on copies in
+# the scratch folder, since nobody may not read the checkout.
 if [ "$(id -u)" = 0 ]; then
   chmod 755 "$scratch"
+  cp "$check" "$here/no_swap.meminfo" "$scratch/"
+  chmod 755 "$scratch/machine_check.sh"
+  chmod 644 "$scratch/no_swap.meminfo"
   run_case not_root 1 "only root can add swap" \
     setpriv --reuid=65534 --regid=65534 --clear-groups \
-    env MEMINFO=$here/no_swap.meminfo SWAP_FILE=$scratch/mre.swap $check 88
+    env MEMINFO=$scratch/no_swap.meminfo SWAP_FILE=$scratch/mre.swap $scratch/machine_check.sh 88
 else
   run_case not_root 1 "only root can add swap" \
     env MEMINFO=$here/no_swap.meminfo SWAP_FILE=$scratch/mre.swap $check 88
