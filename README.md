@@ -21,7 +21,7 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 - Round 2 repairs to +5.0 ps by its own report and routes clean in 1 h 6 min, but its final database reads -10.98 ps of setup (TNS -128.0 ps) and +0.42 ps of hold (`age-1`). `repair_timing` times the nets that it changes with no wire, and their new route lengthens them.
 - Round 3 (`flow/scripts/eco_vt_swap.tcl`) swaps 37 cells to a faster threshold-voltage flavour of the same cell, which moves no cell and changes no wire. On sign-off's parasitics setup goes from -10.98 ps to +1.42 ps and hold stays at +4.18 ps (`age-1`, 7 min, no route).
 - Sign-off of round 3's database (`age-1`, `runs/age-1/signoff_round3.txt`): timing passes (`slack`, setup +1.4 ps at SS, hold +4.2 ps at FF), as do DRC, LVS, equiv, rtl, power, IR drop and 16 other checks. Two fail. `size` counts 162,430 cells without buffers and ties against at most 150,000. `clocks` finds 10 of 38,353 clock pins over the 60 ps slew limit at TT (104.61 ps at `u_pm.u_staging.read_register_data[285]`). The run's verdict line was not kept; with `size` and `clocks` failing it is not SIGNOFF PASS. The lookahead storage adds most of it, the ring front end's descriptor fields above all ([known weaknesses](doc/weaknesses.rst)).
-- Sign-off of main's base database fails `size` and `clocks` (`age-1`, figures above), so `make signoff` on main exits non-zero while they stand; each revision's sign-off still runs after the base's and gives its own verdict. No run of main's `make signoff` has yet reached a sign-off verdict from a clean checkout; `swap-1` is the first, started at 19:17 UTC on 29 December (9184907).
+- Sign-off of main's base database fails `size` and `clocks` (`age-1`, figures above), so `make signoff` on main exits non-zero while they stand; each revision's sign-off still runs after the base's and gives its own verdict. No run of main's `make signoff` has yet reached a sign-off verdict from a clean checkout. `swap-1` (9184907) added its swap file itself on a machine without swap and reproduced `age-1` to the tree stage; it stopped with its session during global route.
 - The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
