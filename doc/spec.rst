@@ -96,11 +96,12 @@ Lookahead
 While the oldest message waits for a miss, the messages behind it go on with their descriptors, lookups and misses.
 Each store that holds them on the way is sized so that the ROB fills before it does.
 
-- The park of a translation unit holds the lookups that wait for a walk, the one that started the walk included. It holds ``ROB_DEPTH`` lookups. A message makes at most one lookup in each unit, and only while it holds a ROB entry, so the park holds a lookup for every message in the ROB.
-- The grant checker holds ``ROB_DEPTH`` waiters on its fetches, for the same reason.
-- The park and the waiters each release the oldest of their ready entries first (``mre_age_order``, a matrix of one bit for each pair of entries). The ROB dispatches in order, so the oldest lookup behind a miss holds every younger message, and a lookup passed by younger ones costs the whole ROB their cycles.
+- The park of a translation unit holds the lookups that wait for a walk, the one that started the walk included. It holds ``ROB_DEPTH`` lookups, one entry for each ROB tag. A message makes at most one lookup in each unit, and only while it holds a ROB entry, so the entry of a lookup's tag is free when it parks, and the park holds a lookup for every message in the ROB.
+- The grant checker holds ``ROB_DEPTH`` waiters on its fetches, one entry for each ROB tag, for the same reason.
+- The park and the waiters each release first the ready entry nearest the ROB head in ROB order (``mre_rob_order``): the entries at or after the head's tag, then those that wrapped round below it. The ROB dispatches in order, so the oldest lookup behind a miss holds every younger message, and a lookup passed by younger ones costs the whole ROB their cycles.
 - The grant checker has 8 fetch slots, one for each ID of ``11_1ggg``, so a grant beat finds its slot from its ID. The beat's lane is held in a return stage, and the slot takes its entry from that stage one cycle after the beat. A lookup that misses joins the slot that already fetches its reference. A 4 KB frame takes 16 aligned 256-byte messages, so a new reference comes every 72 cycles at 4.5 cycles a message. A grant read of 256 cycles, the requirements' miss, then keeps four references in flight.
 - The ring front end keeps 16 turns in flight in its fetch slots. With 240-cycle descriptor reads and no wait at the read arbiter, a turn's round trip from its start at the context port to the allocation of its first message is 251 cycles. That count includes the beat register, which holds a descriptor beat for one cycle before its slot is written. At 5.12 cycles a message that needs 50 messages in fetch, and 16 turns of up to four messages hold 64.
+- The fetch slots are read through one-hot selects: the oldest slot's fields through a 16-bit register that rotates with the head pointer, its messages' fields through that register ANDed with the decoded message index, and the line of the next read through a register that rotates with the issue pointer. Each read is an AND-OR of the words. Indexed reads of 16 and 64 words mapped to mux trees of about twice the cells ('On Using Machine Learning for Early Timing Estimation in Digital Design', Section 10.1.2: the form of a mux tree in the RTL sets the cells and arrival times that synthesis gives).
 
 The 16 fetch slots share the 8 descriptor read IDs ``11_0ttd``, with ``tt`` the slot modulo 4.
 Slots issue their reads in order, TX before RX, and AXI4 returns the beats of one ID in issue order.

@@ -107,6 +107,7 @@ module mre
   logic [8:0]         alloc_count;
   logic [8:0]         retire_count;
   logic               rob_full;
+  logic [TagWidth-1:0] rob_head_tag;      // the ROB's oldest entry, for the release order of the parks
   logic               err_event;
 
   // READ CHANNEL, BROADCAST FROM THE WEST INPUT REGISTER
@@ -217,11 +218,11 @@ module mre
     .dst_res_valid, .dst_res,
     .move_valid, .move_ready, .move,
     .cpl_valid, .cpl_ready, .cpl,
-    .full(rob_full), .alloc_count
+    .full(rob_full), .alloc_count, .head_tag(rob_head_tag)
   );
 
   mre_tu #(.ArClass(ArClassSrcTu), .NeedWrite(1'b0), .ParkDepth(ROB_DEPTH)) u_tu_src (
-    .clk, .rst_n(unit_rst_n), .root(src_root),
+    .clk, .rst_n(unit_rst_n), .root(src_root), .head_tag(rob_head_tag),
     .req_valid(src_req_valid), .req_ready(src_req_ready), .req(src_req),
     .res_valid(src_res_valid), .res(src_res),
     .ar_valid(src_ar_valid), .ar_ready(src_ar_ready), .ar_slot(src_ar_slot), .ar_addr(src_ar_addr),
@@ -230,7 +231,7 @@ module mre
   );
 
   mre_gnt #(.Waiters(ROB_DEPTH)) u_gnt (
-    .clk, .rst_n(unit_rst_n), .grant_base,
+    .clk, .rst_n(unit_rst_n), .grant_base, .head_tag(rob_head_tag),
     .req_valid(gnt_req_valid), .req_ready(gnt_req_ready), .req(gnt_req),
     .res_valid(gnt_res_valid), .res(gnt_res),
     .dst_req_valid, .dst_req_ready, .dst_req,
@@ -241,7 +242,7 @@ module mre
   );
 
   mre_tu #(.ArClass(ArClassDstTu), .NeedWrite(1'b1), .ParkDepth(ROB_DEPTH)) u_tu_dst (
-    .clk, .rst_n(unit_rst_n), .root(dst_root),
+    .clk, .rst_n(unit_rst_n), .root(dst_root), .head_tag(rob_head_tag),
     .req_valid(dst_req_valid), .req_ready(dst_req_ready), .req(dst_req),
     .res_valid(dst_res_valid), .res(dst_res),
     .ar_valid(dst_ar_valid), .ar_ready(dst_ar_ready), .ar_slot(dst_ar_slot), .ar_addr(dst_ar_addr),

@@ -7,6 +7,7 @@ module mre_gnt
   input  logic         clk,
   input  logic         rst_n,
   input  logic [31:0]  grant_base,      // grant table, HPA[43:12]
+  input  logic [TagWidth-1:0] head_tag, // the ROB's oldest entry
 
   // REQUESTS AND RESULTS
   input  logic         req_valid,
@@ -190,7 +191,7 @@ module mre_gnt
   );
 
   mre_gnt_wait #(.Waiters(Waiters), .Slots(Slots)) u_wait (
-    .clk, .rst_n,
+    .clk, .rst_n, .head_tag,
     .park_write(look_valid), .park_valid, .park_tag(look_tag), .park_in_frame(look_in_frame), .park_slot,
     .park_slot_returned(match_valid & match_returned),
     .return_valid, .return_slot,

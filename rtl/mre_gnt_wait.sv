@@ -9,9 +9,11 @@ module mre_gnt_wait
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [TagWidth-1:0]   head_tag,           // the ROB's oldest entry
 
   // PARK A MISSED REQUEST
-  // park_write stores the data in a free entry; park_valid makes it a waiter.
+  // park_write stores the data in the entry of its ROB tag; park_valid makes it a waiter. A
+  // message makes one grant lookup, so its entry is free when it parks.
   input  logic                  park_write,
   input  logic                  park_valid,
   input  logic [TagWidth-1:0]   park_tag,
@@ -38,40 +40,22 @@ module mre_gnt_wait
   logic [Waiters-1:0]   waiter_valid;
   logic [Waiters-1:0]   waiter_ready;       // its slot holds the entry
   logic [Waiters-1:0]   waiter_in_frame;
-  logic [TagWidth-1:0]  waiter_tag  [Waiters];
   logic [SlotWidth-1:0] waiter_slot [Waiters];
   logic [CountWidth-1:0] count_next;
 
-  // Lowest set bit in groups of eight, so the search is two short priority chains and not one of Waiters bits.
-  function automatic logic [Waiters-1:0] lowest_one(input logic [Waiters-1:0] bits);
-    logic [Waiters-1:0] lowest;
-    logic               lower_group_set;
-    logic               lower_bit_set;
-    lowest          = '0;
-    lower_group_set = 1'b0;
-    for (int group = 0; group < Waiters; group += 8) begin
-      lower_bit_set = 1'b0;
-      for (int bit_index = group; bit_index < group + 8 && bit_index < Waiters; bit_index++) begin
-        lowest[bit_index] = bits[bit_index] & !lower_bit_set & !lower_group_set;
-        lower_bit_set     = lower_bit_set | bits[bit_index];
-      end
-      lower_group_set = lower_group_set | lower_bit_set;
-    end
-    return lowest;
-  endfunction
-
-  // FREE ENTRY FOR A PARK
-  logic [Waiters-1:0] free;
+  // ENTRY OF A PARK
   logic [Waiters-1:0] park_select;
   logic               park_ready;
 
-  assign free        = ~waiter_valid;
-  assign park_select = lowest_one(free);
+  assign park_select = Waiters'(1) << park_tag;
   assign park_ready  = park_slot_returned | (return_valid & (return_slot == park_slot));
 
+  assert property (@(posedge clk) disable iff (!rst_n) !park_valid || !waiter_valid[park_tag]);
+
   // DRAIN CHOICE
-  // The oldest ready waiter goes first: the ROB dispatches in order, so the oldest lookup behind a
-  // miss holds every younger message. A ready waiter is passed only by older ones, never for ever.
+  // The ready waiter nearest the ROB head goes first: the ROB dispatches in order, so the oldest
+  // lookup behind a miss holds every younger message. A ready waiter is passed only by older ones,
+  // never for ever.
   logic [Waiters-1:0]   candidates;
   logic [Waiters-1:0]   pick_select;
   logic                 pick_valid;
@@ -83,11 +67,8 @@ module mre_gnt_wait
   assign candidates = waiter_valid & waiter_ready;
   assign pick_valid = candidates != '0;
 
-  // Age is set when the entry's data are written: an entry written without park_valid stays free,
-  // and its order against other entries is set again when it is next written.
-  mre_age_order #(.Entries(Waiters)) u_age (
-    .clk, .rst_n, .alloc_valid(park_write), .alloc_select(park_select),
-    .request(candidates), .oldest(pick_select)
+  mre_rob_order #(.Entries(Waiters)) u_order (
+    .clk, .head_tag, .request(candidates), .oldest(pick_select)
   );
 
   always_comb begin
@@ -96,7 +77,7 @@ module mre_gnt_wait
     pick_slot     = '0;
     for (int waiter = 0; waiter < Waiters; waiter++) begin
       if (pick_select[waiter]) begin
-        pick_tag      = pick_tag | waiter_tag[waiter];
+        pick_tag      = pick_tag | TagWidth'(waiter);
         pick_in_frame = pick_in_frame | waiter_in_frame[waiter];
         pick_slot     = pick_slot | waiter_slot[waiter];
       end
@@ -168,7 +149,6 @@ module mre_gnt_wait
   always_ff @(posedge clk) begin
     for (int waiter = 0; waiter < Waiters; waiter++) begin
       if (park_write && park_select[waiter]) begin
-        waiter_tag[waiter]      <= park_tag;
         waiter_in_frame[waiter] <= park_in_frame;
         waiter_slot[waiter]     <= park_slot;
       end

@@ -119,12 +119,34 @@ module mre_rfe_slots
     end
   end
 
+  // The line is read through a one-hot select held beside the issue pointer, an AND-OR of the
+  // sixteen slots; an indexed read mapped as a mux tree of about twice the cells.
+  logic [SlotCount-1:0] issue_select;
+  logic [43:6]          issue_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_select <= SlotCount'(1);
+    end else if (issue_load && issue_next && issue_rx) begin
+      issue_select <= {issue_select[SlotCount-2:0], issue_select[SlotCount-1]};
+    end
+  end
+
+  always_comb begin
+    issue_line = '0;
+    for (int s = 0; s < SlotCount; s++) begin
+      issue_line |= {38{issue_select[s]}} & (issue_rx ? slot_rx_line[s] : slot_tx_line[s]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (issue_load && issue_next) begin
       desc_ar_slot <= {issue_slot[1:0], issue_rx};
-      desc_ar_addr <= issue_rx ? slot_rx_line[issue_slot] : slot_tx_line[issue_slot];
+      desc_ar_addr <= issue_line;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) issue_select == SlotCount'(1) << issue_slot);
 
   // DESCRIPTOR BEATS
   // A beat is written to its slot one cycle after it arrives, from a register, so the slot and
@@ -245,33 +267,87 @@ module mre_rfe_slots
   end
 
   // OLDEST SLOT
-  logic [SlotWidth-1:0] head;
-  logic [1:0]           tx_position;
-  logic [1:0]           rx_position;
-  logic [SlotWidth+1:0] message_field;
+  // Every read of the oldest slot and of its message is an AND-OR through one-hot selects: the
+  // slot's from a register rotated with the head pointer, the message's from the message index.
+  // These reads feed the allocation register through the capacity check, and as indexed reads
+  // of 16 and 64 words they mapped to mux trees of about 90 cells for each bit of that register.
+  logic [SlotWidth-1:0]  head;
+  logic [SlotCount-1:0]  head_select;
+  logic [3:0]            index_select;
+  logic [FieldCount-1:0] field_select;
+  logic [1:0]            head_tx_position;
+  logic [1:0]            head_rx_position;
+  logic [43:6]           head_tx_line;
+  logic [43:6]           head_rx_line;
 
   assign head = head_pointer[SlotWidth-1:0];
-  assign head_ready = (head_pointer != push_pointer) & slot_tx_arrived[head] & slot_rx_arrived[head];
-  assign head_count = slot_count[head];
+  assign index_select = 4'(1) << message_index;
 
-  assign tx_position = slot_tx_position[head] + message_index;
-  assign rx_position = slot_rx_position[head] + message_index;
-  assign message_field = {head, message_index};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_select <= SlotCount'(1);
+    end else if (head_retire) begin
+      head_select <= {head_select[SlotCount-2:0], head_select[SlotCount-1]};
+    end
+  end
 
-  assign message_ring = slot_ring[head];
-  assign message_domain = slot_domain[head];
-  assign message_tx_slot = {slot_tx_line[head], tx_position};
-  assign message_rx_slot = {slot_rx_line[head], rx_position};
-  assign message_desc_error = slot_error[head];
-  assign message_ipa = tx_ipa[message_field];
-  assign message_length = tx_length[message_field];
-  assign message_bad_length = tx_bad_length[message_field];
-  assign message_page_cross = tx_page_cross[message_field];
-  assign message_notify_tx = tx_notify[message_field];
-  assign message_grant_ref = rx_grant_ref[message_field];
-  assign message_offset = rx_offset[message_field];
-  assign message_capacity = rx_capacity[message_field];
-  assign message_notify_rx = rx_notify[message_field];
+  assert property (@(posedge clk) disable iff (!rst_n) head_select == SlotCount'(1) << head);
+
+  always_comb begin
+    for (int s = 0; s < SlotCount; s++) begin
+      for (int m = 0; m < 4; m++) begin
+        field_select[4*s+m] = head_select[s] & index_select[m];
+      end
+    end
+  end
+
+  assign head_ready = (head_pointer != push_pointer) & |(head_select & slot_tx_arrived & slot_rx_arrived);
+
+  always_comb begin
+    head_count = '0;
+    head_tx_position = '0;
+    head_rx_position = '0;
+    head_tx_line = '0;
+    head_rx_line = '0;
+    message_ring = '0;
+    message_domain = '0;
+    for (int s = 0; s < SlotCount; s++) begin
+      head_count |= {3{head_select[s]}} & slot_count[s];
+      head_tx_position |= {2{head_select[s]}} & slot_tx_position[s];
+      head_rx_position |= {2{head_select[s]}} & slot_rx_position[s];
+      head_tx_line |= {38{head_select[s]}} & slot_tx_line[s];
+      head_rx_line |= {38{head_select[s]}} & slot_rx_line[s];
+      message_ring |= {6{head_select[s]}} & slot_ring[s];
+      message_domain |= {16{head_select[s]}} & slot_domain[s];
+    end
+  end
+
+  assign message_tx_slot = {head_tx_line, head_tx_position + message_index};
+  assign message_rx_slot = {head_rx_line, head_rx_position + message_index};
+  assign message_desc_error = |(head_select & slot_error);
+
+  always_comb begin
+    message_ipa = '0;
+    message_length = '0;
+    message_bad_length = 1'b0;
+    message_page_cross = 1'b0;
+    message_notify_tx = 1'b0;
+    message_grant_ref = '0;
+    message_offset = '0;
+    message_capacity = '0;
+    message_notify_rx = 1'b0;
+    for (int f = 0; f < FieldCount; f++) begin
+      message_ipa |= {48{field_select[f]}} & tx_ipa[f];
+      message_length |= {13{field_select[f]}} & tx_length[f];
+      message_bad_length |= field_select[f] & tx_bad_length[f];
+      message_page_cross |= field_select[f] & tx_page_cross[f];
+      message_notify_tx |= field_select[f] & tx_notify[f];
+      message_grant_ref |= {16{field_select[f]}} & rx_grant_ref[f];
+      message_offset |= {12{field_select[f]}} & rx_offset[f];
+      message_capacity |= {13{field_select[f]}} & rx_capacity[f];
+      message_notify_rx |= field_select[f] & rx_notify[f];
+    end
+  end
 
   // PUSH AND RETIRE
   always_ff @(posedge clk) begin

@@ -37,7 +37,8 @@ module mre_rob
   output cpl_t         cpl,
 
   output logic         full,
-  output logic [8:0]   alloc_count
+  output logic [8:0]   alloc_count,
+  output logic [TagWidth-1:0] head_tag  // oldest entry, the first that dispatches
 );
 
   localparam int CountWidth = $clog2(Depth + 1);
@@ -212,6 +213,7 @@ module mre_rob
   logic                  head_complete;
   logic [3:0]            head_status;
 
+  assign head_tag      = head_index;
   assign head_entry    = head_index[EntryWidth-1:0];
   assign head_complete = src_done[head_entry] & grant_done[head_entry] & (dst_done[head_entry] | !grant_pass[head_entry]);
   assign head_status   = entry_status[head_entry];

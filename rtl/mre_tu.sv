@@ -9,6 +9,7 @@ module mre_tu
   input  logic         clk,
   input  logic         rst_n,
   input  logic [31:0]  root,            // level-0 table, HPA[43:12]
+  input  logic [TagWidth-1:0] head_tag, // the ROB's oldest entry
 
   // REQUESTS AND RESULTS
   input  logic         req_valid,
@@ -66,7 +67,7 @@ module mre_tu
   );
 
   mre_tu_walker #(.ArClass(ArClass), .NeedWrite(NeedWrite), .ParkDepth(ParkDepth)) u_walker (
-    .clk, .rst_n, .root,
+    .clk, .rst_n, .root, .head_tag,
     .miss_valid, .miss_tag, .miss_page, .free_slots, .free_park,
     .deliver_start, .deliver_tag, .deliver_hpa, .deliver_fault,
     .fill_valid, .fill_page, .fill_permission, .fill_hpa, .fill_take,

@@ -10,6 +10,7 @@ module mre_tu_walker
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [31:0]          root,              // level-0 table, HPA[43:12]
+  input  logic [TagWidth-1:0]  head_tag,          // the ROB's oldest entry
 
   // MISSES FROM THE LOOKUP PIPELINE
   input  logic                 miss_valid,
@@ -98,10 +99,9 @@ module mre_tu_walker
   end
 
   // PARK REGISTERS
-  // A message makes at most one lookup in each unit, so a park of ROB_DEPTH entries holds a
-  // lookup for every message in the ROB.
+  // A message makes at most one lookup in each unit, so a park of ROB_DEPTH entries, indexed by
+  // ROB tag, holds a lookup for every message in the ROB, and a miss's entry is free.
   logic [ParkDepth-1:0]  park_valid;
-  logic [TagWidth-1:0]   park_tag  [ParkDepth];
   logic [3:0]            park_slot [ParkDepth];
 
   // CREDITS
@@ -125,7 +125,7 @@ module mre_tu_walker
   logic [3:0]                free_slot;
   logic [3:0]                miss_slot;
   logic                      allocate;
-  logic [ParkDepth-1:0]      park_free_select;   // one-hot: the lowest free entry
+  logic [ParkDepth-1:0]      park_select;        // one-hot: the miss's entry
 
   always_comb begin
     for (int s = 0; s < SlotCount; s++) begin
@@ -144,22 +144,20 @@ module mre_tu_walker
         free_slot = 4'(s);
       end
     end
-    park_free_select = '0;
-    for (int e = ParkDepth - 1; e >= 0; e--) begin
-      if (!park_valid[e]) begin
-        park_free_select = ParkDepth'(1) << e;
-      end
-    end
   end
+
+  assign park_select = ParkDepth'(1) << miss_tag;
+
+  assert property (@(posedge clk) disable iff (!rst_n) !miss_valid || !park_valid[miss_tag]);
 
   assign merge = |slot_match;
   assign miss_slot = merge ? merge_slot : free_slot;
   assign allocate = miss_valid & ~merge;
 
   // DELIVERY
-  // One waiter a cycle, the oldest of those whose slot is done: the ROB dispatches in order, so
-  // the oldest lookup behind a walk holds every younger message. The lookup pipeline gives it
-  // the result cycle.
+  // One waiter a cycle, the one nearest the ROB head of those whose slot is done: the ROB
+  // dispatches in order, so the oldest lookup behind a walk holds every younger message. The
+  // lookup pipeline gives it the result cycle.
   logic [ParkDepth-1:0]      park_ready;
   logic [ParkDepth-1:0]      deliver_select;     // one-hot
   logic [TagWidth-1:0]       deliver_park_tag;
@@ -171,9 +169,8 @@ module mre_tu_walker
     end
   end
 
-  mre_age_order #(.Entries(ParkDepth)) u_park_age (
-    .clk, .rst_n, .alloc_valid(miss_valid), .alloc_select(park_free_select),
-    .request(park_ready), .oldest(deliver_select)
+  mre_rob_order #(.Entries(ParkDepth)) u_park_order (
+    .clk, .head_tag, .request(park_ready), .oldest(deliver_select)
   );
 
   always_comb begin
@@ -181,7 +178,7 @@ module mre_tu_walker
     deliver_slot = '0;
     for (int e = 0; e < ParkDepth; e++) begin
       if (deliver_select[e]) begin
-        deliver_park_tag = deliver_park_tag | park_tag[e];
+        deliver_park_tag = deliver_park_tag | TagWidth'(e);
         deliver_slot = deliver_slot | park_slot[e];
       end
     end
@@ -203,14 +200,13 @@ module mre_tu_walker
       park_valid <= '0;
     end else begin
       park_valid <= (park_valid & ~(deliver_select & {ParkDepth{deliver_start}}))
-                  | (park_free_select & {ParkDepth{miss_valid}});
+                  | (park_select & {ParkDepth{miss_valid}});
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ParkDepth; e++) begin
-      if (miss_valid && park_free_select[e]) begin
-        park_tag[e] <= miss_tag;
+      if (miss_valid && park_select[e]) begin
         park_slot[e] <= miss_slot;
       end
     end
