@@ -73,6 +73,15 @@ Size and ``ROB_DEPTH``
 
 The frozen netlist has 125,296 cells without buffers and ties (``synth-3``), and the signed-off base 136,326 synthesised cells (``clean-1c``).
 
+Main's lookahead, sized at ``ROB_DEPTH``, holds more state: 16 descriptor fetch slots of four messages in the ring front end, and parks and grant waiters of ``ROB_DEPTH`` entries.
+Each unit mapped alone by the flow's synthesis (``scripts/unit_cells_mapped.sh``, run ``size-1``) shows where its cells lay and what the present RTL gives:
+
+- The fetch slots (``mre_rfe_slots``) read their 64 message fields and 16 slot fields by index, and synthesis built mux trees of about 90 cells for each bit of the allocation register, half of the flops with an inverter on their output. Read through one-hot selects as AND-OR, they take 18,351 cells for 8,881 flops, against 29,173.
+- The parks and grant waiters took a free entry by search, kept each lookup's ROB tag, and ordered their entries by an age matrix of 496 flops each. Indexed by ROB tag, with the order taken from the ROB head (``mre_rob_order``), a translation unit takes 16,365 cells against 19,739 and the grant checker 6,858 against 9,676.
+
+The whole netlist has 143,319 cells without buffers and ties, 155,982 with them, against 162,430 and 177,098 on the RTL of 27cbf4e (``size-1``, ``age-1``).
+The bench reads the same rates on both at depths 32 and 96, except walks of 250 cycles at depth 32, past the cover: 218.70 against 219.18 Gb/s (``lookahead-probe-1``).
+
 Undriven read multiplexers in synthesis
 ---------------------------------------
 

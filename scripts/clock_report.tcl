@@ -49,11 +49,14 @@ foreach clock {clk lite_clk} {
   set port_arrival [pin_arrival_ps [sta::find_pin $clock]]
   if {$port_arrival eq ""} { error "clock_report.tcl: no arrival at the port $clock" }
   set arrivals {}
+  set pin_arrivals {}
   foreach pin [clock_flop_pins $clock] {
     set arrival [pin_arrival_ps $pin]
     if {$arrival eq ""} { error "clock_report.tcl: no arrival at [get_full_name $pin]" }
     lappend arrivals $arrival
+    lappend pin_arrivals [list $arrival $pin]
   }
+  dict set late_pins $clock [lrange [lsort -real -decreasing -index 0 $pin_arrivals] 0 4]
   set arrivals [lsort -real [lmap arrival $arrivals {expr {$arrival - $port_arrival}}]]
   set earliest [lindex $arrivals 0]
   set latest [lindex $arrivals end]
@@ -67,6 +70,29 @@ foreach clock {clk lite_clk} {
     check "$clock insertion" $latest [expr {$latest <= $insertion_limit}]
   }
 }
+# LATEST FLOPS
+# The five latest flops of each clock with their clock pin's slew and the leaf that drives them,
+# so that a skew or slew miss names its leaves.
+foreach clock {clk lite_clk} {
+  foreach entry [dict get $late_pins $clock] {
+    lassign $entry arrival pin
+    set db_pin [sta::sta_to_db_pin $pin]
+    set net [$db_pin getNet]
+    set driver "none"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+      } else {
+        incr loads
+      }
+    }
+    puts [format "%-8s late flop %8.1f ps, slew %6.1f ps: %s, leaf %s with %d loads, driven by %s" \
+      $clock [expr {$arrival - [dict get $ports $clock]}] [get_property $pin slew_max] \
+      [get_full_name $pin] [$net getName] $loads $driver]
+  }
+}
+
 set lite_difference [expr {[dict get $means lite_clk] - [dict get $means clk]}]
 check "lite_clk - clk insertion" $lite_difference [expr {abs($lite_difference) <= $lite_window}]
 

@@ -15,29 +15,49 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 ## State
 
 - Release 1.1 (09c9ded) is signed off at every level and rebuilds from that commit. Its RTL looks at most 16 messages past a walk, a grant miss or a descriptor read, far too few behind the misses that the interface allows.
-- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release the oldest ready lookup first (27cbf4e), so that the in-order ROB is not held behind younger lookups.
-- Main's RTL is routed but not yet signed off. In run `age-1` of 27cbf4e, global route ends with no overflow at -1.7 ps of setup and +10.0 ps of hold, and detailed route ends with no violation. The final stage reads -20.56 ps of setup and -4.30 ps of hold on the flow's own extraction.
-- Round 1 of the post-route ECO repairs on sign-off's parasitics to +5.1 ps of setup and +4.1 ps of hold (`age-1`). With the pin guard (`eco/eco_pin_guard.py`), which moves before every ECO route the cells whose pins the router stops on (DRT-1231), its route reaches 0 violations in 1 h 10 min. Its final report reads -14.29 ps of setup on the flow's own extraction.
-- Round 2 repairs to +5.0 ps by its own report and routes clean in 1 h 6 min, but its final database reads -10.98 ps of setup (TNS -128.0 ps) and +0.42 ps of hold (`age-1`). `repair_timing` times the nets that it changes with no wire, and their new route lengthens them.
-- Round 3 (`flow/scripts/eco_vt_swap.tcl`) swaps 37 cells to a faster threshold-voltage flavour of the same cell, which moves no cell and changes no wire. On sign-off's parasitics setup goes from -10.98 ps to +1.42 ps and hold stays at +4.18 ps (`age-1`, 7 min, no route).
-- Sign-off of round 3's database (`age-1`, `runs/age-1/signoff_round3.txt`): timing passes (`slack`, setup +1.4 ps at SS, hold +4.2 ps at FF), as do DRC, LVS, equiv, rtl, power, IR drop and 16 other checks. Two fail. `size` counts 162,430 cells without buffers and ties against at most 150,000. `clocks` finds 10 of 38,353 clock pins over the 60 ps slew limit at TT (104.61 ps at `u_pm.u_staging.read_register_data[285]`). The run's verdict line was not kept; with `size` and `clocks` failing it is not SIGNOFF PASS. The lookahead storage adds most of it, the ring front end's descriptor fields above all ([known weaknesses](doc/weaknesses.rst)).
-- Sign-off of main's base database fails `size` and `clocks` (`age-1`, figures above), so `make signoff` on main exits non-zero while they stand; each revision's sign-off still runs after the base's and gives its own verdict. No run of main's `make signoff` has yet reached a sign-off verdict from a clean checkout. `swap-1` (9184907) added its swap file itself on a machine without swap and reproduced `age-1` to the tree stage; it stopped with its session during global route.
-- The goal `bench_payload_gbps` now reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
+- Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release first the ready lookup nearest the ROB head, so that the in-order ROB is not held behind younger lookups.
+- Main's RTL reads its 16 descriptor fetch slots through one-hot selects, and keeps its parks and grant waiters in one entry for each ROB tag (9e0227d). Its netlist has 143,319 cells without buffers and ties, and sign-off's `size` passes (run `size-1`). The RTL of 27cbf4e, with indexed reads and age matrices, had 162,430 and failed it (`age-1`).
+- Every bench rate of main's RTL equals that of 27cbf4e at `ROB_DEPTH` 32 and 96, in the base and in revision C, but one: walks of 250 cycles at depth 32, past the 128-cycle cover, read 218.70 against 219.18 Gb/s (`lookahead-probe-1`). The bench, coverage and mutant checks pass on the base (`order-1`) and on revisions A, B and C (`rev-bench-2`).
+- Main's RTL is not yet laid out, so nothing of it is signed off. Run `size-1` takes it through the flow from synthesis; its stages so far are in the table below. The clock pins over the slew limit on the last layout are not yet traced (Open).
+- The last layout is of the RTL of 27cbf4e (`age-1`, [its figures](#last-layout-the-rtl-of-27cbf4e)). With three rounds of post-route ECO its sign-off passes timing (setup +1.4 ps at SS, hold +4.2 ps at FF), DRC, LVS, equiv, rtl, power, IR drop and 16 other checks, and fails `size` (162,430 cells against at most 150,000) and `clocks` (10 of 38,353 clock pins over the 60 ps slew limit at TT, worst 104.61 ps at `u_pm.u_staging.read_register_data[285]`; `runs/age-1/signoff_round3.txt`).
+- `make signoff` on main builds the new RTL from synthesis, and no run of it has reached a sign-off verdict from a clean checkout. `swap-1` (9184907) added its swap file itself on a machine without swap and reproduced `age-1` to the tree stage; it stopped with its session during global route.
+- The goal `bench_payload_gbps` reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
 
 ## Main's RTL
 
 | Target | Limit | Main | Run |
 |---|---|---|---|
-| Throughput, every read and B at 240 cycles (the goal's stream) | at least 400 Gb/s | 129.77 Gb/s, missed | `stream-3` |
-| Throughput, walks of 96 cycles, payload reads and B at 240 | at least 400 Gb/s (interface) | 439.28 Gb/s | `stream-3` |
-| Throughput, grant misses of 96 cycles | at least 400 Gb/s (interface) | 449.90 Gb/s | `stream-3` |
-| Throughput, descriptor reads of 240 cycles | at least 400 Gb/s (interface) | 455.11 Gb/s | `stream-3` |
-| Throughput, grant miss then walks, reads at exactly 44 + 84 cycles | at least 400 Gb/s (interface) | 428.93 Gb/s | `stream-3` |
-| Throughput, grant miss then walks, 20 + 96 cycles | at least 400 Gb/s (interface) | 436.53 Gb/s | `stream-3` |
-| Throughput, grant miss then walks, 104 + 24 cycles | at least 400 Gb/s (interface) | 407.04 Gb/s | `stream-3` |
-| Bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12, 100% lines, 28 of 30 and 20 of 20 | `stream-3` |
-| Revisions A, B and C: bench, coverage, mutants, rates | as the base | all pass, rates and survivors as the base's | `rev-bench-1` |
-| Synthesised cells | about 50,000 | 177,098 | `age-1` |
+| Throughput, every read and B at 240 cycles (the goal's stream) | at least 400 Gb/s | 129.77 Gb/s, missed | `order-1` |
+| Throughput, walks of 96 cycles, payload reads and B at 240 | at least 400 Gb/s (interface) | 439.28 Gb/s | `order-1` |
+| Throughput, grant misses of 96 cycles | at least 400 Gb/s (interface) | 449.90 Gb/s | `order-1` |
+| Throughput, descriptor reads of 240 cycles | at least 400 Gb/s (interface) | 455.11 Gb/s | `order-1` |
+| Throughput, grant miss then walks, reads at exactly 44 + 84 cycles | at least 400 Gb/s (interface) | 428.93 Gb/s | `order-1` |
+| Throughput, grant miss then walks, 20 + 96 cycles | at least 400 Gb/s (interface) | 436.53 Gb/s | `order-1` |
+| Throughput, grant miss then walks, 104 + 24 cycles | at least 400 Gb/s (interface) | 407.04 Gb/s | `order-1` |
+| Bench, coverage, mutants | every run, 90%, 26 of 30 and 14 of 20 | 12 of 12, 100% lines and branches, 28 of 30 and 20 of 20 | `order-1` |
+| Revisions A, B and C: bench, coverage, mutants, rates | as the base | all pass; rates and survivors as the base's (revision C's second survivor is number 25, the same fault) | `rev-bench-2` |
+| The same streams at `ROB_DEPTH` 96 (walks and grant misses of 192 cycles, grant 44 + walk 212) | as at 32 | walks 440.90, grant 450.04, descriptors 451.27, grant and walks 437.19, 438.79 and 437.29, all-slow 390.58 Gb/s, each equal to 27cbf4e's | `lookahead-probe-1` |
+| Walks of 250 cycles, depth 32 / 96 | none past the cover (128 cycles at depth 32) | 218.70 / 441.10 Gb/s, against 219.18 / 441.10 on 27cbf4e | `lookahead-probe-1` |
+| Synthesised cells | about 50,000 | 155,982 | `size-1` |
+| Synthesised cells without buffers and ties (sign-off `size`) | at most 150,000 | 143,319, passed | `size-1` |
+| Utilization at floorplan | 44 to 65% (floorplan check) | 51% (36,654 um2 of cells and macros) | `size-1` |
+
+The bench rows come from the RTL of 9e0227d.
+
+At the delivered `ROB_DEPTH` of 32 the miss cover is 128 cycles, and each new frame of the goal's stream waits for a grant miss and a consumer walk in series.
+The interface gives 400 Gb/s for misses within 128 cycles and 125 Gb/s with every read at 240 cycles.
+
+## Last layout: the RTL of 27cbf4e
+
+Run `age-1` laid out the RTL of 27cbf4e, which main's RTL replaces; these rows are its figures.
+Round 1 of its post-route ECO uses the pin guard (`eco/eco_pin_guard.py`), which moves before every ECO route the cells whose pins the router stops on (DRT-1231).
+Round 2's repair times the nets that it changes with no wire, and their new route lengthens them.
+Round 3 (`flow/scripts/eco_vt_swap.tcl`) swaps cells to a faster threshold-voltage flavour of the same cell, which moves no cell and changes no wire.
+Sign-off of round 3's database failed `size` and `clocks`; its verdict line was not kept.
+
+| Target | Limit | RTL of 27cbf4e | Run |
+|---|---|---|---|
+| Synthesised cells | about 50,000 | 177,098 (162,430 without buffers and ties; `size` failed) | `age-1` |
 | Utilization at floorplan (floorplan check) | 44 to 65% | 54% (61% placed, 63% at global route) | `age-1` |
 | Setup at SS after placement repair | no violation | +0.1 ps (repair), -13.6 ps re-estimated (TNS -43.4 ps) | `age-1` |
 | Setup / hold at the tree stage, after repair | no violation | -2.2 ps (TNS -12.3 ps) / +9.8 ps | `age-1` |
@@ -52,12 +72,7 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 | Post-route ECO round 2, repair on sign-off's parasitics | no violation | +5.0 / +4.2 ps by the repair's own report, -2.95 ps setup on the same parasitics; 25 cells, 63 nets | `age-1` |
 | Post-route ECO round 2, route and final stage | no violation | 0 route violations after 4 passes (1 h 6 min, 16 guard moves); setup -10.98 ps (TNS -128.0 ps, 26 endpoints), hold +0.42 ps, no slew pin over 320 ps | `age-1` |
 | Post-route ECO round 3, threshold-voltage swaps on sign-off's parasitics | no violation | setup +1.42 ps, hold +4.18 ps (FF); 37 cells swapped, no cell moved, no wire changed | `age-1` |
-| Synthesised cells without buffers and ties (sign-off `size`) | at most 150,000 | 162,430, failed | `age-1` |
-
-The bench rows and the `age-1` rows come from the RTL of 27cbf4e.
-
-At the delivered `ROB_DEPTH` of 32 the miss cover is 128 cycles, and each new frame of the goal's stream waits for a grant miss and a consumer walk in series.
-The interface gives 400 Gb/s for misses within 128 cycles and 125 Gb/s with every read at 240 cycles.
+| Sign-off `clocks`, clock-pin slew at TT | at most 60 ps | 104.61 ps, 10 of 38,353 pins over | `age-1` |
 
 ## Release 1.1
 
@@ -106,16 +121,14 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- Main's RTL is not signed off. Its netlist fails `size` (162,430 cells without buffers and ties against 150,000), and a smaller netlist needs a new layout. On the present layout (`age-1`) revisions A and B by their ECO scripts and revision C in metal only are still to run on round 3's database, then `signoff run --record` and the own checks on all four. The revisions' netlists are synthesised: 177,737, 178,665 and 178,197 cells for A, B and C (`age-1`).
-- Round 3's setup margin is 1.42 ps on sign-off's parasitics.
-- Size trials (`runs/age-1/synth_trials.txt`): ABC's area script gives 153,287 cells without buffers, still over 150,000; flops that store D inverted give 163,760. A smaller netlist needs less storage per message or more.
-- The 10 clock pins over 60 ps at TT are not yet traced; the clock report on the same database reads clk skew 103.5 ps at SS (`runs/age-1/own_checks_round3.txt`).
+- Main's RTL is neither laid out nor signed off. Run `size-1` takes it through the flow; the post-route ECO rounds, revisions A and B by their ECO scripts, revision C in metal only, `signoff run --record` and the own checks on all four follow. On a machine of the project's kind that took about 13 h from synthesis on the RTL of 27cbf4e (`age-1`).
+- The clock pins over the 60 ps slew limit at TT on the last layout (10 of 38,353, worst 104.61 ps, `age-1` round 3) are not traced. At the tree stage of the same layout (`swap-1`, whose database to that stage is `age-1`'s) the latest flops arrive at 400.2 ps at SS with 28.3 ps of slew (`runs/swap-1/clock_report_cts.txt`), so the slow pins come after the tree stage. `make clock-report` names the five latest flops of each clock, with their slew and leaf.
 - The pin guard clears only the wire ends that the database holds before the route; ends that the route itself leaves on gcell lines can still stop it (DRT-1231), and each stop restarts the route. Revision C's metal-only route has no guard.
-- `bench_payload_gbps` reads 129.77 Gb/s against 400 (`stream-3`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.5 times its planned size (`age-1`).
+- `bench_payload_gbps` reads 129.77 Gb/s against 400 (`order-1`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.1 times its planned size (`size-1`).
+- Size: 155,982 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`size-1`; [closure record](doc/closure.rst)); 143,319 without buffers and ties against sign-off's bar of 150,000.
 - The clock report misses four of the plan's figures (skew, insertion, `lite_clk` match, SRAM lead) on every signed-off database; they stand as own rows in signoff/pending. The fourth attempt, an own trunk (`trunk-1`), missed the plan at global route ([runs](runs/runs.rst)).
-- Two mutants survive the draw on main's RTL (`stream-3`) and on each revision (`rev-bench-1`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other leaves one bit of the grant waiters' age matrix uncleared when a lookup allocates its entry, so that one pair of waiters can leave out of age order. No port promise separates either; the long-grant stream catches the same inversion on the whole matrix (`mutant-16`).
-- The detailed route needs more memory than the machine has, and `make machine-check` adds the swap file that it needs (`route-mem-1`, Building). On main's RTL the route held up to 47.8 GB, with 15 GB of swap in use during its second iteration, and took 2 h 19 min (`age-1`).
-- Size: 177,098 synthesised cells against about 50,000, at `ROB_DEPTH` 32 (`age-1`; [closure record](doc/closure.rst)); sign-off's bar is 150,000 without buffers and ties.
+- Two mutants survive the draw on main's RTL (`order-1`) and on each revision (`rev-bench-2`). One holds a grant fetch slot's release for a cycle (`mre_gnt_fetch`, `release_slot`). The other makes entry 3 of the producer's park count always as at or after the ROB head, so that lookup 3, wrapped round, can leave one cycle ahead of an older one. No port promise separates either; no stream of the bench separates ROB order from tag order (`order-1`).
+- The detailed route needs more memory than the machine has, and `make machine-check` adds the swap file that it needs (`route-mem-1`, Building). On the RTL of 27cbf4e the route held up to 47.8 GB, with 15 GB of swap in use during its second iteration, and took 2 h 19 min (`age-1`).
 - [Known weaknesses](doc/weaknesses.rst) of the design, bench and flow.
 
 ## Building
