@@ -128,7 +128,7 @@ Nothing else can run beside a route, and at most two sign-off runs fit beside ea
 A sign-off run folder takes 2 to 4 GB and a routed variant about 1.5 GB; the first sign-off of both revisions filled the disk (``so-rev1``, ``so-rev2``).
 
 These times are of release 1.1's RTL.
-Main's RTL has 177,098 cells against 136,326, and its stages take longer: synthesis to placement 2 h 6 min with 8 threads beside the bench and mutant runs (``age-1``: synthesis 42 min, floorplan 5 min, global placement 17 min, buffering 10 min, detailed placement 9 min, repair 41 min), the tree stage 1 h 20 min and 4.2 GB (``age-1``), and ``.ci/run`` 84 min 47 s on the RTL of 3d248a7 (``ci-9``).
+Main's RTL has 155,982 cells against 136,326. Synthesis to placement takes 1 h 29 min with 8 threads beside the bench, mutant and probe runs (``size-1``: synthesis 11 min at a peak of 2.9 GB, floorplan 7 min, global placement 28 min, buffering 14 min, detailed placement 10 min, repair 18 min). On the RTL of 27cbf4e (177,098 cells) the same stages took 2 h 6 min, synthesis alone 42 min at 21.9 GB, and the tree stage 1 h 20 min and 4.2 GB (``age-1``, ``swap-1``); ``.ci/run`` took 84 min 47 s on the RTL of 3d248a7 (``ci-9``).
 Global route took 1 h 26 min and 6.2 GB, 50 min of it in the timing repair (``lookahead-2``); on the RTL of 27cbf4e it took 2 h 26 min and 6.6 GB, 1 h 44 min in the flow's repair and 18 min in the post-route hook (``age-1``).
 The three revisions' bench, coverage and mutant checks took 11 to 12 min each with 8 threads beside that global route (``rev-bench-1``).
 The detailed route's first three iterations took 1 h 20 min, 1 h 28 min and 54 min against 27, 29 and 17 min in release 1.1's ``route-6`` (10 threads), with 43.6 to 47.8 GB of memory and 17 to 19 GB of swap in use (``lookahead-2``).

@@ -6,11 +6,11 @@ It is one flat ASAP7 block with 18 SRAM macros, clocked at 1.0 GHz at SS (0.63 V
 
 ![Placed layout](doc/layout.png)
 
-Placed layout of main's RTL (run `age-1`, 27cbf4e); each cell in its unit's colour, macros as frames.
+Placed layout of main's RTL (run `size-1`, 9e0227d); each cell in its unit's colour, macros as frames.
 
 ![Routed layout](doc/layout_routed.png)
 
-Routed layout of main's RTL (run `age-1`, the final stage's database before the post-route ECO); signal wires by layer over the macro outlines.
+Routed layout of the RTL of 27cbf4e (run `age-1`, the final stage's database before the post-route ECO); signal wires by layer over the macro outlines. Main's RTL is not yet routed.
 
 ## State
 
@@ -18,7 +18,7 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release first the ready lookup nearest the ROB head, so that the in-order ROB is not held behind younger lookups.
 - Main's RTL reads its 16 descriptor fetch slots through one-hot selects, and keeps its parks and grant waiters in one entry for each ROB tag (9e0227d). Its netlist has 143,319 cells without buffers and ties, and sign-off's `size` passes (run `size-1`). The RTL of 27cbf4e, with indexed reads and age matrices, had 162,430 and failed it (`age-1`).
 - Every bench rate of main's RTL equals that of 27cbf4e at `ROB_DEPTH` 32 and 96, in the base and in revision C, but one: walks of 250 cycles at depth 32, past the 128-cycle cover, read 218.70 against 219.18 Gb/s (`lookahead-probe-1`). The bench, coverage and mutant checks pass on the base (`order-1`) and on revisions A, B and C (`rev-bench-2`).
-- Main's RTL is not yet laid out, so nothing of it is signed off. Run `size-1` takes it through the flow from synthesis; its stages so far are in the table below. The clock pins over the slew limit on the last layout are not yet traced (Open).
+- Main's RTL is not yet routed, so nothing of it is signed off. Run `size-1` takes it through the flow from synthesis: placement repair ends at +0.2 ps of setup, -5.1 ps on the placement estimate re-read (table below), and the tree stage follows. The clock pins over the slew limit on the last layout are not yet traced (Open).
 - The last layout is of the RTL of 27cbf4e (`age-1`, [its figures](#last-layout-the-rtl-of-27cbf4e)). With three rounds of post-route ECO its sign-off passes timing (setup +1.4 ps at SS, hold +4.2 ps at FF), DRC, LVS, equiv, rtl, power, IR drop and 16 other checks, and fails `size` (162,430 cells against at most 150,000) and `clocks` (10 of 38,353 clock pins over the 60 ps slew limit at TT, worst 104.61 ps at `u_pm.u_staging.read_register_data[285]`; `runs/age-1/signoff_round3.txt`).
 - `make signoff` on main builds the new RTL from synthesis, and no run of it has reached a sign-off verdict from a clean checkout. `swap-1` (9184907) added its swap file itself on a machine without swap and reproduced `age-1` to the tree stage; it stopped with its session during global route.
 - The goal `bench_payload_gbps` reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
@@ -41,6 +41,8 @@ Routed layout of main's RTL (run `age-1`, the final stage's database before the 
 | Synthesised cells | about 50,000 | 155,982 | `size-1` |
 | Synthesised cells without buffers and ties (sign-off `size`) | at most 150,000 | 143,319, passed | `size-1` |
 | Utilization at floorplan | 44 to 65% (floorplan check) | 51% (36,654 um2 of cells and macros) | `size-1` |
+| Setup at SS after placement repair | no violation | +0.2 ps (repair; -104.3 ps on 1,208 endpoints before), -5.1 ps re-estimated (TNS -51.4 ps) | `size-1` |
+| Utilization after placement | 44 to 65% (floorplan check) | 58% | `size-1` |
 
 The bench rows come from the RTL of 9e0227d.
 
@@ -121,7 +123,7 @@ Releases (tags do not travel with the repository):
 
 ## Open
 
-- Main's RTL is neither laid out nor signed off. Run `size-1` takes it through the flow; the post-route ECO rounds, revisions A and B by their ECO scripts, revision C in metal only, `signoff run --record` and the own checks on all four follow. On a machine of the project's kind that took about 13 h from synthesis on the RTL of 27cbf4e (`age-1`).
+- Main's RTL is neither routed nor signed off. Run `size-1` has placed it and takes it on through the tree stage and routing; the post-route ECO rounds, revisions A and B by their ECO scripts, revision C in metal only, `signoff run --record` and the own checks on all four follow. On a machine of the project's kind that took about 13 h from synthesis on the RTL of 27cbf4e (`age-1`).
 - The clock pins over the 60 ps slew limit at TT on the last layout (10 of 38,353, worst 104.61 ps, `age-1` round 3) are not traced. At the tree stage of the same layout (`swap-1`, whose database to that stage is `age-1`'s) the latest flops arrive at 400.2 ps at SS with 28.3 ps of slew (`runs/swap-1/clock_report_cts.txt`), so the slow pins come after the tree stage. `make clock-report` names the five latest flops of each clock, with their slew and leaf.
 - The pin guard clears only the wire ends that the database holds before the route; ends that the route itself leaves on gcell lines can still stop it (DRT-1231), and each stop restarts the route. Revision C's metal-only route has no guard.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`order-1`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.1 times its planned size (`size-1`).
