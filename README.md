@@ -18,7 +18,7 @@ Routed layout of the RTL of 27cbf4e (run `age-1`, the final stage's database bef
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release first the ready lookup nearest the ROB head, so that the in-order ROB is not held behind younger lookups.
 - Main's RTL reads its 16 descriptor fetch slots through one-hot selects, and keeps its parks and grant waiters in one entry for each ROB tag (9e0227d). Its netlist has 143,319 cells without buffers and ties, and sign-off's `size` passes (run `size-1`). The RTL of 27cbf4e, with indexed reads and age matrices, had 162,430 and failed it (`age-1`).
 - Every bench rate of main's RTL equals that of 27cbf4e at `ROB_DEPTH` 32 and 96, in the base and in revision C, but one: walks of 250 cycles at depth 32, past the 128-cycle cover, read 218.70 against 219.18 Gb/s (`lookahead-probe-1`). The bench, coverage and mutant checks pass on the base (`order-1`) and on revisions A, B and C (`rev-bench-2`).
-- Main's RTL is not yet routed, so nothing of it is signed off. Run `size-1` takes it through the flow from synthesis: placement repair ends at +0.2 ps of setup, -5.1 ps on the placement estimate re-read, and the tree stage at -4.2 ps of setup and +9.3 ps of hold (table below). Global route was running when this was written. The clock pins over the slew limit on the last layout are not yet traced (Open).
+- Main's RTL is not yet routed, so nothing of it is signed off. Run `size-1` takes it through the flow from synthesis: placement repair ends at +0.2 ps of setup, -5.1 ps on the placement estimate re-read, and the tree stage at -4.2 ps of setup and +9.3 ps of hold (table below). Global route ends with no overflow, and its repair was running when this was written. The clock pins over the slew limit on the last layout are not yet traced (Open).
 - The last layout is of the RTL of 27cbf4e (`age-1`, [its figures](#last-layout-the-rtl-of-27cbf4e)). With three rounds of post-route ECO its sign-off passes timing (setup +1.4 ps at SS, hold +4.2 ps at FF), DRC, LVS, equiv, rtl, power, IR drop and 16 other checks, and fails `size` (162,430 cells against at most 150,000) and `clocks` (10 of 38,353 clock pins over the 60 ps slew limit at TT, worst 104.61 ps at `u_pm.u_staging.read_register_data[285]`; `runs/age-1/signoff_round3.txt`).
 - `make signoff` on main builds the new RTL from synthesis, and no run of it has reached a sign-off verdict from a clean checkout. `swap-1` (9184907) added its swap file itself on a machine without swap and reproduced `age-1` to the tree stage; it stopped with its session during global route.
 - The goal `bench_payload_gbps` reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
@@ -46,6 +46,7 @@ Routed layout of the RTL of 27cbf4e (run `age-1`, the final stage's database bef
 | Setup / hold at the tree stage, after repair | no violation | -4.2 ps (TNS -31.7 ps) / +9.3 ps | `size-1` |
 | SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 44.2 to 64.2 ps | `size-1` |
 | Flop clock skew at the tree stage, SS (plan) | at most 40 ps | 69.5 ps, missed; the latest flops are payload registers behind clock gates of 16 flops (`u_pm.stage_data`, `u_pm.u_staging.read_register_data`) | `size-1` |
+| Global-route overflow | none | none (M2 49.5%, M3 46.0% used); setup -124.3 ps on 1,544 endpoints before repair, repair under way at 07:41 UTC | `size-1` |
 
 The bench rows come from the RTL of 9e0227d.
 
