@@ -18,7 +18,7 @@ Routed layout of the RTL of 27cbf4e (run `age-1`, the final stage's database bef
 - Main's RTL sizes that lookahead at `ROB_DEPTH` (1a60907 to 3d248a7), and `make signoff` builds it. Its walkers' parks and grant waiters release first the ready lookup nearest the ROB head, so that the in-order ROB is not held behind younger lookups.
 - Main's RTL reads its 16 descriptor fetch slots through one-hot selects, and keeps its parks and grant waiters in one entry for each ROB tag (9e0227d). Its netlist has 143,319 cells without buffers and ties, and sign-off's `size` passes (run `size-1`). The RTL of 27cbf4e, with indexed reads and age matrices, had 162,430 and failed it (`age-1`).
 - Every bench rate of main's RTL equals that of 27cbf4e at `ROB_DEPTH` 32 and 96, in the base and in revision C, but one: walks of 250 cycles at depth 32, past the 128-cycle cover, read 218.70 against 219.18 Gb/s (`lookahead-probe-1`). The bench, coverage and mutant checks pass on the base (`order-1`) and on revisions A, B and C (`rev-bench-2`).
-- Main's RTL is not yet routed, so nothing of it is signed off. Run `size-1` takes it through the flow from synthesis: placement repair ends at +0.2 ps of setup, -5.1 ps on the placement estimate re-read, and the tree stage at -4.2 ps of setup and +9.3 ps of hold (table below). Global route ends with no overflow, and its repair was running when this was written. The clock pins over the slew limit on the last layout are not yet traced (Open).
+- Main's RTL is not yet routed, so nothing of it is signed off. Run `size-1` takes it through the flow from synthesis: placement repair ends at +0.2 ps of setup, -5.1 ps on the placement estimate re-read, and the tree stage at -4.2 ps of setup and +9.3 ps of hold (table below). Global route ends with no overflow, but its setup repair stops at -35.3 ps against age-1's -1.7 ps, too far from timing to start the detailed route; the cause is not yet read. The clock pins over the slew limit on the last layout are not yet traced (Open).
 - The last layout is of the RTL of 27cbf4e (`age-1`, [its figures](#last-layout-the-rtl-of-27cbf4e)). With three rounds of post-route ECO its sign-off passes timing (setup +1.4 ps at SS, hold +4.2 ps at FF), DRC, LVS, equiv, rtl, power, IR drop and 16 other checks, and fails `size` (162,430 cells against at most 150,000) and `clocks` (10 of 38,353 clock pins over the 60 ps slew limit at TT, worst 104.61 ps at `u_pm.u_staging.read_register_data[285]`; `runs/age-1/signoff_round3.txt`).
 - `make signoff` on main builds the new RTL from synthesis, and no run of it has reached a sign-off verdict from a clean checkout. `swap-1` (9184907) added its swap file itself on a machine without swap and reproduced `age-1` to the tree stage; it stopped with its session during global route.
 - The goal `bench_payload_gbps` reads the stream with every read and B at 240 cycles, the requirements' condition, and misses it at the delivered depth (below).
@@ -46,7 +46,9 @@ Routed layout of the RTL of 27cbf4e (run `age-1`, the final stage's database bef
 | Setup / hold at the tree stage, after repair | no violation | -4.2 ps (TNS -31.7 ps) / +9.3 ps | `size-1` |
 | SRAM clock lead at the tree stage (plan) | window 30 to 70 ps | 44.2 to 64.2 ps | `size-1` |
 | Flop clock skew at the tree stage, SS (plan) | at most 40 ps | 69.5 ps, missed; the latest flops are payload registers behind clock gates of 16 flops (`u_pm.stage_data`, `u_pm.u_staging.read_register_data`) | `size-1` |
-| Global-route overflow | none | none (M2 49.5%, M3 46.0% used); setup -124.3 ps on 1,544 endpoints before repair, repair under way at 07:41 UTC | `size-1` |
+| Global-route overflow | none | none (M2 49.5%, M3 46.0% used) | `size-1` |
+| Setup at global route, after repair | no violation | -35.3 ps, 742 endpoints still failing, worst at `u_tu_dst.u_walker.wc` `addr_in[1]`; -124.3 ps on 1,544 endpoints before repair. Missed: age-1 repaired to -1.7 ps | `size-1` |
+| Hold at global route | no violation | -65.7 ps (TNS -2,034 ps) at 08:31 UTC, repair under way, from -85.1 ps on 707 endpoints | `size-1` |
 
 The bench rows come from the RTL of 9e0227d.
 
@@ -128,6 +130,7 @@ Releases (tags do not travel with the repository):
 ## Open
 
 - Main's RTL is neither routed nor signed off. Run `size-1` has placed it and built its tree, and takes it on through routing; the post-route ECO rounds, revisions A and B by their ECO scripts, revision C in metal only, `signoff run --record` and the own checks on all four follow. On a machine of the project's kind that took about 13 h from synthesis on the RTL of 27cbf4e (`age-1`).
+- Setup at global route on main's RTL: repair stops at -35.3 ps with 742 endpoints failing, the worst at the consumer walk cache's address (`size-1`, `runs/size-1/global_route.txt`). The paths are not yet read, and the detailed route waits for their mend.
 - The clock pins over the 60 ps slew limit at TT on the last layout (10 of 38,353, worst 104.61 ps, `age-1` round 3) are not traced. At the tree stage of the same layout (`swap-1`, whose database to that stage is `age-1`'s) the latest flops arrive at 400.2 ps at SS with 28.3 ps of slew (`runs/swap-1/clock_report_cts.txt`), so the slow pins come after the tree stage. `make clock-report` names the five latest flops of each clock, with their slew and leaf. On main's tree stage (`size-1`) the latest flops, at 422.4 ps, are payload registers of the mover behind clock gates of 16 flops, the unit of `age-1`'s worst pin (`runs/size-1/clock_report_cts.txt`); whether those leaves are the ones that routing slows is to be read on the routed database.
 - The pin guard clears only the wire ends that the database holds before the route; ends that the route itself leaves on gcell lines can still stop it (DRT-1231), and each stop restarts the route. Revision C's metal-only route has no guard.
 - `bench_payload_gbps` reads 129.77 Gb/s against 400 (`order-1`) and stands in [signoff/pending](signoff/pending). A 256-cycle miss needs 64 entries at the requirements' 4 cycles an entry, and the goal's stream more; `ROB_DEPTH` stays at 32, the lowest allowed, because the netlist is already 3.1 times its planned size (`size-1`).
