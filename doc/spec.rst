@@ -98,6 +98,8 @@ Each store that holds them on the way is sized so that the ROB fills before it d
 
 - The park of a translation unit holds the lookups that wait for a walk, the one that started the walk included. It holds ``ROB_DEPTH`` lookups, one entry for each ROB tag. A message makes at most one lookup in each unit, and only while it holds a ROB entry, so the entry of a lookup's tag is free when it parks, and the park holds a lookup for every message in the ROB.
 - The grant checker holds ``ROB_DEPTH`` waiters on its fetches, one entry for each ROB tag, for the same reason.
+- Each park entry keeps a done bit: set when its slot's last table entry arrives, or taken from its slot when the lookup parks. A slot stays done while a lookup is parked on it, so the bit equals the slot's state, and an assertion holds that. The release then starts from flops, not from a 16:1 read of the slot states.
+- The walker's 16 walk slots take the walk-cache port and the AR register in round robin (``mre_rr_pick``). The pick is one-hot: a registered mask of the slots after the last pick stands for the pointer, the first request at or after it wins, and the pick reads the slot's page and table bits by AND-OR. Each slot's entry index is chosen by its own level ahead of the pick. The late pick meets only the last gates of the read, as in 'On Using Machine Learning for Early Timing Estimation in Digital Design', Section 10.1.2, where the latest input of a mux tree goes to its last stage.
 - The park and the waiters each release first the ready entry nearest the ROB head in ROB order (``mre_rob_order``): the entries at or after the head's tag, then those that wrapped round below it. The ROB dispatches in order, so the oldest lookup behind a miss holds every younger message, and a lookup passed by younger ones costs the whole ROB their cycles.
 - The grant checker has 8 fetch slots, one for each ID of ``11_1ggg``, so a grant beat finds its slot from its ID. The beat's lane is held in a return stage, and the slot takes its entry from that stage one cycle after the beat. A lookup that misses joins the slot that already fetches its reference. A 4 KB frame takes 16 aligned 256-byte messages, so a new reference comes every 72 cycles at 4.5 cycles a message. A grant read of 256 cycles, the requirements' miss, then keeps four references in flight.
 - The ring front end keeps 16 turns in flight in its fetch slots. With 240-cycle descriptor reads and no wait at the read arbiter, a turn's round trip from its start at the context port to the allocation of its first message is 251 cycles. That count includes the beat register, which holds a descriptor beat for one cycle before its slot is written. At 5.12 cycles a message that needs 50 messages in fetch, and 16 turns of up to four messages hold 64.

@@ -10,7 +10,7 @@ We know of these weaknesses in the design, its bench and its flow.
 - Under AR back-pressure the bench checks the order of payload reads only. Descriptor, table and grant reads are checked by their outcome.
 - With the ``rst_n`` pin register, ``axr_arvalid``, ``axw_awvalid`` and ``axw_wvalid`` can stay 1 at the first two ``clk`` edges with ``rst_n`` low; the interface states it.
 - ``rtl`` proves all but 136 of about 90,300 compare points; those 136 (``dst_req``, ``dst_res`` bits among them) rest on 20,000 random cycles, on every signed-off database. ``rtl`` and ``equiv`` compare with ``scan_en`` at 0 and leave the 16 ``scan_out`` ports out; the scan shift simulation covers the chains.
-- Main's netlist holds 143,319 cells without its buffers and ties (155,982 with them; run ``size-1``), under sign-off's bar of 150,000 but 1.4 times the limits' planned 100,000 and 2.9 times the requirements' 50,000. Release 1.1 had 136,326 cells with its buffers. The lookahead that ``ROB_DEPTH`` sizes holds 9,634 flops in the ring front end against release 1.1's 2,965, for the descriptor fields of its 16 fetch slots; the reads through one-hot selects and the stores indexed by ROB tag keep its logic near the flops' count (Closure record, Size and ``ROB_DEPTH``).
+- Main's netlist holds 140,547 cells without its buffers and ties (152,608 with them; run ``pick-1``), under sign-off's bar of 150,000 but 1.4 times the limits' planned 100,000 and 2.9 times the requirements' 50,000. Release 1.1 had 136,326 cells with its buffers. The lookahead that ``ROB_DEPTH`` sizes holds 9,634 flops in the ring front end against release 1.1's 2,965, for the descriptor fields of its 16 fetch slots; the reads through one-hot selects and the stores indexed by ROB tag keep its logic near the flops' count (Closure record, Size and ``ROB_DEPTH``).
 - On round 3's database of ``age-1`` sign-off's ``clocks`` check finds 10 of 38,353 clock pins over the 60 ps slew limit at TT, worst 104.61 ps at ``u_pm.u_staging.read_register_data[285]`` (``runs/age-1/signoff_round3.txt``). Release 1.1 read 57.3 ps. The cause is not yet traced.
 - ``repair_timing`` on sign-off's SPEF times every net that it changes with no wire (EST-0027), so a routed round of the post-route ECO reads more than it gains. Round 2 of ``age-1`` reported +5.0 ps, and its database read -2.95 ps on the same parasitics before the route and -10.98 ps after it. Round 3 repairs with threshold-voltage swaps only, which change no wire, and leaves +1.42 ps of setup.
 - The margins are thin on every signed-off database: setup +2.6 to +2.8 ps at SS and hold +4.0 to +4.2 ps at FF on the clean run's (+1.8 ps of setup on ``build/mre4``'s revision B). A later edit of the routed database must close them again.
@@ -34,7 +34,8 @@ We know of these weaknesses in the design, its bench and its flow.
 - The grant-and-walk stream of 116 cycles (``misses``) reads 398.64 Gb/s on RTL that releases lookups out of age order (``order-pre``), 1.36 Gb/s below its floor. The fault shows only when the doorbell batches put the stream in the phase in which the oldest lookup of a frame leaves behind younger ones; the same stream rung once for all its messages reads 439.28 Gb/s on that RTL (``order-pre``).
 - The walkers' 16 walk slots take the walk-cache port and the AR register in round robin, not in age order. A younger walk can take the AR register ahead of an older one; the older walk waits behind at most 15 other walks' reads.
 - The park's credit and the grant checker's waiter room can never refuse a request at their sizes, since they hold one lookup for every ROB entry. Assertions hold that, and a mutant that only loosens either term would survive; the seed-1 draw took none.
-- The mutant draw on main's RTL (``order-1``) leaves survivor number 11: ``park_slot == 6`` stuck at 1 in ``release_slot`` of ``mre_gnt_fetch``. It holds fetch slot 6's release for one cycle while a lookup parks on another slot. The grant checker's drain rule ends every such hold after one cycle, so at the ports it can only start a later grant read one cycle late. No run shows it, and no promise of the interface separates it; a test would need a fabric that spaces grant beats exactly and a promise shaped to one slot. On the RTL of 3d248a7 the same stuck bit on all eight slots is caught (``misses``: 398.64 Gb/s against its floor of 400); that probe has not been run on main's RTL.
-- The draw of ``order-1`` leaves a second survivor, number 24: ``from_head[3]`` of the producer's park order stuck at 1, so that park entry 3 always counts as at or after the ROB head. When the head lies above tag 3 and lookup 3, which wrapped round, is ready with older ones, it leaves first, one cycle ahead of the oldest. The bench's rates do not move (``order-1``: walks 439.28 Gb/s, grant and walks 436.53). The same fault on every entry of all three stores, release by lowest tag, reads 439.31 and 436.53 Gb/s too (``order-1``), so no stream of the bench separates ROB order from tag order. No promise of the interface times a single message to the cycle.
+- The mutant draws on main's RTL (``order-1``, ``pick-1``) leave survivor number 11: ``park_slot == 6`` stuck at 1 in ``release_slot`` of ``mre_gnt_fetch``. It holds fetch slot 6's release for one cycle while a lookup parks on another slot. The grant checker's drain rule ends every such hold after one cycle, so at the ports it can only start a later grant read one cycle late. No run shows it, and no promise of the interface separates it; a test would need a fabric that spaces grant beats exactly and a promise shaped to one slot. On the RTL of 3d248a7 the same stuck bit on all eight slots is caught (``misses``: 398.64 Gb/s against its floor of 400); that probe has not been run on main's RTL.
+- The draw of ``order-1`` leaves a second survivor, number 24 (number 25 in the draw of ``pick-1``): ``from_head[3]`` of the producer's park order stuck at 1, so that park entry 3 always counts as at or after the ROB head. When the head lies above tag 3 and lookup 3, which wrapped round, is ready with older ones, it leaves first, one cycle ahead of the oldest. The bench's rates do not move (``order-1``: walks 439.28 Gb/s, grant and walks 436.53). The same fault on every entry of all three stores, release by lowest tag, reads 439.31 and 436.53 Gb/s too (``order-1``), so no stream of the bench separates ROB order from tag order. No promise of the interface times a single message to the cycle.
+- The draw of ``pick-1`` leaves a third survivor, number 30: ``after_pick[8]`` of the consumer walker's AR pick stuck at 1, so that walk slot 8 always counts as after the last pick. While the pointer lies above slot 8, slot 8 then takes the AR register ahead of waiting slots above the pointer. Table reads are checked by their outcome, and the bench cannot see which walks wait for the AR register: walks that hit the walk cache reach it with no read at the ports. A test would need a case in which the set of waiting walks is known at the ports, such as a burst of misses on distinct pages held behind a long AR stall. No such test was written.
 - The walk stream's rate moves by up to 20 Gb/s with a change of one cycle in the lookup path: from 423.69 to 401.07 and 403.42 Gb/s over the commits of the timing repair, and to 439.28 Gb/s with the release of the oldest lookup first (27cbf4e, kept by the release in ROB order).
 - Tags made in one checkout do not travel with main; the README's release list names each release's commit.

@@ -23,21 +23,8 @@ module mre_rob_order
     end
   end
 
-  // The lowest set bit of {request, request at or after the head}: its two halves OR to the pick.
-  logic [2*Entries-1:0] ranked;
-  logic [2*Entries-1:0] first;
-  logic                 lower_set;
-
-  assign ranked = {request, request & from_head};
-
-  always_comb begin
-    lower_set = 1'b0;
-    for (int r = 0; r < 2 * Entries; r++) begin
-      first[r] = ranked[r] & !lower_set;
-      lower_set = lower_set | ranked[r];
-    end
-  end
-
-  assign oldest = first[Entries-1:0] | first[2*Entries-1:Entries];
+  mre_first_from #(.Entries(Entries)) u_first (
+    .request, .from_start(from_head), .first(oldest)
+  );
 
 endmodule

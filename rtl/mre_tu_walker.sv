@@ -60,18 +60,6 @@ module mre_tu_walker
   localparam logic [2:0] SlotRead      = 3'd4;   // waits for the R beat
   localparam logic [2:0] SlotDone      = 3'd5;   // holds the result until every waiter has it
 
-  // ROUND-ROBIN PICK
-  function automatic logic [3:0] pick_next(input logic [SlotCount-1:0] request, input logic [3:0] start);
-    logic [2*SlotCount-1:0] rotated;
-    pick_next = start;
-    rotated = {request, request} >> start;
-    for (int i = SlotCount - 1; i >= 0; i--) begin
-      if (rotated[i]) begin
-        pick_next = start + 4'(i);
-      end
-    end
-  endfunction
-
   // SLOT REGISTERS
   logic [2:0]            slot_state   [SlotCount];
   logic [IpaWidth-1:12]  slot_page    [SlotCount];
@@ -103,6 +91,8 @@ module mre_tu_walker
   // ROB tag, holds a lookup for every message in the ROB, and a miss's entry is free.
   logic [ParkDepth-1:0]  park_valid;
   logic [3:0]            park_slot [ParkDepth];
+  logic [ParkDepth-1:0]  park_done;          // its slot is done: kept here, so that delivery
+                                             // starts from flops and not from a 16:1 read
 
   // CREDITS
   always_comb begin
@@ -163,11 +153,7 @@ module mre_tu_walker
   logic [TagWidth-1:0]       deliver_park_tag;
   logic [3:0]                deliver_slot;
 
-  always_comb begin
-    for (int e = 0; e < ParkDepth; e++) begin
-      park_ready[e] = park_valid[e] & slot_done[park_slot[e]];
-    end
-  end
+  assign park_ready = park_valid & park_done;
 
   mre_rob_order #(.Entries(ParkDepth)) u_park_order (
     .clk, .head_tag, .request(park_ready), .oldest(deliver_select)
@@ -217,8 +203,8 @@ module mre_tu_walker
   logic        cache_fill_valid;
   logic [7:0]  cache_fill_index;
   logic [63:0] cache_fill_word;
-  logic [3:0]  cache_pointer;
-  logic [3:0]  cache_pick;
+  logic [SlotCount-1:0] cache_pick;      // one-hot
+  logic [3:0]  cache_pick_slot;
   logic        cache_lookup;
   logic        cache_enable;
   logic        cache_write;
@@ -226,7 +212,26 @@ module mre_tu_walker
   logic [63:0] cache_wdata;
   logic [63:0] cache_rdata;
 
-  assign cache_pick = pick_next(slot_new, cache_pointer);
+  mre_rr_pick #(.Entries(SlotCount)) u_cache_pick (
+    .clk, .rst_n, .request(slot_new), .advance(cache_lookup), .pick(cache_pick)
+  );
+
+  // The pick's page bits by AND-OR, the late pick at the first gate of the read.
+  logic [7:0]  cache_pick_index;
+  logic [47:29] cache_pick_tag;
+
+  always_comb begin
+    cache_pick_slot = '0;
+    cache_pick_index = '0;
+    cache_pick_tag = '0;
+    for (int s = 0; s < SlotCount; s++) begin
+      if (cache_pick[s]) begin
+        cache_pick_slot = cache_pick_slot | 4'(s);
+        cache_pick_index = cache_pick_index | slot_page[s][28:21];
+        cache_pick_tag = cache_pick_tag | slot_page[s][47:29];
+      end
+    end
+  end
   assign cache_lookup = (|slot_new) & walks_allowed & ~sweep_active & ~cache_fill_valid;
   assign cache_write = sweep_active | cache_fill_valid;
   assign cache_enable = cache_write | cache_lookup;
@@ -238,7 +243,7 @@ module mre_tu_walker
     end else if (cache_fill_valid) begin
       cache_index = cache_fill_index;
     end else begin
-      cache_index = slot_page[cache_pick][28:21];
+      cache_index = cache_pick_index;
     end
   end
 
@@ -257,19 +262,15 @@ module mre_tu_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_read_valid <= 1'b0;
-      cache_pointer <= 4'd0;
     end else begin
       cache_read_valid <= cache_lookup;
-      if (cache_lookup) begin
-        cache_pointer <= cache_pick + 4'd1;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (cache_lookup) begin
-      cache_read_slot <= cache_pick;
-      cache_read_tag <= slot_page[cache_pick][47:29];
+      cache_read_slot <= cache_pick_slot;
+      cache_read_tag <= cache_pick_tag;
     end
   end
 
@@ -278,33 +279,52 @@ module mre_tu_walker
   // AR REGISTER
   // The 8-byte entry sits at address bits [5:3], the low index bits of the level; the
   // slot keeps them to pick the entry from the beat.
-  logic [3:0]  address_pointer;
-  logic [3:0]  address_pick;
+  logic [SlotCount-1:0] address_pick;    // one-hot
+  logic [3:0]  address_pick_slot;
   logic        address_load;
-  logic [1:0]  pick_level;
   logic [8:0]  pick_entry_index;
+  logic [HpaWidth-1:12] pick_table;
 
-  assign address_pick = pick_next(slot_address, address_pointer);
+  mre_rr_pick #(.Entries(SlotCount)) u_address_pick (
+    .clk, .rst_n, .request(slot_address), .advance(address_load), .pick(address_pick)
+  );
+
   assign address_load = (|slot_address) & (~ar_valid | ar_ready);
-  assign pick_level = slot_level[address_pick];
+
+  // Each slot's entry index is chosen by its own level ahead of the pick, so the late pick
+  // meets only the AND-OR of the read.
+  logic [8:0] slot_entry_index [SlotCount];
 
   always_comb begin
-    case (pick_level)
-      2'd0: pick_entry_index = slot_page[address_pick][47:39];
-      2'd1: pick_entry_index = slot_page[address_pick][38:30];
-      2'd2: pick_entry_index = slot_page[address_pick][29:21];
-      default: pick_entry_index = slot_page[address_pick][20:12];
-    endcase
+    for (int s = 0; s < SlotCount; s++) begin
+      case (slot_level[s])
+        2'd0: slot_entry_index[s] = slot_page[s][47:39];
+        2'd1: slot_entry_index[s] = slot_page[s][38:30];
+        2'd2: slot_entry_index[s] = slot_page[s][29:21];
+        default: slot_entry_index[s] = slot_page[s][20:12];
+      endcase
+    end
+  end
+
+  always_comb begin
+    address_pick_slot = '0;
+    pick_entry_index = '0;
+    pick_table = '0;
+    for (int s = 0; s < SlotCount; s++) begin
+      if (address_pick[s]) begin
+        address_pick_slot = address_pick_slot | 4'(s);
+        pick_entry_index = pick_entry_index | slot_entry_index[s];
+        pick_table = pick_table | slot_table[s];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;
-      address_pointer <= 4'd0;
     end else begin
       if (address_load) begin
         ar_valid <= 1'b1;
-        address_pointer <= address_pick + 4'd1;
       end else if (ar_ready) begin
         ar_valid <= 1'b0;
       end
@@ -313,16 +333,16 @@ module mre_tu_walker
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SlotCount; s++) begin
-      if (address_load && address_pick == 4'(s)) begin
-        slot_entry[s] <= pick_entry_index[2:0];
+      if (address_load && address_pick[s]) begin
+        slot_entry[s] <= slot_entry_index[s][2:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (address_load) begin
-      ar_slot <= address_pick;
-      ar_addr <= {slot_table[address_pick], pick_entry_index[8:3]};
+      ar_slot <= address_pick_slot;
+      ar_addr <= {pick_table, pick_entry_index[8:3]};
     end
   end
 
@@ -394,6 +414,31 @@ module mre_tu_walker
     end
   end
 
+  // DONE BITS OF THE PARK
+  // A slot turns done only by its last table entry, and stays done while a waiter is parked on
+  // it, so an entry's done bit is set by that event or taken from its slot when it parks.
+  logic [SlotCount-1:0] slot_finishing;      // the slot turns done at this edge
+
+  always_comb begin
+    for (int s = 0; s < SlotCount; s++) begin
+      slot_finishing[s] = entry_valid & ~entry_next & (entry_slot == 4'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ParkDepth; e++) begin
+      if (miss_valid && park_select[e]) begin
+        park_done[e] <= slot_done[miss_slot] | slot_finishing[miss_slot];
+      end else if (entry_valid && !entry_next && entry_slot == park_slot[e]) begin
+        park_done[e] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ParkDepth; e++) begin : g_park_done_check
+    assert property (@(posedge clk) disable iff (!rst_n) park_valid[e] |-> park_done[e] == slot_done[park_slot[e]]);
+  end
+
   // FILLS
   // Fills wait at most one cycle: they go ahead of lookups on their port, and no sweep
   // starts while one is held.
@@ -434,11 +479,11 @@ module mre_tu_walker
       for (int s = 0; s < SlotCount; s++) begin
         if (allocate && free_slot == 4'(s)) begin
           slot_state[s] <= SlotNew;
-        end else if (cache_lookup && cache_pick == 4'(s)) begin
+        end else if (cache_lookup && cache_pick[s]) begin
           slot_state[s] <= SlotCacheRead;
         end else if (cache_read_valid && cache_read_slot == 4'(s)) begin
           slot_state[s] <= SlotAddress;
-        end else if (address_load && address_pick == 4'(s)) begin
+        end else if (address_load && address_pick[s]) begin
           slot_state[s] <= SlotRead;
         end else if (entry_valid && entry_slot == 4'(s)) begin
           slot_state[s] <= entry_next ? SlotAddress : SlotDone;
